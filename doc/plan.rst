@@ -1,0 +1,414 @@
+.. ============================================================================
+.. plan.rst   BBRX design plan and datapath specification
+.. ============================================================================
+
+=====================================
+BBRX Design Plan
+=====================================
+
+BBRX is the receive baseband datapath of an ECMA-368 multiband-OFDM
+transceiver, built in ASAP7 as one flat level named ``bbrx``. It takes four
+antenna branches of converter words on the west edge, finds the packet,
+corrects the carrier offset, transforms each branch with a 128-point FFT,
+combines the branches per tone by maximal-ratio combining, and delivers
+deinterleaved soft bits to the decoder on the east edge. At full rate the core
+runs at 1,056 MHz and takes two samples per cycle, one 165-sample symbol from
+each of four branches every 330 cycles. At reduced rate it runs at 528 MHz on
+branches 0 and 1, again two samples per cycle. Both rates carry every data
+rate up to 480 Mb/s. Ports, registers and the behaviour seen at them are in
+the BBRX Interface Specification. This document gives the arithmetic of every
+unit exactly, so that the reference model (``model/``) and the RTL agree bit
+for bit.
+
+Conventions used below: ``>>>`` is an arithmetic right shift (rounding toward
+minus infinity), ``sat_N(v)`` clamps ``v`` to the N-bit two's complement
+range, and a phase is an unsigned fraction of a turn (``2^16`` or ``2^24``
+units to the turn).
+
+1. Signal Format
+================
+
+1.1 ECMA-368 figures
+--------------------
+
+The figures below are taken from ECMA-368, High Rate Ultra Wideband PHY and
+MAC Standard, in its clauses on the PLCP frame format, rate-dependent
+parameters, subcarrier mapping, bit interleaving and dual-carrier modulation.
+A symbol has 165 samples at 528 Msample/s: 128 samples of IFFT output, a
+32-sample zero-padded suffix and a 5-sample guard. The standard preamble has
+21 packet sync symbols, 3 frame sync symbols and 6 channel estimation
+symbols, and the burst preamble 9, 3 and 6. The PLCP header follows in 12
+symbols, sent like the 53.3 Mb/s rate (QPSK with frequency and time
+spreading). The payload rates are listed in the next table.
+
+=====  =========  ==========  ===  ===  =======  =======
+Index  Rate Mb/s  Modulation  FDS  TDS  N_CBPS   N_IBP6S
+=====  =========  ==========  ===  ===  =======  =======
+0      53.3       QPSK        yes  2    100      100
+1      80         QPSK        yes  2    100      150
+2      106.7      QPSK        no   2    200      200
+3      160        QPSK        no   2    200      300
+4      200        QPSK        no   2    200      375
+5      320        DCM         no   1    200      600
+6      400        DCM         no   1    200      750
+7      480        DCM         no   1    200      900
+=====  =========  ==========  ===  ===  =======  =======
+
+``N_CBPS`` is the number of distinct coded bits per symbol and ``N_IBP6S`` the
+number of information bits per six symbols. An interleaver block spans six
+symbols and holds ``N_CBP6S = 6 * N_CBPS / TDS`` distinct coded bits (300,
+600 or 1,200). The payload has ``N_SYM = 6 * ceil((8 * LENGTH + 38) /
+N_IBP6S)`` symbols.
+
+1.2 Tones
+---------
+
+Subcarrier ``t`` (-64 to 63) lies in FFT bin ``t mod 128``. The 12 pilots are
+at ``t = -55, -45, ..., -5, 5, ..., 55`` (pilot ``p`` at ``-55 + 10p``). The
+100 data tones are the other subcarriers of -56 to -1 and 1 to 56, and data
+tone ``i`` (0 to 99) is the ``i``-th of them in ascending order of ``t``, so
+tones 0 to 49 are the negative ones. Guard tones, DC and the edge bins are
+not used.
+
+QPSK carries coded bits ``2i`` and ``2i+1`` of a symbol on data tone ``i``,
+on the in-phase and quadrature parts, with a bit of 1 sent as a positive
+value. With frequency-domain spreading (FDS), data tone ``50+k`` carries the
+complex conjugate of data tone ``49-k``. With time-domain spreading (TDS),
+symbols ``2m`` and ``2m+1`` of a block carry the same bits.
+
+Dual-carrier modulation (DCM) maps four coded bits onto data tones ``k`` and
+``k+50`` (``k`` from 0 to 49). With ``g(k) = 2k`` for ``k < 25`` and
+``g(k) = 2k + 50`` otherwise, the symbols ``a = (2b[g]-1) + j(2b[g+50]-1)``
+and ``b = (2b[g+1]-1) + j(2b[g+51]-1)`` are sent as ``(2a + b)/sqrt(10)`` on
+tone ``k`` and ``(a - 2b)/sqrt(10)`` on tone ``k+50``.
+
+1.3 Bit interleaving
+--------------------
+
+The transmitter permutes the ``N_CBP6S`` coded bits ``U`` of a block in three
+steps, over ``J = 6 / TDS`` distinct symbols. ``N_Tint = N_CBPS / 10`` and
+``N_cyc = 33``.
+
+- Symbol interleaving: ``S[i] = U[floor(i / N_CBPS) + J * (i mod N_CBPS)]``.
+- Tone interleaving, within symbol ``j``:
+  ``T[j*N_CBPS + i] = S[j*N_CBPS + floor(i / N_Tint) + 10 * (i mod N_Tint)]``.
+- Cyclic shift, within symbol ``j``:
+  ``V[j*N_CBPS + i] = T[j*N_CBPS + ((i + j*N_cyc) mod N_CBPS)]``.
+
+Bit ``V[j*N_CBPS + q]`` is coded bit ``q`` of distinct symbol ``j``. The
+deinterleaver inverts the three steps and sends ``U`` in order.
+
+2. Datapath
+===========
+
+2.1 Gearbox and gain control
+----------------------------
+
+The gearbox captures the 512-bit converter word on ``clk_66`` and toggles a
+word flag. The core sees the toggle on its next edge (a single-cycle
+synchronous path) and takes the word at the edge after, when it writes two
+64-bit words (four samples each, sample ``4m`` to ``4m+3`` at address ``m mod
+128``) into each active branch's raw sample buffer and starts handing the
+eight samples of each branch to the synchronizer, one sample per branch every
+two cycles at full rate and every cycle at reduced rate.
+
+Gain control runs while no packet is in progress. For each active branch it
+sums ``|I| + |Q|`` over blocks of 256 samples and compares the sum divided by
+256 (the mean magnitude, ``sum >> 8``) with ``AGC.HIGH`` and ``AGC.LOW``.
+Above HIGH the gain code falls by one, below LOW it rises by one, within 0 to
+63. The code returns to ``AGC.INIT`` at reset and when a packet ends, and is
+frozen from the trigger to the end of the packet.
+
+2.2 Packet synchronizer
+-----------------------
+
+Every branch keeps a window of its last 128 samples ``x[n-127..n]``. The
+preamble pattern register gives 128 signs ``s[k]`` (+1 for a clear bit, -1
+for a set bit). At each lag ``n`` and active branch ``b``::
+
+    C_b(n) = sum over k of s[k] * x_b[n-127+k]        (I and Q apart, 16 bits)
+    M_b(n) = |Re C_b(n)| + |Im C_b(n)|                  (17 bits)
+    E_b(n) = sum over k of |Re x_b[n-127+k]| + |Im x_b[n-127+k]|
+    M(n)   = sum over active b of M_b(n),  E(n) alike
+    trigger(n) = 16 * M(n) >= SYNC.RATIO * E(n)
+
+The pair pre-adders form ``x[m] + x[m+1]`` and ``x[m] - x[m+1]`` once per
+branch, and each correlator adds 64 of them with the signs of the pattern
+pair, which gives the same sum. Lags before the window has filled with
+samples of the current search do not trigger.
+
+The search runs as follows, with all symbol numbers counted from the peak
+symbol (symbol 0):
+
+1. Search: the first lag ``n0`` with ``trigger(n0)`` opens the peak window.
+2. Peak: over lags ``n0`` to ``n0+31`` the first largest ``M(n)`` gives the
+   peak lag ``P``.
+3. Confirm: lags ``P + 165j`` for ``j = 1`` to ``SYNC.CONFIRM`` must all
+   trigger. If one does not, the search restarts at the lag after it.
+4. Locked: at each lag ``P + 165j`` with ``j > CONFIRM`` and ``j >= D``
+   (``D = TFC.DISTANCE``) the frame sync test is
+   ``F_j = sum over b of Re(C_b(P+165j) * conj(C_b(P+165(j-D))))``. The
+   first ``j`` with ``F_j < 0`` is the first frame sync symbol ``j_fs``. If no
+   such ``j`` appears by ``j = CONFIRM + SYNC.TIMEOUT``, the packet ends with
+   error TIMEOUT.
+
+Symbol ``j`` starts at sample ``P - 127 + 165j``, so channel estimation
+symbol 0 starts at ``tau_0 = P - 127 + 165 * (j_fs + 3)``, and symbol ``k`` of
+the packet body (channel estimation symbols 0 to 5, header symbols 6 to 17,
+payload symbols from 18) starts at ``tau_k = tau_0 + 165k``. Its window
+starts ``SYNC.BACKOFF`` samples earlier, at ``w_k = tau_k - BACKOFF``.
+
+With ``CORRELATORS`` at four or more every lag of every active branch is
+evaluated. Correlators beyond four evaluate the second pattern
+(``PATTERN_B``) the same way, and the pattern whose trigger comes first (A on
+a tie) is used for the rest of the packet. With two or three correlators the
+lags are covered in two passes: branches 0 and 1 are evaluated in the symbol
+periods (165 lags) where ``floor(n / 165)`` is even and branches 2 and 3 where
+it is odd, at full rate, and at reduced rate even lags in one pass and odd
+lags in the other. The metric then sums only the branches or lags of the
+current pass, so acquisition needs twice the preamble.
+
+2.3 Carrier offset estimator
+----------------------------
+
+While locked, each symbol ``j`` with ``j >= D`` and ``j > CONFIRM`` adds its
+lag products to a 40-bit accumulator ``Z``, unless it is the frame sync
+symbol::
+
+    Z += sum over active b, sum over i = 0..127 of
+         x_b[s_j + i] * conj(x_b[s_j + i - 165D]),   s_j = P - 127 + 165j
+
+The older sample is read from the raw sample buffer. At frame sync the angle
+``theta = cordic(Z)`` (2.9) gives the step ``delta = (theta * R_D) >>> 8`` in
+units of ``2^-24`` turn per sample, with ``R_1 = 397``, ``R_2 = 199`` and
+``R_3 = 132`` (``round(2^16 / (165 D))``). ``delta`` is zero if no symbol was
+accumulated, and is reported in the ``CFO`` register.
+
+2.4 Rotator and overlap-add
+---------------------------
+
+For body symbol ``k`` the rotator reads samples ``w_k`` to ``w_k + 159`` of
+each active branch from the raw sample buffer, 4 samples a read, in the order
+that the first FFT stage needs (2.5). Sample ``i`` of the window gets the
+phase ``phi = (165k + i) * delta mod 2^24`` (the symbol phase ``165k * delta``
+is accumulated once per symbol), the table index ``m = ((phi + 2^14) >> 15)
+mod 512`` and the products::
+
+    C = round(8191 * cos(2 pi m / 512)),  S = round(8191 * sin(2 pi m / 512))
+    y_I = (x_I * C + x_Q * S + 512) >>> 10
+    y_Q = (x_Q * C - x_I * S + 512) >>> 10
+
+The suffix is then added onto the start of the symbol:
+``u[i] = y[i] + y[i+128]`` for ``i < 32`` and ``i + 128 < c_k``, otherwise
+``u[i] = y[i]``. ``c_k`` is the cut (2.8): suffix samples taken after the
+band has switched are left out. ``u`` is 13 bits signed. Three complex
+multipliers rotate 2.5 samples a cycle, so a branch symbol takes 64 cycles.
+
+2.5 FFT
+-------
+
+The FFT computes ``X[k] = sum u[n] * exp(-j 2 pi n k / 128) / 16`` in three
+stages, with ``n = 16 n1 + n2`` and ``k = k1 + 8 k2 + 64 k3``.
+
+The radix-8 butterfly on inputs ``a[0..7]`` is::
+
+    s[m] = a[m] + a[m+4],  d[m] = a[m] - a[m+4]             m = 0..3
+    d1 = r((d[1].I + d[1].Q) + j(d[1].Q - d[1].I))           d[1] * (1 - j) / sqrt 2
+    d2 = d[2].Q - j d[2].I                                   d[2] * -j
+    d3 = r((d[3].Q - d[3].I) - j(d[3].I + d[3].Q))           d[3] * (-1 - j) / sqrt 2
+    t0 = s0 + s2, t1 = s0 - s2, t2 = s1 + s3, t3 = s1 - s3
+    e0 = d0 + d2, e1 = d0 - d2, e2 = d1 + d3, e3 = d1 - d3
+    A[0] = t0 + t2, A[4] = t0 - t2, A[2] = t1 - j t3, A[6] = t1 + j t3
+    A[1] = e0 + e2, A[5] = e0 - e2, A[3] = e1 - j e3, A[7] = e1 + j e3
+
+where ``r(v) = (v * 5793 + 4096) >>> 13`` on each part. A twiddle ``W(e)`` is
+``round(8191 * cos(2 pi e / 128)) - j round(8191 * sin(2 pi e / 128))``, and a
+twiddle product ``tw(v, e, N) = sat_N((v * W(e) + 2^14) >>> 15)`` on each part.
+
+1. Stage 1, for each ``n2``: ``A = radix8(u[16 n1 + n2])`` (16 bits), then
+   ``B[k1][n2] = tw(A[k1], n2 * k1, 14)``. ``B`` is held in the stage buffers.
+2. Stage 2, for each ``k1`` and ``m2``: ``Cv = radix8(B[k1][2 m1 + m2])`` over
+   ``m1`` (17 bits), then ``Dv[k1][k2][m2] = tw(Cv[k2], 8 * m2 * k2, 15)``.
+3. Stage 3: ``X[k1 + 8k2] = Dv[k1][k2][0] + Dv[k1][k2][1]`` and
+   ``X[k1 + 8k2 + 64] = Dv[k1][k2][0] - Dv[k1][k2][1]`` (16 bits).
+
+The FFT writes bins ``q`` and ``q + 64`` (``q = k1 + 8k2``) into one word of
+the output buffer, bin ``q`` in bits 31:0 and bin ``q+64`` in bits 63:32,
+each with the in-phase part in the low 16 bits.
+
+2.6 Channel estimator and combiner
+----------------------------------
+
+Symbol ``k`` of the packet body is sent in band ``band(k) =
+TFC.BANDS[k mod 6]``. For every channel estimation symbol, active branch
+``b`` and used tone ``t`` (pilots and data), with ``c_t`` the reference of its
+bin from ``CE_REF`` (each part +1 or -1)::
+
+    P = Y * conj(c_t)                                   (17 bits)
+    H[b][band][t] = sat_16(H + (P >>> 1))               (H = 0 before the first)
+
+For a header or payload symbol the combiner reads ``Y`` and ``H`` of the
+symbol's band and forms, for each used tone::
+
+    z_t = sat_16((sum over active b of conj(H[b][band][t]) * Y_b[t]) >>> SCALE.MRC_SHIFT)
+
+It combines the 12 pilots first. With ``r_p`` from ``PILOT_REF``::
+
+    P_p = z * conj(r_p)                                 (17 bits)
+    A   = sum over p of P_p
+    Q_p = P_p >>> 2
+    B   = sum over p = 0..10 of Q_(p+1) * conj(Q_p)
+    thetaA = cordic(A),  thetaS = cordic(B)
+
+Data tone ``i`` on subcarrier ``t`` is then turned back by the phase
+``phi_t = (thetaA + ((t * thetaS * 6554) >>> 16)) mod 2^16``, which removes
+the common phase and the phase slope across tones left by sample-clock
+drift. With ``m = ((phi_t + 64) >> 7) mod 512`` and ``C``, ``S`` as in 2.4::
+
+    z'_I = sat_16((z_I * C + z_Q * S + 4096) >>> 13)
+    z'_Q = sat_16((z_Q * C - z_I * S + 4096) >>> 13)
+
+Two complex multipliers form the branch products, one tone of two branches
+a cycle, so a symbol takes 224 cycles at full rate and 112 at reduced rate.
+
+2.7 Soft demapper and deinterleaver
+-----------------------------------
+
+With ``soft(v) = sat_4(v >>> SCALE.SOFT_SHIFT)``, the demapper writes 200
+soft values ``v[0..199]`` for each header or payload symbol:
+
+- QPSK: ``v[2i] = soft(z'_I)`` and ``v[2i+1] = soft(z'_Q)`` of data tone ``i``;
+  with FDS the quadrature value of tones 50 to 99 is negated first, because
+  those tones carry conjugates.
+- DCM: for ``k`` from 0 to 49, ``a = 2 z'_k + z'_(k+50)`` and
+  ``b = z'_k - 2 z'_(k+50)`` (each part), and ``v[g] = soft(a_I)``,
+  ``v[g+50] = soft(a_Q)``, ``v[g+1] = soft(b_I)``, ``v[g+51] = soft(b_Q)``.
+
+A block of six symbols is stored as 1,200 values, symbol ``s`` at value
+addresses ``200s`` to ``200s + 199``, 16 values to a word. Spreading copies
+are stored apart and added on read. For coded bit ``q`` of distinct symbol
+``j`` the read side adds, with one final ``sat_4``, the values at ``q`` and,
+with FDS, at ``c(q) = 2 * (99 - floor(q / 2)) + (q mod 2)``, in physical
+symbol ``j`` (no TDS) or in both physical symbols ``2j`` and ``2j + 1``
+(TDS). It then inverts the interleaving of 1.3 and sends ``U[0]`` to
+``U[N_CBP6S - 1]`` to the decoder, 16 values a word. Each block needs 1,200
+reads, one a cycle on ``clk_1056``, against 1,980 cycles per block.
+
+2.8 Hop schedule
+----------------
+
+Until the last frame sync symbol ends, ``afe_band`` holds ``BANDS[0]``. From
+then on, between body symbols ``k`` and ``k+1`` whose bands differ, the band
+switches at the antenna at sample ``h_k = 8 * floor((tau_k + 160) / 8)``, the
+last converter word edge at or before the guard interval. ``afe_band`` takes
+the new band ``HOP.LEAD`` words earlier, at the ``clk_66`` edge that captures
+the word holding sample ``h_k - 8 * LEAD``, to cover the converter's delay.
+Suffix samples from ``h_k`` on belong to the next band, so the cut of symbol
+``k`` is ``c_k = h_k - w_k``, and ``c_k = 160`` where the band does not change.
+After the packet ``afe_band`` returns to ``BANDS[0]``.
+
+2.9 CORDIC
+----------
+
+``cordic(x + jy)`` gives the angle of its argument in units of ``2^-16``
+turn. The input is first scaled: with ``v = max(|x|, |y|)``, ``sh`` is the
+smallest shift with ``(v >> sh) < 2^14``, and ``x``, ``y`` are shifted right
+arithmetically by ``sh``. If ``x < 0`` both are negated and the angle starts
+at ``0x8000``, otherwise at 0. Then for ``i = 0`` to 13, if ``y >= 0``:
+``x, y = x + (y >>> i), y - (x >>> i)`` and the angle gains ``atan_i``,
+otherwise ``x, y = x - (y >>> i), y + (x >>> i)`` and the angle loses
+``atan_i``, where ``atan_i = round(2^16 * atan(2^-i) / (2 pi))``. The result
+is taken modulo ``2^16``. ``cordic(0)`` is 0.
+
+3. Memories
+===========
+
+The 18 macros are the kit's abstract SRAMs, each behind a wrapper. Their
+timing views are typical only, so every figure that rests on them is an
+estimate, and the SDC derates them by 10%.
+
+=====================  ====================  =====  =========================================
+Group                  Macro                 Count  Use
+=====================  ====================  =====  =========================================
+Raw sample buffers     fakeram7_128x64       4      one per branch, 512 samples, circular
+FFT stage buffers      fakeram7_64x28        4      two frames of ``B``, two banks each
+FFT output buffers     fakeram7_128x64       4      buffers 0, 1 even symbols, 2, 3 odd
+Channel estimates      fakeram_256x64        4      one per branch, 64 words per band
+Deinterleaver blocks   fakeregfile_128x64    2      ping-pong blocks of 75 words
+=====================  ====================  =====  =========================================
+
+A raw sample buffer port serves the gearbox's two writes per converter word
+first, then the estimator's reads (before frame sync) or the rotator's reads
+(after it), which never overlap in time. The oldest sample that the estimator
+reads lies 495 samples back, 17 samples inside the 512 that the buffer holds.
+At full rate the last branch window of a symbol is read about 128 samples
+after the symbol ends, and its first sample is overwritten 352 samples after
+the symbol ends.
+
+FFT output buffer ``2 * (k mod 2) + (b mod 2)`` holds branch ``b`` of body
+symbol ``k`` at word ``64 * floor(b / 2) + q``. The FFT never writes a buffer
+that the combiner reads, because the two alternate by symbol. Channel
+estimate buffer ``b`` holds band ``n`` at words ``64n + q``, with the same
+packing as the FFT output. Its last 64 words are unused, because the kit has
+no 192-word macro.
+
+4. Unit Interfaces
+==================
+
+Every unit runs on ``clk_core`` unless the table says otherwise. A pulse is
+high for one cycle. The symbol token ``token`` carries, in this order, the
+body symbol number (8 bits), its kind (0 channel estimation, 1 header, 2
+payload), its band (2 bits), its rate index (3 bits), the cut ``c_k`` (8 bits)
+and a last-symbol flag.
+
+=========================================  ======================  ===================  ==============================================
+Signal                                     From                    To                   Meaning
+=========================================  ======================  ===================  ==============================================
+``sample_valid``, ``sample[b]``,           gearbox                 synchronizer,        one sample of every active branch, in order
+``sample_number[23:0]``                                            estimator, control
+``word_taken``, ``word_number[20:0]``      gearbox                 control              pulse when the core takes a converter word
+``raw_write*`` (enable, address, data)     gearbox                 raw ports            two writes per word and branch
+``raw_read_request``, ``raw_read_address`` estimator or rotator    raw ports            read request, held until granted
+``raw_read_grant``, ``raw_read_data``      raw ports               estimator, rotator   data two cycles after the grant
+``sync_state``, ``trigger``, ``locked``    synchronizer            control              search progress
+``frame_sync``, ``tau0[23:0]``             synchronizer            control, estimator   pulse at frame sync, with ``tau_0``
+``delta[23:0]``, ``delta_valid``           estimator               rotator, control     step per sample, valid from frame sync
+``window_start``, ``window_sample[23:0]``, control                 rotator              start symbol ``k`` at ``w_k``
+``token``
+``window_busy``                            rotator, FFT            control              a symbol is in the rotator or FFT
+``spectrum_write*``, ``spectrum_done``,    FFT                     combiner             output buffer writes, pulse per symbol
+``token``
+``tone_valid``, ``tone[31:0]``,            combiner                demapper             derotated data tones in order
+``tone_index[6:0]``, ``token``
+``soft_write*``                            demapper                deinterleaver        soft value writes, 16 a word
+``block_full[1:0]``, ``block_free``        deinterleaver           control              block flags across ``clk_read``
+``payload_rate``, ``payload_symbols``      control                 combiner, demapper,  taken at the latch edge
+                                                                   deinterleaver
+``packet_abort``, ``abort_code``           control                 all units            end the packet early
+``band_next``, ``band_edge``               control                 gearbox              band for the next ``clk_66`` edge
+=========================================  ======================  ===================  ==============================================
+
+5. Clocks, Resets and Modes
+===========================
+
+``clk_1056``, ``clk_528`` and ``clk_66`` come from one synthesizer and are
+timed as synchronous. ``clk_apb`` is asynchronous and every crossing into or
+out of it uses a toggle handshake through two-stage synchronizers. The core
+clock is the output of the clock mux, three integrated clock gates
+(``clk_1056``, ``clk_528``, ``clk_scan``) and an OR, placed at the centre of
+the core. The mux closes one gate before it opens the other, each enable
+synchronized in its own clock, and switches only when no packet is in
+progress. ``scan_mode`` opens only the scan gate and holds both functional
+gates closed. The converter, read-side and APB domain roots each have a test
+multiplexer that selects ``clk_scan`` when ``scan_mode`` is high.
+
+Each domain has its own reset pin, synchronized for assertion and release by
+two plain flip-flops, so that an assertion never reaches a running peer
+within its setup window. Registers reset synchronously. Each crossing carries
+the reset state of the other side through a synchronizer, and the crossing's
+own registers are cleared only after the peer has seen the reset.
+
+The three modes are timed with their own SDC. In ``full`` case analysis
+selects ``clk_1056`` through the mux, in ``reduced`` it selects ``clk_528``,
+and in ``shift`` ``scan_mode`` and ``scan_en`` are high and every scanned
+register runs on ``clk_scan``.
