@@ -140,24 +140,24 @@ table lists what each reset clears and what its peers do. A peer learns of a
 reset through its own synchronizer of the reset state, so it reacts two to
 three of its cycles later.
 
-=============  ===============================  ===========================================================
-Reset          Clears                           Effect on the other domains
-=============  ===============================  ===========================================================
-``rst_core_n``  synchronizer, correlators,      The packet in progress ends with error code CORE_RESET
-               offset estimator, FFT, combiner,  (``dec_last`` and ``dec_error`` on a final word). The
-               demapper, control, clock-mux     read side empties both deinterleaver blocks. The gearbox
-               request, counters                stops offering words. APB configuration stays as written.
-``rst_dec_n``   deinterleaver read side,        The core ends the packet in progress with error code
-               decoder port                     DEC_RESET and empties both blocks. ``dec_valid`` is low
-                                                during reset and until a new packet starts.
-``rst_afe_n``   capture registers, word toggle,  The core ends the packet in progress with error code
-               ``afe_band``, ``afe_gain``       AFE_RESET and takes no word until the converter
-                                                domain has left reset.
-``rst_apb_n``   APB registers                   Registers return to their reset values. The core keeps
-                                                the configuration that it holds, and the packet in
-                                                progress continues. A payload request not yet taken is
-                                                withdrawn.
-=============  ===============================  ===========================================================
+==============  ================================  ===========================================================
+Reset           Clears                            Effect on the other domains
+==============  ================================  ===========================================================
+``rst_core_n``  synchronizer, correlators,        The packet in progress ends with error code CORE_RESET
+                offset estimator, FFT, combiner,  (``dec_last`` and ``dec_error`` on a final word). The
+                demapper, control, clock-mux      read side empties both deinterleaver blocks. The gearbox
+                request, counters                 stops offering words. APB configuration stays as written.
+``rst_dec_n``   deinterleaver read side,          The core ends the packet in progress with error code
+                decoder port                      DEC_RESET and empties both blocks. ``dec_valid`` is low
+                                                  during reset and until a new packet starts.
+``rst_afe_n``   capture registers, word toggle,   The core ends the packet in progress with error code
+                ``afe_band``, ``afe_gain``        AFE_RESET and takes no word until the converter
+                                                  domain has left reset.
+``rst_apb_n``   APB registers                     Registers return to their reset values. The core keeps
+                                                  the configuration that it holds, and the packet in
+                                                  progress continues. A payload request not yet taken is
+                                                  withdrawn.
+==============  ================================  ===========================================================
 
 No port accepts a transfer while the logic behind it is in reset.
 ``apb_pready`` is low during ``rst_apb_n`` and ``dec_valid`` is low during
@@ -177,76 +177,76 @@ zero and ignore writes. Configuration registers (marked C) are held in the
 APB domain and copied into the core only while no packet is in progress
 (section 4.2).
 
-======  ===============  ====  ==================================================
-Offset  Name             Type  Content
-======  ===============  ====  ==================================================
-0x000   ``ID``           RO    0x4242_5258
-0x004   ``CONTROL``      RW C  bit 0 ENABLE, bit 1 REDUCED
-0x008   ``STATUS``       RO    packet and rate state
-0x00C   ``EVENTS``       W1C   sticky events
-0x010   ``OVERFLOW``     RO    bits 15:0 RAW, bits 31:16 DEINT, cleared on read
-0x014   ``TFC``          RW C  bits 11:0 BANDS, bits 13:12 DISTANCE
-0x018   ``SYNC``         RW C  synchronizer settings
-0x01C   ``AGC``          RW C  gain control settings
-0x020   ``HOP``          RW C  bits 2:0 LEAD
-0x024   ``SCALE``        RW C  bits 4:0 MRC_SHIFT, bits 11:8 SOFT_SHIFT
-0x028   ``PAYLOAD``      RW    bits 2:0 RATE, bits 15:4 LENGTH
-0x02C   ``CFO``          RO    bits 23:0 phase step of the last packet
-0x030   ``TIMING``       RO    bits 15:0 start of the first channel estimation symbol
-0x034   ``PACKETS``      RO    bits 15:0 packets ended, bits 31:16 packets with error
-0x040   ``PATTERN_A0-7`` RW C  128 signs of the first preamble pattern
-0x060   ``PATTERN_B0-7`` RW C  128 signs of the second preamble pattern
-0x080   ``CE_REF0-7``    RW C  channel estimation sequence, 2 bits per bin
-0x0A0   ``PILOT_REF``    RW C  bits 23:0 pilot values, 2 bits per pilot
-======  ===============  ====  ==================================================
+======  =====================  ====  ======================================================
+Offset  Name                   Type  Content
+======  =====================  ====  ======================================================
+0x000   ``ID``                 RO    0x4242_5258
+0x004   ``CONTROL``            RW C  bit 0 ENABLE, bit 1 REDUCED
+0x008   ``STATUS``             RO    packet and rate state
+0x00C   ``EVENTS``             W1C   sticky events
+0x010   ``OVERFLOW``           RO    bits 15:0 RAW, bits 31:16 DEINT, cleared on read
+0x014   ``TFC``                RW C  bits 11:0 BANDS, bits 13:12 DISTANCE
+0x018   ``SYNC``               RW C  synchronizer settings
+0x01C   ``AGC``                RW C  gain control settings
+0x020   ``HOP``                RW C  bits 2:0 LEAD
+0x024   ``SCALE``              RW C  bits 4:0 MRC_SHIFT, bits 11:8 SOFT_SHIFT
+0x028   ``PAYLOAD``            RW    bits 2:0 RATE, bits 15:4 LENGTH
+0x02C   ``CFO``                RO    bits 23:0 phase step of the last packet
+0x030   ``TIMING``             RO    bits 15:0 start of the first channel estimation symbol
+0x034   ``PACKETS``            RO    bits 15:0 packets ended, bits 31:16 packets with error
+0x040   ``PATTERN_A0-7`` RW C        128 signs of the first preamble pattern
+0x060   ``PATTERN_B0-7`` RW C        128 signs of the second preamble pattern
+0x080   ``CE_REF0-7``          RW C  channel estimation sequence, 2 bits per bin
+0x0A0   ``PILOT_REF``          RW C  bits 23:0 pilot values, 2 bits per pilot
+======  =====================  ====  ======================================================
 
 3.2 Fields
 ----------
 
 The fields are defined below, with their reset values.
 
-==================  ==========  =====================================================================
-Field               Reset       Meaning
-==================  ==========  =====================================================================
-CONTROL.ENABLE      0           1: search for packets. 0: finish the packet in progress, then idle.
-CONTROL.REDUCED     0           Rate request. 0: full rate, four branches on clk_1056. 1: reduced rate,
-                                branches 0 and 1 on clk_528.
-STATUS[0] ACTIVE    0           A packet is in progress (from the first trigger to its end).
-STATUS[1] RATE      0           Rate in force: 0 full, 1 reduced.
-STATUS[2] SWITCHING 0           A rate change is requested and not yet complete.
-STATUS[3] LOCKED    0           Symbol timing is locked.
-STATUS[4] CONFIG    0           Configuration written during a packet waits for its end.
-STATUS[5] TAKEN     0           The payload request of this packet has been taken by the core.
-STATUS[10:8] ERROR  0           Error code of the last packet (table in section 4.3).
-EVENTS[0] DONE      0           A packet ended.
-EVENTS[1] ERROR     0           A packet ended with an error.
-EVENTS[2] HEADER    0           The first header block has been sent to the decoder port.
-OVERFLOW.RAW        0           Raw sample buffer overruns: a symbol window started too late (4.4).
-OVERFLOW.DEINT      0           Deinterleaver overruns: a block arrived while both blocks were full.
-TFC.BANDS           0           Band of each symbol position: bits 2j+1:2j give position j (0 to 5).
-TFC.DISTANCE        3           Same-band distance in symbols (1, 2 or 3) for the offset estimator and
-                                frame sync. 3 for codes 1 and 2, 1 for codes 3, 4 and single-band
-                                codes, 2 for two-band codes. 0 is taken as 3.
-SYNC[5:0] RATIO     8           Trigger threshold in sixteenths.
-SYNC[9:8] CONFIRM   2           Further symbols that must trigger at the same lag (1 to 3, 0 as 1).
-SYNC[15:12] BACKOFF 4           Samples by which the window starts ahead of the correlation peak.
-SYNC[21:16] TIMEOUT 32          Symbols after lock within which frame sync must be found.
-AGC[5:0] INIT       32          Gain code at reset and after each packet.
-AGC[15:8] LOW       16          Raise the gain below this mean magnitude.
-AGC[23:16] HIGH     48          Lower the gain above this mean magnitude.
-HOP.LEAD            2           Converter words by which ``afe_band`` leads the antenna-side hop.
-SCALE.MRC_SHIFT     12          Right shift of the combiner sums.
-SCALE.SOFT_SHIFT    4           Right shift ahead of soft value saturation.
-PAYLOAD.RATE        0           Data rate index 0 to 7: 53.3, 80, 106.7, 160, 200, 320, 400, 480 Mb/s.
-PAYLOAD.LENGTH      0           Payload length in bytes, 0 to 4,095.
-CFO                 0           Phase step per sample in units of 2^-24 turn, two's complement.
-TIMING              0           Sample number (low 16 bits) of the first channel estimation sample.
-PACKETS             0           Counters, wrapping at 16 bits.
-PATTERN_x           0           Bit k (word k/32, bit k%32) is 1 where the pattern's sample k is < 0.
-CE_REF              0           Bin t at bits 2t+1:2t (word t/16): bit 0 set for a negative in-phase
-                                part, bit 1 for a negative quadrature part.
-PILOT_REF           0           Pilot p (tone -55 + 10p) at bits 2p+1:2p, coded as CE_REF.
-==================  ==========  =====================================================================
+======================  ==========  =======================================================================
+Field                   Reset       Meaning
+======================  ==========  =======================================================================
+CONTROL.ENABLE          0           1: search for packets. 0: finish the packet in progress, then idle.
+CONTROL.REDUCED         0           Rate request. 0: full rate, four branches on clk_1056. 1: reduced rate,
+                                    branches 0 and 1 on clk_528.
+STATUS[0] ACTIVE        0           A packet is in progress (from the first trigger to its end).
+STATUS[1] RATE          0           Rate in force: 0 full, 1 reduced.
+STATUS[2] SWITCHING 0               A rate change is requested and not yet complete.
+STATUS[3] LOCKED        0           Symbol timing is locked.
+STATUS[4] CONFIG        0           Configuration written during a packet waits for its end.
+STATUS[5] TAKEN         0           The payload request of this packet has been taken by the core.
+STATUS[10:8] ERROR      0           Error code of the last packet (table in section 4.3).
+EVENTS[0] DONE          0           A packet ended.
+EVENTS[1] ERROR         0           A packet ended with an error.
+EVENTS[2] HEADER        0           The first header block has been sent to the decoder port.
+OVERFLOW.RAW            0           Raw sample buffer overruns: a symbol window started too late (4.4).
+OVERFLOW.DEINT          0           Deinterleaver overruns: a block arrived while both blocks were full.
+TFC.BANDS               0           Band of each symbol position: bits 2j+1:2j give position j (0 to 5).
+TFC.DISTANCE            3           Same-band distance in symbols (1, 2 or 3) for the offset estimator and
+                                    frame sync. 3 for codes 1 and 2, 1 for codes 3, 4 and single-band
+                                    codes, 2 for two-band codes. 0 is taken as 3.
+SYNC[5:0] RATIO         8           Trigger threshold in sixteenths.
+SYNC[9:8] CONFIRM       2           Further symbols that must trigger at the same lag (1 to 3, 0 as 1).
+SYNC[15:12] BACKOFF 4               Samples by which the window starts ahead of the correlation peak.
+SYNC[21:16] TIMEOUT 32              Symbols after lock within which frame sync must be found.
+AGC[5:0] INIT           32          Gain code at reset and after each packet.
+AGC[15:8] LOW           16          Raise the gain below this mean magnitude.
+AGC[23:16] HIGH         48          Lower the gain above this mean magnitude.
+HOP.LEAD                2           Converter words by which ``afe_band`` leads the antenna-side hop.
+SCALE.MRC_SHIFT         12          Right shift of the combiner sums.
+SCALE.SOFT_SHIFT        4           Right shift ahead of soft value saturation.
+PAYLOAD.RATE            0           Data rate index 0 to 7: 53.3, 80, 106.7, 160, 200, 320, 400, 480 Mb/s.
+PAYLOAD.LENGTH          0           Payload length in bytes, 0 to 4,095.
+CFO                     0           Phase step per sample in units of 2^-24 turn, two's complement.
+TIMING                  0           Sample number (low 16 bits) of the first channel estimation sample.
+PACKETS                 0           Counters, wrapping at 16 bits.
+PATTERN_x               0           Bit k (word k/32, bit k%32) is 1 where the pattern's sample k is < 0.
+CE_REF                  0           Bin t at bits 2t+1:2t (word t/16): bit 0 set for a negative in-phase
+                                    part, bit 1 for a negative quadrature part.
+PILOT_REF               0           Pilot p (tone -55 + 10p) at bits 2p+1:2p, coded as CE_REF.
+======================  ==========  =======================================================================
 
 4. Behaviour
 ============
@@ -334,20 +334,20 @@ branches at 480 Mb/s must count none.
 The table gives the outcome wherever two requests can meet on one address or
 resource.
 
-=====================================================  ======================================================
-Case                                                   Outcome
-=====================================================  ======================================================
-APB write to configuration during a packet             Held, applied after the packet (4.2).
-Rate change requested during a packet                  Made after the packet ends (4.2).
-Rate change and new trigger in the same cycle          The rate change wins; the search restarts after it.
-``PAYLOAD`` written twice before the latch edge        The second write is taken.
-``PAYLOAD`` write in the latch cycle or later          Late: error code LATE (4.3).
-``dec_ready`` low across a block swap                  Both blocks are held; the next block is dropped and
-                                                       counted only when a third block must be written.
-Read of ``OVERFLOW`` in the cycle of an overrun        The overrun counts in the next value; none is lost.
+===============================================================================  ======================================================
+Case                                                                             Outcome
+===============================================================================  ======================================================
+APB write to configuration during a packet                                       Held, applied after the packet (4.2).
+Rate change requested during a packet                                            Made after the packet ends (4.2).
+Rate change and new trigger in the same cycle                                    The rate change wins; the search restarts after it.
+``PAYLOAD`` written twice before the latch edge                                  The second write is taken.
+``PAYLOAD`` write in the latch cycle or later                                    Late: error code LATE (4.3).
+``dec_ready`` low across a block swap                                            Both blocks are held; the next block is dropped and
+                                                                                 counted only when a third block must be written.
+Read of ``OVERFLOW`` in the cycle of an overrun                                  The overrun counts in the next value; none is lost.
 ``EVENTS`` write-one-to-clear in the cycle of an event The new event stays set.
-Reset of one domain in mid-packet                      Section 2.2; the other domains keep their settings.
-APB access in the first cycle after ``rst_apb_n``      Completes normally with reset values.
-Converter word in the first cycle after ``rst_afe_n``  Taken normally (2.2).
-``dec_ready`` in the first cycle after ``rst_dec_n``   Accepted; ``dec_valid`` is low until the next packet.
-=====================================================  ======================================================
+Reset of one domain in mid-packet                                                Section 2.2; the other domains keep their settings.
+APB access in the first cycle after ``rst_apb_n``                                Completes normally with reset values.
+Converter word in the first cycle after ``rst_afe_n``                            Taken normally (2.2).
+``dec_ready`` in the first cycle after ``rst_dec_n``                             Accepted; ``dec_valid`` is low until the next packet.
+===============================================================================  ======================================================

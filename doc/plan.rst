@@ -361,32 +361,32 @@ body symbol number (8 bits), its kind (0 channel estimation, 1 header, 2
 payload), its band (2 bits), its rate index (3 bits), the cut ``c_k`` (8 bits)
 and a last-symbol flag.
 
-=========================================  ======================  ===================  ==============================================
-Signal                                     From                    To                   Meaning
-=========================================  ======================  ===================  ==============================================
-``sample_valid``, ``sample[b]``,           gearbox                 synchronizer,        one sample of every active branch, in order
-``sample_number[23:0]``                                            estimator, control
-``word_taken``, ``word_number[20:0]``      gearbox                 control              pulse when the core takes a converter word
-``raw_write*`` (enable, address, data)     gearbox                 raw ports            two writes per word and branch
-``raw_read_request``, ``raw_read_address`` estimator or rotator    raw ports            read request, held until granted
-``raw_read_grant``, ``raw_read_data``      raw ports               estimator, rotator   data two cycles after the grant
-``sync_state``, ``trigger``, ``locked``    synchronizer            control              search progress
-``frame_sync``, ``tau0[23:0]``             synchronizer            control, estimator   pulse at frame sync, with ``tau_0``
-``delta[23:0]``, ``delta_valid``           estimator               rotator, control     step per sample, valid from frame sync
-``window_start``, ``window_sample[23:0]``, control                 rotator              start symbol ``k`` at ``w_k``
+===============================================================  ======================  ===================  ==============================================
+Signal                                                           From                    To                   Meaning
+===============================================================  ======================  ===================  ==============================================
+``sample_valid``, ``sample[b]``,                                 gearbox                 synchronizer,        one sample of every active branch, in order
+``sample_number[23:0]``                                                                  estimator, control
+``word_taken``, ``word_number[20:0]``                            gearbox                 control              pulse when the core takes a converter word
+``raw_write*`` (enable, address, data)                           gearbox                 raw ports            two writes per word and branch
+``raw_read_request``, ``raw_read_address`` estimator or rotator                          raw ports            read request, held until granted
+``raw_read_grant``, ``raw_read_data``                            raw ports               estimator, rotator   data two cycles after the grant
+``sync_state``, ``trigger``, ``locked``                          synchronizer            control              search progress
+``frame_sync``, ``tau0[23:0]``                                   synchronizer            control, estimator   pulse at frame sync, with ``tau_0``
+``delta[23:0]``, ``delta_valid``                                 estimator               rotator, control     step per sample, valid from frame sync
+``window_start``, ``window_sample[23:0]``, control                                       rotator              start symbol ``k`` at ``w_k``
 ``token``
-``window_busy``                            rotator, FFT            control              a symbol is in the rotator or FFT
-``spectrum_write*``, ``spectrum_done``,    FFT                     combiner             output buffer writes, pulse per symbol
+``window_busy``                                                  rotator, FFT            control              a symbol is in the rotator or FFT
+``spectrum_write*``, ``spectrum_done``,                          FFT                     combiner             output buffer writes, pulse per symbol
 ``token``
-``tone_valid``, ``tone[31:0]``,            combiner                demapper             derotated data tones in order
+``tone_valid``, ``tone[31:0]``,                                  combiner                demapper             derotated data tones in order
 ``tone_index[6:0]``, ``token``
-``soft_write*``                            demapper                deinterleaver        soft value writes, 16 a word
-``block_full[1:0]``, ``block_free``        deinterleaver           control              block flags across ``clk_read``
-``payload_rate``, ``payload_symbols``      control                 combiner, demapper,  taken at the latch edge
-                                                                   deinterleaver
-``packet_abort``, ``abort_code``           control                 all units            end the packet early
-``band_next``, ``band_edge``               control                 gearbox              band for the next ``clk_66`` edge
-=========================================  ======================  ===================  ==============================================
+``soft_write*``                                                  demapper                deinterleaver        soft value writes, 16 a word
+``block_full[1:0]``, ``block_free``                              deinterleaver           control              block flags across ``clk_read``
+``payload_rate``, ``payload_symbols``                            control                 combiner, demapper,  taken at the latch edge
+                                                                                         deinterleaver
+``packet_abort``, ``abort_code``                                 control                 all units            end the packet early
+``band_next``, ``band_edge``                                     control                 gearbox              band for the next ``clk_66`` edge
+===============================================================  ======================  ===================  ==============================================
 
 5. Clocks, Resets and Modes
 ===========================
