@@ -368,7 +368,7 @@ Signal                                                           From           
 ``sample_number[23:0]``                                                                  estimator, control
 ``word_taken``, ``word_number[20:0]``                            gearbox                 control              pulse when the core takes a converter word
 ``raw_write*`` (enable, address, data)                           gearbox                 raw ports            two writes per word and branch
-``raw_read_request``, ``raw_read_address`` estimator or rotator                          raw ports            read request, held until granted
+``raw_read_request``, ``raw_read_address``                       estimator or rotator    raw ports            read request, held until granted
 ``raw_read_grant``, ``raw_read_data``                            raw ports               estimator, rotator   data two cycles after the grant
 ``sync_state``, ``trigger``, ``locked``                          synchronizer            control              search progress
 ``frame_sync``, ``tau0[23:0]``                                   synchronizer            control, estimator   pulse at frame sync, with ``tau_0``
