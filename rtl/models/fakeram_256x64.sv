@@ -1,0 +1,26 @@
+// ============================================================================
+// fakeram_256x64.sv   Simulation model of the 256 by 64 SRAM macro
+// ============================================================================
+
+module fakeram_256x64 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [63:0]  wd_in,
+  output logic [63:0]  rd_out
+);
+
+  logic [63:0] memory [256];
+
+  // Read data is the word before the write in a write cycle, and holds
+  // while ce_in is low.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
