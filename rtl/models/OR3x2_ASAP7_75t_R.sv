@@ -1,0 +1,14 @@
+// ============================================================================
+// OR3x2_ASAP7_75t_R.sv   Simulation model of the three-input OR
+// ============================================================================
+
+module OR3x2_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  input  logic C,
+  output logic Y
+);
+
+  assign Y = A | B | C;
+
+endmodule
