@@ -17,7 +17,7 @@ CLOCK_MUX_SOURCES = \
 .PHONY: clock-mux-sim
 
 clock-mux-sim: $(CLOCK_MUX_SOURCES)
-	$(UNITS_VERILATOR) --binary --timing -j 2 -Wno-fatal \
+	$(UNITS_VERILATOR) --binary --timing --timescale 1fs/1fs -j 2 -Wno-fatal \
 	  --top-module clock_mux_tb -Mdir $(UNITS_BUILD)/clock_mux \
 	  $(CLOCK_MUX_SOURCES)
 	$(UNITS_BUILD)/clock_mux/Vclock_mux_tb
