@@ -1,0 +1,32 @@
+# ==============================================================================
+# tools.mk   Tool commands of the bbrx build
+# ==============================================================================
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# ------------------------------------------------------------------------------
+# Programs
+# ------------------------------------------------------------------------------
+
+GATESYN      ?= gatesyn
+EQCHECK      ?= eqcheck
+POPPY        ?= poppy
+OPENROAD_EXE ?= /usr/local/bin/laypnr
+export OPENROAD_EXE
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# $(1) output folder, $(2) SDC, $(3) RTL files
+synthesize = $(GATESYN) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+             || { tail -20 $(1)/synth.log; false; }
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# $(1) work folder, $(2) netlist, $(3) synthesis stages, $(4) Liberty files,
+# $(5) RTL files
+check_equivalence = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TOOLS_DIR)/eqcheck.sh $(1) $(2) $(3) $(4) -- $(5) > $(1).log 2>&1 \
+                    || { tail -20 $(1).log; false; }
