@@ -1,0 +1,100 @@
+# ==============================================================================
+# Makefile   Build, checks and sign-off of bbrx
+# ==============================================================================
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+-include flow/flow.mk
+-include tb/bench.mk
+-include model/model.mk
+-include tb/units/units.mk
+
+.PHONY: all synth eqcheck early test
+
+all: synth eqcheck early
+
+# ------------------------------------------------------------------------------
+# Sources and libraries
+# ------------------------------------------------------------------------------
+
+# design.json gives the RTL; the models of kit cells and macros are for
+# simulation only.
+RTL_FILES := $(filter-out rtl/models/%,$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])' 2>/dev/null))
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+endif
+
+CONSTRAINT_FILES = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+
+KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_MACROS = fakeram7_128x64 fakeram7_64x28 fakeram_256x64 fakeregfile_128x64
+SLOW_LIBS   = $(foreach flavour,R L SL,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+                  $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)VT_SS_nldm_*.lib*))) \
+              $(foreach macro,$(SRAM_MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+
+# ------------------------------------------------------------------------------
+# Stamps
+# ------------------------------------------------------------------------------
+
+# $(1) stamp, $(2) input files, $(3) command. The command runs unless the stamp
+# holds the hash of the inputs' names and contents, and a failure removes it.
+define stamped
+@mkdir -p $(dir $(1))
+@hash=$$(sha256sum $(2) | sha256sum | cut -c1-16) || exit 1; \
+if [ "$$hash" = "$$(cat $(1) 2>/dev/null)" ]; then \
+    echo "$(1) is up to date"; \
+else \
+    rm -f $(1); \
+    { $(3); } && echo $$hash > $(1); \
+fi
+endef
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_DIR     = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/bbrx.v
+SYNTH_SDC     = constraints/bbrx_full.sdc
+
+synth:
+	$(call stamped,$(SYNTH_DIR)/stamp,$(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl scripts/unit_cells.py, \
+	    $(call synthesize,$(SYNTH_DIR),$(SYNTH_SDC),$(RTL_FILES)) \
+	    && python3 scripts/unit_cells.py $(SYNTH_NETLIST) $(addprefix --lib ,$(SLOW_LIBS)) > $(SYNTH_DIR)/units.txt \
+	    && cat $(SYNTH_DIR)/units.txt)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist
+# ------------------------------------------------------------------------------
+
+# The last netlist of the CI flow: placed, with the scan chains stitched.
+CI_NETLIST ?= build/layout/bbrx_gp.v
+CI_DEF     ?= build/layout/bbrx_gp.def
+EQUIV_DIR   = build/eqcheck
+
+eqcheck: synth $(CI_NETLIST)
+	$(call stamped,$(EQUIV_DIR)/stamp,$(CI_NETLIST) $(RTL_FILES) $(SYNTH_DIR)/stamp tools/eqcheck.sh tools/drop_port.py, \
+	    $(call check_equivalence,$(EQUIV_DIR)/run,$(CI_NETLIST),$(SYNTH_DIR)/stages,$(SLOW_LIBS),$(RTL_FILES)))
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+SIGNOFF_CONFIG = signoff/bbrx.toml
+
+early: $(CI_DEF)
+	$(call stamped,build/early/stamp,$(CI_DEF) $(CONSTRAINT_FILES) $(SIGNOFF_CONFIG) signoff/bbrx.limits.toml, \
+	    signoff run $(SIGNOFF_CONFIG) --early $(CI_DEF))
+
+# ------------------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------------------
+
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory ci-place
+	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory layout-check
