@@ -67,3 +67,8 @@ synthesize -stages $out_dir/stages
 
 write_netlist -flat $out_dir/bbrx.v
 report_cell_usage > $out_dir/cells.txt
+report_checks -path_count 20 -format end > $out_dir/timing.txt
+report_checks -path_count 3 >> $out_dir/timing.txt
+report_worst_slack -max >> $out_dir/timing.txt
+report_tns -max >> $out_dir/timing.txt
+report_estimate > $out_dir/estimate.txt
