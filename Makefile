@@ -69,9 +69,18 @@ synth:
 # ------------------------------------------------------------------------------
 
 # The last netlist of the CI flow: placed, with the scan chains stitched.
+CI_ODB     ?= 3_3_place_gp.odb
 CI_NETLIST ?= build/layout/bbrx_gp.v
 CI_DEF     ?= build/layout/bbrx_gp.def
 EQUIV_DIR   = build/eqcheck
+
+$(CI_NETLIST): stage-3_3_place_gp
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=3_3_netlist \
+	    NETLIST_ODB=$(CI_ODB) NETLIST_OUT=$(abspath $@)
+
+$(CI_DEF): stage-3_3_place_gp
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_3_def \
+	    DEF_ODB=$(CI_ODB) DEF_OUT=$(abspath $@)
 
 eqcheck: synth $(CI_NETLIST)
 	$(call stamped,$(EQUIV_DIR)/stamp,$(CI_NETLIST) $(RTL_FILES) $(SYNTH_DIR)/stamp tools/eqcheck.sh tools/drop_port.py, \
