@@ -102,7 +102,9 @@ deinterleaver overrun (``OVERFLOW.DEINT``) and ends the packet with an error
 
 The APB port is an APB3 completer on ``clk_apb`` with 12-bit byte addresses
 and 32-bit data. ``apb_pready`` is high in every access phase, so each
-transfer takes two cycles. ``apb_pslverr`` is high for an access to an address
+transfer takes two cycles, except in the two cycles after ``rst_apb_n`` is
+released, when an access waits for the register block to leave reset.
+Address bits 1:0 are ignored. ``apb_pslverr`` is high for an access to an address
 that no register occupies, and for a write to a read-only register. Such a
 write changes nothing. Byte strobes are not supported: every write is of the
 whole word. Reads of write-only fields return zero.
@@ -194,8 +196,8 @@ Offset  Name                   Type  Content
 0x02C   ``CFO``                RO    bits 23:0 phase step of the last packet
 0x030   ``TIMING``             RO    bits 15:0 start of the first channel estimation symbol
 0x034   ``PACKETS``            RO    bits 15:0 packets ended, bits 31:16 packets with error
-0x040   ``PATTERN_A0-7`` RW C        128 signs of the first preamble pattern
-0x060   ``PATTERN_B0-7`` RW C        128 signs of the second preamble pattern
+0x040   ``PATTERN_A0-3`` RW C        128 signs of the first preamble pattern
+0x060   ``PATTERN_B0-3`` RW C        128 signs of the second preamble pattern
 0x080   ``CE_REF0-7``          RW C  channel estimation sequence, 2 bits per bin
 0x0A0   ``PILOT_REF``          RW C  bits 23:0 pilot values, 2 bits per pilot
 ======  =====================  ====  ======================================================

@@ -26,8 +26,8 @@ module bbrx_config_port (
   input  logic [2:0]   register_hop_lead,
   input  logic [4:0]   register_mrc_shift,
   input  logic [3:0]   register_soft_shift,
-  input  logic [255:0] register_pattern_a,
-  input  logic [255:0] register_pattern_b,
+  input  logic [127:0] register_pattern_a,
+  input  logic [127:0] register_pattern_b,
   input  logic [255:0] register_ce_ref,
   input  logic [23:0]  register_pilot_ref,
   input  logic [2:0]   register_payload_rate,
@@ -79,8 +79,8 @@ module bbrx_config_port (
   output logic [2:0]   config_hop_lead,
   output logic [4:0]   config_mrc_shift,
   output logic [3:0]   config_soft_shift,
-  output logic [255:0] config_pattern_a,
-  output logic [255:0] config_pattern_b,
+  output logic [127:0] config_pattern_a,
+  output logic [127:0] config_pattern_b,
   output logic [255:0] config_ce_ref,
   output logic [23:0]  config_pilot_ref,
   output logic         payload_taken,
@@ -215,8 +215,8 @@ module bbrx_config_port (
       config_hop_lead     <= 3'd2;
       config_mrc_shift    <= 5'd12;
       config_soft_shift   <= 4'd4;
-      config_pattern_a    <= 256'd0;
-      config_pattern_b    <= 256'd0;
+      config_pattern_a    <= 128'd0;
+      config_pattern_b    <= 128'd0;
       config_ce_ref       <= 256'd0;
       config_pilot_ref    <= 24'd0;
     end
