@@ -1,0 +1,528 @@
+// ============================================================================
+// bbrx_control.sv   Packet sequence, symbol schedule and hop schedule
+// ============================================================================
+
+module bbrx_control (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        config_busy,
+  input  logic        config_enable,
+  input  logic        config_reduced,
+  input  logic [11:0] config_bands,
+  input  logic [3:0]  config_sync_backoff,
+  input  logic [2:0]  config_hop_lead,
+  input  logic        payload_taken,
+  input  logic        payload_late,
+  input  logic [2:0]  payload_rate,
+  input  logic [11:0] payload_length,
+  output logic        payload_latch,
+  input  logic        rate_reduced,
+  output logic        rate_request,
+  output logic        rate_switching,
+  input  logic        word_taken,
+  input  logic [20:0] word_number,
+  input  logic        peer_word_reset,
+  output logic [1:0]  band_next,
+  input  logic [1:0]  sync_state,
+  input  logic        locked,
+  input  logic        frame_sync,
+  input  logic [23:0] tau0,
+  input  logic        sync_timeout,
+  output logic        search_enable,
+  input  logic        window_busy,
+  output logic        window_start,
+  output logic [23:0] window_sample,
+  output logic [23:0] window_token,
+  input  logic        soft_block_end,
+  input  logic        soft_block_last,
+  input  logic        deint_overrun,
+  input  logic        read_side_reset,
+  output logic        packet_active,
+  output logic        packet_abort,
+  output logic [2:0]  abort_code,
+  output logic        packet_done,
+  output logic [2:0]  packet_error,
+  output logic        timing_locked,
+  output logic        raw_overrun,
+  output logic [15:0] ce_start
+);
+
+  localparam int SYMBOL = 165;
+  localparam int HEADER_FIRST = 6;
+  localparam int PAYLOAD_FIRST = 18;
+
+  localparam logic [2:0] ERROR_NONE = 3'd0;
+  localparam logic [2:0] ERROR_LATE = 3'd1;
+  localparam logic [2:0] ERROR_TIMEOUT = 3'd2;
+  localparam logic [2:0] ERROR_DEINT = 3'd3;
+  localparam logic [2:0] ERROR_DEC_RESET = 3'd5;
+  localparam logic [2:0] ERROR_AFE_RESET = 3'd6;
+
+  // ==========================================================================
+  // Packet sequence
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SWITCH,
+    SEARCH,
+    ACQUIRE,
+    LOCK,
+    BODY,
+    FINISH
+  } state_t;
+
+  state_t     state;
+  state_t     state_next;
+  logic       request_next;
+  logic       in_packet;
+  logic       peer_reset;
+  logic       abort_now;
+  logic [2:0] abort_cause;
+  logic       normal_end;
+  logic       search_stop;
+
+  assign in_packet = (state == ACQUIRE) || (state == LOCK) || (state == BODY);
+  assign peer_reset = peer_word_reset || read_side_reset;
+  assign search_stop = config_busy || (config_reduced != rate_request) || !config_enable || peer_reset;
+
+  // Errors of one cycle are ranked by code, highest first.
+  always_comb begin
+    if (peer_word_reset) begin
+      abort_cause = ERROR_AFE_RESET;
+    end else if (read_side_reset) begin
+      abort_cause = ERROR_DEC_RESET;
+    end else if (deint_overrun) begin
+      abort_cause = ERROR_DEINT;
+    end else if (sync_timeout) begin
+      abort_cause = ERROR_TIMEOUT;
+    end else begin
+      abort_cause = ERROR_LATE;
+    end
+  end
+
+  assign abort_now = in_packet && (peer_reset ||
+                                   ((state == BODY) && (deint_overrun || payload_late)) ||
+                                   (((state == ACQUIRE) || (state == LOCK)) && sync_timeout));
+  assign normal_end = (state == BODY) && soft_block_end && soft_block_last && !abort_now;
+
+  always_comb begin
+    state_next = state;
+    request_next = rate_request;
+    case (state)
+      IDLE: begin
+        if (!config_busy && !peer_reset) begin
+          if (config_reduced != rate_request) begin
+            state_next = SWITCH;
+            request_next = config_reduced;
+          end else if (config_enable) begin
+            state_next = SEARCH;
+          end
+        end
+      end
+      SWITCH: begin
+        if (rate_reduced == rate_request) begin
+          state_next = IDLE;
+        end
+      end
+      SEARCH: begin
+        if (search_stop) begin
+          state_next = IDLE;
+        end else if (sync_state != 2'd0) begin
+          state_next = ACQUIRE;
+        end
+      end
+      ACQUIRE: begin
+        if (abort_now) begin
+          state_next = FINISH;
+        end else if (locked) begin
+          state_next = LOCK;
+        end else if (sync_state == 2'd0) begin
+          state_next = SEARCH;
+        end
+      end
+      LOCK: begin
+        if (abort_now) begin
+          state_next = FINISH;
+        end else if (frame_sync) begin
+          state_next = BODY;
+        end
+      end
+      BODY: begin
+        if (abort_now || normal_end) begin
+          state_next = FINISH;
+        end
+      end
+      default: begin
+        if (!window_busy) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= IDLE;
+      rate_request <= 1'b0;
+    end else begin
+      state <= state_next;
+      rate_request <= request_next;
+    end
+  end
+
+  // ==========================================================================
+  // Packet status and events
+  // ==========================================================================
+
+  logic packet_start;
+
+  assign packet_start = (state == SEARCH) && (state_next == ACQUIRE);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      packet_active <= 1'b0;
+      search_enable <= 1'b0;
+      timing_locked <= 1'b0;
+      rate_switching <= 1'b0;
+      packet_abort <= 1'b0;
+      abort_code <= ERROR_NONE;
+      packet_done <= 1'b0;
+      packet_error <= ERROR_NONE;
+      ce_start <= '0;
+    end else begin
+      packet_active <= (state_next == ACQUIRE) || (state_next == LOCK) || (state_next == BODY);
+      search_enable <= (state_next == SEARCH) || (state_next == ACQUIRE) || (state_next == LOCK) ||
+                       (state_next == BODY);
+      timing_locked <= (state_next == LOCK) || (state_next == BODY);
+      rate_switching <= (config_reduced != rate_reduced);
+      packet_abort <= abort_now;
+      packet_done <= abort_now || normal_end;
+      if (abort_now) begin
+        abort_code <= abort_cause;
+        packet_error <= abort_cause;
+      end else if (normal_end) begin
+        packet_error <= ERROR_NONE;
+      end
+      if (packet_start) begin
+        abort_code <= ERROR_NONE;
+        ce_start <= '0;
+      end else if ((state == LOCK) && frame_sync) begin
+        ce_start <= tau0[15:0];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Word timing
+  // ==========================================================================
+
+  // The payload latch is raised in the cycle that ends at the take edge of
+  // the word, one cycle before word_taken, so it is predicted from the word
+  // cadence, which is exact because clk_66 and the core clock share edges.
+  logic [20:0] newest_word;
+  logic [3:0]  word_phase;
+  logic [3:0]  latch_phase;
+  logic [20:0] latch_previous;
+  logic        latch_done;
+
+  assign latch_phase = rate_reduced ? 4'd5 : 4'd13;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      newest_word <= '0;
+      word_phase <= '0;
+    end else if (word_taken) begin
+      newest_word <= word_number;
+      word_phase <= '0;
+    end else if (word_phase != 4'd15) begin
+      word_phase <= word_phase + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == LOCK) && frame_sync) begin
+      latch_previous <= 21'((tau0 + 24'(PAYLOAD_FIRST * SYMBOL - 8)) >> 3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || (state != BODY)) begin
+      payload_latch <= 1'b0;
+      latch_done <= 1'b0;
+    end else begin
+      payload_latch <= !latch_done && !word_taken && (word_phase == latch_phase) && (newest_word == latch_previous);
+      if (payload_latch) begin
+        latch_done <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Payload length in symbols
+  // ==========================================================================
+
+  // N_SYM = 6 * ceil((8 * LENGTH + 38) / N_IBP6S), by restoring division of
+  // 8 * LENGTH + 38 + N_IBP6S - 1, one quotient bit a cycle.
+  logic [9:0]  bits_per_block;
+  logic [9:0]  round_up;
+  logic [15:0] dividend;
+  logic [9:0]  remainder;
+  logic [10:0] trial;
+  logic [8:0]  quotient;
+  logic [4:0]  divide_step;
+  logic        dividing;
+  logic        taken_q;
+  logic        last_known;
+  logic [10:0] last_symbol;
+  logic [2:0]  rate_taken;
+
+  always_comb begin
+    case (payload_rate)
+      3'd0:    bits_per_block = 10'd100;
+      3'd1:    bits_per_block = 10'd150;
+      3'd2:    bits_per_block = 10'd200;
+      3'd3:    bits_per_block = 10'd300;
+      3'd4:    bits_per_block = 10'd375;
+      3'd5:    bits_per_block = 10'd600;
+      3'd6:    bits_per_block = 10'd750;
+      default: bits_per_block = 10'd900;
+    endcase
+  end
+
+  assign round_up = bits_per_block + 10'd37;
+  assign trial = {remainder, dividend[15]} - {1'b0, bits_per_block};
+
+  always_ff @(posedge clk) begin
+    if (reset || (state != BODY)) begin
+      taken_q <= 1'b0;
+      dividing <= 1'b0;
+      last_known <= 1'b0;
+      divide_step <= '0;
+    end else begin
+      taken_q <= payload_taken;
+      if (payload_taken && !taken_q) begin
+        dividing <= 1'b1;
+        divide_step <= '0;
+        dividend <= {1'b0, payload_length, 3'b000} + {6'd0, round_up};
+        remainder <= '0;
+        quotient <= '0;
+        rate_taken <= payload_rate;
+      end else if (dividing) begin
+        dividend <= {dividend[14:0], 1'b0};
+        if (!trial[10]) begin
+          remainder <= trial[9:0];
+          quotient <= {quotient[7:0], 1'b1};
+        end else begin
+          remainder <= {remainder[8:0], dividend[15]};
+          quotient <= {quotient[7:0], 1'b0};
+        end
+        divide_step <= divide_step + 5'd1;
+        if (divide_step == 5'd15) begin
+          dividing <= 1'b0;
+        end
+      end else if (divide_step == 5'd16) begin
+        last_symbol <= 11'(PAYLOAD_FIRST - 1) + {quotient, 2'b00} + {1'b0, quotient, 1'b0};
+        last_known <= 1'b1;
+        divide_step <= 5'd17;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Bands and word order
+  // ==========================================================================
+
+  // Word numbers wrap at 2^21, so a word is reached when the distance to it
+  // is below half the range.
+  function automatic logic word_reached(input logic [20:0] newest, input logic [20:0] target);
+    return 21'(newest - target) < 21'h100000;
+  endfunction
+
+  function automatic logic [1:0] band_of(input logic [11:0] bands, input logic [2:0] slot);
+    return bands[2*slot +: 2];
+  endfunction
+
+  function automatic logic [2:0] slot_after(input logic [2:0] slot);
+    return (slot == 3'd5) ? 3'd0 : slot + 3'd1;
+  endfunction
+
+  // ==========================================================================
+  // Hop schedule
+  // ==========================================================================
+
+  // The band changes at the antenna at h_k = 8 * floor((tau_k + 160) / 8)
+  // and afe_band leads by LEAD words, so band_next is changed right after
+  // the take of the word before floor((tau_k + 160) / 8) - LEAD.
+  typedef enum logic [1:0] {
+    HOP_PREPARE,
+    HOP_WAIT,
+    HOP_DONE
+  } hop_state_t;
+
+  hop_state_t  hop_state;
+  logic [10:0] hop_symbol;
+  logic [2:0]  hop_slot;
+  logic [23:0] hop_tau;
+  logic [20:0] hop_word;
+  logic [7:0]  hop_offset;
+  logic [1:0]  hop_band;
+  logic        hop_known;
+  logic        hop_last;
+
+  assign hop_offset = 8'd152 - {2'b00, config_hop_lead, 3'b000};
+  assign hop_known = (hop_symbol < 11'(PAYLOAD_FIRST)) || last_known;
+  assign hop_last = last_known && (hop_symbol == last_symbol);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hop_state <= HOP_DONE;
+      band_next <= '0;
+    end else if (state != BODY) begin
+      hop_state <= HOP_DONE;
+      if ((state == LOCK) && frame_sync) begin
+        hop_state <= HOP_PREPARE;
+        hop_symbol <= '0;
+        hop_slot <= '0;
+        hop_tau <= tau0;
+      end
+      band_next <= config_bands[1:0];
+    end else begin
+      case (hop_state)
+        HOP_PREPARE: begin
+          if (hop_last) begin
+            hop_state <= HOP_DONE;
+          end else if (hop_known) begin
+            if (band_of(config_bands, slot_after(hop_slot)) == band_of(config_bands, hop_slot)) begin
+              hop_symbol <= hop_symbol + 11'd1;
+              hop_slot <= slot_after(hop_slot);
+              hop_tau <= hop_tau + 24'(SYMBOL);
+            end else begin
+              hop_word <= 21'((hop_tau + 24'(hop_offset)) >> 3);
+              hop_band <= band_of(config_bands, slot_after(hop_slot));
+              hop_state <= HOP_WAIT;
+            end
+          end
+        end
+        HOP_WAIT: begin
+          if (word_taken && word_reached(word_number, hop_word)) begin
+            band_next <= hop_band;
+            hop_symbol <= hop_symbol + 11'd1;
+            hop_slot <= slot_after(hop_slot);
+            hop_tau <= hop_tau + 24'(SYMBOL);
+            hop_state <= HOP_PREPARE;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Symbol windows
+  // ==========================================================================
+
+  // Window k starts once the word holding w_k + 159 is taken and the rotator
+  // is free. A window not started by the take of the word holding
+  // w_k + 368 could not be read before its first samples are overwritten,
+  // so it is skipped and counted. The last symbol is never skipped, so that
+  // the packet still ends.
+  typedef enum logic [1:0] {
+    WINDOW_PREPARE,
+    WINDOW_AIM,
+    WINDOW_WAIT,
+    WINDOW_DONE
+  } window_state_t;
+
+  window_state_t window_state;
+  logic [10:0]   window_symbol;
+  logic [2:0]    window_slot;
+  logic [23:0]   window_tau;
+  logic [23:0]   window_first;
+  logic [20:0]   ready_word;
+  logic [20:0]   overdue_word;
+  logic [7:0]    window_cut;
+  logic          window_last;
+  logic          window_known;
+  logic          window_change;
+  logic [1:0]    window_kind;
+
+  assign window_known = (window_symbol < 11'(PAYLOAD_FIRST)) || last_known;
+  assign window_change = band_of(config_bands, slot_after(window_slot)) != band_of(config_bands, window_slot);
+
+  always_comb begin
+    if (window_symbol < 11'(HEADER_FIRST)) begin
+      window_kind = 2'd0;
+    end else if (window_symbol < 11'(PAYLOAD_FIRST)) begin
+      window_kind = 2'd1;
+    end else begin
+      window_kind = 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_state <= WINDOW_DONE;
+      window_start <= 1'b0;
+      raw_overrun <= 1'b0;
+    end else begin
+      window_start <= 1'b0;
+      raw_overrun <= 1'b0;
+      if (state != BODY) begin
+        window_state <= WINDOW_DONE;
+        if ((state == LOCK) && frame_sync) begin
+          window_state <= WINDOW_PREPARE;
+          window_symbol <= '0;
+          window_slot <= '0;
+          window_tau <= tau0;
+        end
+      end else begin
+        case (window_state)
+          WINDOW_PREPARE: begin
+            if (window_known) begin
+              window_first <= window_tau - 24'(config_sync_backoff);
+              window_last <= last_known && (window_symbol == last_symbol);
+              if ((last_known && (window_symbol == last_symbol)) || !window_change) begin
+                window_cut <= 8'd160;
+              end else begin
+                window_cut <= 8'd160 + {4'd0, config_sync_backoff} - {5'd0, window_tau[2:0]};
+              end
+              window_state <= WINDOW_AIM;
+            end
+          end
+          WINDOW_AIM: begin
+            ready_word <= 21'((window_first + 24'd159) >> 3);
+            overdue_word <= 21'((window_first + 24'd368) >> 3);
+            window_state <= WINDOW_WAIT;
+          end
+          WINDOW_WAIT: begin
+            if (word_reached(newest_word, overdue_word) && !window_last) begin
+              raw_overrun <= 1'b1;
+              window_symbol <= window_symbol + 11'd1;
+              window_slot <= slot_after(window_slot);
+              window_tau <= window_tau + 24'(SYMBOL);
+              window_state <= WINDOW_PREPARE;
+            end else if (word_reached(newest_word, ready_word) && !window_busy) begin
+              window_start <= 1'b1;
+              window_sample <= window_first;
+              window_token <= {window_symbol[7:0],
+                               window_kind,
+                               band_of(config_bands, window_slot),
+                               (window_kind == 2'd2) ? rate_taken : 3'd0,
+                               window_cut,
+                               window_last};
+              window_symbol <= window_symbol + 11'd1;
+              window_slot <= slot_after(window_slot);
+              window_tau <= window_tau + 24'(SYMBOL);
+              window_state <= window_last ? WINDOW_DONE : WINDOW_PREPARE;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+endmodule
