@@ -1,0 +1,91 @@
+# ==============================================================================
+# flow.mk   Floorplan and placement of bbrx, restarted by stamps
+# ==============================================================================
+
+BBRX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+-include $(BBRX_ROOT)/tools/tools.mk
+
+LAYOUT_DIR         ?= $(BBRX_ROOT)/build/layout
+LAYOUT_NETLIST     ?= $(BBRX_ROOT)/build/synth/bbrx.v
+LAYOUT_SDC         ?= $(BBRX_ROOT)/constraints/bbrx_full.sdc
+LAYOUT_CONFIG       = $(BBRX_ROOT)/flow/config.mk
+LAYOUT_RESULTS      = $(LAYOUT_DIR)/results/asap7/bbrx/base
+LAYOUT_STAMPS       = $(LAYOUT_DIR)/stamps
+LAYOUT_CONSTRAINTS  = $(wildcard $(BBRX_ROOT)/constraints/*.sdc $(BBRX_ROOT)/constraints/*.tcl)
+LAYOUT_PLACED_DEF   = $(LAYOUT_DIR)/bbrx_placed.def
+
+# The kit's list stops scan flops and clock gates, which the layout resizes.
+# Flops without a scan twin stay out of repair.
+LAYOUT_DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_DIR) \
+            SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
+            OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" NUM_CORES=8
+
+.PHONY: floorplan place ci-place layout-check utilization picture clean-layout
+
+floorplan: stage-2_4_floorplan_pdn
+place: stage-3_5_place_dp
+
+ci-place: stage-3_3_place_gp
+	$(FLOW_MAKE) run RUN_SCRIPT=$(BBRX_ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_3_ci_checks \
+	    CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(LAYOUT_SDC)
+
+# ------------------------------------------------------------------------------
+# Stamps
+# ------------------------------------------------------------------------------
+
+# A stage reruns when the hash of its inputs differs from its stamp. The hash
+# takes in the stamp of the stage before, so a change reruns every later stage.
+# Inputs are the stage's scripts and its section of config.mk.
+layout_config_section = awk '/^\# -+$$$$/ { rule = !rule; next } rule { title = $$$$0 } title ~ /$(1)/' $(LAYOUT_CONFIG)
+
+# $(1) stage, $(2) stage before, $(3) files, $(4) config.mk section, $(5) flow targets
+define layout_stage
+.PHONY: stage-$(1)
+stage-$(1): $(if $(2),stage-$(2))
+	@mkdir -p $(LAYOUT_STAMPS)
+	@hash=$$$$( { cat $(if $(2),$(LAYOUT_STAMPS)/$(2)) $(3) /dev/null; $(if $(4),$(call layout_config_section,$(4));) } | sha256sum | cut -c1-16 ); \
+	if [ "$$$$hash" = "$$$$(cat $(LAYOUT_STAMPS)/$(1) 2>/dev/null)" ] && [ -f $(LAYOUT_RESULTS)/$(1).odb ]; then \
+	    echo "$(1) is up to date"; \
+	else \
+	    rm -f $(LAYOUT_STAMPS)/$(1); \
+	    $(if $(filter 1_synth,$(1)),mkdir -p $(LAYOUT_RESULTS) && cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v && echo "source $(LAYOUT_SDC)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc &&) \
+	    $(FLOW_MAKE) $(5) && echo $$$$hash > $(LAYOUT_STAMPS)/$(1); \
+	fi
+endef
+
+$(eval $(call layout_stage,1_synth,,$(LAYOUT_NETLIST) $(LAYOUT_CONSTRAINTS),Design,do-1_synth))
+$(eval $(call layout_stage,2_1_floorplan,1_synth,$(BBRX_ROOT)/flow/scan_swap.tcl $(BBRX_ROOT)/flow/pins.tcl,Floorplan,do-2_1_floorplan))
+$(eval $(call layout_stage,2_2_floorplan_macro,2_1_floorplan,$(BBRX_ROOT)/flow/floorplan.tcl,,do-2_2_floorplan_macro))
+$(eval $(call layout_stage,2_3_floorplan_tapcell,2_2_floorplan_macro,,,do-2_3_floorplan_tapcell))
+$(eval $(call layout_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,$(BBRX_ROOT)/flow/pdn.tcl,,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call layout_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,,Placement,do-3_1_place_gp_skip_io))
+$(eval $(call layout_stage,3_2_place_iop,3_1_place_gp_skip_io,,,do-3_2_place_iop))
+$(eval $(call layout_stage,3_3_place_gp,3_2_place_iop,$(BBRX_ROOT)/flow/scan_stitch.tcl,,do-3_3_place_gp))
+$(eval $(call layout_stage,3_4_place_resized,3_3_place_gp,,,do-3_4_place_resized))
+$(eval $(call layout_stage,3_5_place_dp,3_4_place_resized,,,do-3_5_place_dp do-3_place do-3_place.sdc))
+
+# ------------------------------------------------------------------------------
+# Checks and picture
+# ------------------------------------------------------------------------------
+
+$(LAYOUT_PLACED_DEF): stage-3_5_place_dp
+	$(FLOW_MAKE) run RUN_SCRIPT=$(BBRX_ROOT)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_place_def \
+	    DEF_ODB=3_place.odb DEF_OUT=$@
+
+layout-check: $(LAYOUT_PLACED_DEF)
+	python3 $(BBRX_ROOT)/flow/check_floorplan.py --config $(LAYOUT_CONFIG) --def $(LAYOUT_PLACED_DEF)
+
+# Utilization of any placed or routed DEF, such as UTILIZATION_DEF=6_final.def
+UTILIZATION_DEF ?= $(LAYOUT_PLACED_DEF)
+utilization: $(UTILIZATION_DEF)
+	python3 $(BBRX_ROOT)/flow/check_floorplan.py --config $(LAYOUT_CONFIG) --def $(UTILIZATION_DEF) --utilization-only
+
+picture: $(LAYOUT_PLACED_DEF)
+	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen DEF_IN=$(LAYOUT_PLACED_DEF) IMAGE_OUT=$(LAYOUT_DIR)/bbrx_placed.png \
+	    openroad -no_init -gui -exit $(BBRX_ROOT)/flow/picture.tcl
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR)
