@@ -263,7 +263,13 @@ module bbrx_cfo_estimator (
   logic [63:0]  old_samples;
   logic [1:0]   head_position;
 
-  assign head_word = fifo_word[fifo_read];
+  always_comb begin
+    case (fifo_read)
+      2'd1:    head_word = fifo_word[1];
+      2'd2:    head_word = fifo_word[2];
+      default: head_word = fifo_word[0];
+    endcase
+  end
   assign head_position = window_begin ? old_start[1:0] : old_position;
   assign fifo_pop = window_sample && ((head_position == 2'd3) || window_close);
 
@@ -282,8 +288,10 @@ module bbrx_cfo_estimator (
   end
 
   always_ff @(posedge clk) begin
-    if (land_q2) begin
-      fifo_word[fifo_write] <= raw_read_data;
+    for (int e = 0; e < FIFO_DEPTH; e++) begin
+      if (land_q2 && (fifo_write == 2'(e))) begin
+        fifo_word[e] <= raw_read_data;
+      end
     end
   end
 

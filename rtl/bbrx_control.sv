@@ -263,7 +263,8 @@ module bbrx_control (
   // ==========================================================================
 
   // N_SYM = 6 * ceil((8 * LENGTH + 38) / N_IBP6S), by restoring division of
-  // 8 * LENGTH + 38 + N_IBP6S - 1, one quotient bit a cycle.
+  // 8 * LENGTH + 38 + N_IBP6S - 1, one quotient bit a cycle. The last body
+  // symbol 17 + N_SYM is odd, so only its upper ten bits are kept.
   logic [9:0]  bits_per_block;
   logic [9:0]  round_up;
   logic [15:0] dividend;
@@ -274,7 +275,7 @@ module bbrx_control (
   logic        dividing;
   logic        taken_q;
   logic        last_known;
-  logic [10:0] last_symbol;
+  logic [9:0]  last_half;
   logic [2:0]  rate_taken;
 
   always_comb begin
@@ -322,7 +323,7 @@ module bbrx_control (
           dividing <= 1'b0;
         end
       end else if (divide_step == 5'd16) begin
-        last_symbol <= 11'(PAYLOAD_FIRST - 1) + {quotient, 2'b00} + {1'b0, quotient, 1'b0};
+        last_half <= 10'((PAYLOAD_FIRST - 1) / 2) + {1'b0, quotient} + {quotient, 1'b0};
         last_known <= 1'b1;
         divide_step <= 5'd17;
       end
@@ -340,7 +341,14 @@ module bbrx_control (
   endfunction
 
   function automatic logic [1:0] band_of(input logic [11:0] bands, input logic [2:0] slot);
-    return bands[2*slot +: 2];
+    case (slot)
+      3'd1:    return bands[3:2];
+      3'd2:    return bands[5:4];
+      3'd3:    return bands[7:6];
+      3'd4:    return bands[9:8];
+      3'd5:    return bands[11:10];
+      default: return bands[1:0];
+    endcase
   endfunction
 
   function automatic logic [2:0] slot_after(input logic [2:0] slot);
@@ -372,7 +380,7 @@ module bbrx_control (
 
   assign hop_offset = 8'd152 - {2'b00, config_hop_lead, 3'b000};
   assign hop_known = (hop_symbol < 11'(PAYLOAD_FIRST)) || last_known;
-  assign hop_last = last_known && (hop_symbol == last_symbol);
+  assign hop_last = last_known && hop_symbol[0] && (hop_symbol[10:1] == last_half);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -447,8 +455,10 @@ module bbrx_control (
   logic          window_known;
   logic          window_change;
   logic [1:0]    window_kind;
+  logic          window_is_last;
 
   assign window_known = (window_symbol < 11'(PAYLOAD_FIRST)) || last_known;
+  assign window_is_last = last_known && window_symbol[0] && (window_symbol[10:1] == last_half);
   assign window_change = band_of(config_bands, slot_after(window_slot)) != band_of(config_bands, window_slot);
 
   always_comb begin
@@ -482,8 +492,8 @@ module bbrx_control (
           WINDOW_PREPARE: begin
             if (window_known) begin
               window_first <= window_tau - 24'(config_sync_backoff);
-              window_last <= last_known && (window_symbol == last_symbol);
-              if ((last_known && (window_symbol == last_symbol)) || !window_change) begin
+              window_last <= window_is_last;
+              if (window_is_last || !window_change) begin
                 window_cut <= 8'd160;
               end else begin
                 window_cut <= 8'd160 + {4'd0, config_sync_backoff} - {5'd0, window_tau[2:0]};

@@ -14,7 +14,7 @@ module bbrx_cordic #(
   output logic [15:0]             angle
 );
 
-  localparam int SHIFT_WIDTH = $clog2(WIDTH + 1);
+  localparam int SHIFT_WIDTH = $clog2(WIDTH - 13);
   localparam int ROTATE_WIDTH = 18;
   localparam int ITERATIONS = 14;
 
