@@ -117,7 +117,10 @@ sums ``|I| + |Q|`` over blocks of 256 samples and compares the sum divided by
 256 (the mean magnitude, ``sum >> 8``) with ``AGC.HIGH`` and ``AGC.LOW``.
 Above HIGH the gain code falls by one, below LOW it rises by one, within 0 to
 63. The code returns to ``AGC.INIT`` at reset and when a packet ends, and is
-frozen from the trigger to the end of the packet.
+frozen from the trigger to the end of the packet. Blocks are aligned to the
+sample numbers (samples ``256m`` to ``256m + 255``). A block whose last sample
+falls within a packet changes no code, and a search that restarts after a
+failed confirmation (2.2) is not a packet end.
 
 2.2 Packet synchronizer
 -----------------------
@@ -130,12 +133,20 @@ for a set bit). At each lag ``n`` and active branch ``b``::
     M_b(n) = |Re C_b(n)| + |Im C_b(n)|                  (17 bits)
     E_b(n) = sum over k of |Re x_b[n-127+k]| + |Im x_b[n-127+k]|
     M(n)   = sum over active b of M_b(n),  E(n) alike
-    trigger(n) = 16 * M(n) >= SYNC.RATIO * E(n)
+    trigger(n) = 16 * M(n) >= SYNC.RATIO * E(n)  and  E(n) > 0
 
 The pair pre-adders form ``x[m] + x[m+1]`` and ``x[m] - x[m+1]`` once per
 branch, and each correlator adds 64 of them with the signs of the pattern
-pair, which gives the same sum. Lags before the window has filled with
-samples of the current search do not trigger.
+pair, which gives the same sum. The condition ``E(n) > 0`` keeps an all-zero
+input (a converter in reset) from triggering.
+
+A search starts at reset, when ENABLE is set, after a rate change and when a
+packet ends, and only a lag whose whole window lies at or after the sample at
+which the search started can trigger. A packet that ends normally ends after
+the window of its last payload symbol (sample ``w_k + 160``), one that ends
+with LATE after its payload latch word (2.8), and one that ends with TIMEOUT
+after the lag of its last test. A search that restarts after a failed
+confirmation keeps its window.
 
 The search runs as follows, with all symbol numbers counted from the peak
 symbol (symbol 0):
@@ -150,7 +161,18 @@ symbol (symbol 0):
    ``F_j = sum over b of Re(C_b(P+165j) * conj(C_b(P+165(j-D))))``. The
    first ``j`` with ``F_j < 0`` is the first frame sync symbol ``j_fs``. If no
    such ``j`` appears by ``j = CONFIRM + SYNC.TIMEOUT``, the packet ends with
-   error TIMEOUT.
+   error TIMEOUT at that lag.
+
+Codes 3 and 4 send the bands in pairs (bands 1 1 2 2 3 3), and their distance
+is 1, so only every second test compares two symbols of one band. The other
+tests compare two bands whose channels are unrelated, and their sign is
+random. When ``D`` is 1 and ``TFC.BANDS`` holds more than one band, the test
+therefore keeps the sums ``R_0`` and ``R_1`` of the earlier values of ``F_j``
+for even and odd ``j``, and ``j`` is the frame sync symbol only when
+``F_j < 0`` and ``R_(j mod 2) > R_(1 - j mod 2)``, both sums taken before
+``F_j`` is added. The first frame sync symbol always lies at code position 3,
+paired with position 2, so every packet sync symbol of its parity adds a
+large positive value to the right sum, while the other sum wanders.
 
 Symbol ``j`` starts at sample ``P - 127 + 165j``, so channel estimation
 symbol 0 starts at ``tau_0 = P - 127 + 165 * (j_fs + 3)``, and symbol ``k`` of
@@ -159,14 +181,25 @@ payload symbols from 18) starts at ``tau_k = tau_0 + 165k``. Its window
 starts ``SYNC.BACKOFF`` samples earlier, at ``w_k = tau_k - BACKOFF``.
 
 With ``CORRELATORS`` at four or more every lag of every active branch is
-evaluated. Correlators beyond four evaluate the second pattern
-(``PATTERN_B``) the same way, and the pattern whose trigger comes first (A on
-a tie) is used for the rest of the packet. With two or three correlators the
-lags are covered in two passes: branches 0 and 1 are evaluated in the symbol
-periods (165 lags) where ``floor(n / 165)`` is even and branches 2 and 3 where
-it is odd, at full rate, and at reduced rate even lags in one pass and odd
-lags in the other. The metric then sums only the branches or lags of the
-current pass, so acquisition needs twice the preamble.
+evaluated. Correlators beyond four search the second pattern (``PATTERN_B``)
+by the same rules, as if ``CORRELATORS - 4`` correlators were fitted for it,
+so it is searched in two passes with six or seven and not at all with five.
+The pattern whose trigger comes first (A on a tie) is used for the rest of
+the packet.
+
+With two or three correlators the lags are covered in two passes, so
+acquisition needs twice the preamble. At full rate branches 0 and 1 are
+evaluated at lags where ``floor(n / 165)`` is even and branches 2 and 3 where
+it is odd. At reduced rate both branches are evaluated at lags where
+``n mod 2`` equals ``floor(n / 330) mod 2``. The reduced-rate pass lasts two
+symbols because with one symbol the parity of ``n`` and of ``floor(n / 165)``
+change together from ``P`` to ``P + 165j``, so a peak on a lag of the wrong
+parity would never be evaluated. ``M(n)`` and ``E(n)`` sum only the evaluated
+branches. From the trigger on, the pass of ``n0`` is kept until the search
+restarts or the packet ends. At full rate its two branches are then evaluated
+at every lag. At reduced rate the peak window evaluates only lags of the
+parity of ``n0``, so ``P`` may lie one sample from the true peak, which the
+backoff absorbs, while the lags ``P + 165j`` are always evaluated.
 
 2.3 Carrier offset estimator
 ----------------------------
@@ -181,8 +214,13 @@ symbol::
 The older sample is read from the raw sample buffer. At frame sync the angle
 ``theta = cordic(Z)`` (2.9) gives the step ``delta = (theta * R_D) >>> 8`` in
 units of ``2^-24`` turn per sample, with ``R_1 = 397``, ``R_2 = 199`` and
-``R_3 = 132`` (``round(2^16 / (165 D))``). ``delta`` is zero if no symbol was
-accumulated, and is reported in the ``CFO`` register.
+``R_3 = 132`` (``round(2^16 / (165 D))``). ``theta`` is read as a signed
+16-bit value, so that ``delta`` carries the sign of the offset. ``delta`` is
+zero if no symbol was accumulated, and is reported in the ``CFO`` register.
+
+With a paired code (2.2) ``Z`` is kept as two accumulators by the parity of
+``j``, and the one of the parity of ``j_fs`` is used, because the symbols of
+the other parity are compared with a symbol of another band.
 
 2.4 Rotator and overlap-add
 ---------------------------
@@ -201,7 +239,10 @@ mod 512`` and the products::
 The suffix is then added onto the start of the symbol:
 ``u[i] = y[i] + y[i+128]`` for ``i < 32`` and ``i + 128 < c_k``, otherwise
 ``u[i] = y[i]``. ``c_k`` is the cut (2.8): suffix samples taken after the
-band has switched are left out. ``u`` is 13 bits signed. Three complex
+band has switched are left out. ``u`` is 13 bits signed, and its magnitude
+never exceeds 2,897 (the sum of two samples of magnitude 181 at most, each
+turned with a gain of 8191/1024), so no stage of the FFT overflows its width
+and the saturations of 2.5 never act on rotator output. Three complex
 multipliers rotate 2.5 samples a cycle, so a branch symbol takes 64 cycles.
 
 2.5 FFT
@@ -258,7 +299,7 @@ It combines the 12 pilots first. With ``r_p`` from ``PILOT_REF``::
     A   = sum over p of P_p
     Q_p = P_p >>> 2
     B   = sum over p = 0..10 of Q_(p+1) * conj(Q_p)
-    thetaA = cordic(A),  thetaS = cordic(B)
+    thetaA = cordic(A),  thetaS = cordic(B)   (thetaS read as signed 16 bits)
 
 Data tone ``i`` on subcarrier ``t`` is then turned back by the phase
 ``phi_t = (thetaA + ((t * thetaS * 6554) >>> 16)) mod 2^16``, which removes
@@ -292,7 +333,9 @@ with FDS, at ``c(q) = 2 * (99 - floor(q / 2)) + (q mod 2)``, in physical
 symbol ``j`` (no TDS) or in both physical symbols ``2j`` and ``2j + 1``
 (TDS). It then inverts the interleaving of 1.3 and sends ``U[0]`` to
 ``U[N_CBP6S - 1]`` to the decoder, 16 values a word. Each block needs 1,200
-reads, one a cycle on ``clk_1056``, against 1,980 cycles per block.
+reads, one a cycle on ``clk_1056``, against 1,980 cycles per block. A packet
+that ends early drops the block that is being written, so a packet that ends
+with LATE sends only the first header block.
 
 2.8 Hop schedule
 ----------------
@@ -305,7 +348,17 @@ the new band ``HOP.LEAD`` words earlier, at the ``clk_66`` edge that captures
 the word holding sample ``h_k - 8 * LEAD``, to cover the converter's delay.
 Suffix samples from ``h_k`` on belong to the next band, so the cut of symbol
 ``k`` is ``c_k = h_k - w_k``, and ``c_k = 160`` where the band does not change.
-After the packet ``afe_band`` returns to ``BANDS[0]``.
+
+After the last payload symbol ``afe_band`` returns to ``BANDS[0]`` by the same
+rule, as if the next symbol were in ``BANDS[0]``, so the last symbol is cut
+too when its band is not ``BANDS[0]``. A packet that ends early returns
+``afe_band`` to ``BANDS[0]`` at the capture edge of the word after the one
+whose taking ended it. A packet that ends with LATE never needs this, because
+payload symbol 0 lies at code position 0.
+
+The payload latch word (BBRX Interface Specification, section 4.3) is the
+converter word that holds ``w_18``, the first sample of the window of payload
+symbol 0, and the latch edge is the edge at which the core takes it.
 
 2.9 CORDIC
 ----------
