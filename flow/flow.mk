@@ -23,7 +23,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
             OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" NUM_CORES=8
 
-.PHONY: floorplan place ci-place layout-check utilization picture clean-layout
+.PHONY: floorplan place ci-place place-report layout-check utilization picture clean-layout
 
 floorplan: stage-2_4_floorplan_pdn
 place: stage-3_5_place_dp
@@ -56,7 +56,7 @@ stage-$(1): $(if $(2),stage-$(2))
 	fi
 endef
 
-$(eval $(call layout_stage,1_synth,,$(LAYOUT_NETLIST) $(LAYOUT_CONSTRAINTS),Design,do-1_synth))
+$(eval $(call layout_stage,1_synth,,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CONSTRAINTS),Design,do-1_synth))
 $(eval $(call layout_stage,2_1_floorplan,1_synth,$(BBRX_ROOT)/flow/scan_swap.tcl $(BBRX_ROOT)/flow/pins.tcl,Floorplan,do-2_1_floorplan))
 $(eval $(call layout_stage,2_2_floorplan_macro,2_1_floorplan,$(BBRX_ROOT)/flow/floorplan.tcl,,do-2_2_floorplan_macro))
 $(eval $(call layout_stage,2_3_floorplan_tapcell,2_2_floorplan_macro,,,do-2_3_floorplan_tapcell))
@@ -75,7 +75,12 @@ $(LAYOUT_PLACED_DEF): stage-3_5_place_dp
 	$(FLOW_MAKE) run RUN_SCRIPT=$(BBRX_ROOT)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_place_def \
 	    DEF_ODB=3_place.odb DEF_OUT=$@
 
+place-report: stage-3_5_place_dp
+	$(FLOW_MAKE) run RUN_SCRIPT=$(BBRX_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+
+# The check first shows that it still fails on broken layouts.
 layout-check: $(LAYOUT_PLACED_DEF)
+	python3 $(BBRX_ROOT)/tests/test_check_floorplan.py
 	python3 $(BBRX_ROOT)/flow/check_floorplan.py --config $(LAYOUT_CONFIG) --def $(LAYOUT_PLACED_DEF)
 
 # Utilization of any placed or routed DEF, such as UTILIZATION_DEF=6_final.def
