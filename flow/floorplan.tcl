@@ -136,8 +136,8 @@ place_column $raw 14.0 $middle MY
 set stage [find_macros fakeram7_64x28 stage_ram 4]
 set stage_centre [expr {(84.0 + 130.0) / 2.0}]
 set stage_width  [macro_width [lindex $stage 0]]
-set west_x [expr {$stage_centre - $::channel / 2.0 - $stage_width}]
-set east_x [expr {$stage_centre + $::channel / 2.0}]
+set west_x [expr {$stage_centre - $stage_width}]
+set east_x $stage_centre
 place_column [lrange $stage 0 1] $west_x $middle R0
 place_column [lrange $stage 2 3] $east_x $middle MY
 block_box [box_around $stage]
