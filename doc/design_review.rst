@@ -11,8 +11,9 @@ it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row below gives the failing case, its severity, the fix (or the
 reason for none) and the test or run that covers it. Rows R1 to R11 and C1 to
-C2 come from the first review of the plan, and rows S1 to S6 from a second
-review of the plan against the requirements. The status of each covering test
+C2 come from the first review of the plan, rows S1 to S6 from a second
+review of the plan against the requirements, and rows S7 to S9 from writing
+the reference model. The status of each covering test
 is kept in the README.
 
 1. Findings
@@ -83,6 +84,15 @@ S5   An asynchronous reset assertion can change a crossing flag   serious    Res
 S6   A packet that ended early left the decoder stream without    serious    An offered word is held until taken, then one word with     bench runs ``deadline`` and
      an end, and a core reset could withdraw an offered word.                ``dec_last`` and ``dec_error`` follows. This logic is in    ``resets``
                                                                              the read domain and survives a core reset.
+S7   With a real converter that follows ``afe_band``, symbols of  serious    Not built. Confirmation, frame sync and the offset          open (README); the bench's
+     hopping codes sent in other bands never arrive before                   estimator must use only symbols of the band held during     converter model delivers every
+     frame sync, while the confirmation tests every symbol.                  acquisition (every D-th symbol, pairs for codes 3 and 4).   band and cannot show it
+S8   The dual-carrier demapper's fixed weights (2 and 1) leave    moderate   Not built. Weighting each tone by the other tone's gain     open (README); the bench compares
+     an error floor when the two tones' channel gains differ by              from the spare channel-estimate words removes the floor.    with the model, which has the same
+     more than six times.                                                                                                                weights
+S9   ``PILOT_REF`` is fixed for the packet, while ECMA-368 turns  moderate   Not built. A per-symbol polarity sequence for the pilots    open (README)
+     the pilot polarity per symbol with a pseudo-random                      is needed before interoperation.
+     sequence.
 ===  ===========================================================  =========  ==========================================================  ==================================
 
 2. Checked and Found Sound
