@@ -21,8 +21,12 @@ module bbrx_control (
   output logic        rate_switching,
   input  logic        word_taken,
   input  logic [20:0] word_number,
+  input  logic        sample_valid,
+  input  logic [23:0] sample_number,
   input  logic        peer_word_reset,
   output logic [1:0]  band_next,
+  output logic        packet_receiving,
+  output logic        packet_end,
   input  logic [1:0]  sync_state,
   input  logic        locked,
   input  logic        frame_sync,
@@ -37,6 +41,8 @@ module bbrx_control (
   input  logic        soft_block_last,
   input  logic        deint_overrun,
   input  logic        read_side_reset,
+  input  logic [23:0] delta,
+  input  logic        delta_valid,
   output logic        packet_active,
   output logic        packet_abort,
   output logic [2:0]  abort_code,
@@ -44,10 +50,12 @@ module bbrx_control (
   output logic [2:0]  packet_error,
   output logic        timing_locked,
   output logic        raw_overrun,
-  output logic [15:0] ce_start
+  output logic [15:0] ce_start,
+  output logic [23:0] cfo_step
 );
 
   localparam int SYMBOL = 165;
+  localparam int WINDOW = 160;
   localparam int HEADER_FIRST = 6;
   localparam int PAYLOAD_FIRST = 18;
 
@@ -59,9 +67,45 @@ module bbrx_control (
   localparam logic [2:0] ERROR_AFE_RESET = 3'd6;
 
   // ==========================================================================
+  // Word and sample order
+  // ==========================================================================
+
+  // Word and sample numbers wrap, so a number is reached when the distance
+  // to it is below half the range.
+  function automatic logic word_reached(input logic [20:0] newest, input logic [20:0] target);
+    return 21'(newest - target) < 21'h100000;
+  endfunction
+
+  function automatic logic sample_reached(input logic [23:0] newest, input logic [23:0] target);
+    return 24'(newest - target) < 24'h800000;
+  endfunction
+
+  function automatic logic [1:0] band_of(input logic [11:0] bands, input logic [2:0] slot);
+    case (slot)
+      3'd1:    return bands[3:2];
+      3'd2:    return bands[5:4];
+      3'd3:    return bands[7:6];
+      3'd4:    return bands[9:8];
+      3'd5:    return bands[11:10];
+      default: return bands[1:0];
+    endcase
+  endfunction
+
+  function automatic logic [2:0] slot_after(input logic [2:0] slot);
+    return (slot == 3'd5) ? 3'd0 : slot + 3'd1;
+  endfunction
+
+  // ==========================================================================
   // Packet sequence
   // ==========================================================================
 
+  // The search restarts at the packet's end sample while the back end still
+  // works on the last symbols, so a packet stays in progress (draining) until
+  // its last block is written, and the next one may already be acquired.
+  // packet_active drops for the cycle in which a packet ends even then, so
+  // that the payload request logic starts afresh. A configuration copy that
+  // waits at that point wins over the packet being acquired, whose search
+  // restarts after the copy.
   typedef enum logic [2:0] {
     IDLE,
     SWITCH,
@@ -69,22 +113,35 @@ module bbrx_control (
     ACQUIRE,
     LOCK,
     BODY,
+    RESTART,
     FINISH
   } state_t;
 
-  state_t     state;
-  state_t     state_next;
-  logic       request_next;
-  logic       in_packet;
-  logic       peer_reset;
-  logic       abort_now;
-  logic [2:0] abort_cause;
-  logic       normal_end;
-  logic       search_stop;
+  state_t      state;
+  state_t      state_next;
+  logic        request_next;
+  logic        acquiring;
+  logic        draining;
+  logic        draining_next;
+  logic        in_packet;
+  logic        peer_reset;
+  logic        search_stop;
+  logic        abort_now;
+  logic [2:0]  abort_cause;
+  logic        normal_end;
+  logic        packet_start;
+  logic        last_known;
+  logic [23:0] end_sample;
+  logic [23:0] latch_end_sample;
+  logic [23:0] restart_sample;
+  logic [23:0] restart_target;
+  logic        restart_now;
 
-  assign in_packet = (state == ACQUIRE) || (state == LOCK) || (state == BODY);
+  assign acquiring = (state == ACQUIRE) || (state == LOCK) || (state == BODY);
+  assign in_packet = acquiring || draining;
   assign peer_reset = peer_word_reset || read_side_reset;
   assign search_stop = config_busy || (config_reduced != rate_request) || !config_enable || peer_reset;
+  assign packet_start = (state == SEARCH) && (state_next == ACQUIRE);
 
   // Errors of one cycle are ranked by code, highest first.
   always_comb begin
@@ -101,10 +158,17 @@ module bbrx_control (
     end
   end
 
-  assign abort_now = in_packet && (peer_reset ||
-                                   ((state == BODY) && (deint_overrun || payload_late)) ||
-                                   (((state == ACQUIRE) || (state == LOCK)) && sync_timeout));
-  assign normal_end = (state == BODY) && soft_block_end && soft_block_last && !abort_now;
+  assign abort_now = (in_packet && peer_reset) ||
+                     (draining && (deint_overrun || payload_late)) ||
+                     (((state == ACQUIRE) || (state == LOCK)) && sync_timeout);
+  assign normal_end = draining && soft_block_end && soft_block_last && !abort_now;
+  assign draining_next = (draining || ((state == LOCK) && frame_sync)) && !abort_now && !normal_end;
+
+  // The synchronizer counts a sample into the new search when search_enable
+  // was high in the cycle before it, so the rise is timed from the sample
+  // before the end sample, or the one before that at one sample a cycle.
+  assign restart_target = restart_sample - (rate_reduced ? 24'd2 : 24'd1);
+  assign restart_now = sample_valid && sample_reached(sample_number, restart_target);
 
   always_comb begin
     state_next = state;
@@ -113,8 +177,10 @@ module bbrx_control (
       IDLE: begin
         if (!config_busy && !peer_reset) begin
           if (config_reduced != rate_request) begin
-            state_next = SWITCH;
-            request_next = config_reduced;
+            if (!draining) begin
+              state_next = SWITCH;
+              request_next = config_reduced;
+            end
           end else if (config_enable) begin
             state_next = SEARCH;
           end
@@ -135,6 +201,8 @@ module bbrx_control (
       ACQUIRE: begin
         if (abort_now) begin
           state_next = FINISH;
+        end else if (normal_end && config_busy) begin
+          state_next = IDLE;
         end else if (locked) begin
           state_next = LOCK;
         end else if (sync_state == 2'd0) begin
@@ -144,13 +212,24 @@ module bbrx_control (
       LOCK: begin
         if (abort_now) begin
           state_next = FINISH;
+        end else if (normal_end && config_busy) begin
+          state_next = IDLE;
         end else if (frame_sync) begin
           state_next = BODY;
         end
       end
       BODY: begin
-        if (abort_now || normal_end) begin
+        if (abort_now) begin
+          state_next = (abort_cause == ERROR_LATE) ? RESTART : FINISH;
+        end else if (last_known) begin
+          state_next = RESTART;
+        end
+      end
+      RESTART: begin
+        if (abort_now) begin
           state_next = FINISH;
+        end else if (restart_now) begin
+          state_next = search_stop ? IDLE : SEARCH;
         end
       end
       default: begin
@@ -165,9 +244,19 @@ module bbrx_control (
     if (reset) begin
       state <= IDLE;
       rate_request <= 1'b0;
+      draining <= 1'b0;
     end else begin
       state <= state_next;
       rate_request <= request_next;
+      draining <= draining_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == BODY) && abort_now) begin
+      restart_sample <= latch_end_sample;
+    end else if ((state == BODY) && last_known) begin
+      restart_sample <= end_sample;
     end
   end
 
@@ -175,9 +264,11 @@ module bbrx_control (
   // Packet status and events
   // ==========================================================================
 
-  logic packet_start;
+  logic        end_pending;
+  logic        end_reached;
+  logic        cfo_loaded;
 
-  assign packet_start = (state == SEARCH) && (state_next == ACQUIRE);
+  assign end_reached = end_pending && sample_valid && sample_reached(sample_number, restart_sample - 24'd1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -189,9 +280,12 @@ module bbrx_control (
       abort_code <= ERROR_NONE;
       packet_done <= 1'b0;
       packet_error <= ERROR_NONE;
-      ce_start <= '0;
+      packet_receiving <= 1'b0;
+      packet_end <= 1'b0;
+      end_pending <= 1'b0;
     end else begin
-      packet_active <= (state_next == ACQUIRE) || (state_next == LOCK) || (state_next == BODY);
+      packet_active <= ((state_next == ACQUIRE) || (state_next == LOCK) || (state_next == BODY) || draining_next) &&
+                       !abort_now && !normal_end;
       search_enable <= (state_next == SEARCH) || (state_next == ACQUIRE) || (state_next == LOCK) ||
                        (state_next == BODY);
       timing_locked <= (state_next == LOCK) || (state_next == BODY);
@@ -203,30 +297,59 @@ module bbrx_control (
         packet_error <= abort_cause;
       end else if (normal_end) begin
         packet_error <= ERROR_NONE;
-      end
-      if (packet_start) begin
+      end else if (packet_start) begin
         abort_code <= ERROR_NONE;
-        ce_start <= '0;
-      end else if ((state == LOCK) && frame_sync) begin
-        ce_start <= tau0[15:0];
+      end
+
+      // The packet's samples end at its end sample, or at once for an error
+      // other than LATE.
+      packet_end <= (packet_receiving && abort_now && (abort_cause != ERROR_LATE)) || end_reached;
+      if ((packet_receiving && abort_now && (abort_cause != ERROR_LATE)) || end_reached) begin
+        packet_receiving <= 1'b0;
+        end_pending <= 1'b0;
+      end else if (packet_start) begin
+        packet_receiving <= 1'b1;
+      end else if (((state == ACQUIRE) || (state == LOCK)) && ((state_next == SEARCH) || (state_next == IDLE))) begin
+        packet_receiving <= 1'b0;
+      end else if ((state == BODY) && (state_next == RESTART)) begin
+        end_pending <= 1'b1;
       end
     end
   end
 
+  // TIMING and CFO describe the packet that ends, and read 0 for one that
+  // ended before frame sync or before its step was estimated.
+  always_ff @(posedge clk) begin
+    if (reset || packet_done) begin
+      ce_start <= '0;
+      cfo_step <= '0;
+      cfo_loaded <= 1'b0;
+    end else if ((state == LOCK) && frame_sync) begin
+      ce_start <= tau0[15:0];
+      cfo_loaded <= 1'b0;
+    end else if (draining && delta_valid && !cfo_loaded) begin
+      cfo_step <= delta;
+      cfo_loaded <= 1'b1;
+    end
+  end
+
   // ==========================================================================
-  // Word timing
+  // Word timing and payload latch
   // ==========================================================================
 
-  // The payload latch is raised in the cycle that ends at the take edge of
-  // the word, one cycle before word_taken, so it is predicted from the word
-  // cadence, which is exact because clk_66 and the core clock share edges.
+  // The latch is raised in the cycle that ends at the take edge of the
+  // latch word, one cycle before its word_taken, so it is predicted from the
+  // word cadence, which is exact because clk_66 and the core clock share
+  // edges.
   logic [20:0] newest_word;
   logic [3:0]  word_phase;
   logic [3:0]  latch_phase;
+  logic [23:0] tau0_held;
   logic [20:0] latch_previous;
   logic        latch_done;
 
   assign latch_phase = rate_reduced ? 4'd5 : 4'd13;
+  assign latch_end_sample = {latch_previous + 21'd2, 3'b000};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -242,12 +365,13 @@ module bbrx_control (
 
   always_ff @(posedge clk) begin
     if ((state == LOCK) && frame_sync) begin
-      latch_previous <= 21'((tau0 + 24'(PAYLOAD_FIRST * SYMBOL - 8)) >> 3);
+      tau0_held <= tau0;
+      latch_previous <= 21'((tau0 + 24'(PAYLOAD_FIRST * SYMBOL - 8) - 24'(config_sync_backoff)) >> 3);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset || (state != BODY)) begin
+    if (reset || !draining) begin
       payload_latch <= 1'b0;
       latch_done <= 1'b0;
     end else begin
@@ -264,7 +388,9 @@ module bbrx_control (
 
   // N_SYM = 6 * ceil((8 * LENGTH + 38) / N_IBP6S), by restoring division of
   // 8 * LENGTH + 38 + N_IBP6S - 1, one quotient bit a cycle. The last body
-  // symbol 17 + N_SYM is odd, so only its upper ten bits are kept.
+  // symbol 17 + N_SYM is odd, so only its upper ten bits are kept. The end
+  // sample w_last + 160 is tau_0 + 2965 - BACKOFF + 990 * quotient, formed
+  // as 1024q - 32q - 2q.
   logic [9:0]  bits_per_block;
   logic [9:0]  round_up;
   logic [15:0] dividend;
@@ -274,9 +400,9 @@ module bbrx_control (
   logic [4:0]  divide_step;
   logic        dividing;
   logic        taken_q;
-  logic        last_known;
   logic [9:0]  last_half;
   logic [2:0]  rate_taken;
+  logic [19:0] end_offset;
 
   always_comb begin
     case (payload_rate)
@@ -295,7 +421,7 @@ module bbrx_control (
   assign trial = {remainder, dividend[15]} - {1'b0, bits_per_block};
 
   always_ff @(posedge clk) begin
-    if (reset || (state != BODY)) begin
+    if (reset || !draining) begin
       taken_q <= 1'b0;
       dividing <= 1'b0;
       last_known <= 1'b0;
@@ -324,36 +450,20 @@ module bbrx_control (
         end
       end else if (divide_step == 5'd16) begin
         last_half <= 10'((PAYLOAD_FIRST - 1) / 2) + {1'b0, quotient} + {quotient, 1'b0};
-        last_known <= 1'b1;
+        end_offset <= {1'b0, quotient, 10'd0} - {6'd0, quotient, 5'd0};
         divide_step <= 5'd17;
+      end else if (divide_step == 5'd17) begin
+        end_offset <= end_offset - {10'd0, quotient, 1'b0};
+        divide_step <= 5'd18;
+      end else if (divide_step == 5'd18) begin
+        end_sample <= tau0_held + 24'(end_offset) + 24'((PAYLOAD_FIRST - 1) * SYMBOL + WINDOW) -
+                      24'(config_sync_backoff);
+        divide_step <= 5'd19;
+      end else if (divide_step == 5'd19) begin
+        last_known <= 1'b1;
       end
     end
   end
-
-  // ==========================================================================
-  // Bands and word order
-  // ==========================================================================
-
-  // Word numbers wrap at 2^21, so a word is reached when the distance to it
-  // is below half the range.
-  function automatic logic word_reached(input logic [20:0] newest, input logic [20:0] target);
-    return 21'(newest - target) < 21'h100000;
-  endfunction
-
-  function automatic logic [1:0] band_of(input logic [11:0] bands, input logic [2:0] slot);
-    case (slot)
-      3'd1:    return bands[3:2];
-      3'd2:    return bands[5:4];
-      3'd3:    return bands[7:6];
-      3'd4:    return bands[9:8];
-      3'd5:    return bands[11:10];
-      default: return bands[1:0];
-    endcase
-  endfunction
-
-  function automatic logic [2:0] slot_after(input logic [2:0] slot);
-    return (slot == 3'd5) ? 3'd0 : slot + 3'd1;
-  endfunction
 
   // ==========================================================================
   // Hop schedule
@@ -361,7 +471,8 @@ module bbrx_control (
 
   // The band changes at the antenna at h_k = 8 * floor((tau_k + 160) / 8)
   // and afe_band leads by LEAD words, so band_next is changed right after
-  // the take of the word before floor((tau_k + 160) / 8) - LEAD.
+  // the take of the word before floor((tau_k + 160) / 8) - LEAD. After the
+  // last symbol the following band is BANDS[0], as for any symbol 6m + 5.
   typedef enum logic [1:0] {
     HOP_PREPARE,
     HOP_WAIT,
@@ -375,32 +486,29 @@ module bbrx_control (
   logic [20:0] hop_word;
   logic [7:0]  hop_offset;
   logic [1:0]  hop_band;
-  logic        hop_known;
-  logic        hop_last;
+  logic        hop_past_last;
 
   assign hop_offset = 8'd152 - {2'b00, config_hop_lead, 3'b000};
-  assign hop_known = (hop_symbol < 11'(PAYLOAD_FIRST)) || last_known;
-  assign hop_last = last_known && hop_symbol[0] && (hop_symbol[10:1] == last_half);
+  assign hop_past_last = last_known && !hop_symbol[0] && (hop_symbol[10:1] == last_half + 10'd1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       hop_state <= HOP_DONE;
       band_next <= '0;
-    end else if (state != BODY) begin
+    end else if ((state == LOCK) && frame_sync && !abort_now) begin
+      hop_state <= HOP_PREPARE;
+      hop_symbol <= '0;
+      hop_slot <= '0;
+      hop_tau <= tau0;
+    end else if (abort_now && (abort_cause != ERROR_LATE)) begin
       hop_state <= HOP_DONE;
-      if ((state == LOCK) && frame_sync) begin
-        hop_state <= HOP_PREPARE;
-        hop_symbol <= '0;
-        hop_slot <= '0;
-        hop_tau <= tau0;
-      end
       band_next <= config_bands[1:0];
     end else begin
       case (hop_state)
         HOP_PREPARE: begin
-          if (hop_last) begin
+          if (hop_past_last || ((hop_symbol >= 11'(PAYLOAD_FIRST)) && !last_known && !draining)) begin
             hop_state <= HOP_DONE;
-          end else if (hop_known) begin
+          end else if ((hop_symbol < 11'(PAYLOAD_FIRST)) || last_known) begin
             if (band_of(config_bands, slot_after(hop_slot)) == band_of(config_bands, hop_slot)) begin
               hop_symbol <= hop_symbol + 11'd1;
               hop_slot <= slot_after(hop_slot);
@@ -422,6 +530,9 @@ module bbrx_control (
           end
         end
         default: begin
+          if (!draining) begin
+            band_next <= config_bands[1:0];
+          end
         end
       endcase
     end
@@ -452,12 +563,10 @@ module bbrx_control (
   logic [20:0]   overdue_word;
   logic [7:0]    window_cut;
   logic          window_last;
-  logic          window_known;
+  logic          window_is_last;
   logic          window_change;
   logic [1:0]    window_kind;
-  logic          window_is_last;
 
-  assign window_known = (window_symbol < 11'(PAYLOAD_FIRST)) || last_known;
   assign window_is_last = last_known && window_symbol[0] && (window_symbol[10:1] == last_half);
   assign window_change = band_of(config_bands, slot_after(window_slot)) != band_of(config_bands, window_slot);
 
@@ -479,30 +588,31 @@ module bbrx_control (
     end else begin
       window_start <= 1'b0;
       raw_overrun <= 1'b0;
-      if (state != BODY) begin
+      if ((state == LOCK) && frame_sync && !abort_now) begin
+        window_state <= WINDOW_PREPARE;
+        window_symbol <= '0;
+        window_slot <= '0;
+        window_tau <= tau0;
+      end else if (abort_now) begin
         window_state <= WINDOW_DONE;
-        if ((state == LOCK) && frame_sync) begin
-          window_state <= WINDOW_PREPARE;
-          window_symbol <= '0;
-          window_slot <= '0;
-          window_tau <= tau0;
-        end
       end else begin
         case (window_state)
           WINDOW_PREPARE: begin
-            if (window_known) begin
+            if ((window_symbol < 11'(PAYLOAD_FIRST)) || last_known) begin
               window_first <= window_tau - 24'(config_sync_backoff);
               window_last <= window_is_last;
-              if (window_is_last || !window_change) begin
-                window_cut <= 8'd160;
+              if (window_change) begin
+                window_cut <= 8'(WINDOW) + {4'd0, config_sync_backoff} - {5'd0, window_tau[2:0]};
               end else begin
-                window_cut <= 8'd160 + {4'd0, config_sync_backoff} - {5'd0, window_tau[2:0]};
+                window_cut <= 8'(WINDOW);
               end
               window_state <= WINDOW_AIM;
+            end else if (!draining) begin
+              window_state <= WINDOW_DONE;
             end
           end
           WINDOW_AIM: begin
-            ready_word <= 21'((window_first + 24'd159) >> 3);
+            ready_word <= 21'((window_first + 24'(WINDOW - 1)) >> 3);
             overdue_word <= 21'((window_first + 24'd368) >> 3);
             window_state <= WINDOW_WAIT;
           end
