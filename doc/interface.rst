@@ -166,7 +166,8 @@ No port accepts a transfer while the logic behind it is in reset.
 ``rst_dec_n`` and ``rst_core_n``. The first APB access after ``rst_apb_n``
 ends may start in the first cycle after the release and completes normally.
 The first converter word captured after ``rst_afe_n`` is released is taken
-normally, but a packet can start only at a new trigger.
+normally, but a packet can start only at a new trigger. While the converter
+domain or the read side is in reset, the core does not search.
 
 3. Registers
 ============
@@ -213,7 +214,7 @@ Field                   Reset       Meaning
 CONTROL.ENABLE          0           1: search for packets. 0: finish the packet in progress, then idle.
 CONTROL.REDUCED         0           Rate request. 0: full rate, four branches on clk_1056. 1: reduced rate,
                                     branches 0 and 1 on clk_528.
-STATUS[0] ACTIVE        0           A packet is in progress (from the first trigger to its end).
+STATUS[0] ACTIVE        0           A packet is in progress (from the first trigger to its end, 4.1).
 STATUS[1] RATE          0           Rate in force: 0 full, 1 reduced.
 STATUS[2] SWITCHING 0               A rate change is requested and not yet complete.
 STATUS[3] LOCKED        0           Symbol timing is locked.
@@ -241,8 +242,10 @@ SCALE.MRC_SHIFT         12          Right shift of the combiner sums.
 SCALE.SOFT_SHIFT        4           Right shift ahead of soft value saturation.
 PAYLOAD.RATE            0           Data rate index 0 to 7: 53.3, 80, 106.7, 160, 200, 320, 400, 480 Mb/s.
 PAYLOAD.LENGTH          0           Payload length in bytes, 0 to 4,095.
-CFO                     0           Phase step per sample in units of 2^-24 turn, two's complement.
+CFO                     0           Phase step per sample in units of 2^-24 turn, two's complement. 0 for
+                                    a packet that ended before its step was estimated.
 TIMING                  0           Sample number (low 16 bits) of the first channel estimation sample.
+                                    0 for a packet that ended before frame sync.
 PACKETS                 0           Counters, wrapping at 16 bits.
 PATTERN_x               0           Bit k (word k/32, bit k%32) is 1 where the pattern's sample k is < 0.
 CE_REF                  0           Bin t at bits 2t+1:2t (word t/16): bit 0 set for a negative in-phase
@@ -263,9 +266,15 @@ the six channel estimation symbols, and then demaps the two header blocks
 and length, which the MAC reads from the PHY header in the first header block
 and writes to ``PAYLOAD``. The payload has ``6 * ceil((8 * LENGTH + 38) /
 N_IBP6S)`` symbols, where ``N_IBP6S`` is the number of information bits per
-six symbols of the rate, so a length of zero still gives six symbols. After
-the last payload symbol the packet ends, ``EVENTS.DONE`` is set and the
-search resumes.
+six symbols of the rate, so a length of zero still gives six symbols.
+
+The search resumes at the end of the window of the last payload symbol
+(BBRX Design Plan, section 2.2), while the last symbols are still being
+demapped. The packet ends, and ``EVENTS.DONE`` is set, when its last block
+has been written to the deinterleaver, before the decoder port has sent it.
+The next packet may be triggered before that, so ``STATUS.ACTIVE`` can stay
+high from one packet into the next. A search whose confirmation fails ends
+no packet: ``STATUS.ACTIVE`` falls and no event or counter changes.
 
 4.2 Configuration during a packet
 ---------------------------------
@@ -326,9 +335,14 @@ sent after a core reset too. During ``rst_dec_n`` nothing is sent.
 -----------------------
 
 A symbol window must start reading the raw sample buffer before the gearbox
-overwrites its first sample. If it cannot, the core counts one overrun in
-``OVERFLOW.RAW`` and skips that symbol. The sustained full-rate run with four
-branches at 480 Mb/s must count none.
+overwrites its first sample. The window of symbol ``k`` starts once the core
+has taken the word that holds sample ``w_k + 159`` and the rotator is free.
+If it has not started when the core takes the word that holds ``w_k + 368``,
+the core counts one overrun in ``OVERFLOW.RAW`` and skips that symbol. That
+limit leaves 128 samples for reading every active branch and 16 samples of
+margin before ``w_k`` is overwritten. The last symbol of a packet is never
+skipped, so that the packet still ends: it starts late and is counted. The
+sustained full-rate run with four branches at 480 Mb/s must count none.
 
 4.5 Requests that meet
 ----------------------
@@ -342,6 +356,10 @@ Case                                                                            
 APB write to configuration during a packet                                       Held, applied after the packet (4.2).
 Rate change requested during a packet                                            Made after the packet ends (4.2).
 Rate change and new trigger in the same cycle                                    The rate change wins; the search restarts after it.
+Configuration copy and new trigger in the same cycle                             The copy wins; the search restarts after it.
+Configuration write while one packet ends and the next is acquired               Copied when the first ends; the second is dropped
+                                                                                 and the search restarts after the copy.
+Several errors in one cycle                                                      The highest code is reported (4.3).
 ``PAYLOAD`` written twice before the latch edge                                  The second write is taken.
 ``PAYLOAD`` write in the latch cycle or later                                    Late: error code LATE (4.3).
 ``dec_ready`` low across a block swap                                            Both blocks are held; the next block is dropped and

@@ -211,7 +211,10 @@ symbol::
     Z += sum over active b, sum over i = 0..127 of
          x_b[s_j + i] * conj(x_b[s_j + i - 165D]),   s_j = P - 127 + 165j
 
-The older sample is read from the raw sample buffer. At frame sync the angle
+The older sample is read from the raw sample buffer, up to three words ahead
+of its use. The products are formed on two of the rotator's three complex
+multipliers, which are idle until the first window starts, so that offset
+tracking and compensation share one multiplier set. At frame sync the angle
 ``theta = cordic(Z)`` (2.9) gives the step ``delta = (theta * R_D) >>> 8`` in
 units of ``2^-24`` turn per sample, with ``R_1 = 397``, ``R_2 = 199`` and
 ``R_3 = 132`` (``round(2^16 / (165 D))``). ``theta`` is read as a signed
@@ -409,10 +412,21 @@ no 192-word macro.
 ==================
 
 Every unit runs on ``clk_core`` unless the table says otherwise. A pulse is
-high for one cycle. The symbol token ``token`` carries, in this order, the
-body symbol number (8 bits), its kind (0 channel estimation, 1 header, 2
-payload), its band (2 bits), its rate index (3 bits), the cut ``c_k`` (8 bits)
-and a last-symbol flag.
+high for one cycle. The symbol token ``token`` has the 24 bits below. The
+rate is 0 for channel estimation and header symbols.
+
+=====  =========================================================
+Bits   Field
+=====  =========================================================
+23:16  body symbol number ``k`` (low 8 bits)
+15:14  kind: 0 channel estimation, 1 header, 2 payload
+13:12  band ``TFC.BANDS[k mod 6]``
+11:9   rate index
+8:1    cut ``c_k`` (2.8)
+0      last symbol of the packet
+=====  =========================================================
+
+The units exchange the signals in the next table.
 
 ===============================================================  ======================  ===================  ==============================================
 Signal                                                           From                    To                   Meaning
@@ -434,12 +448,32 @@ Signal                                                           From           
 ``tone_valid``, ``tone[31:0]``,                                  combiner                demapper             derotated data tones in order
 ``tone_index[6:0]``, ``token``
 ``soft_write*``                                                  demapper                deinterleaver        soft value writes, 16 a word
-``block_full[1:0]``, ``block_free``                              deinterleaver           control              block flags across ``clk_read``
-``payload_rate``, ``payload_symbols``                            control                 combiner, demapper,  taken at the latch edge
-                                                                                         deinterleaver
+``soft_block_end``, ``soft_block_last``                          demapper                control              last block of the packet written
+``deint_overrun``                                                deinterleaver           control, registers   block dropped, both blocks full
+``payload_latch``                                                control                 registers            the cycle that ends at the latch edge
+``payload_taken``, ``payload_late``, ``payload_rate``,           registers               control              outcome of the payload request
+``payload_length``
+``search_enable``                                                control                 synchronizer         low for a cycle restarts the search
+``product_request``, ``product_a``, ``product_b``                estimator               rotator              two lag products a cycle before frame sync
+``product_valid``, ``product_re``, ``product_im``                rotator                 estimator            the products, in order
 ``packet_abort``, ``abort_code``                                 control                 all units            end the packet early
-``band_next``, ``band_edge``                                     control                 gearbox              band for the next ``clk_66`` edge
+``band_next``                                                    control                 gearbox              band for the next ``clk_66`` edge
+``packet_receiving``, ``packet_end``                             control                 gearbox              packet span for gain control
 ===============================================================  ======================  ===================  ==============================================
+
+``window_start`` of symbol ``k`` is high two cycles after the
+``word_taken`` pulse of the word that holds sample ``w_k + 159``, or, if the
+rotator is busy then, in the cycle after the first one with ``window_busy``
+low. The payload rate and the last-symbol flag reach the back end in
+the token. N_SYM is found from the taken length by a restoring division,
+within 20 cycles of the latch edge and long before the first payload window.
+
+The synchronizer counts a sample into a new search when ``search_enable`` was
+high in the cycle before it. The control unit raises it so that the first
+sample counted is the end sample of the last packet (2.2). A packet stays in
+progress until its last block has been written to the deinterleaver, so the
+next packet can be triggered and locked while the back end finishes the
+previous one.
 
 5. Clocks, Resets and Modes
 ===========================
