@@ -1,0 +1,936 @@
+// ============================================================================
+// bbrx_tb.sv   Self-checking top-level testbench of the receiver
+// ============================================================================
+
+`timescale 1ns/1fs
+
+module bbrx_tb;
+
+  import bbrx_tb_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  // The APB clock is offset by a fraction of a femtosecond step that no
+  // clk_1056 edge can share, so a deadline edge is never ambiguous.
+  localparam real APB_PERIOD   = 10.0;
+  localparam real APB_OFFSET   = 3.333333;
+  localparam int  HEADER_WORDS = 19;
+  localparam int  RESET_WORD   = 25;
+  localparam int  EARLY_WORDS  = 32;
+  localparam int  QUIET_WORDS  = 64;
+  localparam int  STALL_CYCLES = 1000;
+  localparam int  STALL_LEAD   = 500;
+  localparam real STATUS_DELAY = 300.0;
+  localparam real SETTLE_DELAY = 500.0;
+
+  // ==========================================================================
+  // Ports of the block
+  // ==========================================================================
+
+  logic         clk_1056    = 1'b0;
+  logic         clk_528     = 1'b0;
+  logic         clk_66      = 1'b0;
+  logic         clk_apb     = 1'b0;
+  logic         clk_scan    = 1'b0;
+  logic         rst_core_n  = 1'b0;
+  logic         rst_dec_n   = 1'b0;
+  logic         rst_afe_n   = 1'b0;
+  logic         rst_apb_n   = 1'b0;
+  logic [511:0] afe_sample;
+  logic [1:0]   afe_band;
+  logic [23:0]  afe_gain;
+  logic [63:0]  dec_data;
+  logic         dec_valid;
+  logic         dec_last;
+  logic         dec_error;
+  logic         dec_ready;
+  logic         apb_psel    = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite  = 1'b0;
+  logic [11:0]  apb_paddr   = '0;
+  logic [31:0]  apb_pwdata  = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_mode   = 1'b0;
+  logic         scan_en     = 1'b0;
+  logic [39:0]  scan_in     = '0;
+  logic [39:0]  scan_out;
+
+  bbrx dut (
+    .afe_sample  (afe_sample),
+    .afe_band    (afe_band),
+    .afe_gain    (afe_gain),
+    .dec_data    (dec_data),
+    .dec_valid   (dec_valid),
+    .dec_last    (dec_last),
+    .dec_error   (dec_error),
+    .dec_ready   (dec_ready),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .clk_1056    (clk_1056),
+    .clk_528     (clk_528),
+    .clk_66      (clk_66),
+    .clk_apb     (clk_apb),
+    .clk_scan    (clk_scan),
+    .rst_core_n  (rst_core_n),
+    .rst_dec_n   (rst_dec_n),
+    .rst_afe_n   (rst_afe_n),
+    .rst_apb_n   (rst_apb_n),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real    period_ns = 0.94697;
+  longint cycle     = 0;
+
+  // All three synthesizer clocks change in one process, so they rise in the
+  // same time step with no delta between them.
+  initial begin
+    int phase;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    phase = 0;
+    forever begin
+      #(period_ns / 2.0);
+      clk_1056 = 1'b1;
+      cycle    = cycle + 1;
+      clk_528  = ~clk_528;
+      if (phase == 0)
+        clk_66 = 1'b1;
+      if (phase == 8)
+        clk_66 = 1'b0;
+      phase = (phase + 1) % 16;
+      #(period_ns / 2.0);
+      clk_1056 = 1'b0;
+    end
+  end
+
+  initial begin
+    #(APB_OFFSET);
+    forever begin
+      clk_apb = 1'b1;
+      #(APB_PERIOD / 2.0);
+      clk_apb = 1'b0;
+      #(APB_PERIOD / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Source, sink and scoreboard
+  // ==========================================================================
+
+  logic   source_start = 1'b0;
+  int     captured;
+  int     word_count;
+  real    first_capture;
+  real    word_period;
+  logic   random_ready = 1'b0;
+  longint stall_until  = 0;
+
+  bbrx_tb_source source (
+    .clk_66        (clk_66),
+    .start         (source_start),
+    .afe_sample    (afe_sample),
+    .captured      (captured),
+    .word_count    (word_count),
+    .first_capture (first_capture),
+    .word_period   (word_period)
+  );
+
+  bbrx_tb_sink sink (
+    .clk_1056     (clk_1056),
+    .cycle        (cycle),
+    .random_ready (random_ready),
+    .stall_until  (stall_until),
+    .dec_ready    (dec_ready)
+  );
+
+  bbrx_tb_scoreboard scoreboard (
+    .clk_1056  (clk_1056),
+    .cycle     (cycle),
+    .dec_data  (dec_data),
+    .dec_valid (dec_valid),
+    .dec_ready (dec_ready),
+    .dec_last  (dec_last),
+    .dec_error (dec_error)
+  );
+
+  // ==========================================================================
+  // Case
+  // ==========================================================================
+
+  string       test;
+  logic [31:0] sizes       [0:5];
+  logic [31:0] packets     [0:MAX_PACKETS*PACKET_FIELDS-1];
+  logic [31:0] writes      [0:2*MAX_WRITES-1];
+  logic [31:0] band_list   [0:2*MAX_BAND_CHANGES-1];
+  int          packet_count;
+  int          write_count;
+  int          band_count;
+  bit          case_loaded = 1'b0;
+
+  // Run state
+  string       waiting_for   = "reset";
+  bit          timing_known  = 1'b0;
+  int          timing_offset = 0;
+  int          errors_so_far = 0;
+  longint      overflows     = 0;
+  int          stalls_made   = 0;
+
+  initial begin
+    test = test_name();
+    $readmemh(case_path("sizes.hex"), sizes);
+    packet_count = int'(sizes[SIZE_PACKETS]);
+    write_count  = int'(sizes[SIZE_WRITES]);
+    band_count   = int'(sizes[SIZE_BAND_CHANGES]);
+    if (int'(sizes[SIZE_FIELDS]) != PACKET_FIELDS)
+      fail($sformatf("case has %0d packet fields, the bench reads %0d", sizes[SIZE_FIELDS], PACKET_FIELDS));
+    if (packet_count < 1 || packet_count > MAX_PACKETS || write_count > MAX_WRITES
+        || band_count > MAX_BAND_CHANGES)
+      fail("case is larger than the bench");
+    $readmemh(case_path("packets.hex"), packets, 0, packet_count * PACKET_FIELDS - 1);
+    $readmemh(case_path("apb.hex"), writes, 0, 2 * write_count - 1);
+    if (band_count > 0)
+      $readmemh(case_path("bands.hex"), band_list, 0, 2 * band_count - 1);
+    case_loaded = 1'b1;
+  end
+
+  function automatic int field(input int packet_index, input int name);
+    return int'(packets[packet_index * PACKET_FIELDS + name]);
+  endfunction
+
+  function automatic bit reduced_rate(input int packet_index);
+    return 1'((field(packet_index, FIELD_CONTROL) >> 1) & 1);
+  endfunction
+
+  function automatic int base_band(input int packet_index);
+    return field(packet_index, FIELD_TFC) & 3;
+  endfunction
+
+  // clk_66 edge that captures stimulus word 'word'
+  function automatic real capture_time(input int word);
+    return first_capture + word * word_period;
+  endfunction
+
+  // ==========================================================================
+  // APB requester
+  // ==========================================================================
+
+  real apb_end_time;
+
+  // With start_now the caller has just passed a rising edge and the setup
+  // phase begins at once; otherwise it begins at the next edge.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            input bit start_now, output logic [31:0] read_data, output logic error);
+    int waits;
+    if (!start_now)
+      @(posedge clk_apb);
+    #(DRIVE_DELAY);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = write ? data : $urandom;
+    @(posedge clk_apb);
+    #(DRIVE_DELAY);
+    apb_penable = 1'b1;
+
+    waits = 0;
+    forever begin
+      @(negedge clk_apb);
+      if (apb_pready === 1'b1)
+        break;
+      waits = waits + 1;
+      if (waits > 16)
+        fail($sformatf("APB access to %03h never completed", address));
+    end
+    read_data = apb_prdata;
+    error     = apb_pslverr;
+
+    @(posedge clk_apb);
+    apb_end_time = $realtime;
+    #(DRIVE_DELAY);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic        error;
+    apb_access(1'b1, address, data, 1'b0, unused, error);
+    if (error !== 1'b0)
+      fail($sformatf("write of %08h to %03h: pslverr %b", data, address, error));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_access(1'b0, address, 32'h0, 1'b0, data, error);
+    if (error !== 1'b0)
+      fail($sformatf("read of %03h: pslverr %b", address, error));
+  endtask
+
+  task automatic check_register(input logic [11:0] address, input logic [31:0] expected,
+                                input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: register %03h expected %08h (mask %08h), got %08h",
+                     what, address, expected, mask, data));
+  endtask
+
+  task automatic expect_slave_error(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                    input string what);
+    logic [31:0] unused;
+    logic        error;
+    apb_access(write, address, data, 1'b0, unused, error);
+    if (error !== 1'b1)
+      fail($sformatf("%s at %03h: pslverr %b, expected 1", what, address, error));
+  endtask
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+
+  task automatic write_packet_config(input int packet_index);
+    write_register(ADDR_TFC, field(packet_index, FIELD_TFC));
+    write_register(ADDR_SCALE, field(packet_index, FIELD_SCALE));
+    write_register(ADDR_CONTROL, field(packet_index, FIELD_CONTROL));
+  endtask
+
+  // The setup may write words that the register map does not hold (the
+  // upper pattern words). Those must be refused and change nothing.
+  task automatic configure(input int packet_index);
+    for (int i = 0; i < write_count; i++) begin
+      if (register_mapped(writes[2 * i][11:0]))
+        write_register(writes[2 * i][11:0], writes[2 * i + 1]);
+      else
+        expect_slave_error(1'b1, writes[2 * i][11:0], writes[2 * i + 1], "setup write to an unmapped address");
+    end
+    write_packet_config(packet_index);
+  endtask
+
+  function automatic bit config_differs(input int first, input int second);
+    return field(first, FIELD_CONTROL) != field(second, FIELD_CONTROL)
+        || field(first, FIELD_TFC) != field(second, FIELD_TFC)
+        || field(first, FIELD_SCALE) != field(second, FIELD_SCALE);
+  endfunction
+
+  task automatic wait_for_rate(input bit reduced);
+    logic [31:0] status;
+    for (int poll = 0; poll < 100; poll++) begin
+      read_register(ADDR_STATUS, status);
+      if (status[STATUS_RATE] == reduced && !status[STATUS_SWITCHING])
+        return;
+    end
+    fail($sformatf("rate change to %0d never completed, STATUS %08h", reduced, status));
+  endtask
+
+  // ==========================================================================
+  // Register map check
+  // ==========================================================================
+
+  task automatic check_register_map();
+    logic [11:0] unmapped [8] = '{12'h038, 12'h03C, 12'h050, 12'h05C, 12'h070, 12'h0A4, 12'h100, 12'hFFC};
+    logic [11:0] read_only [6] = '{ADDR_ID, ADDR_STATUS, ADDR_OVERFLOW, ADDR_CFO, ADDR_TIMING, ADDR_PACKETS};
+    logic [31:0] read_only_reset [6] = '{ID_VALUE, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+
+    // Reset values
+    check_register(ADDR_ID,        ID_VALUE,     '1, "reset value of ID");
+    check_register(ADDR_CONTROL,   32'h0,        '1, "reset value of CONTROL");
+    check_register(ADDR_STATUS,    32'h0,        '1, "reset value of STATUS");
+    check_register(ADDR_EVENTS,    32'h0,        '1, "reset value of EVENTS");
+    check_register(ADDR_OVERFLOW,  32'h0,        '1, "reset value of OVERFLOW");
+    check_register(ADDR_TFC,       32'h3000,     '1, "reset value of TFC");
+    check_register(ADDR_SYNC,      32'h0020_4208, '1, "reset value of SYNC");
+    check_register(ADDR_AGC,       32'h0030_1020, '1, "reset value of AGC");
+    check_register(ADDR_HOP,       32'h2,        '1, "reset value of HOP");
+    check_register(ADDR_SCALE,     32'h40C,      '1, "reset value of SCALE");
+    check_register(ADDR_PAYLOAD,   32'h0,        '1, "reset value of PAYLOAD");
+    check_register(ADDR_CFO,       32'h0,        '1, "reset value of CFO");
+    check_register(ADDR_TIMING,    32'h0,        '1, "reset value of TIMING");
+    check_register(ADDR_PACKETS,   32'h0,        '1, "reset value of PACKETS");
+    for (int i = 0; i < 4; i++) begin
+      check_register(ADDR_PATTERN_A + 12'(4 * i), 32'h0, '1, "reset value of PATTERN_A");
+      check_register(ADDR_PATTERN_B + 12'(4 * i), 32'h0, '1, "reset value of PATTERN_B");
+    end
+    for (int i = 0; i < 8; i++)
+      check_register(ADDR_CE_REF + 12'(4 * i), 32'h0, '1, "reset value of CE_REF");
+    check_register(ADDR_PILOT_REF, 32'h0, '1, "reset value of PILOT_REF");
+
+    // Read and write, with unlisted bits reading zero
+    write_register(ADDR_CONTROL, 32'hFFFF_FFFC);
+    check_register(ADDR_CONTROL, 32'h0, '1, "CONTROL without its fields");
+    write_register(ADDR_TFC, 32'hFFFF_FFFF);
+    check_register(ADDR_TFC, 32'h0000_3FFF, '1, "TFC fields");
+    write_register(ADDR_SYNC, 32'hFFFF_FFFF);
+    check_register(ADDR_SYNC, 32'h003F_F33F, '1, "SYNC fields");
+    write_register(ADDR_AGC, 32'hFFFF_FFFF);
+    check_register(ADDR_AGC, 32'h00FF_FF3F, '1, "AGC fields");
+    write_register(ADDR_HOP, 32'hFFFF_FFFF);
+    check_register(ADDR_HOP, 32'h7, '1, "HOP fields");
+    write_register(ADDR_SCALE, 32'hFFFF_FFFF);
+    check_register(ADDR_SCALE, 32'hF1F, '1, "SCALE fields");
+    write_register(ADDR_PAYLOAD, 32'hFFFF_FFFF);
+    check_register(ADDR_PAYLOAD, 32'hFFF7, '1, "PAYLOAD fields");
+    write_register(ADDR_PILOT_REF, 32'hFFFF_FFFF);
+    check_register(ADDR_PILOT_REF, 32'h00FF_FFFF, '1, "PILOT_REF fields");
+    for (int i = 0; i < 4; i++) begin
+      write_register(ADDR_PATTERN_A + 12'(4 * i), 32'h1234_5678 + i);
+      write_register(ADDR_PATTERN_B + 12'(4 * i), 32'h9ABC_DEF0 ^ i);
+    end
+    for (int i = 0; i < 8; i++)
+      write_register(ADDR_CE_REF + 12'(4 * i), 32'hA5A5_0000 | i);
+    for (int i = 0; i < 4; i++) begin
+      check_register(ADDR_PATTERN_A + 12'(4 * i), 32'h1234_5678 + i, '1, "PATTERN_A read back");
+      check_register(ADDR_PATTERN_B + 12'(4 * i), 32'h9ABC_DEF0 ^ i, '1, "PATTERN_B read back");
+    end
+    for (int i = 0; i < 8; i++)
+      check_register(ADDR_CE_REF + 12'(4 * i), 32'hA5A5_0000 | i, '1, "CE_REF read back");
+
+    // Address bits 1:0 are ignored
+    write_register(ADDR_TFC | 12'h3, 32'h0000_2A55);
+    check_register(ADDR_TFC, 32'h0000_2A55, '1, "TFC written at offset 3");
+    check_register(ADDR_TFC | 12'h1, 32'h0000_2A55, '1, "TFC read at offset 1");
+
+    // EVENTS is write-one-to-clear and accepts writes
+    write_register(ADDR_EVENTS, 32'hFFFF_FFFF);
+    check_register(ADDR_EVENTS, 32'h0, '1, "EVENTS after clearing");
+
+    // Read-only registers refuse writes and keep their values
+    for (int i = 0; i < 6; i++) begin
+      expect_slave_error(1'b1, read_only[i], 32'hFFFF_FFFF, "write to a read-only register");
+      check_register(read_only[i], read_only_reset[i], '1, "read-only register after a refused write");
+    end
+
+    // Unmapped addresses
+    for (int i = 0; i < 8; i++) begin
+      expect_slave_error(1'b0, unmapped[i], 32'h0, "read of an unmapped address");
+      expect_slave_error(1'b1, unmapped[i], 32'hFFFF_FFFF, "write to an unmapped address");
+    end
+  endtask
+
+  // ==========================================================================
+  // Band checks
+  // ==========================================================================
+
+  // Within a packet afe_band follows the model's list exactly. Between the
+  // end of its hops and the next packet's start the configuration of the
+  // next packet may take over, so either base band is accepted there.
+  int  band_context  = -1;
+  int  band_pointer  = 0;
+  int  band_expected = 0;
+  int  band_exact_to = -1;
+  int  band_hold_to  = -1;
+  int  band_checks   = 0;
+
+  function automatic int packet_start(input int packet_index);
+    return field(packet_index, FIELD_START);
+  endfunction
+
+  always @(negedge clk_66) begin
+    if (case_loaded && captured >= 0)
+      check_band(captured);
+  end
+
+  task automatic check_band(input int word);
+    int last;
+    bit allowed;
+
+    while (band_context + 1 < packet_count && word >= packet_start(band_context + 1)) begin
+      band_context  = band_context + 1;
+      band_pointer  = field(band_context, FIELD_BAND_FIRST);
+      band_expected = base_band(band_context);
+      last          = band_pointer + field(band_context, FIELD_BAND_COUNT) - 1;
+      band_exact_to = (last >= band_pointer) ? int'(band_list[2 * last]) : field(band_context, FIELD_LATCH);
+    end
+    if (band_context >= 0) begin
+      last = field(band_context, FIELD_BAND_FIRST) + field(band_context, FIELD_BAND_COUNT);
+      while (band_pointer < last && int'(band_list[2 * band_pointer]) <= word) begin
+        band_expected = int'(band_list[2 * band_pointer + 1]);
+        band_pointer  = band_pointer + 1;
+      end
+    end
+    if (word < band_hold_to)
+      return;
+
+    if (band_context < 0)
+      allowed = afe_band == 2'd0 || afe_band == 2'(base_band(0));
+    else if (word <= band_exact_to)
+      allowed = afe_band == 2'(band_expected);
+    else
+      allowed = afe_band == 2'(band_expected)
+             || (band_context + 1 < packet_count && afe_band == 2'(base_band(band_context + 1)));
+    if (!allowed)
+      fail($sformatf("afe_band %0d after the edge capturing word %0d, expected %0d (packet %0d)",
+                     afe_band, word, band_expected, band_context));
+    band_checks = band_checks + 1;
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  localparam int RESET_NONE = 0;
+  localparam int RESET_CORE = 1;
+  localparam int RESET_DEC  = 2;
+  localparam int RESET_AFE  = 3;
+  localparam int RESET_APB  = 4;
+
+  function automatic int reset_of(input int packet_index);
+    if (test != "resets")
+      return RESET_NONE;
+    case (packet_index)
+      1:       return RESET_CORE;
+      3:       return RESET_DEC;
+      5:       return RESET_AFE;
+      7:       return RESET_APB;
+      default: return RESET_NONE;
+    endcase
+  endfunction
+
+  function automatic int reset_error(input int kind);
+    case (kind)
+      RESET_CORE: return ERROR_CORE_RESET;
+      RESET_DEC:  return ERROR_DEC_RESET;
+      RESET_AFE:  return ERROR_AFE_RESET;
+      default:    return ERROR_NONE;
+    endcase
+  endfunction
+
+  task automatic release_all_resets();
+    repeat (4) @(posedge clk_66);
+    @(negedge clk_apb);
+    rst_apb_n = 1'b1;
+    @(negedge clk_1056);
+    rst_core_n = 1'b1;
+    rst_dec_n  = 1'b1;
+    @(negedge clk_66);
+    rst_afe_n = 1'b1;
+    repeat (4) @(posedge clk_66);
+  endtask
+
+  // dec_valid must stay low from the reset until the next packet starts
+  task automatic watch_decoder_quiet(input int until_word);
+    repeat (3) @(posedge clk_1056);
+    while (captured < until_word) begin
+      @(negedge clk_1056);
+      if (dec_valid !== 1'b0)
+        fail($sformatf("dec_valid %b during or after rst_dec_n before the next packet", dec_valid));
+    end
+  endtask
+
+  task automatic apply_reset(input int kind, input int packet_index);
+    logic [31:0] data;
+    logic        error;
+    int          next_start;
+
+    next_start = (packet_index + 1 < packet_count) ? packet_start(packet_index + 1) : word_count;
+    if (captured < field(packet_index, FIELD_BODY) || captured > field(packet_index, FIELD_END))
+      fail($sformatf("reset of packet %0d at word %0d, outside its body", packet_index, captured));
+    if (kind != RESET_APB)
+      band_hold_to = next_start;
+
+    case (kind)
+      RESET_CORE: begin
+        scoreboard.ending[packet_index] = END_ERROR_WORD;
+        @(negedge clk_1056);
+        rst_core_n = 1'b0;
+        repeat (40) @(posedge clk_1056);
+        #(DRIVE_DELAY);
+        rst_core_n = 1'b1;
+        apb_access(1'b0, ADDR_STATUS, 32'h0, 1'b0, data, error);
+        if (error !== 1'b0)
+          fail("APB read in the first cycle after rst_core_n: pslverr");
+        timing_known = 1'b0;
+        configure(packet_index + 1 < packet_count ? packet_index + 1 : packet_index);
+      end
+
+      RESET_DEC: begin
+        @(negedge clk_1056);
+        rst_dec_n = 1'b0;
+        fork
+          watch_decoder_quiet(next_start);
+        join_none
+        repeat (3) @(posedge clk_1056);
+        scoreboard.ending[packet_index] = END_CUT;
+        repeat (37) @(posedge clk_1056);
+        #(DRIVE_DELAY);
+        rst_dec_n = 1'b1;
+        @(negedge clk_1056);
+        if (dec_ready !== 1'b1)
+          fail("dec_ready is not high in the first cycle after rst_dec_n");
+      end
+
+      RESET_AFE: begin
+        scoreboard.ending[packet_index] = END_ERROR_WORD;
+        @(negedge clk_66);
+        rst_afe_n = 1'b0;
+        repeat (8) @(posedge clk_66);
+        #(DRIVE_DELAY);
+        rst_afe_n = 1'b1;
+        timing_known = 1'b0;
+      end
+
+      RESET_APB: begin
+        @(negedge clk_apb);
+        rst_apb_n = 1'b0;
+        repeat (2) @(posedge clk_apb);
+        repeat (4) begin
+          @(negedge clk_apb);
+          if (apb_pready !== 1'b0)
+            fail($sformatf("apb_pready %b during rst_apb_n", apb_pready));
+        end
+        @(posedge clk_apb);
+        #(DRIVE_DELAY);
+        rst_apb_n = 1'b1;
+        apb_access(1'b0, ADDR_CONTROL, 32'h0, 1'b1, data, error);
+        if (error !== 1'b0 || data !== 32'h0)
+          fail($sformatf("first APB read after rst_apb_n: CONTROL %08h pslverr %b, expected reset value",
+                         data, error));
+        check_register(ADDR_SYNC, 32'h0020_4208, '1, "SYNC after rst_apb_n");
+        configure(packet_index + 1 < packet_count ? packet_index + 1 : packet_index);
+      end
+
+      default: ;
+    endcase
+
+    if (captured + QUIET_WORDS > next_start)
+      fail($sformatf("reset of packet %0d released at word %0d, too close to the next packet", packet_index,
+                     captured));
+  endtask
+
+  // ==========================================================================
+  // Decoder stalls
+  // ==========================================================================
+
+  // The first packet sees a random ready. In the second, ready is held low
+  // around the moment each later block is completed, which is where its
+  // first word would have been offered. The gap between the header blocks
+  // tells when that is. A stall stays within the case's limit of 1,000
+  // cycles, so no third block is ever due.
+  initial begin
+    int     packet_index;
+    int     boundary;
+    longint block_end;
+    longint gap;
+
+    wait (case_loaded);
+    if (test == "stalls" && packet_count >= 2) begin
+      random_ready = 1'b1;
+      wait (scoreboard.packet >= 1);
+      random_ready = 1'b0;
+
+      packet_index = 1;
+      wait (scoreboard.packet > packet_index || scoreboard.words >= HEADER_WORDS);
+      block_end = cycle;
+      wait (scoreboard.packet > packet_index || scoreboard.words >= HEADER_WORDS + 1);
+      gap = cycle - block_end;
+
+      boundary = 2 * HEADER_WORDS;
+      while (boundary < field(packet_index, FIELD_DEC_COUNT) - 1) begin
+        wait (scoreboard.packet > packet_index || scoreboard.words >= boundary);
+        if (scoreboard.packet > packet_index)
+          break;
+        if (gap > STALL_LEAD)
+          repeat (gap - STALL_LEAD) @(posedge clk_1056);
+        stall_until = cycle + STALL_CYCLES;
+        stalls_made = stalls_made + 1;
+        boundary = boundary + block_words(field(packet_index, FIELD_PAYLOAD) & 7);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Packets
+  // ==========================================================================
+
+  task automatic wait_until(input real time_ns);
+    if ($realtime < time_ns)
+      #(time_ns - $realtime);
+  endtask
+
+  // The write's access phase ends two clk_apb edges after the one that the
+  // loop stops on, so the loop stops three or two periods before the edge
+  // that captures the latch word.
+  task automatic request_payload(input int packet_index);
+    int          kind;
+    real         capture;
+    real         edge_time;
+    real         lead;
+    real         target;
+    logic [31:0] unused;
+    logic        error;
+
+    kind = field(packet_index, FIELD_REQUEST);
+    if (kind == REQUEST_EARLY) begin
+      target = capture_time(field(packet_index, FIELD_LATCH) - EARLY_WORDS);
+      @(posedge clk_apb);
+      while ($realtime + 2.5 * APB_PERIOD < target)
+        @(posedge clk_apb);
+      if (test == "deadline") begin
+        write_register(ADDR_PAYLOAD, 32'h0000_0000);
+        write_register(ADDR_PAYLOAD, field(packet_index, FIELD_PAYLOAD));
+      end else begin
+        apb_access(1'b1, ADDR_PAYLOAD, field(packet_index, FIELD_PAYLOAD), 1'b1, unused, error);
+        if (error !== 1'b0)
+          fail("payload write: pslverr");
+      end
+      return;
+    end
+
+    capture = capture_time(field(packet_index, FIELD_LATCH));
+    lead    = (kind == REQUEST_AT_DEADLINE) ? 3.0 * APB_PERIOD : 2.0 * APB_PERIOD;
+    @(posedge clk_apb);
+    edge_time = $realtime;
+    if (edge_time + 2.0 * APB_PERIOD >= capture - ((kind == REQUEST_LATE) ? APB_PERIOD : 0.0))
+      fail($sformatf("packet %0d: first header block came too late to place the payload write", packet_index));
+    while (edge_time + lead < capture) begin
+      @(posedge clk_apb);
+      edge_time = $realtime;
+    end
+    apb_access(1'b1, ADDR_PAYLOAD, field(packet_index, FIELD_PAYLOAD), 1'b1, unused, error);
+    if (error !== 1'b0)
+      fail("payload write: pslverr");
+
+    if (kind == REQUEST_AT_DEADLINE && !(apb_end_time < capture && apb_end_time + APB_PERIOD > capture))
+      fail($sformatf("payload write ended at %0.6f ns, not at the last edge before %0.6f ns", apb_end_time, capture));
+    if (kind == REQUEST_LATE && !(apb_end_time > capture && apb_end_time - APB_PERIOD < capture))
+      fail($sformatf("payload write ended at %0.6f ns, not at the first edge after %0.6f ns", apb_end_time, capture));
+    $display("[%0.1f ns] packet %0d: payload write ends %0.3f ns %s the edge capturing latch word %0d",
+             $realtime, packet_index, (apb_end_time > capture) ? apb_end_time - capture : capture - apb_end_time,
+             (apb_end_time > capture) ? "after" : "before", field(packet_index, FIELD_LATCH));
+  endtask
+
+  task automatic check_header_event(input int packet_index);
+    logic [31:0] events;
+    for (int poll = 0; poll < 20; poll++) begin
+      read_register(ADDR_EVENTS, events);
+      if ((events & EVENT_HEADER) != 0)
+        return;
+    end
+    fail($sformatf("packet %0d: EVENTS.HEADER not set after the first header block, EVENTS %08h",
+                   packet_index, events));
+  endtask
+
+  // A change of configuration for the next packet is written after the
+  // latch word and must wait for the end of this one.
+  task automatic check_in_progress(input int packet_index);
+    logic [31:0] status;
+    real         latch;
+    bit          late;
+    bit          change;
+
+    latch  = capture_time(field(packet_index, FIELD_LATCH));
+    late   = field(packet_index, FIELD_REQUEST) == REQUEST_LATE;
+    change = packet_index + 1 < packet_count && config_differs(packet_index, packet_index + 1);
+    if ($realtime > latch + 1000.0)
+      fail($sformatf("packet %0d: the bench fell behind the packet", packet_index));
+    wait_until(latch + STATUS_DELAY);
+
+    if (!late) begin
+      read_register(ADDR_STATUS, status);
+      if (!status[STATUS_ACTIVE] || !status[STATUS_TAKEN] || status[STATUS_CONFIG]
+          || status[STATUS_RATE] != reduced_rate(packet_index))
+        fail($sformatf("packet %0d after its latch edge: STATUS %08h, expected ACTIVE 1 TAKEN 1 CONFIG 0 RATE %0d",
+                       packet_index, status, reduced_rate(packet_index)));
+    end
+
+    if (change) begin
+      write_packet_config(packet_index + 1);
+      if (!late) begin
+        read_register(ADDR_STATUS, status);
+        if (!status[STATUS_CONFIG])
+          fail($sformatf("packet %0d: STATUS %08h, CONFIG not set by a write during the packet",
+                         packet_index, status));
+      end
+      if (captured > field(packet_index, FIELD_END))
+        fail($sformatf("packet %0d: configuration of the next packet written after the end word", packet_index));
+    end
+  endtask
+
+  task automatic check_packet_end(input int packet_index, input int reset_kind);
+    logic [31:0] status;
+    logic [31:0] events;
+    logic [31:0] value;
+    int          code;
+    int          offset;
+    logic [31:0] want_events;
+
+    code = (reset_kind != RESET_NONE) ? reset_error(reset_kind) : field(packet_index, FIELD_ERROR);
+    wait_until($realtime + SETTLE_DELAY);
+
+    read_register(ADDR_STATUS, status);
+    if (int'(status[10:8]) != code)
+      fail($sformatf("packet %0d: STATUS.ERROR %0d, expected %0d (STATUS %08h)",
+                     packet_index, status[10:8], code, status));
+    if (code == ERROR_LATE && status[STATUS_TAKEN])
+      fail($sformatf("packet %0d: STATUS.TAKEN set after a late request", packet_index));
+
+    want_events = EVENT_DONE | ((code != ERROR_NONE) ? EVENT_ERROR : 32'h0);
+    if (reset_kind == RESET_NONE)
+      want_events = want_events | EVENT_HEADER;
+    read_register(ADDR_EVENTS, events);
+    if ((events & (reset_kind == RESET_NONE ? 32'h7 : 32'h3)) !== want_events)
+      fail($sformatf("packet %0d: EVENTS %08h, expected %08h", packet_index, events, want_events));
+    write_register(ADDR_EVENTS, events);
+    check_register(ADDR_EVENTS, 32'h0, 32'h7, "EVENTS after clearing");
+
+    if (reset_kind == RESET_NONE) begin
+      check_register(ADDR_CFO, field(packet_index, FIELD_CFO), 32'hFF_FFFF,
+                     $sformatf("CFO of packet %0d", packet_index));
+      read_register(ADDR_TIMING, value);
+      offset = (int'(value[15:0]) - field(packet_index, FIELD_TIMING)) & 32'hFFFF;
+      if (!timing_known) begin
+        if (offset % 8 != 0)
+          fail($sformatf("packet %0d: TIMING %04h is not a whole number of words from the model's %04h",
+                         packet_index, value[15:0], field(packet_index, FIELD_TIMING)));
+        timing_offset = offset;
+        timing_known  = 1'b1;
+      end else if (offset != timing_offset) begin
+        fail($sformatf("packet %0d: TIMING %04h, expected %04h", packet_index, value[15:0],
+                       (field(packet_index, FIELD_TIMING) + timing_offset) & 32'hFFFF));
+      end
+    end
+
+    if (test != "resets") begin
+      if (code != ERROR_NONE)
+        errors_so_far = errors_so_far + 1;
+      check_register(ADDR_PACKETS, {16'(errors_so_far), 16'(packet_index + 1)}, '1,
+                     $sformatf("PACKETS after packet %0d", packet_index));
+    end
+
+    read_register(ADDR_OVERFLOW, value);
+    overflows = overflows + longint'(value[15:0]) + longint'(value[31:16]);
+    if (value !== 32'h0)
+      fail($sformatf("packet %0d: OVERFLOW %08h (RAW %0d, DEINT %0d)", packet_index, value,
+                     value[15:0], value[31:16]));
+  endtask
+
+  task automatic run_packet(input int packet_index);
+    int reset_kind;
+
+    reset_kind = reset_of(packet_index);
+    if (packet_index > 0 && reduced_rate(packet_index) != reduced_rate(packet_index - 1))
+      timing_known = 1'b0;
+
+    // MAC emulation
+    waiting_for = $sformatf("first header block of packet %0d", packet_index);
+    wait (scoreboard.packet > packet_index
+          || (scoreboard.packet == packet_index && scoreboard.words >= HEADER_WORDS));
+    request_payload(packet_index);
+    check_header_event(packet_index);
+
+    // Reset in mid-traffic, or the state after the latch edge
+    if (reset_kind != RESET_NONE) begin
+      waiting_for = $sformatf("word %0d of packet %0d", RESET_WORD, packet_index);
+      wait (scoreboard.packet > packet_index || scoreboard.words >= RESET_WORD);
+      if (scoreboard.packet > packet_index)
+        fail($sformatf("packet %0d ended before its reset", packet_index));
+      apply_reset(reset_kind, packet_index);
+    end else begin
+      check_in_progress(packet_index);
+    end
+
+    // End of the stream
+    waiting_for = $sformatf("end of packet %0d", packet_index);
+    if (reset_kind != RESET_DEC)
+      wait (scoreboard.packet > packet_index);
+    if (reset_kind == RESET_CORE || reset_kind == RESET_AFE) begin
+      if (!scoreboard.error_word[packet_index])
+        fail($sformatf("packet %0d ended without the error word", packet_index));
+    end
+    check_packet_end(packet_index, reset_kind);
+    $display("[%0.1f ns] packet %0d done: %0d words", $realtime, packet_index, scoreboard.received[packet_index]);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  task automatic report_workload();
+    longint cycles;
+    longint symbols;
+    real    mean;
+    int     rate;
+
+    cycles  = 0;
+    symbols = 0;
+    for (int i = 0; i < packet_count; i++) begin
+      if (field(i, FIELD_ERROR) != ERROR_NONE)
+        continue;
+      rate    = field(i, FIELD_PAYLOAD) & 7;
+      cycles  = cycles + scoreboard.last_cycle[i] - scoreboard.header_cycle[i];
+      symbols = symbols + longint'(payload_symbols(rate, field(i, FIELD_PAYLOAD) >> 4 & 32'hFFF));
+    end
+    mean = real'(cycles) / real'(symbols);
+    $display("FIGURE symbol_cycles %0d", longint'(mean + 0.5));
+    $display("FIGURE overflows %0d", overflows);
+    if (longint'(mean + 0.5) != 330)
+      fail($sformatf("%0.2f clk_1056 cycles per payload symbol, expected 330", mean));
+  endtask
+
+  initial begin
+    wait (case_loaded);
+    void'($urandom(seed()));
+    $display("[%0.1f ns] run %s: %0d packets, %0d converter words", $realtime, test, packet_count,
+             int'(sizes[SIZE_WORDS]));
+
+    release_all_resets();
+    waiting_for = "configuration";
+    if (test == "rate_change")
+      check_register_map();
+    configure(0);
+    if (reduced_rate(0))
+      wait_for_rate(1'b1);
+    source_start = 1'b1;
+
+    for (int i = 0; i < packet_count; i++)
+      run_packet(i);
+
+    waiting_for = "end of the stimulus";
+    wait (captured >= word_count);
+    wait_until($realtime + 2000.0);
+    if (scoreboard.packet < packet_count)
+      fail($sformatf("%0d of %0d packets closed", scoreboard.packet, packet_count));
+    if (test == "stalls" && stalls_made == 0)
+      fail("no long stall was made");
+    if (test == "workload")
+      report_workload();
+    $display("[%0.1f ns] %0d packets, %0d afe_band checks, %0d stalls", $realtime, packet_count, band_checks,
+             stalls_made);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  function automatic int seed();
+    int value;
+    if (!$value$plusargs("seed=%d", value))
+      value = 1;
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin
+    wait (case_loaded);
+    #(16.0 * period_ns * real'(sizes[SIZE_WORDS]) + 100000.0);
+    fail($sformatf("watchdog: still waiting for %s", waiting_for));
+  end
+
+endmodule

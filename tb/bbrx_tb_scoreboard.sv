@@ -1,0 +1,122 @@
+// ============================================================================
+// bbrx_tb_scoreboard.sv   Decoder stream checker against the model's words
+// ============================================================================
+
+`timescale 1ns/1fs
+
+module bbrx_tb_scoreboard
+  import bbrx_tb_pkg::*;
+(
+  input  logic        clk_1056,
+  input  longint      cycle,
+  input  logic [63:0] dec_data,
+  input  logic        dec_valid,
+  input  logic        dec_ready,
+  input  logic        dec_last,
+  input  logic        dec_error
+);
+
+  // ==========================================================================
+  // Expected words
+  // ==========================================================================
+
+  logic [63:0] expected [0:2*MAX_DECODER_WORDS-1];
+  logic [31:0] packets  [0:MAX_PACKETS*PACKET_FIELDS-1];
+  logic [31:0] sizes    [0:5];
+  int          packet_count;
+  int          word_total;
+
+  initial begin
+    $readmemh(case_path("sizes.hex"), sizes);
+    packet_count = int'(sizes[SIZE_PACKETS]);
+    word_total   = int'(sizes[SIZE_DECODER_WORDS]);
+    if (packet_count > MAX_PACKETS || word_total > MAX_DECODER_WORDS)
+      fail("case is larger than the scoreboard");
+    $readmemh(case_path("packets.hex"), packets, 0, packet_count * PACKET_FIELDS - 1);
+    if (word_total > 0)
+      $readmemh(case_path("decoder.hex"), expected, 0, 2 * word_total - 1);
+  end
+
+  function automatic int field(input int packet_index, input int name);
+    return int'(packets[packet_index * PACKET_FIELDS + name]);
+  endfunction
+
+  // ==========================================================================
+  // Progress, read and steered by the sequencer
+  // ==========================================================================
+
+  int     packet = 0;
+  int     words  = 0;
+  int     ending        [MAX_PACKETS];
+  int     received      [MAX_PACKETS];
+  longint header_cycle  [MAX_PACKETS];
+  longint last_cycle    [MAX_PACKETS];
+  bit     error_word    [MAX_PACKETS];
+
+  initial begin
+    for (int i = 0; i < MAX_PACKETS; i++) begin
+      ending[i]       = END_EXACT;
+      received[i]     = 0;
+      header_cycle[i] = 0;
+      last_cycle[i]   = 0;
+      error_word[i]   = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Transfers
+  // ==========================================================================
+
+  // Sampled half a period before the edge that transfers the word.
+  always @(negedge clk_1056) begin
+    if (dec_valid === 1'b1 && dec_ready === 1'b1)
+      take();
+  end
+
+  task automatic take();
+    int          index;
+    logic [63:0] want_data;
+    logic [1:0]  want_flags;
+
+    // A packet cut by a decoder reset sends no final word
+    if (packet < packet_count && ending[packet] == END_CUT) begin
+      packet = packet + 1;
+      words  = 0;
+    end
+    if (packet >= packet_count)
+      fail($sformatf("decoder word %016h after the last packet", dec_data));
+
+    index      = field(packet, FIELD_DEC_FIRST) + words;
+    want_data  = expected[2 * index];
+    want_flags = expected[2 * index + 1][1:0];
+
+    if (ending[packet] == END_ERROR_WORD && dec_last === 1'b1) begin
+      if (dec_data !== 64'h0 || dec_error !== 1'b1)
+        fail($sformatf("packet %0d word %0d: final word %016h last %b error %b, expected zero with last and error",
+                       packet, words, dec_data, dec_last, dec_error));
+      error_word[packet] = 1'b1;
+    end else begin
+      if (words >= field(packet, FIELD_DEC_COUNT))
+        fail($sformatf("packet %0d: word %0d %016h beyond the %0d expected",
+                       packet, words, dec_data, field(packet, FIELD_DEC_COUNT)));
+      if (ending[packet] == END_ERROR_WORD && want_flags[0])
+        fail($sformatf("packet %0d word %0d: %016h where the stream should have ended with an error word",
+                       packet, words, dec_data));
+      if (dec_data !== want_data || {dec_error, dec_last} !== want_flags)
+        fail($sformatf("packet %0d word %0d: expected %016h last %b error %b, got %016h last %b error %b",
+                       packet, words, want_data, want_flags[0], want_flags[1],
+                       dec_data, dec_last, dec_error));
+    end
+
+    words            = words + 1;
+    received[packet] = words;
+    if (words == 2 * block_words(0))
+      header_cycle[packet] = cycle + 1;
+    if (dec_last === 1'b1) begin
+      last_cycle[packet] = cycle + 1;
+      packet = packet + 1;
+      words  = 0;
+    end
+  endtask
+
+endmodule

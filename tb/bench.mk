@@ -1,0 +1,88 @@
+# ============================================================================
+# bench.mk   Top-level and FFT testbench targets
+# ============================================================================
+
+BENCH_VERILATOR ?= verilator
+BENCH_JOBS      ?= 3
+BENCH_DIR        = build/bench
+BENCH_PERIOD     = 0.94697
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# The RTL comes from design.json once it exists. The kit cells and macros are
+# simulated from the project's own models.
+BENCH_RTL := $(filter-out rtl/models/%,$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])' 2>/dev/null))
+ifeq ($(strip $(BENCH_RTL)),)
+BENCH_RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+endif
+BENCH_MODELS = $(sort $(wildcard rtl/models/*.sv))
+
+BENCH_FILES = \
+  tb/bbrx_tb_pkg.sv \
+  tb/bbrx_tb_source.sv \
+  tb/bbrx_tb_sink.sv \
+  tb/bbrx_tb_scoreboard.sv \
+  tb/bbrx_tb.sv
+
+BENCH_FLAGS = --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+              --timescale 1ns/1ps -O3
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+BENCH_RUNS = workload reduced spread stalls resets deadline cfo_max rate_change tfc_classes drift
+
+BENCH_ARGS_stalls = +seed=2
+
+BENCH_BINARY = $(BENCH_DIR)/top/Vbbrx_tb
+
+.PHONY: bench bench-build fft-test $(addprefix bench-,$(BENCH_RUNS))
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/bench.mk
+	@mkdir -p $(BENCH_DIR)
+	$(BENCH_VERILATOR) $(BENCH_FLAGS) --top-module bbrx_tb -Mdir $(BENCH_DIR)/top \
+	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { grep -E '%Error' $(BENCH_DIR)/build.log | head -20; false; }
+
+# A run passes when it exits cleanly, prints no BENCH FAIL, and its last line
+# before the simulator's closing report is BENCH PASS.
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BINARY)
+	@start=$$(date +%s.%N); \
+	$(BENCH_BINARY) +test=$* $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$*.log 2>&1; \
+	status=$$?; \
+	seconds=$$(awk -v start=$$start -v stop=$$(date +%s.%N) 'BEGIN { print stop - start }'); \
+	last=$$(grep -v '^- ' $(BENCH_DIR)/$*.log | tail -1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$*.log; then \
+	  printf '%-12s pass  %6.2f s\n' $* $$seconds; \
+	else \
+	  printf '%-12s FAIL  %6.2f s  %s\n' $* $$seconds "$$(grep -m1 'BENCH FAIL' $(BENCH_DIR)/$*.log)"; \
+	  false; \
+	fi
+
+bench: $(BENCH_BINARY)
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  if $(MAKE) --no-print-directory bench-$$run; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# FFT unit test
+# ----------------------------------------------------------------------------
+
+FFT_TEST_FILES = $(BENCH_MODELS) $(BENCH_RTL) tb/fft_tb.sv
+
+fft-test: $(FFT_TEST_FILES)
+	@mkdir -p $(BENCH_DIR)
+	$(BENCH_VERILATOR) $(BENCH_FLAGS) --top-module fft_tb -Mdir $(BENCH_DIR)/fft \
+	  $(FFT_TEST_FILES) > $(BENCH_DIR)/fft_build.log 2>&1 \
+	  || { grep -E '%Error' $(BENCH_DIR)/fft_build.log | head -20; false; }
+	$(BENCH_DIR)/fft/Vfft_tb > $(BENCH_DIR)/fft.log 2>&1; status=$$?; \
+	grep -E 'FAIL|PASS' $(BENCH_DIR)/fft.log | head -5; \
+	[ $$status -eq 0 ] && grep -v '^- ' $(BENCH_DIR)/fft.log | tail -1 | grep -qx 'BENCH PASS'
