@@ -389,8 +389,8 @@ module bbrx_control (
   // N_SYM = 6 * ceil((8 * LENGTH + 38) / N_IBP6S), by restoring division of
   // 8 * LENGTH + 38 + N_IBP6S - 1, one quotient bit a cycle. The last body
   // symbol 17 + N_SYM is odd, so only its upper ten bits are kept. The end
-  // sample w_last + 160 is tau_0 + 2965 - BACKOFF + 990 * quotient, formed
-  // as 1024q - 32q - 2q.
+  // sample w_last + 160 is tau_0 + 2965 - BACKOFF + 2 * 495 * quotient, with
+  // 495q formed as 512q - 16q - q.
   logic [9:0]  bits_per_block;
   logic [9:0]  round_up;
   logic [15:0] dividend;
@@ -402,7 +402,7 @@ module bbrx_control (
   logic        taken_q;
   logic [9:0]  last_half;
   logic [2:0]  rate_taken;
-  logic [19:0] end_offset;
+  logic [18:0] end_half;
 
   always_comb begin
     case (payload_rate)
@@ -450,13 +450,13 @@ module bbrx_control (
         end
       end else if (divide_step == 5'd16) begin
         last_half <= 10'((PAYLOAD_FIRST - 1) / 2) + {1'b0, quotient} + {quotient, 1'b0};
-        end_offset <= {1'b0, quotient, 10'd0} - {6'd0, quotient, 5'd0};
+        end_half <= {1'b0, quotient, 9'd0} - {6'd0, quotient, 4'd0};
         divide_step <= 5'd17;
       end else if (divide_step == 5'd17) begin
-        end_offset <= end_offset - {10'd0, quotient, 1'b0};
+        end_half <= end_half - {10'd0, quotient};
         divide_step <= 5'd18;
       end else if (divide_step == 5'd18) begin
-        end_sample <= tau0_held + 24'(end_offset) + 24'((PAYLOAD_FIRST - 1) * SYMBOL + WINDOW) -
+        end_sample <= tau0_held + 24'({end_half, 1'b0}) + 24'((PAYLOAD_FIRST - 1) * SYMBOL + WINDOW) -
                       24'(config_sync_backoff);
         divide_step <= 5'd19;
       end else if (divide_step == 5'd19) begin
