@@ -7,12 +7,12 @@ module bbrx_cfo_estimator (
   input  logic         reset,
   input  logic         config_reduced,
   input  logic [1:0]   config_distance,
+  input  logic [11:0]  config_bands,
   input  logic         sample_valid,
   input  logic [63:0]  sample,
   input  logic [23:0]  sample_number,
   input  logic         locked,
   input  logic [23:0]  peak_lag,
-  input  logic [11:0]  config_bands,
   input  logic         symbol_check,
   input  logic         symbol_odd,
   input  logic         symbol_accumulate,
@@ -80,7 +80,6 @@ module bbrx_cfo_estimator (
   logic locked_q;
   logic arm;
   logic active;
-  logic finish_request;
 
   assign arm = locked && !locked_q;
 
@@ -182,8 +181,8 @@ module bbrx_cfo_estimator (
   // ==========================================================================
 
   // Reads run ahead of the window by up to three raw words. Reading early is
-  // always safe, because the oldest sample is overwritten only 17 samples
-  // after the newest one has been used.
+  // safe: the older sample lies at most 495 samples back in a buffer of 512,
+  // so it is overwritten only after its partner has been used.
   logic [23:0] fetch_first;
   logic [6:0]  fetch_address;
   logic [5:0]  fetch_left;
@@ -589,6 +588,7 @@ module bbrx_cfo_estimator (
   // Angle and step
   // ==========================================================================
 
+  logic        finish_request;
   logic        finishing;
   logic        finish_odd;
   logic        cordic_start;
