@@ -131,10 +131,10 @@ module bbrx_control (
   logic        normal_end;
   logic        packet_start;
   logic        last_known;
-  logic [23:0] end_sample;
-  logic [23:0] latch_end_sample;
-  logic [23:0] restart_sample;
-  logic [23:0] restart_target;
+  logic [23:0] end_last;
+  logic [20:0] latch_word;
+  logic [23:0] restart_last;
+  logic [23:0] restart_early;
   logic        restart_now;
 
   assign acquiring = (state == ACQUIRE) || (state == LOCK) || (state == BODY);
@@ -164,11 +164,7 @@ module bbrx_control (
   assign normal_end = draining && soft_block_end && soft_block_last && !abort_now;
   assign draining_next = (draining || ((state == LOCK) && frame_sync)) && !abort_now && !normal_end;
 
-  // The synchronizer counts a sample into the new search when search_enable
-  // was high in the cycle before it, so the rise is timed from the sample
-  // before the end sample, or the one before that at one sample a cycle.
-  assign restart_target = restart_sample - (rate_reduced ? 24'd2 : 24'd1);
-  assign restart_now = sample_valid && sample_reached(sample_number, restart_target);
+  assign restart_now = sample_valid && sample_reached(sample_number, restart_early);
 
   always_comb begin
     state_next = state;
@@ -252,11 +248,17 @@ module bbrx_control (
     end
   end
 
+  // The synchronizer counts a sample into the new search when search_enable
+  // was high in the cycle before it, so the rise is timed from the last
+  // sample of the packet, or from the one before it at one sample a cycle.
+  // A LATE packet ends with its latch word.
   always_ff @(posedge clk) begin
     if ((state == BODY) && abort_now) begin
-      restart_sample <= latch_end_sample;
+      restart_last <= {latch_word, 3'b111};
+      restart_early <= {latch_word, 2'b11, !rate_reduced};
     end else if ((state == BODY) && last_known) begin
-      restart_sample <= end_sample;
+      restart_last <= end_last;
+      restart_early <= end_last - 24'(rate_reduced);
     end
   end
 
@@ -268,7 +270,7 @@ module bbrx_control (
   logic        end_reached;
   logic        cfo_loaded;
 
-  assign end_reached = end_pending && sample_valid && sample_reached(sample_number, restart_sample - 24'd1);
+  assign end_reached = end_pending && sample_valid && sample_reached(sample_number, restart_last);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -349,7 +351,6 @@ module bbrx_control (
   logic        latch_done;
 
   assign latch_phase = rate_reduced ? 4'd5 : 4'd13;
-  assign latch_end_sample = {latch_previous + 21'd2, 3'b000};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -367,6 +368,7 @@ module bbrx_control (
     if ((state == LOCK) && frame_sync) begin
       tau0_held <= tau0;
       latch_previous <= 21'((tau0 + 24'(PAYLOAD_FIRST * SYMBOL - 8) - 24'(config_sync_backoff)) >> 3);
+      latch_word <= 21'((tau0 + 24'(PAYLOAD_FIRST * SYMBOL) - 24'(config_sync_backoff)) >> 3);
     end
   end
 
@@ -388,9 +390,9 @@ module bbrx_control (
 
   // N_SYM = 6 * ceil((8 * LENGTH + 38) / N_IBP6S), by restoring division of
   // 8 * LENGTH + 38 + N_IBP6S - 1, one quotient bit a cycle. The last body
-  // symbol 17 + N_SYM is odd, so only its upper ten bits are kept. The end
-  // sample w_last + 160 is tau_0 + 2965 - BACKOFF + 2 * 495 * quotient, with
-  // 495q formed as 512q - 16q - q.
+  // symbol 17 + N_SYM is odd, so only its upper ten bits are kept. The last
+  // sample of the packet, w_last + 159, is tau_0 + 2964 - BACKOFF + 2 * 495q,
+  // with 495q formed as 512q - 16q - q.
   logic [9:0]  bits_per_block;
   logic [9:0]  round_up;
   logic [15:0] dividend;
@@ -456,7 +458,7 @@ module bbrx_control (
         end_half <= end_half - {10'd0, quotient};
         divide_step <= 5'd18;
       end else if (divide_step == 5'd18) begin
-        end_sample <= tau0_held + 24'({end_half, 1'b0}) + 24'((PAYLOAD_FIRST - 1) * SYMBOL + WINDOW) -
+        end_last <= tau0_held + 24'({end_half, 1'b0}) + 24'((PAYLOAD_FIRST - 1) * SYMBOL + WINDOW - 1) -
                       24'(config_sync_backoff);
         divide_step <= 5'd19;
       end else if (divide_step == 5'd19) begin
