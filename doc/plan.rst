@@ -466,7 +466,7 @@ Signal                                                           From           
 rotator is busy then, in the cycle after the first one with ``window_busy``
 low. The payload rate and the last-symbol flag reach the back end in
 the token. N_SYM is found from the taken length by a restoring division,
-within 20 cycles of the latch edge and long before the first payload window.
+within 25 cycles of the latch edge, long before the first payload window.
 
 The synchronizer counts a sample into a new search when ``search_enable`` was
 high in the cycle before it. The control unit raises it so that the first
