@@ -9,6 +9,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include model/model.mk
 -include tb/units/units.mk
+-include scripts/checks.mk
 
 .PHONY: all synth eqcheck early test
 
