@@ -161,8 +161,9 @@ foreach chain $chains {
     }
     $scan_out connect $net
 
+    # Names are written as the netlist has them, without the escapes of the database.
     puts $report [format "%2d %-32s %4d %s %s" $index $domain [llength $members] \
-        [[lindex $members 0] getName] [[lindex $members end] getName]]
+        [string map {\\ {}} [[lindex $members 0] getName]] [string map {\\ {}} [[lindex $members end] getName]]]
     incr index
 }
 close $report
