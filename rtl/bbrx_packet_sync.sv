@@ -69,6 +69,25 @@ module bbrx_packet_sync #(
   logic        peak_pass;
 
   // ==========================================================================
+  // Configuration copies
+  // ==========================================================================
+
+  // The configuration registers sit far away by the APB block and only
+  // change while no search runs, so the unit keeps its own copies next to
+  // the correlators and the threshold multipliers.
+  logic [5:0] ratio;
+  logic [1:0] confirm;
+  logic [1:0] distance;
+  logic [6:0] last_symbol;
+
+  always_ff @(posedge clk) begin
+    ratio <= config_sync_ratio;
+    confirm <= (config_sync_confirm == 2'd0) ? 2'd1 : config_sync_confirm;
+    distance <= (config_distance == 2'd0) ? 2'd3 : config_distance;
+    last_symbol <= 7'((config_sync_confirm == 2'd0) ? 2'd1 : config_sync_confirm) + 7'(config_sync_timeout);
+  end
+
+  // ==========================================================================
   // Windows
   // ==========================================================================
 
@@ -112,9 +131,11 @@ module bbrx_packet_sync #(
 
   // The running sums subtract the departing sample only once the window has
   // been refilled since the search started, so they never read samples that
-  // were in the window before.
+  // were in the window before. Each change is registered first and added in
+  // the next cycle, so the sums trail the windows by one cycle.
   logic        [7:0]  fill_count;
   logic               window_full;
+  logic               change_counted;
   logic        [15:0] energy [WINDOWS];
   logic signed [15:0] total_i [WINDOWS];
   logic signed [15:0] total_q [WINDOWS];
@@ -129,6 +150,14 @@ module bbrx_packet_sync #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      change_counted <= 1'b0;
+    end else begin
+      change_counted <= sample_valid && (state != IDLE);
+    end
+  end
+
   for (genvar index = 0; index < WINDOWS; index++) begin : g_energy
     logic signed [8:0] new_i;
     logic signed [8:0] new_q;
@@ -136,6 +165,9 @@ module bbrx_packet_sync #(
     logic signed [8:0] old_q;
     logic [8:0]        new_magnitude;
     logic [8:0]        old_magnitude;
+    logic signed [9:0] change_energy;
+    logic signed [9:0] change_i;
+    logic signed [9:0] change_q;
 
     assign new_i = 9'(signed'(window_input[index][7:0]));
     assign new_q = 9'(signed'(window_input[index][15:8]));
@@ -145,14 +177,22 @@ module bbrx_packet_sync #(
     assign old_magnitude = (old_i[8] ? -old_i : old_i) + (old_q[8] ? -old_q : old_q);
 
     always_ff @(posedge clk) begin
+      if (sample_valid) begin
+        change_energy <= signed'(10'(new_magnitude)) - signed'(10'(old_magnitude));
+        change_i <= 10'(new_i) - 10'(old_i);
+        change_q <= 10'(new_q) - 10'(old_q);
+      end
+    end
+
+    always_ff @(posedge clk) begin
       if (reset || (state == IDLE)) begin
         energy[index] <= '0;
         total_i[index] <= '0;
         total_q[index] <= '0;
-      end else if (sample_valid) begin
-        energy[index] <= energy[index] + 16'(new_magnitude) - 16'(old_magnitude);
-        total_i[index] <= total_i[index] + 16'(new_i) - 16'(old_i);
-        total_q[index] <= total_q[index] + 16'(new_q) - 16'(old_q);
+      end else if (change_counted) begin
+        energy[index] <= energy[index] + 16'(change_energy);
+        total_i[index] <= total_i[index] + 16'(change_i);
+        total_q[index] <= total_q[index] + 16'(change_q);
       end
     end
   end
@@ -170,15 +210,18 @@ module bbrx_packet_sync #(
   logic [7:0]  period_offset;
   logic        period_odd;
   logic [15:0] energy0_previous;
+  logic        second_issue;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fresh <= 1'b0;
+      second_issue <= 1'b0;
       second_half <= 1'b0;
       period_offset <= '0;
       period_odd <= 1'b0;
     end else begin
       fresh <= sample_valid;
+      second_issue <= fresh;
       second_half <= fresh && !rate_reduced;
       if (sample_valid) begin
         if (period_offset == 8'(SYMBOL - 1)) begin
@@ -204,7 +247,7 @@ module bbrx_packet_sync #(
       lag_now <= sample_number;
       lag_previous <= lag_now;
     end
-    if (fresh) begin
+    if (second_issue) begin
       energy0_previous <= energy[0];
     end
   end
@@ -342,25 +385,24 @@ module bbrx_packet_sync #(
     end
   end
 
-  // Window sums at issue, for the lane stage three cycles later
+  // Window sums of the issue cycle, which the trailing sums show one cycle
+  // later, for the lane stage three cycles after issue
   logic signed [16:0] total_tag_i [WINDOWS];
   logic signed [16:0] total_tag_q [WINDOWS];
 
   for (genvar index = 0; index < WINDOWS; index++) begin : g_total_tag
-    logic signed [15:0] stage_i [3];
-    logic signed [15:0] stage_q [3];
+    logic signed [15:0] stage_i [2];
+    logic signed [15:0] stage_q [2];
 
     always_ff @(posedge clk) begin
       stage_i[0] <= total_i[index];
       stage_q[0] <= total_q[index];
       stage_i[1] <= stage_i[0];
       stage_q[1] <= stage_q[0];
-      stage_i[2] <= stage_i[1];
-      stage_q[2] <= stage_q[1];
     end
 
-    assign total_tag_i[index] = 17'(stage_i[2]);
-    assign total_tag_q[index] = 17'(stage_q[2]);
+    assign total_tag_i[index] = 17'(stage_i[1]);
+    assign total_tag_q[index] = 17'(stage_q[1]);
   end
 
   for (genvar stage = 1; stage < DELAY; stage++) begin : g_branch0_tag
@@ -403,7 +445,9 @@ module bbrx_packet_sync #(
       logic signed [15:0] saved_i;
       logic signed [15:0] saved_q;
 
-      assign pattern = (group == 0) ? config_pattern_a : config_pattern_b;
+      always_ff @(posedge clk) begin
+        pattern <= (group == 0) ? config_pattern_a : config_pattern_b;
+      end
 
       // Correlators
       for (genvar index = 0; index < SIZE; index++) begin : g_correlator
@@ -494,20 +538,21 @@ module bbrx_packet_sync #(
         end
       end
 
-      // Energy threshold, formed while the correlators run
+      // Energy threshold, formed from the trailing sums one cycle after
+      // issue while the correlators run
       logic [17:0]       energy_issue;
       logic [17:0]       energy_sum;
       logic [20:0]       product_low;
       logic [20:0]       product_high;
-      logic [23:0]       threshold_stage [2];
-      logic [3:0]        present_stage;
+      logic [23:0]       threshold_stage;
+      logic [2:0]        present_stage;
 
       always_comb begin
         if (rate_reduced) begin
           energy_issue = 18'(energy[2]) + 18'(energy0_previous);
         end else if (SIZE == 4) begin
           energy_issue = 18'(energy[0]) + 18'(energy[1]) + 18'(energy[2]) + 18'(energy[3]);
-        end else if (select_upper[group]) begin
+        end else if (pass_tag[1][group]) begin
           energy_issue = 18'(energy[2]) + 18'(energy[3]);
         end else begin
           energy_issue = 18'(energy[0]) + 18'(energy[1]);
@@ -516,16 +561,15 @@ module bbrx_packet_sync #(
 
       always_ff @(posedge clk) begin
         energy_sum <= energy_issue;
-        product_low <= 21'(energy_sum) * 21'(config_sync_ratio[2:0]);
-        product_high <= 21'(energy_sum) * 21'(config_sync_ratio[5:3]);
-        threshold_stage[0] <= 24'(product_low) + (24'(product_high) << 3);
-        threshold_stage[1] <= threshold_stage[0];
-        threshold[group] <= threshold_stage[1];
+        product_low <= 21'(energy_sum) * 21'(ratio[2:0]);
+        product_high <= 21'(energy_sum) * 21'(ratio[5:3]);
+        threshold_stage <= 24'(product_low) + (24'(product_high) << 3);
+        threshold[group] <= threshold_stage;
         present_stage[0] <= (energy_sum != '0);
-        present_stage[3:1] <= present_stage[2:0];
+        present_stage[2:1] <= present_stage[1:0];
       end
 
-      assign energy_present[group] = present_stage[3];
+      assign energy_present[group] = present_stage[2];
 
       // Metric
       logic [15:0] magnitude_i [LANES];
@@ -580,9 +624,6 @@ module bbrx_packet_sync #(
   logic [23:0]        peak_start;
   logic [17:0]        peak_metric;
   logic [6:0]         symbol;
-  logic [6:0]         last_symbol;
-  logic [1:0]         confirm;
-  logic [1:0]         distance;
   logic               chosen_event;
   logic               chosen_trigger;
   logic [17:0]        chosen_metric;
@@ -596,9 +637,6 @@ module bbrx_packet_sync #(
   logic signed [15:0] history_q [4][LANES];
   logic [LANES-1:0]   history_lanes;
 
-  assign confirm = (config_sync_confirm == 2'd0) ? 2'd1 : config_sync_confirm;
-  assign distance = (config_distance == 2'd0) ? 2'd3 : config_distance;
-  assign last_symbol = 7'(confirm) + 7'(config_sync_timeout);
 
   assign chosen_event = decision_event[chosen];
   assign chosen_trigger = decision_trigger[chosen];
