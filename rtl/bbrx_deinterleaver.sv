@@ -39,7 +39,6 @@ module bbrx_deinterleaver (
   logic [1:0] info_last;
   logic [1:0] info_first;
   logic [1:0][1:0] info_packet;
-  logic [1:0] info_discard;
   logic       abort_toggle;
   logic [1:0] abort_packet;
   logic       core_down;
@@ -74,6 +73,7 @@ module bbrx_deinterleaver (
   logic       write_block;
   logic       writing;
   logic       packet_open;
+  logic       packet_blocks;
   logic [1:0] packet_number;
   logic [1:0] core_free;
   logic       block_done;
@@ -85,7 +85,7 @@ module bbrx_deinterleaver (
   assign core_free = ~written & ~taken;
   assign block_done = soft_block_end && writing && !packet_abort;
   assign packet_done = block_done && soft_block_last;
-  assign abort_open = packet_abort && packet_open;
+  assign abort_open = packet_abort && packet_open && packet_blocks;
 
   always_ff @(posedge clk_core) begin
     core_down <= reset_core || (core_down && !core_down_seen);
@@ -121,19 +121,12 @@ module bbrx_deinterleaver (
     end
   end
 
-  // Complete blocks of an ended packet stay in their places, marked for the
-  // read side to skip, so that the two sides keep the same block order.
   always_ff @(posedge clk_core) begin
-    for (int b = 0; b < 2; b++) begin
-      if (block_done && (write_block == 1'(b))) begin
-        info_rate[b] <= soft_block_rate;
-        info_last[b] <= soft_block_last;
-        info_first[b] <= soft_block_first;
-        info_packet[b] <= packet_number;
-        info_discard[b] <= 1'b0;
-      end else if (abort_open && (info_packet[b] == packet_number)) begin
-        info_discard[b] <= 1'b1;
-      end
+    if (block_done) begin
+      info_rate[write_block] <= soft_block_rate;
+      info_last[write_block] <= soft_block_last;
+      info_first[write_block] <= soft_block_first;
+      info_packet[write_block] <= packet_number;
     end
   end
 
@@ -142,13 +135,16 @@ module bbrx_deinterleaver (
   // --------------------------------------------------------------------------
 
   // A block that starts with no free block is dropped whole, and the control
-  // unit ends the packet on the overrun pulse. Packets are numbered from
-  // their first block so that an abort reaches only its own blocks.
+  // unit ends the packet on the overrun pulse. An early end drops the block
+  // in writing and keeps the complete ones, which the read side sends before
+  // the error word. Packets are numbered so that the read side can tell
+  // where the ended packet stops.
   always_ff @(posedge clk_core) begin
     if (core_link_down) begin
       write_block <= 1'b0;
       writing <= 1'b0;
       packet_open <= 1'b0;
+      packet_blocks <= 1'b0;
       packet_number <= '0;
       deint_overrun <= 1'b0;
     end else begin
@@ -156,11 +152,13 @@ module bbrx_deinterleaver (
       if (packet_abort) begin
         writing <= 1'b0;
         packet_open <= 1'b0;
+        packet_blocks <= 1'b0;
         packet_number <= packet_number + 2'(packet_open);
       end else if (block_done) begin
         write_block <= !write_block;
         writing <= 1'b0;
         packet_open <= !soft_block_last;
+        packet_blocks <= !soft_block_last;
         packet_number <= packet_number + 2'(packet_done);
       end else if (soft_block_start) begin
         writing <= core_free[write_block];
@@ -232,19 +230,19 @@ module bbrx_deinterleaver (
   logic       read_resetting;
   logic [1:0] read_full;
   logic       abort_seen;
-  logic       abort_match;
   logic       terminate;
-  logic       error_pending;
+  logic       error_due;
+  logic       error_after;
+  logic [1:0] error_packet;
   logic       started;
   logic [1:0] read_packet;
-  logic [1:0] in_read;
 
-  // An abort ends the packet on the port only when the read side is sending
-  // that packet. Blocks of an older, complete packet are sent in full.
+  // A core reset empties both blocks and ends the packet on the port at
+  // once. An early end from the control unit ends it after its last
+  // complete block instead (error_after).
   assign read_resetting = reset_read || read_down;
   assign read_full = written & ~taken & {2{!read_resetting && !core_down_seen && !read_down_seen}};
-  assign abort_match = (abort_toggle != abort_seen) && (abort_packet == read_packet);
-  assign terminate = !read_resetting && (abort_match || core_down_seen);
+  assign terminate = !read_resetting && core_down_seen;
 
   always_ff @(posedge clk_read) begin
     read_down <= reset_read || (read_down && !read_down_seen);
@@ -277,30 +275,26 @@ module bbrx_deinterleaver (
   logic        final_value;
   logic [2:0]  start_rate;
   logic        start_block;
-  logic        skip_block;
+  logic        new_packet;
   logic        drained;
 
   assign start_rate = info_rate[generate_block];
-  assign start_block = advance && !generating && read_full[generate_block] && !info_discard[generate_block] && !error_pending
-                    && (drained || (info_packet[generate_block] == read_packet));
-  assign skip_block = advance && !generating && read_full[generate_block] && info_discard[generate_block];
+  assign new_packet = (info_packet[generate_block] != read_packet);
+  assign start_block = advance && !generating && read_full[generate_block] && !error_due
+                    && !(error_after && (info_packet[generate_block] != error_packet))
+                    && (drained || !new_packet);
   assign copy_final = {block_fds, block_tds};
   assign final_copy = (copy_count == copy_final);
   assign final_value = (value_count == block_size - 11'd1);
 
   always_ff @(posedge clk_read) begin
-    if (read_resetting || core_down_seen) begin
+    if (read_resetting || terminate) begin
       generating <= 1'b0;
       generate_block <= 1'b0;
       read_packet <= '0;
-    end else if (terminate) begin
-      generating <= 1'b0;
-      generate_block <= generate_block ^ generating;
     end else if (start_block) begin
       generating <= 1'b1;
       read_packet <= info_packet[generate_block];
-    end else if (skip_block) begin
-      generate_block <= !generate_block;
     end else if (advance && generating && final_copy && final_value) begin
       generating <= 1'b0;
       generate_block <= !generate_block;
@@ -517,38 +511,21 @@ module bbrx_deinterleaver (
   assign read_enable[1] = go && head.fetch.block;
   assign read_address = head.word;
 
-  // A block is released as its last read is made, as it is skipped, or when
-  // its packet ends early.
-  logic [1:0] release_block;
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      release_block[b] = (go && head.fetch.value.last && head.fetch.value.block_end && (head.fetch.block == 1'(b)))
-                      || (skip_block && (generate_block == 1'(b)))
-                      || (abort_match && in_read[b]);
-    end
-  end
-
+  // Blocks are released as their last read is made.
   always_ff @(posedge clk_read) begin
     if (read_resetting) begin
       if (read_down_seen) begin
         taken <= '0;
         header_toggle <= 1'b0;
       end
-      in_read <= '0;
-    end else if (core_down_seen) begin
+    end else if (terminate) begin
       taken <= '0;
-      in_read <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (release_block[b]) begin
+        if (go && head.fetch.value.last && head.fetch.value.block_end && (head.fetch.block == 1'(b))) begin
           taken[b] <= 1'b1;
-          in_read[b] <= 1'b0;
         end else if (taken[b] && !written[b]) begin
           taken[b] <= 1'b0;
-        end
-        if (start_block && (generate_block == 1'(b))) begin
-          in_read[b] <= 1'b1;
         end
       end
       if (take && dec_header) begin
@@ -635,8 +612,8 @@ module bbrx_deinterleaver (
   // A new packet starts only behind the last word of the one before, so that
   // an early end of the new packet never cuts the older one short.
   assign drained = !stage2_valid && !stage3_valid && (queue_count == 2'd0) && !fetch_valid && !nibble_valid && !staged_valid;
-  assign load_word = staged_valid && !terminate && !error_pending && output_free;
-  assign load_error = error_pending && !core_down_seen && output_free;
+  assign load_word = staged_valid && !terminate && !error_due && output_free;
+  assign load_error = output_free && ((error_due && !core_down_seen) || error_end);
 
   always_ff @(posedge clk_read) begin
     if (read_resetting || terminate) begin
@@ -684,20 +661,39 @@ module bbrx_deinterleaver (
   // Packet end
   // --------------------------------------------------------------------------
 
-  // An early end keeps an offered word until it is taken, then sends one
-  // all-zero word with dec_last and dec_error, provided the packet has put a
-  // word on the port. The error word waits while the core is in reset.
+  // A packet ends with one all-zero word with dec_last and dec_error. After a
+  // control-unit abort it follows the last word of the packet's last
+  // complete block. After a core reset it follows the word on offer, if the
+  // packet has put any word on the port, and waits until the core is out of
+  // reset.
+  logic error_end;
+
+  assign error_end = error_after && (read_packet == error_packet) && !generating && drained
+                     && !(read_full[generate_block] && (info_packet[generate_block] == error_packet));
+
   always_ff @(posedge clk_read) begin
     if (read_resetting) begin
       started <= 1'b0;
-      error_pending <= 1'b0;
+      error_due <= 1'b0;
+      error_after <= 1'b0;
     end else if (terminate) begin
       started <= 1'b0;
-      error_pending <= error_pending || started;
-    end else if (load_error) begin
-      error_pending <= 1'b0;
-    end else if (load_word) begin
-      started <= !staged_last;
+      error_due <= error_due || started;
+      error_after <= 1'b0;
+    end else begin
+      if (load_word) begin
+        started <= !staged_last;
+      end
+      if (load_error) begin
+        started <= 1'b0;
+        error_due <= 1'b0;
+      end
+      if (abort_toggle != abort_seen) begin
+        error_after <= 1'b1;
+        error_packet <= abort_packet;
+      end else if (load_error) begin
+        error_after <= 1'b0;
+      end
     end
   end
 
