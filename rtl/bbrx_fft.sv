@@ -15,7 +15,7 @@ module bbrx_fft (
     input  logic [23:0] u_token,
     input  logic [51:0] u_data,
 
-    output logic        spectrum_write_enable,
+    output logic        spectrum_write,
     output logic [1:0]  spectrum_write_buffer,
     output logic [6:0]  spectrum_write_address,
     output logic [63:0] spectrum_write_data,
@@ -559,7 +559,7 @@ module bbrx_fft (
     // Output buffer writes
     // ========================================================================
 
-    assign spectrum_write_enable = output_valid;
+    assign spectrum_write = output_valid;
     assign spectrum_write_buffer = {output_token[TOKEN_NUMBER], output_branch[0]};
     assign spectrum_write_address = {output_branch[1], output_k2, output_k1};
     assign spectrum_write_data = {bin_high_im, bin_high_re, bin_low_im, bin_low_re};
