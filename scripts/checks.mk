@@ -98,7 +98,7 @@ xprop-sim: $(GATE_MODELS) $(call needs_synthesis,$(XPROP_NETLIST))
 	@printf '%s\n' $(GATE_MODELS) $(MACRO_MODELS) $(XPROP_NETLIST) \
 	    $(CHECKS_ROOT)/tb/gates/reset_xprop_tb.sv > $(XPROP_DIR)/files.f
 	$(call simulate,$(XPROP_DIR)/sim.log,$(XPROP_DIR)/files.f,reset_xprop_tb) \
-	    ; status=$$?; tail -2 $(XPROP_DIR)/sim.log; \
+	    ; status=$$?; tail -3 $(XPROP_DIR)/sim.log; \
 	    $(call passed,$(XPROP_DIR)/sim.log,^xprop-sim: PASS) && [ $$status -eq 0 ]
 
 # ------------------------------------------------------------------------------

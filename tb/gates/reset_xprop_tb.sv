@@ -188,6 +188,8 @@ module reset_xprop_tb;
     pulse_reset("apb");
     cycles_of("afe", 2);
 
+    $display("dec_valid %b  dec_last %b  dec_error %b  apb_pready %b  apb_pslverr %b  afe_band %b  afe_gain %h",
+             dec_valid, dec_last, dec_error, apb_pready, apb_pslverr, afe_band, afe_gain);
     $display("%0d checks, %0d with an unknown output", checks, unknown);
     if (unknown != 0)
       $fatal(1, "xprop-sim: FAIL");
