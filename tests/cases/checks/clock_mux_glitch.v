@@ -1,4 +1,7 @@
-// Core clock mux whose fast gate is a plain AND, without the enable latch
+// ============================================================================
+// clock_mux_glitch.v   Core clock mux with a plain AND as its fast gate
+// ============================================================================
+
 module clock_mux_glitch (clk_1056, clk_528, clk_scan, scan_mode, rst_core_n, request_d, seen_q);
   input clk_1056;
   input clk_528;

@@ -1,4 +1,7 @@
-// Core clock mux with its rate request and reader, mapped to kit cells
+// ============================================================================
+// clock_mux_good.vCore clock mux with its rate request, in kit cells
+// ============================================================================
+
 module clock_mux_good (clk_1056, clk_528, clk_scan, scan_mode, rst_core_n, request_d, seen_q);
   input clk_1056;
   input clk_528;

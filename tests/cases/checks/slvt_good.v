@@ -1,4 +1,7 @@
-// Ten logic cells, two of them SLVT (20%)
+// ============================================================================
+// slvt_good.v     Ten logic cells, two of them SLVT
+// ============================================================================
+
 module slvt_good (a, b, c, y);
   input a;
   input b;

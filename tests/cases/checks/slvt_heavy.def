@@ -1,4 +1,7 @@
-# Ten logic cells, three of them SLVT (30%), among taps, fill and decap cells
+# ============================================================================
+# slvt_heavy.def  Ten logic cells, three of them SLVT, among taps and fill
+# ============================================================================
+
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,4 +1,7 @@
-// Ten logic cells, three of them SLVT (30%)
+// ============================================================================
+// slvt_heavy.v    Ten logic cells, three of them SLVT
+// ============================================================================
+
 module slvt_heavy (a, b, c, y);
   input a;
   input b;
