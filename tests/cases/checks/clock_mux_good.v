@@ -1,5 +1,5 @@
 // ============================================================================
-// clock_mux_good.vCore clock mux with its rate request, in kit cells
+// clock_mux_good.v   Core clock mux with its rate request, in kit cells
 // ============================================================================
 
 module clock_mux_good (clk_1056, clk_528, clk_scan, scan_mode, rst_core_n, request_d, seen_q);

@@ -1,5 +1,5 @@
 // ============================================================================
-// scan_moved.v    Scan chains with a register of chain 8 on chain 7
+// scan_moved.v   Scan chains with a register of chain 8 on chain 7
 // ============================================================================
 
 module bbrx (clk_1056, clk_528, clk_66, clk_apb, clk_scan, rst_core_n, rst_dec_n, rst_afe_n, rst_apb_n, afe_sample, afe_band, afe_gain, dec_data, dec_valid, dec_last, dec_error, dec_ready, apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_prdata, apb_pready, apb_pslverr, scan_mode, scan_en, scan_in, scan_out);

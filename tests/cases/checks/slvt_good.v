@@ -1,5 +1,5 @@
 // ============================================================================
-// slvt_good.v     Ten logic cells, two of them SLVT
+// slvt_good.v   Ten logic cells, two of them SLVT
 // ============================================================================
 
 module slvt_good (a, b, c, y);

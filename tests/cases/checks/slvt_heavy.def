@@ -1,5 +1,5 @@
 # ============================================================================
-# slvt_heavy.def  Ten logic cells, three of them SLVT, among taps and fill
+# slvt_heavy.def   Ten logic cells, three of them SLVT, among taps and fill
 # ============================================================================
 
 VERSION 5.8 ;

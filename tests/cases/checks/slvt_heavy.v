@@ -1,5 +1,5 @@
 // ============================================================================
-// slvt_heavy.v    Ten logic cells, three of them SLVT
+// slvt_heavy.v   Ten logic cells, three of them SLVT
 // ============================================================================
 
 module slvt_heavy (a, b, c, y);
