@@ -256,6 +256,8 @@ module bbrx_deinterleaver (
   // Value u of a block is coded bit q of distinct symbol j, with
   // j = u mod J, r = u / J and q = ((r mod 10) * N_Tint + r / 10 - 33 j) mod N_CBPS.
   // It is the sum of one, two or four stored values (spreading copies).
+  // The tone position (r mod 10) * N_Tint + r / 10, the same plus N_CBPS, and
+  // 33 j are kept as running values, so that stage 2 needs one subtraction.
   logic        advance;
   logic        generating;
   logic        generate_block;
@@ -269,6 +271,9 @@ module bbrx_deinterleaver (
   logic [2:0]  symbol_count;
   logic [3:0]  row_low;
   logic [4:0]  row_high;
+  logic [7:0]  tone_position;
+  logic [8:0]  tone_wrapped;
+  logic [7:0]  cyclic_offset;
   logic [1:0]  copy_count;
   logic [1:0]  copy_final;
   logic        final_copy;
@@ -314,20 +319,29 @@ module bbrx_deinterleaver (
         symbol_count <= '0;
         row_low <= '0;
         row_high <= '0;
+        tone_position <= '0;
+        tone_wrapped <= (start_rate >= 3'd2) ? 9'd200 : 9'd100;
+        cyclic_offset <= '0;
         copy_count <= '0;
       end else if (final_copy) begin
         copy_count <= '0;
         value_count <= value_count + 11'd1;
         if (symbol_count == (block_tds ? 3'd2 : 3'd5)) begin
           symbol_count <= '0;
+          cyclic_offset <= '0;
           if (row_low == 4'd9) begin
             row_low <= '0;
             row_high <= row_high + 5'd1;
+            tone_position <= 8'(row_high) + 8'd1;
+            tone_wrapped <= 9'(row_high) + (block_wide ? 9'd201 : 9'd101);
           end else begin
             row_low <= row_low + 4'd1;
+            tone_position <= tone_position + (block_wide ? 8'd20 : 8'd10);
+            tone_wrapped <= tone_wrapped + (block_wide ? 9'd20 : 9'd10);
           end
         end else begin
           symbol_count <= symbol_count + 3'd1;
+          cyclic_offset <= cyclic_offset + 8'd33;
         end
       end else begin
         copy_count <= copy_count + 2'd1;
@@ -351,14 +365,11 @@ module bbrx_deinterleaver (
   logic       stage2_block_end;
   logic       stage2_packet_last;
   logic       stage2_header;
-  logic [7:0] tone_position;
-  logic [7:0] cyclic_offset;
   logic [8:0] shifted_bit;
+  logic [7:0] wrapped_bit;
 
-  assign tone_position = block_wide ? 8'({row_low, 4'b0}) + 8'({row_low, 2'b0}) + 8'(row_high)
-                                    : 8'({row_low, 3'b0}) + 8'({row_low, 1'b0}) + 8'(row_high);
-  assign cyclic_offset = 8'({symbol_count, 5'b0}) + 8'(symbol_count);
   assign shifted_bit = 9'(tone_position) - 9'(cyclic_offset);
+  assign wrapped_bit = 8'(tone_wrapped - 9'(cyclic_offset));
 
   always_ff @(posedge clk_read) begin
     if (read_resetting || terminate) begin
@@ -371,11 +382,7 @@ module bbrx_deinterleaver (
   always_ff @(posedge clk_read) begin
     if (advance) begin
       stage2_block <= generate_block;
-      if (shifted_bit[8]) begin
-        stage2_bit <= 8'(shifted_bit + (block_wide ? 9'd200 : 9'd100));
-      end else begin
-        stage2_bit <= shifted_bit[7:0];
-      end
+      stage2_bit <= shifted_bit[8] ? wrapped_bit : shifted_bit[7:0];
       if (block_fds) begin
         stage2_symbol <= {symbol_count[1:0], copy_count[1]};
         stage2_mirror <= copy_count[0];
@@ -493,7 +500,8 @@ module bbrx_deinterleaver (
 
   // A word may finish in the packer only when the staging register will be
   // free, which the count of unsent finished words ensures. dec_ready enters
-  // through one gate: a taken word frees the place this very cycle.
+  // the read enable through one gate, because a word taken in this cycle
+  // makes room for the read.
   logic [1:0] outstanding;
   logic       dec_header;
   logic       completes_word;
@@ -507,8 +515,8 @@ module bbrx_deinterleaver (
   assign go = issue_now || (issue_on_take && dec_ready);
   assign take = dec_valid && dec_ready;
 
-  assign read_enable[0] = go && !head.fetch.block;
-  assign read_enable[1] = go && head.fetch.block;
+  assign read_enable[0] = (issue_now && !head.fetch.block) || (issue_on_take && !head.fetch.block && dec_ready);
+  assign read_enable[1] = (issue_now && head.fetch.block) || (issue_on_take && head.fetch.block && dec_ready);
   assign read_address = head.word;
 
   // Blocks are released as their last read is made.
@@ -605,15 +613,17 @@ module bbrx_deinterleaver (
 
   logic load_word;
   logic load_error;
-  logic output_free;
+  logic error_end;
 
-  assign output_free = !dec_valid || dec_ready;
+  // The output register loads only while empty. A word then waits one cycle
+  // after a transfer, which costs nothing at one word in 16 reads or more,
+  // and dec_ready reaches only dec_valid and a few state registers.
 
   // A new packet starts only behind the last word of the one before, so that
   // an early end of the new packet never cuts the older one short.
   assign drained = !stage2_valid && !stage3_valid && (queue_count == 2'd0) && !fetch_valid && !nibble_valid && !staged_valid;
-  assign load_word = staged_valid && !terminate && !error_due && output_free;
-  assign load_error = output_free && ((error_due && !core_down_seen) || error_end);
+  assign load_word = staged_valid && !terminate && !error_due && !dec_valid;
+  assign load_error = !dec_valid && ((error_due && !core_down_seen) || error_end);
 
   always_ff @(posedge clk_read) begin
     if (read_resetting || terminate) begin
@@ -636,24 +646,27 @@ module bbrx_deinterleaver (
   always_ff @(posedge clk_read) begin
     if (read_resetting) begin
       dec_valid <= 1'b0;
+    end else begin
+      dec_valid <= load_word || load_error || (dec_valid && !dec_ready);
+    end
+  end
+
+  always_ff @(posedge clk_read) begin
+    if (read_resetting) begin
       dec_last <= 1'b0;
       dec_error <= 1'b0;
       dec_header <= 1'b0;
       dec_data <= '0;
     end else if (load_error) begin
-      dec_valid <= 1'b1;
       dec_last <= 1'b1;
       dec_error <= 1'b1;
       dec_header <= 1'b0;
       dec_data <= '0;
     end else if (load_word) begin
-      dec_valid <= 1'b1;
       dec_last <= staged_last;
       dec_error <= 1'b0;
       dec_header <= staged_header;
       dec_data <= staged_data;
-    end else if (take) begin
-      dec_valid <= 1'b0;
     end
   end
 
@@ -666,10 +679,17 @@ module bbrx_deinterleaver (
   // complete block. After a core reset it follows the word on offer, if the
   // packet has put any word on the port, and waits until the core is out of
   // reset.
-  logic error_end;
+  // The test for the end of the ended packet's blocks is registered. It
+  // cannot turn false a cycle later, because no block may start meanwhile.
 
-  assign error_end = error_after && (read_packet == error_packet) && !generating && drained
-                     && !(read_full[generate_block] && (info_packet[generate_block] == error_packet));
+  always_ff @(posedge clk_read) begin
+    if (read_resetting || terminate || load_error) begin
+      error_end <= 1'b0;
+    end else begin
+      error_end <= error_after && (read_packet == error_packet) && !generating && drained
+                   && !(read_full[generate_block] && (info_packet[generate_block] == error_packet));
+    end
+  end
 
   always_ff @(posedge clk_read) begin
     if (read_resetting) begin
@@ -697,13 +717,20 @@ module bbrx_deinterleaver (
     end
   end
 
+  // Both outcomes of dec_ready are formed ahead of it.
+  logic [1:0] outstanding_held;
+  logic [1:0] outstanding_ready;
+
+  assign outstanding_held = outstanding + 2'(issue_now && completes_word) + 2'(load_error);
+  assign outstanding_ready = outstanding_held + 2'(issue_on_take) - 2'(dec_valid);
+
   always_ff @(posedge clk_read) begin
     if (read_resetting) begin
       outstanding <= '0;
     end else if (terminate) begin
       outstanding <= 2'(dec_valid && !dec_ready);
     end else begin
-      outstanding <= outstanding + 2'(go && completes_word) + 2'(load_error) - 2'(take);
+      outstanding <= dec_ready ? outstanding_ready : outstanding_held;
     end
   end
 

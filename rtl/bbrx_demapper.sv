@@ -56,74 +56,30 @@ module bbrx_demapper (
   end
 
   // --------------------------------------------------------------------------
-  // Symbol slot in the block
-  // --------------------------------------------------------------------------
-
-  // The slot follows the symbol number, so that a symbol skipped after a raw
-  // buffer overrun leaves a gap in its block rather than shifting the rest.
-  // A block whose sixth symbol never came is closed when the next one opens.
-  logic [7:0] previous_number;
-  logic [2:0] symbol_slot;
-  logic       block_open;
-  logic       block_first;
-  logic       block_last;
-  logic [2:0] block_rate;
-  logic [7:0] number_step;
-  logic [8:0] slot_sum;
-  logic [2:0] next_slot;
-  logic       new_block;
-  logic       close_write;
-
-  assign number_step = symbol_number - previous_number;
-  assign slot_sum = 9'(symbol_slot) + 9'(number_step);
-  assign new_block = packet_first || !block_open || (slot_sum >= 9'd6);
-  assign next_slot = packet_first ? 3'd0 : 3'(slot_sum % 9'd6);
-
-  always_ff @(posedge clk) begin
-    if (reset || packet_abort) begin
-      previous_number <= '0;
-      symbol_slot <= '0;
-      block_open <= 1'b0;
-      block_first <= 1'b0;
-      block_last <= 1'b0;
-      block_rate <= '0;
-    end else if (first_tone) begin
-      previous_number <= symbol_number;
-      symbol_slot <= next_slot;
-      block_open <= 1'b1;
-      if (new_block) begin
-        block_first <= packet_first;
-        block_last <= symbol_last;
-        block_rate <= symbol_rate;
-      end else begin
-        block_last <= block_last || symbol_last;
-      end
-    end else if (close_write) begin
-      block_open <= 1'b0;
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // Input register
   // --------------------------------------------------------------------------
 
   logic               input_valid;
+  logic               input_first;
   logic signed [15:0] input_i;
   logic signed [15:0] input_q;
   logic [6:0]         input_index;
   logic               input_fds;
   logic               input_dcm;
-  logic               input_block_end;
-  logic [9:0]         input_base;
-  logic               open_pulse;
+  logic [2:0]         input_rate;
+  logic               input_last;
+  logic               input_packet_first;
+  logic [8:0]         input_slot_sum;
+  logic [7:0]         previous_number;
+  logic [2:0]         symbol_slot;
 
   always_ff @(posedge clk) begin
     if (reset || packet_abort) begin
       input_valid <= 1'b0;
-      open_pulse <= 1'b0;
+      input_first <= 1'b0;
     end else begin
       input_valid <= tone_taken;
-      open_pulse <= first_tone && new_block;
+      input_first <= first_tone;
     end
   end
 
@@ -134,10 +90,81 @@ module bbrx_demapper (
       input_index <= tone_index;
       input_fds <= (symbol_rate <= 3'd1);
       input_dcm <= (symbol_rate >= 3'd5);
+      input_rate <= symbol_rate;
+      input_last <= symbol_last;
+      input_packet_first <= packet_first;
+      input_slot_sum <= 9'(symbol_slot) + 9'(8'(symbol_number - previous_number));
     end
-    if (first_tone) begin
-      input_base <= 10'(next_slot) * 10'd100;
-      input_block_end <= (next_slot == 3'd5) || symbol_last;
+  end
+
+  // --------------------------------------------------------------------------
+  // Symbol slot in the block
+  // --------------------------------------------------------------------------
+
+  // The slot follows the symbol number, so that a symbol skipped after a raw
+  // buffer overrun leaves a gap in its block rather than shifting the rest.
+  // A block whose sixth symbol never came is closed when the next one opens.
+  // The slot is settled in the cycle after the first tone, and its base is
+  // added to the value positions in stage 2.
+  logic       block_open;
+  logic       block_first;
+  logic       block_last;
+  logic [2:0] block_rate;
+  logic [2:0] next_slot;
+  logic       new_block;
+  logic       close_write;
+  logic [9:0] symbol_base;
+  logic       symbol_block_end;
+  logic       open_pulse;
+
+  assign new_block = input_packet_first || !block_open || (input_slot_sum >= 9'd6);
+  assign next_slot = input_packet_first ? 3'd0 : 3'(input_slot_sum % 9'd6);
+
+  always_ff @(posedge clk) begin
+    if (reset || packet_abort) begin
+      previous_number <= '0;
+    end else if (first_tone) begin
+      previous_number <= symbol_number;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || packet_abort) begin
+      symbol_slot <= '0;
+      block_open <= 1'b0;
+      block_first <= 1'b0;
+      block_last <= 1'b0;
+      block_rate <= '0;
+      open_pulse <= 1'b0;
+    end else begin
+      open_pulse <= input_first && new_block;
+      if (input_first) begin
+        symbol_slot <= next_slot;
+        block_open <= 1'b1;
+        if (new_block) begin
+          block_first <= input_packet_first;
+          block_last <= input_last;
+          block_rate <= input_rate;
+        end else begin
+          block_last <= block_last || input_last;
+        end
+      end else if (close_write) begin
+        block_open <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_first) begin
+      case (next_slot)
+        3'd0:    symbol_base <= 10'd0;
+        3'd1:    symbol_base <= 10'd100;
+        3'd2:    symbol_base <= 10'd200;
+        3'd3:    symbol_base <= 10'd300;
+        3'd4:    symbol_base <= 10'd400;
+        default: symbol_base <= 10'd500;
+      endcase
+      symbol_block_end <= (next_slot == 3'd5) || input_last;
     end
   end
 
@@ -180,9 +207,9 @@ module bbrx_demapper (
   logic               stage1_valid;
   logic               stage1_dcm;
   logic               stage1_run_end;
-  logic               stage1_block_end;
-  logic [9:0]         stage1_address_a;
-  logic [9:0]         stage1_address_b;
+  logic               stage1_final;
+  logic [6:0]         stage1_position_a;
+  logic [6:0]         stage1_position_b;
   logic [3:0][17:0]   stage1_value;
 
   always_ff @(posedge clk) begin
@@ -207,9 +234,9 @@ module bbrx_demapper (
     end
     stage1_dcm <= input_dcm;
     stage1_run_end <= run_end;
-    stage1_block_end <= input_block_end && (input_index == 7'd99);
-    stage1_address_a <= input_base + 10'(position_a);
-    stage1_address_b <= input_base + 10'(position_b);
+    stage1_final <= (input_index == 7'd99);
+    stage1_position_a <= position_a;
+    stage1_position_b <= position_b;
   end
 
   // --------------------------------------------------------------------------
@@ -251,9 +278,9 @@ module bbrx_demapper (
     end
     stage2_dcm <= stage1_dcm;
     stage2_run_end <= stage1_run_end;
-    stage2_block_end <= stage1_block_end;
-    stage2_address_a <= stage1_address_a;
-    stage2_address_b <= stage1_address_b;
+    stage2_block_end <= stage1_final && symbol_block_end;
+    stage2_address_a <= symbol_base + 10'(stage1_position_a);
+    stage2_address_b <= symbol_base + 10'(stage1_position_b);
   end
 
   // --------------------------------------------------------------------------
@@ -317,9 +344,9 @@ module bbrx_demapper (
   logic        write_block_end;
   logic        next_block_end;
 
-  assign next_block_end = emit_a ? (stage2_block_end && !emit_b) :
-                          emit_b ? stage2_block_end :
-                          (pending_valid && pending_block_end);
+  // The last tone of a symbol ends a run in every stream, so the block ends
+  // with the QPSK word, or with the quadrature word one cycle later.
+  assign next_block_end = (stage2_valid && stage2_block_end && !stage2_dcm) || (pending_valid && pending_block_end);
 
   always_ff @(posedge clk) begin
     if (reset || packet_abort) begin
@@ -384,7 +411,7 @@ module bbrx_demapper (
       soft_block_end <= 1'b0;
     end else begin
       soft_block_start <= open_pulse;
-      soft_block_end <= (first_tone && new_block && block_open) || next_block_end;
+      soft_block_end <= (input_first && new_block && block_open) || next_block_end;
     end
   end
 
