@@ -17,8 +17,6 @@ module bbrx_deinterleaver (
   input  logic [2:0]  soft_block_rate,
   input  logic        soft_block_last,
   input  logic        soft_block_first,
-  output logic [1:0]  block_full,
-  output logic        block_free,
   output logic        deint_overrun,
   output logic        header_sent,
   output logic        read_side_reset,
@@ -187,8 +185,6 @@ module bbrx_deinterleaver (
     end
   end
 
-  assign block_full = written;
-  assign block_free = core_free[write_block] && !core_link_down;
   assign read_side_reset = read_down_seen;
 
   // ==========================================================================
