@@ -6,7 +6,7 @@ module bbrx_demapper (
   input  logic        clk,
   input  logic        reset,
   input  logic        packet_abort,
-  input  logic [3:0]  cfg_scale_soft_shift,
+  input  logic [3:0]  config_soft_shift,
   input  logic        tone_valid,
   input  logic [31:0] tone,
   input  logic [6:0]  tone_index,
@@ -254,7 +254,7 @@ module bbrx_demapper (
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      shifted[n] = signed'(stage1_value[n]) >>> cfg_scale_soft_shift;
+      shifted[n] = signed'(stage1_value[n]) >>> config_soft_shift;
     end
   end
 
