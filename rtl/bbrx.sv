@@ -642,14 +642,12 @@ module bbrx #(
   logic         soft_block_start;
   logic [2:0]   soft_block_rate;
   logic         soft_block_first;
-  logic [1:0]   block_full;
-  logic         block_free;
 
   bbrx_demapper u_demapper (
     .clk                  (clk_core),
     .reset                (reset_core),
     .packet_abort         (packet_abort),
-    .cfg_scale_soft_shift (config_soft_shift),
+    .config_soft_shift    (config_soft_shift),
     .tone_valid           (tone_valid),
     .tone                 (tone),
     .tone_index           (tone_index),
@@ -680,8 +678,6 @@ module bbrx #(
     .soft_block_rate    (soft_block_rate),
     .soft_block_last    (soft_block_last),
     .soft_block_first   (soft_block_first),
-    .block_full         (block_full),
-    .block_free         (block_free),
     .deint_overrun      (deint_overrun),
     .header_sent        (header_sent),
     .read_side_reset    (read_side_reset),
