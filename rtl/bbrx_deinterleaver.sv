@@ -466,9 +466,11 @@ module bbrx_deinterleaver (
   logic        queue_read;
   read_entry_t head;
   logic        head_valid;
-  logic        go;
+  logic        go_taken;
+  logic [1:0]  queue_filled;
 
   assign advance = (queue_count != 2'd2);
+  assign queue_filled = queue_count + 2'(stage3_valid && advance);
   assign head = queue[queue_read];
   assign head_valid = (queue_count != 2'd0);
 
@@ -484,9 +486,9 @@ module bbrx_deinterleaver (
       queue_write <= 1'b0;
       queue_read <= 1'b0;
     end else begin
-      queue_count <= queue_count + 2'(stage3_valid && advance) - 2'(go);
+      queue_count <= dec_ready ? (queue_filled - 2'(go_taken)) : (queue_filled - 2'(issue_now));
       queue_write <= queue_write ^ (stage3_valid && advance);
-      queue_read <= queue_read ^ go;
+      queue_read <= dec_ready ? (queue_read ^ go_taken) : (queue_read ^ issue_now);
     end
   end
 
@@ -497,25 +499,41 @@ module bbrx_deinterleaver (
   // A word may finish in the packer only when the staging register will be
   // free, which the count of unsent finished words ensures. dec_ready enters
   // the read enable through one gate, because a word taken in this cycle
-  // makes room for the read.
+  // makes room for the read. Every register that dec_ready reaches takes it
+  // as the last select, with both outcomes formed ahead (go_taken, issue_now).
   logic [1:0] outstanding;
   logic       dec_header;
   logic       completes_word;
   logic       issue_now;
   logic       issue_on_take;
-  logic       take;
 
   assign completes_word = head.fetch.value.last && head.fetch.value.word_end;
   assign issue_now = head_valid && (!completes_word || (outstanding <= 2'd1));
   assign issue_on_take = head_valid && completes_word && (outstanding == 2'd2) && dec_valid;
-  assign go = issue_now || (issue_on_take && dec_ready);
-  assign take = dec_valid && dec_ready;
+  assign go_taken = issue_now || issue_on_take;
 
   assign read_enable[0] = (issue_now && !head.fetch.block) || (issue_on_take && !head.fetch.block && dec_ready);
   assign read_enable[1] = (issue_now && head.fetch.block) || (issue_on_take && head.fetch.block && dec_ready);
   assign read_address = head.word;
 
   // Blocks are released as their last read is made.
+  logic [1:0] taken_held;
+  logic [1:0] taken_ready;
+  logic       block_read;
+
+  assign block_read = head.fetch.value.last && head.fetch.value.block_end;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      taken_held[b] = taken[b] && written[b];
+      taken_ready[b] = taken_held[b];
+      if (block_read && (head.fetch.block == 1'(b))) begin
+        taken_held[b] = taken_held[b] || issue_now;
+        taken_ready[b] = taken_ready[b] || go_taken;
+      end
+    end
+  end
+
   always_ff @(posedge clk_read) begin
     if (read_resetting) begin
       if (read_down_seen) begin
@@ -525,16 +543,8 @@ module bbrx_deinterleaver (
     end else if (terminate) begin
       taken <= '0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (go && head.fetch.value.last && head.fetch.value.block_end && (head.fetch.block == 1'(b))) begin
-          taken[b] <= 1'b1;
-        end else if (taken[b] && !written[b]) begin
-          taken[b] <= 1'b0;
-        end
-      end
-      if (take && dec_header) begin
-        header_toggle <= !header_toggle;
-      end
+      taken <= dec_ready ? taken_ready : taken_held;
+      header_toggle <= dec_ready ? (header_toggle ^ (dec_valid && dec_header)) : header_toggle;
     end
   end
 
@@ -554,7 +564,7 @@ module bbrx_deinterleaver (
       fetch_valid <= 1'b0;
       nibble_valid <= 1'b0;
     end else begin
-      fetch_valid <= go;
+      fetch_valid <= dec_ready ? go_taken : issue_now;
       nibble_valid <= fetch_valid;
     end
   end
