@@ -592,6 +592,7 @@ module bbrx_combiner (
 
   logic               combined_valid;
   result_item_t       combined_item;
+  logic [1:0]         combined_reference;
   logic signed [15:0] combined_re;
   logic signed [15:0] combined_im;
 
@@ -612,6 +613,7 @@ module bbrx_combiner (
       combined_valid <= shift_valid;
     end
     combined_item <= shift_item;
+    combined_reference <= config_pilot_ref[2 * shift_item.index[3:0] +: 2];
     combined_re <= saturate_16(shifted_re);
     combined_im <= saturate_16(shifted_im);
   end
@@ -634,9 +636,9 @@ module bbrx_combiner (
     .clk              (clk),
     .reset            (reset),
     .packet_abort     (packet_abort),
-    .config_pilot_ref (config_pilot_ref),
     .pilot_valid      (combined_valid && combined_item.pilot),
-    .pilot_index      (combined_item.index[3:0]),
+    .pilot_first      (combined_item.index == 7'd0),
+    .pilot_reference  (combined_reference),
     .pilot_value      ({combined_im, combined_re}),
     .product_request  (product_request),
     .product_a_re     (pilot_a_re),

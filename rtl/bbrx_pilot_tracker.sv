@@ -6,9 +6,9 @@ module bbrx_pilot_tracker (
   input  logic               clk,
   input  logic               reset,
   input  logic               packet_abort,
-  input  logic [23:0]        config_pilot_ref,
   input  logic               pilot_valid,
-  input  logic [3:0]         pilot_index,
+  input  logic               pilot_first,
+  input  logic [1:0]         pilot_reference,
   input  logic [31:0]        pilot_value,
   output logic               product_request,
   output logic signed [15:0] product_a_re,
@@ -29,17 +29,11 @@ module bbrx_pilot_tracker (
 
   assign clear = reset || packet_abort;
 
-  // --------------------------------------------------------------------------
-  // Pilot references
-  // --------------------------------------------------------------------------
-
   logic signed [15:0] pilot_i;
   logic signed [15:0] pilot_q;
-  logic [1:0]         pilot_reference;
 
   assign pilot_i = pilot_value[15:0];
   assign pilot_q = pilot_value[31:16];
-  assign pilot_reference = config_pilot_ref[2 * pilot_index +: 2];
 
   // --------------------------------------------------------------------------
   // P = z * conj(r) and the common phase sum
@@ -67,7 +61,7 @@ module bbrx_pilot_tracker (
   // Each part of r is +1 or -1 (bit 0 set: negative in-phase part).
   always_ff @(posedge clk) begin
     if (pilot_valid) begin
-      derotated_first <= (pilot_index == 4'd0);
+      derotated_first <= pilot_first;
       case (pilot_reference)
         2'b00: begin
           derotated_i <= pilot_i_signed + pilot_q_signed;
@@ -122,26 +116,30 @@ module bbrx_pilot_tracker (
   logic signed [33:0] slope_i;
   logic signed [33:0] slope_q;
   logic [3:0]         product_count;
+  logic               slope_first;
   logic               slope_done;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       product_count <= '0;
+      slope_first <= 1'b0;
       slope_done <= 1'b0;
     end else begin
       slope_done <= product_valid && (product_count == 4'd10);
       if (derotated_valid && derotated_first) begin
         product_count <= '0;
+        slope_first <= 1'b1;
       end else if (product_valid) begin
         product_count <= product_count + 4'd1;
+        slope_first <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      slope_i <= ((product_count == 4'd0) ? 34'sd0 : slope_i) + 34'(product_re);
-      slope_q <= ((product_count == 4'd0) ? 34'sd0 : slope_q) + 34'(product_im);
+      slope_i <= (slope_first ? 34'sd0 : slope_i) + 34'(product_re);
+      slope_q <= (slope_first ? 34'sd0 : slope_q) + 34'(product_im);
     end
   end
 
