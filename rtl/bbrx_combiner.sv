@@ -74,7 +74,7 @@ module bbrx_combiner (
   logic [1:0]  symbol_band;
   logic        symbol_dcm;
   logic        estimate_first;
-  logic [2:0]  bands_seen;
+  logic [3:0]  bands_seen;
   logic [6:0]  step;
   logic        pair;
   logic        last_pair;
@@ -112,9 +112,9 @@ module bbrx_combiner (
             if (waiting_token[15:14] == KIND_ESTIMATE) begin
               state <= ESTIMATE;
               if (waiting_token[23:16] == 8'd0) begin
-                bands_seen <= 3'b001 << waiting_token[13:12];
+                bands_seen <= 4'b0001 << waiting_token[13:12];
               end else begin
-                bands_seen <= bands_seen | (3'b001 << waiting_token[13:12]);
+                bands_seen <= bands_seen | (4'b0001 << waiting_token[13:12]);
               end
             end else begin
               state <= PILOTS;
@@ -593,6 +593,10 @@ module bbrx_combiner (
   logic               combined_valid;
   result_item_t       combined_item;
   logic [1:0]         combined_reference;
+  logic [31:0]        pilot_references;
+
+  // Padded to 16 entries, because the index of a data tone can pass 11.
+  assign pilot_references = {8'b0, config_pilot_ref};
   logic signed [15:0] combined_re;
   logic signed [15:0] combined_im;
 
@@ -613,7 +617,7 @@ module bbrx_combiner (
       combined_valid <= shift_valid;
     end
     combined_item <= shift_item;
-    combined_reference <= config_pilot_ref[2 * shift_item.index[3:0] +: 2];
+    combined_reference <= pilot_references[2 * shift_item.index[3:0] +: 2];
     combined_re <= saturate_16(shifted_re);
     combined_im <= saturate_16(shifted_im);
   end

@@ -467,6 +467,8 @@ module bbrx_deinterleaver (
   read_entry_t head;
   logic        head_valid;
   logic        go_taken;
+  logic        issue_now;
+  logic        issue_on_take;
   logic [1:0]  queue_filled;
 
   assign advance = (queue_count != 2'd2);
@@ -504,8 +506,6 @@ module bbrx_deinterleaver (
   logic [1:0] outstanding;
   logic       dec_header;
   logic       completes_word;
-  logic       issue_now;
-  logic       issue_on_take;
 
   assign completes_word = head.fetch.value.last && head.fetch.value.word_end;
   assign issue_now = head_valid && (!completes_word || (outstanding <= 2'd1));
