@@ -163,7 +163,9 @@ Reset           Clears                            Effect on the other domains
 
 No port accepts a transfer while the logic behind it is in reset.
 ``apb_pready`` is low during ``rst_apb_n`` and ``dec_valid`` is low during
-``rst_dec_n`` and ``rst_core_n``. The first APB access after ``rst_apb_n``
+``rst_dec_n``. The decoder port belongs to the read side, so during
+``rst_core_n`` alone a word already offered stays offered until it is taken,
+and no new block is offered. The first APB access after ``rst_apb_n``
 ends may start in the first cycle after the release and completes normally.
 The first converter word captured after ``rst_afe_n`` is released is taken
 normally, but a packet can start only at a new trigger. While the converter
@@ -308,9 +310,11 @@ request is never carried into the next packet: one written with no packet in
 progress, or after its packet's latch edge, is discarded. A second write
 before the latch edge replaces the first.
 
-A packet that ends early sends its final word as follows. A word that is
-already offered stays offered until it is taken. Then one more word, all
-zero, follows with ``dec_last`` and ``dec_error`` high. The error codes are
+A packet that ends early sends its final word as follows. The blocks that
+were complete before the end are sent whole, and the block being written is
+dropped. A word that is already offered stays offered until it is taken.
+Then one more word, all zero, follows with ``dec_last`` and ``dec_error``
+high. The error codes are
 listed below.
 
 ====  ============  ======================================================

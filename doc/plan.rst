@@ -288,7 +288,7 @@ TFC.BANDS[k mod 6]``. For every channel estimation symbol, active branch
 ``b`` and used tone ``t`` (pilots and data), with ``c_t`` the reference of its
 bin from ``CE_REF`` (each part +1 or -1)::
 
-    P = Y * conj(c_t)                                   (17 bits)
+    P = Y * conj(c_t)                                   (18 bits)
     H[b][band][t] = sat_16(H + (P >>> 1))               (H = 0 before the first)
 
 For a header or payload symbol the combiner reads ``Y`` and ``H`` of the
@@ -298,7 +298,7 @@ symbol's band and forms, for each used tone::
 
 It combines the 12 pilots first. With ``r_p`` from ``PILOT_REF``::
 
-    P_p = z * conj(r_p)                                 (17 bits)
+    P_p = z * conj(r_p)                                 (18 bits)
     A   = sum over p of P_p
     Q_p = P_p >>> 2
     B   = sum over p = 0..10 of Q_(p+1) * conj(Q_p)
@@ -428,9 +428,9 @@ Bits   Field
 
 The units exchange the signals in the next table.
 
-===============================================================  ======================  ===================  ==============================================
+===============================================================  ======================  ===================  ====================================================
 Signal                                                           From                    To                   Meaning
-===============================================================  ======================  ===================  ==============================================
+===============================================================  ======================  ===================  ====================================================
 ``sample_valid``, ``sample[b]``,                                 gearbox                 synchronizer,        one sample of every active branch, in order
 ``sample_number[23:0]``                                                                  estimator, control
 ``word_taken``, ``word_number[20:0]``                            gearbox                 control              pulse when the core takes a converter word
@@ -445,7 +445,7 @@ Signal                                                           From           
 ``window_busy``                                                  rotator, FFT            control              a symbol is in the rotator or FFT
 ``spectrum_write*``, ``spectrum_done``,                          FFT                     combiner             output buffer writes, pulse per symbol
 ``token``
-``tone_valid``, ``tone[31:0]``,                                  combiner                demapper             derotated data tones in order
+``tone_valid``, ``tone[31:0]``,                                  combiner                demapper             derotated data tones (at DCM rates in pairs i, i+50)
 ``tone_index[6:0]``, ``token``
 ``soft_write*``                                                  demapper                deinterleaver        soft value writes, 16 a word
 ``soft_block_end``, ``soft_block_last``                          demapper                control              last block of the packet written
@@ -459,7 +459,7 @@ Signal                                                           From           
 ``packet_abort``, ``abort_code``                                 control                 all units            end the packet early
 ``band_next``                                                    control                 gearbox              band for the next ``clk_66`` edge
 ``packet_receiving``, ``packet_end``                             control                 gearbox              packet span for gain control
-===============================================================  ======================  ===================  ==============================================
+===============================================================  ======================  ===================  ====================================================
 
 ``window_start`` of symbol ``k`` is high two cycles after the
 ``word_taken`` pulse of the word that holds sample ``w_k + 159``, or, if the
