@@ -21,7 +21,9 @@ CHAIN_LIMIT = 600
 CLOCK_PIN_SPAN = 15.0
 TOLERANCE = 0.5
 
-# Macro groups: master, x range of the region in core coordinates, pin side
+# Macro groups: master, x range of the region for a core of PLAN_WIDTH, pin side.
+# A core of another width stretches the regions in proportion.
+PLAN_WIDTH = 210.0
 MACRO_GROUPS = {
     "raw_ram": ("fakeram7_128x64", (14.0, 31.0), "east"),
     "stage_ram": ("fakeram7_64x28", (84.0, 130.0), "outward"),
@@ -306,7 +308,9 @@ def check_macros(report, design, masters, core):
         found.setdefault(group, []).append((name, component, master))
 
     boxes = []
+    stretch = (core[2] - core[0]) / PLAN_WIDTH
     for group, (master_name, (left, right), side) in MACRO_GROUPS.items():
+        left, right = left * stretch, right * stretch
         members = found.get(group, [])
         expected = 2 if group == "block_ram" else 4
         report.result(f"{group} count", len(members) == expected, f"{len(members)} of {expected} {master_name}")
@@ -321,7 +325,7 @@ def check_macros(report, design, masters, core):
                 box[2] <= core[2] + 1e-6 and box[3] <= core[3] + 1e-6
             in_region = x0 >= left - TOLERANCE and x1 <= right + TOLERANCE
             report.result(f"{group} region", inside and in_region and component["status"] == "FIXED",
-                          f"{name} x {x0:.2f} to {x1:.2f} um in {left:g} to {right:g}, {component['status']}")
+                          f"{name} x {x0:.2f} to {x1:.2f} um in {left:.1f} to {right:.1f}, {component['status']}")
             facing = pin_side(component, master)
             wanted = side
             if side == "outward":
@@ -492,13 +496,16 @@ def check_chains(report, design, masters):
             stitched.add(step[1])
             step = next_stage(pins_of[step[1]].get("QN"))
         lengths.append(len(members))
+        if len(members) > CHAIN_LIMIT:
+            problems.append(f"chain {index} holds more than {CHAIN_LIMIT} registers")
+            continue
         if not step or step[0] != "port":
             problems.append(f"chain {index} does not reach a scan output")
             continue
         if step[1] != f"scan_out[{index}]":
             problems.append(f"chain {index} ends at {step[1]}")
-        if not members or len(members) > CHAIN_LIMIT:
-            problems.append(f"chain {index} holds {len(members)} registers")
+        if not members:
+            problems.append(f"chain {index} holds no register")
             continue
         domains = {clock_root(inst) for inst in members}
         if len(domains) != 1:

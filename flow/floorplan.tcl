@@ -119,13 +119,20 @@ proc block_box {box} {
 
 set middle [expr {$::core_height / 2.0}]
 
+# The plan gives the regions along the data flow for a core 210 um wide. A
+# core of another width stretches them in proportion.
+set ::stretch [expr {$::core_width / 210.0}]
+proc plan_x {x} {
+    return [expr {$x * $::stretch}]
+}
+
 # ------------------------------------------------------------------------------
 # Raw sample buffers
 # ------------------------------------------------------------------------------
 
 # Stacked at mid-height west of the correlators, pins east
 set raw [find_macros fakeram7_128x64 raw_ram 4]
-place_column $raw 14.0 $middle MY
+place_column $raw [plan_x 14.0] $middle MY
 
 # ------------------------------------------------------------------------------
 # FFT stage buffers
@@ -134,7 +141,7 @@ place_column $raw 14.0 $middle MY
 # A 2 by 2 group at the centre of the FFT region (84 to 130 um), backs together
 # and pins facing the butterflies on either side
 set stage [find_macros fakeram7_64x28 stage_ram 4]
-set stage_centre [expr {(84.0 + 130.0) / 2.0}]
+set stage_centre [plan_x [expr {(84.0 + 130.0) / 2.0}]]
 set stage_width  [macro_width [lindex $stage 0]]
 set west_x [expr {$stage_centre - $stage_width}]
 set east_x $stage_centre
@@ -148,7 +155,7 @@ block_box [box_around $stage]
 
 # Stacked at mid-height between the FFT and the combiner, pins east
 set spectrum [find_macros fakeram7_128x64 spectrum_ram 4]
-place_column $spectrum 130.0 $middle MY
+place_column $spectrum [plan_x 130.0] $middle MY
 
 # ------------------------------------------------------------------------------
 # Channel estimate buffers
@@ -161,8 +168,8 @@ place_column $spectrum 130.0 $middle MY
 set channel_rams [find_macros fakeram_256x64 channel_ram 4]
 set channel_width  [macro_width [lindex $channel_rams 0]]
 set channel_height [macro_height [lindex $channel_rams 0]]
-set pair_x  [expr {190.0 - 2 * $channel_width}]
-set east_x  [expr {190.0 - $channel_width}]
+set pair_x  [expr {[plan_x 190.0] - 2 * $channel_width}]
+set east_x  [expr {[plan_x 190.0] - $channel_width}]
 set north_y [expr {$::core_height - $channel_height}]
 
 place_in_core [lindex $channel_rams 0] $pair_x  $north_y R0
@@ -177,7 +184,7 @@ place_in_core [lindex $channel_rams 3] $east_x  0.0 MY
 # Stacked at mid-height beside the decoder pins, pins east, leaving room for
 # the read logic and the output registers between the blocks and the pins
 set blocks [find_macros fakeregfile_128x64 block_ram 2]
-place_column $blocks 190.0 $middle MY
+place_column $blocks [plan_x 190.0] $middle MY
 
 # ------------------------------------------------------------------------------
 # Report
