@@ -21,5 +21,9 @@ gui::set_display_controls "Misc/Instances/Names" visible false
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
-save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-    -width 900 $::env(IMAGE_OUT)
+set width  [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+
+# The viewer leaves out cells drawn smaller than a few pixels, so the picture
+# keeps about 4 pixels to the micron.
+save_image -area [list 0 0 $width $height] -width [expr {round($width * 4.2)}] $::env(IMAGE_OUT)
