@@ -15,7 +15,7 @@ set report_dir $::env(REPORTS_DIR)
 # Setup slack is worst at the slow corner, which the paths are taken from.
 report_wns -max > $report_dir/place_wns.txt
 report_tns -max > $report_dir/place_tns.txt
-report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {fanout capacitance slew} -format full_clock > $report_dir/place_paths.txt
 report_failing_paths -format tsv -max_count 200 -file $report_dir/place_failing.tsv
 
