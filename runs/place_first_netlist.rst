@@ -54,7 +54,7 @@ WNS at the slow corner          -20.18 ps       -32.39 ps
 TNS at the slow corner          -26.58 ps       -72.12 ps
 Trial global route usage        25.0 %          16.2 %
 Tightest global route cell      89 %            90 %
-Run time to detailed placement  66 s            about 60 s
+Run time to detailed placement  68 s            60 s
 ==============================  ==============  ==============
 
 In P1a the worst path is inside the FFT's third stage, 780 ps of logic
