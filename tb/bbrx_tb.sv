@@ -184,12 +184,13 @@ module bbrx_tb;
   bit          case_loaded = 1'b0;
 
   // Run state
-  string       waiting_for   = "reset";
-  bit          timing_known  = 1'b0;
-  int          timing_offset = 0;
-  int          errors_so_far = 0;
-  longint      overflows     = 0;
-  int          stalls_made   = 0;
+  string       waiting_for    = "reset";
+  bit          timing_known   = 1'b0;
+  int          timing_offset  = 0;
+  int          errors_so_far  = 0;
+  longint      overflows      = 0;
+  int          stalls_made    = 0;
+  int          words_at_reset = 0;
 
   initial begin
     test = test_name();
@@ -427,9 +428,10 @@ module bbrx_tb;
   // Band checks
   // ==========================================================================
 
-  // Within a packet afe_band follows the model's list exactly. Between the
-  // end of its hops and the next packet's start the configuration of the
-  // next packet may take over, so either base band is accepted there.
+  // Within a packet afe_band follows the model's list exactly. Between its
+  // end word (its latch word if it ended late) and the next packet's start,
+  // the next packet's configuration may take over, so either base band is
+  // accepted there.
   int  band_context  = -1;
   int  band_pointer  = 0;
   int  band_expected = 0;
@@ -454,8 +456,7 @@ module bbrx_tb;
       band_context  = band_context + 1;
       band_pointer  = field(band_context, FIELD_BAND_FIRST);
       band_expected = base_band(band_context);
-      last          = band_pointer + field(band_context, FIELD_BAND_COUNT) - 1;
-      band_exact_to = (last >= band_pointer) ? int'(band_list[2 * last]) : field(band_context, FIELD_LATCH);
+      band_exact_to = field(band_context, (field(band_context, FIELD_ERROR) == ERROR_LATE) ? FIELD_LATCH : FIELD_END);
     end
     if (band_context >= 0) begin
       last = field(band_context, FIELD_BAND_FIRST) + field(band_context, FIELD_BAND_COUNT);
@@ -543,6 +544,7 @@ module bbrx_tb;
       fail($sformatf("reset of packet %0d at word %0d, outside its body", packet_index, captured));
     if (kind != RESET_APB)
       band_hold_to = next_start;
+    words_at_reset = scoreboard.words;
 
     case (kind)
       RESET_CORE: begin
@@ -854,7 +856,11 @@ module bbrx_tb;
         fail($sformatf("packet %0d ended without the error word", packet_index));
     end
     check_packet_end(packet_index, reset_kind);
-    $display("[%0.1f ns] packet %0d done: %0d words", $realtime, packet_index, scoreboard.received[packet_index]);
+    if (reset_kind != RESET_NONE)
+      $display("[%0.1f ns] packet %0d done: %0d words, %0d of them after the reset", $realtime, packet_index,
+               scoreboard.received[packet_index], scoreboard.received[packet_index] - words_at_reset);
+    else
+      $display("[%0.1f ns] packet %0d done: %0d words", $realtime, packet_index, scoreboard.received[packet_index]);
   endtask
 
   // ==========================================================================
