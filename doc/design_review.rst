@@ -11,10 +11,10 @@ it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row below gives the failing case, its severity, the fix (or the
 reason for none) and the test or run that covers it. Rows R1 to R11 and C1 to
-C2 come from the first review of the plan, rows S1 to S6 from a second
-review of the plan against the requirements, and rows S7 to S9 from writing
-the reference model. The status of each covering test
-is kept in the README.
+C2 come from the first review of the plan, rows S1 to S6 from a second review
+of the plan against the requirements, rows S7 to S9 from writing the
+reference model, and row S10 from writing the synchronizer. The status of
+each covering test is kept in the README.
 
 1. Findings
 ===========
@@ -93,6 +93,12 @@ S8   The dual-carrier demapper's fixed weights (2 and 1) leave    moderate   Not
 S9   ``PILOT_REF`` is fixed for the packet, while ECMA-368 turns  moderate   Not built. A per-symbol polarity sequence for the pilots    open (README)
      the pilot polarity per symbol with a pseudo-random                      is needed before interoperation.
      sequence.
+S10  With two correlators at reduced rate a lag of both branches  blocking   At reduced rate the search and the peak window evaluate     bench runs of every case, which
+     takes two cycles, yet the plan evaluated lags where n mod 2             the even lags, and every lag P + 165j is evaluated, an odd  are generated for two correlators
+     equals floor(n / 330) mod 2, which puts two adjacent lags               one in the slots of the even lags beside it. At full rate
+     (659 and 660) at every second boundary. At full rate it                 every lag of the peak window has its own pass, and the
+     kept the pass of n0 through the peak window, but the next               pass of P holds from then on. The model follows the same
+     lags are started before the trigger is decided.                         rules.
 ===  ===========================================================  =========  ==========================================================  ==================================
 
 2. Checked and Found Sound
@@ -104,4 +110,5 @@ eight correlators, stage buffer bank use, channel estimate accesses,
 deinterleaver capacity and read rate, the ``dec_ready`` budget, the
 synchronous single-cycle crossings, macro area, pin counts per edge, the SLVT
 share, and completion of a rate change within 16 cycles of ``clk_528``, and
-found no fault in them.
+found no fault in them. The fault of row S10 in the two-correlator rules was
+found later.

@@ -187,19 +187,29 @@ so it is searched in two passes with six or seven and not at all with five.
 The pattern whose trigger comes first (A on a tie) is used for the rest of
 the packet.
 
-With two or three correlators the lags are covered in two passes, so
-acquisition needs twice the preamble. At full rate branches 0 and 1 are
-evaluated at lags where ``floor(n / 165)`` is even and branches 2 and 3 where
-it is odd. At reduced rate both branches are evaluated at lags where
-``n mod 2`` equals ``floor(n / 330) mod 2``. The reduced-rate pass lasts two
-symbols because with one symbol the parity of ``n`` and of ``floor(n / 165)``
-change together from ``P`` to ``P + 165j``, so a peak on a lag of the wrong
-parity would never be evaluated. ``M(n)`` and ``E(n)`` sum only the evaluated
-branches. From the trigger on, the pass of ``n0`` is kept until the search
-restarts or the packet ends. At full rate its two branches are then evaluated
-at every lag. At reduced rate the peak window evaluates only lags of the
-parity of ``n0``, so ``P`` may lie one sample from the true peak, which the
-backoff absorbs, while the lags ``P + 165j`` are always evaluated.
+With two or three correlators the lags are covered in two passes, so the
+search can need two packet sync symbols where four correlators need one. A
+third correlator would have no pass of its own, so three are built as two.
+``M(n)`` and ``E(n)`` sum only the evaluated branches.
+
+At full rate the two correlators finish one branch each per lag. Branches 0
+and 1 are evaluated at lags where ``floor(n / 165)`` is even and branches 2
+and 3 where it is odd, in the search and in the peak window alike. From the
+end of the peak window the lags ``P + 165j`` use the branches of the pass of
+``P``. The pass of ``n0`` cannot be kept through the peak window, because the
+trigger is decided only after the next lags have been started in their own
+pass.
+
+At reduced rate the two correlators take the two halves of one window in a
+cycle, so a lag of both branches takes two cycles and no two adjacent lags
+can be evaluated. The search and the peak window evaluate the even lags. A
+peak on an odd lag is found one symbol later, because 165 is odd and the
+peak lags alternate in parity from symbol to symbol. ``P`` may also lie one
+sample from the true peak, which the backoff absorbs. From the end of the
+peak window the lags ``P + 165j`` are always evaluated, and an odd one takes
+the slots of the even lags on either side of it. After a failed
+confirmation at lag ``L`` the pattern in use therefore resumes at the first
+even lag after ``L + 1``.
 
 2.3 Carrier offset estimator
 ----------------------------

@@ -176,7 +176,7 @@ class Config:
     pattern_b: tuple = tuple([1] * 128)
     ce_ref: tuple = tuple([(1, 1)] * 128)
     pilot_ref: tuple = tuple([(1, 1)] * 12)
-    correlators: int = 4
+    correlators: int = 2
 
     @property
     def branches(self):
@@ -225,7 +225,7 @@ class Config:
         return writes
 
     @classmethod
-    def from_registers(cls, writes, correlators=4):
+    def from_registers(cls, writes, correlators=2):
         regs = {}
         for address, value in writes:
             regs[address] = value
@@ -398,10 +398,13 @@ class Correlators:
         return (n // SYMBOL) % 2
 
     def pass_branches(self, pattern, n):
-        """Branches evaluated for lag n of the free-running search."""
+        """Branches evaluated for lag n in the search and the peak window."""
         if not self.two_pass(pattern) or self.cfg.reduced:
             return self.cfg.branches
         return (0, 1) if self.pass_of(n) == 0 else (2, 3)
+
+    def peak_step(self, pattern):
+        return 2 if self.two_pass(pattern) and self.cfg.reduced else 1
 
     def search_trigger(self, pattern, start):
         """First lag at or after start that triggers in the free-running search."""
@@ -416,7 +419,7 @@ class Correlators:
         elif self.cfg.reduced:
             metric = self.m[pattern][[0, 1], start:].sum(axis=0)
             energy = self.e[[0, 1], start:].sum(axis=0)
-            evaluated = (lags % 2) == (lags // (2 * SYMBOL)) % 2
+            evaluated = (lags % 2) == 0
             hits = (16 * metric >= self.cfg.ratio * energy) & (energy > 0) & evaluated
         else:
             low = self.m[pattern][[0, 1], start:].sum(axis=0)
@@ -475,10 +478,12 @@ def acquire(xi, xq, cfg, corr, search_start):
     """Run the search from search_start. Returns (acquisition or None, next search start)."""
     length = xi.shape[1]
     lag = search_start + 127
+    skipped = None
     while True:
         candidates = []
         for pattern in range(len(corr.patterns)):
-            hit = corr.search_trigger(pattern, lag)
+            start = lag + 1 if pattern == skipped else lag
+            hit = corr.search_trigger(pattern, start)
             if hit is not None:
                 candidates.append((hit, pattern))
         if not candidates:
@@ -486,15 +491,14 @@ def acquire(xi, xq, cfg, corr, search_start):
         n0, pattern = min(candidates)
 
         # Peak window
-        branches = corr.pass_branches(pattern, n0)
-        step = 2 if corr.two_pass(pattern) and cfg.reduced else 1
         best = -1
         peak = None
-        for n in range(n0, min(n0 + 32, length), step):
-            value = corr.metric(pattern, branches, n)
+        for n in range(n0, min(n0 + 32, length), corr.peak_step(pattern)):
+            value = corr.metric(pattern, corr.pass_branches(pattern, n), n)
             if value > best:
                 best = value
                 peak = n
+        branches = corr.pass_branches(pattern, peak)
 
         # Confirm
         failed = None
@@ -505,8 +509,11 @@ def acquire(xi, xq, cfg, corr, search_start):
             if not corr.triggers(pattern, branches, n):
                 failed = n
                 break
+        # At reduced rate two correlators finish branch 1 of an expected lag
+        # in the slot of the lag after it, so that lag is not searched.
         if failed is not None:
             lag = failed + 1
+            skipped = pattern if corr.peak_step(pattern) == 2 else None
             continue
 
         # Locked: frame sync and offset accumulation

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module bbrx #(
-  parameter int CORRELATORS = 4
+  parameter int CORRELATORS = 2
 ) (
   // converter
   input  logic [511:0] afe_sample,
@@ -421,6 +421,7 @@ module bbrx #(
     .config_sync_confirm (config_sync_confirm),
     .config_sync_timeout (config_sync_timeout),
     .config_distance     (config_distance),
+    .config_bands        (config_bands),
     .sync_state          (sync_state),
     .trigger             (trigger),
     .locked              (locked),

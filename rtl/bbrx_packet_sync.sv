@@ -20,6 +20,7 @@ module bbrx_packet_sync #(
   input  logic [1:0]    config_sync_confirm,
   input  logic [5:0]    config_sync_timeout,
   input  logic [1:0]    config_distance,
+  input  logic [11:0]   config_bands,
   output logic [1:0]    sync_state,
   output logic          trigger,
   output logic          locked,
@@ -78,12 +79,14 @@ module bbrx_packet_sync #(
   logic [5:0] ratio;
   logic [1:0] confirm;
   logic [1:0] distance;
+  logic       paired;
   logic [6:0] last_symbol;
 
   always_ff @(posedge clk) begin
     ratio <= config_sync_ratio;
     confirm <= (config_sync_confirm == 2'd0) ? 2'd1 : config_sync_confirm;
     distance <= (config_distance == 2'd0) ? 2'd3 : config_distance;
+    paired <= (config_distance == 2'd1) && (config_bands[11:2] != {5{config_bands[1:0]}});
     last_symbol <= 7'((config_sync_confirm == 2'd0) ? 2'd1 : config_sync_confirm) + 7'(config_sync_timeout);
   end
 
@@ -300,7 +303,8 @@ module bbrx_packet_sync #(
   // a lag follows its symbol period, and a confirmation or lock lag always
   // takes the pass of the peak. At reduced rate one lag of both branches is
   // evaluated every second cycle: the even lags, and once the peak is known
-  // also the expected lag, for which the even lag just before it gives way.
+  // also the expected lag. An odd expected lag takes the slots of the even
+  // lags on either side of it.
   logic [GROUPS-1:0] select_upper;
   logic [GROUPS-1:0] branch1_pending;
   logic [GROUPS-1:0] branch0_issue;
@@ -633,6 +637,7 @@ module bbrx_packet_sync #(
   logic               check_start;
   logic               check_done;
   logic               check_negative;
+  logic               check_found;
   logic signed [15:0] history_i [4][LANES];
   logic signed [15:0] history_q [4][LANES];
   logic [LANES-1:0]   history_lanes;
@@ -716,7 +721,7 @@ module bbrx_packet_sync #(
             target_lag <= target_lag + 24'(SYMBOL);
           end
           if (check_done) begin
-            if (check_negative) begin
+            if (check_found) begin
               state <= FOUND;
             end else if (symbol_index == last_symbol) begin
               state <= EXPIRED;
@@ -870,6 +875,44 @@ module bbrx_packet_sync #(
   assign check_negative = frame_test[33];
 
   // ==========================================================================
+  // Parity sums of paired codes
+  // ==========================================================================
+
+  // With bands sent in pairs only the tests of one parity of j compare a
+  // band with itself. A negative test counts only when the earlier tests of
+  // its own parity sum higher than those of the other parity, and for that
+  // the difference of the two sums (even less odd) is enough.
+  logic signed [38:0] lead_step;
+  logic               lead_valid;
+  logic signed [38:0] parity_lead;
+  logic               even_ahead;
+  logic               odd_ahead;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lead_valid <= 1'b0;
+    end else begin
+      lead_valid <= check_done;
+    end
+    lead_step <= symbol_index[0] ? -39'(frame_test) : 39'(frame_test);
+  end
+
+  always_ff @(posedge clk) begin
+    if (state != LOCK) begin
+      parity_lead <= '0;
+    end else if (lead_valid) begin
+      parity_lead <= parity_lead + lead_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    even_ahead <= !parity_lead[38] && (parity_lead != '0);
+    odd_ahead <= parity_lead[38];
+  end
+
+  assign check_found = check_negative && (!paired || (symbol_index[0] ? odd_ahead : even_ahead));
+
+  // ==========================================================================
   // Outputs to the control unit and the estimator
   // ==========================================================================
 
@@ -900,11 +943,11 @@ module bbrx_packet_sync #(
       sync_timeout <= 1'b0;
       if ((state == LOCK) && check_done) begin
         symbol_check <= 1'b1;
-        symbol_accumulate <= !check_negative;
-        frame_sync_found <= check_negative;
-        frame_sync <= check_negative;
-        sync_timeout <= !check_negative && (symbol_index == last_symbol);
-        if (check_negative) begin
+        symbol_accumulate <= !check_found;
+        frame_sync_found <= check_found;
+        frame_sync <= check_found;
+        sync_timeout <= !check_found && (symbol_index == last_symbol);
+        if (check_found) begin
           tau0 <= check_lag + 24'(3 * SYMBOL - 127);
         end
       end else if ((state == LOCK) && target_event && (symbol < 7'(distance)) && (symbol == last_symbol)) begin
