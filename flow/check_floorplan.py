@@ -20,6 +20,7 @@ CHAIN_COUNT = 40
 CHAIN_LIMIT = 600
 CLOCK_PIN_SPAN = 15.0
 TOLERANCE = 0.5
+DECODER_REACH = 30.0
 
 # Macro groups: master, x range of the region for a core of PLAN_WIDTH, pin side.
 # A core of another width stretches the regions in proportion.
@@ -337,6 +338,10 @@ def check_macros(report, design, masters, core):
             centre_y = (min(b[1] for b in group_boxes) + max(b[3] for b in group_boxes)) / 2
             report.result(f"{group} height", abs(centre_y - middle) < 3.0,
                           f"centred {centre_y - middle:+.2f} um from mid-height")
+        if group == "block_ram":
+            reach = design["die"][2] / design["units"] - max(b[2] for b in group_boxes)
+            report.result("block_ram reach", reach <= DECODER_REACH,
+                          f"pins {reach:.1f} um from the decoder edge, at most {DECODER_REACH:g}")
         if group == "channel_ram":
             north = sum(1 for b in group_boxes if abs(b[3] - core[3]) < TOLERANCE)
             south = sum(1 for b in group_boxes if abs(b[1] - core[1]) < TOLERANCE)

@@ -16,7 +16,6 @@ set ::core_height [expr {double([$core yMax] - [$core yMin]) / $::dbu}]
 set ::grid_x 0.001
 set ::grid_y 0.048
 
-set ::halo    2.0
 set ::channel 4.32
 
 # Instances of one master whose names carry the pattern and an index, by index
