@@ -2,10 +2,7 @@
 // bbrx_rotator.sv   Carrier offset rotation and overlap-add of FFT windows
 // ============================================================================
 
-module bbrx_rotator #(
-    parameter int OUT_DEPTH = 4,
-    parameter int START_LEVEL = 4
-) (
+module bbrx_rotator (
     input  logic         clk,
     input  logic         reset,
     input  logic         packet_abort,
@@ -44,6 +41,8 @@ module bbrx_rotator #(
 );
 
     localparam int ROW_DEPTH = 4;
+    localparam int OUT_DEPTH = 8;
+    localparam int START_LEVEL = 4;
     localparam int COUNT_WIDTH = $clog2(OUT_DEPTH + 1);
     localparam int TOKEN_NUMBER = 16;
     localparam int TOKEN_CUT = 1;
@@ -796,8 +795,10 @@ module bbrx_rotator #(
     // ========================================================================
 
     // A branch symbol leaves in 64 unbroken cycles, so it starts only once
-    // START_LEVEL rows are queued. Rows 0 to 7 of each group, two lanes a
-    // cycle.
+    // START_LEVEL rows are queued. The queue covers the nine cycles from a
+    // row's take to its arrival and the suffix rows of each group. START_LEVEL
+    // must stay below OUT_DEPTH, because one taken row can wait in the lane
+    // hold for the next.
     logic [103:0] output_queue [OUT_DEPTH];
     logic [$clog2(OUT_DEPTH)-1:0] output_head;
     logic [$clog2(OUT_DEPTH)-1:0] output_tail;
