@@ -41,8 +41,8 @@ module bbrx #(
   // test
   input  logic         scan_mode,
   input  logic         scan_en,
-  input  logic [39:0]  scan_in,
-  output logic [39:0]  scan_out
+  input  logic [51:0]  scan_in,
+  output logic [51:0]  scan_out
 );
 
   // ==========================================================================
@@ -117,7 +117,7 @@ module bbrx #(
   );
 
   // Scan chains are stitched in the layout
-  assign scan_out = 40'd0;
+  assign scan_out = 52'd0;
 
   // ==========================================================================
   // Registers
