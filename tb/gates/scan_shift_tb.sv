@@ -10,7 +10,7 @@ module scan_shift_tb;
   // Settings
   // ==========================================================================
 
-  localparam int CHAINS    = 40;
+  localparam int CHAINS    = 52;
   localparam int LONGEST   = 1024;
   localparam int FLUSH     = LONGEST + 16;
   localparam int PATTERN   = LONGEST + 64;
@@ -47,8 +47,8 @@ module scan_shift_tb;
   logic         apb_pslverr;
   logic         scan_mode   = 1'b1;
   logic         scan_en     = 1'b1;
-  logic [39:0]  scan_in     = 'x;
-  logic [39:0]  scan_out;
+  logic [51:0]  scan_in     = 'x;
+  logic [51:0]  scan_out;
 
   bbrx dut (.*);
 
@@ -102,7 +102,7 @@ module scan_shift_tb;
 
   // scan_in changes on the falling edge, and scan_out is read just before
   // the next rising edge.
-  task automatic shift(input logic [39:0] value);
+  task automatic shift(input logic [51:0] value);
     @(negedge clk_scan);
     scan_in = value;
     @(posedge clk_scan);
@@ -114,7 +114,7 @@ module scan_shift_tb;
   // ==========================================================================
 
   string table_file;
-  logic [39:0] value;
+  logic [51:0] value;
 
   initial begin
     if (!$value$plusargs("chains=%s", table_file)) begin
