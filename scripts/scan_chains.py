@@ -68,7 +68,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--kit", required=True, help="folder of the kit's cell models")
     parser.add_argument("--macro-model", action="append", default=[])
-    parser.add_argument("--chains", type=int, default=40)
+    parser.add_argument("--chains", type=int, default=52)
     parser.add_argument("--longest", type=int, default=600)
     parser.add_argument("--report", help="chain report of the stitching step, to compare with")
     parser.add_argument("--table", required=True, help="hex table of length and inversion per chain")

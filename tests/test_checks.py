@@ -23,7 +23,7 @@ CASES = [
     ("slvt-share", "SLVT_DESIGN", "missing.def", False, "No such file"),
     ("xprop-sim", "XPROP_NETLIST", "reset_good.v", True, "xprop-sim: PASS"),
     ("xprop-sim", "XPROP_NETLIST", "reset_unknown.v", False, "FAIL unknown after the apb reset: dec_valid at"),
-    ("scan-sim", "SCAN_NETLIST", "scan_good.v", True, "scan-sim: PASS, 40 chains"),
+    ("scan-sim", "SCAN_NETLIST", "scan_good.v", True, "scan-sim: PASS, 52 chains"),
     ("scan-sim", "SCAN_NETLIST", "scan_cut.v", False, "FAIL chain 5 never passes the pattern"),
     ("scan-sim", "SCAN_NETLIST", "scan_moved.v", False, "FAIL chain 7 is 5 registers long"),
     ("scan-sim", "SCAN_NETLIST", "missing.v", False, "No rule to make target"),
