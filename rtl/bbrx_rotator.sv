@@ -99,11 +99,13 @@ module bbrx_rotator (
     logic [23:0]   group_base;
     logic [23:0]   row_start;
     logic [23:0]   offset_step;
+    logic [7:0]    token_symbol;
     logic          read_active;
 
     // The rotator takes the next window once this one's reads are issued.
     // Rows still on their way keep the details of their own window.
     assign window_busy = window_state != IDLE;
+    assign token_symbol = token[TOKEN_NUMBER+7:TOKEN_NUMBER];
 
     always_comb begin
         case (window_offset)
@@ -125,7 +127,7 @@ module bbrx_rotator (
                     end
                 end
                 ALIGN: begin
-                    if (phase_symbol == token[TOKEN_NUMBER+7:TOKEN_NUMBER]) begin
+                    if (phase_symbol == token_symbol) begin
                         window_state <= BASE;
                     end
                 end
@@ -165,7 +167,7 @@ module bbrx_rotator (
         if (reset || !delta_valid) begin
             phase_symbol <= '0;
             symbol_phase <= 24'h004000;
-        end else if ((window_state == ALIGN) && (phase_symbol != token[TOKEN_NUMBER+7:TOKEN_NUMBER])) begin
+        end else if ((window_state == ALIGN) && (phase_symbol != token_symbol)) begin
             phase_symbol <= phase_symbol + 8'd1;
             symbol_phase <= symbol_phase + step165;
         end
@@ -257,7 +259,8 @@ module bbrx_rotator (
             read_group <= next_group;
             read_step <= next_step;
             request <= next_active && credit_next && !(next_wrap && (next_step == 4'd11));
-            raw_read_address <= window_word + 7'(next_group) + {1'b0, row_of_step(next_step, next_wrap), 2'b00};
+            raw_read_address <= window_word + 7'(next_group)
+                              + {1'b0, row_of_step(next_step, next_wrap), 2'b00};
         end else if (!request) begin
             request <= read_active && credit_now && !read_bubble;
             raw_read_address <= window_word + 7'(read_group) + {1'b0, read_row, 2'b00};
@@ -504,7 +507,8 @@ module bbrx_rotator (
         if (flush) begin
             committed <= '0;
         end else begin
-            committed <= committed + COUNT_WIDTH'(lanes_take && (lanes_row < 4'd8)) - COUNT_WIDTH'(output_pop);
+            committed <= committed + COUNT_WIDTH'(lanes_take && (lanes_row < 4'd8))
+                                   - COUNT_WIDTH'(output_pop);
         end
     end
 
@@ -741,7 +745,8 @@ module bbrx_rotator (
                 if (done_step == 4'd9) begin
                     done_group <= done_group + 2'd1;
                     if (done_group == 2'd3) begin
-                        done_branch <= (done_branch == done_info.last_branch) ? 2'd0 : done_branch + 2'd1;
+                        done_branch <= (done_branch == done_info.last_branch) ? 2'd0
+                                                                              : done_branch + 2'd1;
                         done_between <= done_branch == done_info.last_branch;
                     end
                 end
@@ -855,7 +860,8 @@ module bbrx_rotator (
                     send_row <= send_row + 5'd1;
                     if (send_row == 5'd31) begin
                         sending <= 1'b0;
-                        send_branch <= (send_branch == send_info.last_branch) ? 2'd0 : send_branch + 2'd1;
+                        send_branch <= (send_branch == send_info.last_branch) ? 2'd0
+                                                                              : send_branch + 2'd1;
                         send_between <= send_branch == send_info.last_branch;
                     end
                 end
