@@ -831,8 +831,16 @@ module bbrx_tb;
 
     // MAC emulation
     waiting_for = $sformatf("first header block of packet %0d", packet_index);
-    wait (scoreboard.packet > packet_index
-          || (scoreboard.packet == packet_index && scoreboard.words >= HEADER_WORDS));
+    while (!(scoreboard.packet > packet_index
+             || (scoreboard.packet == packet_index && scoreboard.words >= HEADER_WORDS))) begin
+      @(posedge clk_apb);
+      if (word_period > 0.0 && $realtime > capture_time(field(packet_index, FIELD_LATCH)))
+        fail($sformatf("packet %0d: %0d words of the first header block by the latch word %0d, expected %0d",
+                       packet_index, (scoreboard.packet == packet_index) ? scoreboard.words : 0,
+                       field(packet_index, FIELD_LATCH), HEADER_WORDS));
+    end
+    $display("[%0.1f ns] packet %0d: first header block complete %0.1f ns before the latch word", $realtime,
+             packet_index, capture_time(field(packet_index, FIELD_LATCH)) - $realtime);
     request_payload(packet_index);
     check_header_event(packet_index);
 
@@ -867,26 +875,40 @@ module bbrx_tb;
   // Run
   // ==========================================================================
 
+  // A packet's payload is timed from the last word of its second header
+  // block to its last word, a whole number of blocks. Symbol windows start
+  // on converter word edges, so one span can be off by up to 16 cycles, and
+  // the mean is held to 330 within that much per packet.
   task automatic report_workload();
     longint cycles;
     longint symbols;
+    longint span;
     real    mean;
+    real    bound;
     int     rate;
+    int     count;
+    int     measured;
 
-    cycles  = 0;
-    symbols = 0;
+    cycles   = 0;
+    symbols  = 0;
+    measured = 0;
     for (int i = 0; i < packet_count; i++) begin
       if (field(i, FIELD_ERROR) != ERROR_NONE)
         continue;
-      rate    = field(i, FIELD_PAYLOAD) & 7;
-      cycles  = cycles + scoreboard.last_cycle[i] - scoreboard.header_cycle[i];
-      symbols = symbols + longint'(payload_symbols(rate, field(i, FIELD_PAYLOAD) >> 4 & 32'hFFF));
+      rate     = field(i, FIELD_PAYLOAD) & 7;
+      count    = payload_symbols(rate, field(i, FIELD_PAYLOAD) >> 4 & 32'hFFF);
+      span     = scoreboard.last_cycle[i] - scoreboard.header_cycle[i];
+      cycles   = cycles + span;
+      symbols  = symbols + longint'(count);
+      measured = measured + 1;
+      $display("packet %0d: %0d cycles for %0d payload symbols", i, span, count);
     end
-    mean = real'(cycles) / real'(symbols);
-    $display("FIGURE symbol_cycles %0d", longint'(mean + 0.5));
+    mean  = real'(cycles) / real'(symbols);
+    bound = 16.0 * real'(measured) / real'(symbols);
+    $display("FIGURE symbol_cycles %0.1f", mean);
     $display("FIGURE overflows %0d", overflows);
-    if (longint'(mean + 0.5) != 330)
-      fail($sformatf("%0.2f clk_1056 cycles per payload symbol, expected 330", mean));
+    if (mean > 330.0 + bound || mean < 330.0 - bound)
+      fail($sformatf("%0.2f clk_1056 cycles per payload symbol, expected 330 within %0.2f", mean, bound));
   endtask
 
   initial begin
