@@ -54,8 +54,8 @@ Port                          Dir  Edge   Clock       Budget
 ``rst_apb_n``                 in   north  async       APB domain reset, low active
 ``scan_mode``                 in   south  static      high in scan shift and capture
 ``scan_en``                   in   south  clk_scan    high in scan shift
-``scan_in[39:0]``             in   south  clk_scan    shift mode only
-``scan_out[39:0]``            out  south  clk_scan    shift mode only
+``scan_in[51:0]``             in   south  clk_scan    shift mode only
+``scan_out[51:0]``            out  south  clk_scan    shift mode only
 ============================  ===  =====  ==========  ======================================
 
 1.2 Converter samples
@@ -114,8 +114,10 @@ whole word. Reads of write-only fields return zero.
 
 In shift mode (``scan_mode`` and ``scan_en`` high) every scanned register is
 clocked by ``clk_scan``, and chain ``i`` runs from ``scan_in[i]`` to
-``scan_out[i]``. The 40 chains are stitched in the layout, so in the RTL
-``scan_in`` is unread and ``scan_out`` is driven low. ``scan_mode`` must be low
+``scan_out[i]``. The 52 chains are stitched in the layout, so in the RTL
+``scan_in`` is unread and ``scan_out`` is driven low. A chain holds the
+registers of one clock domain, at most 600 of them, and its length is given
+by the stitching report of the layout. ``scan_mode`` must be low
 in functional operation and is changed only while every domain is in reset.
 
 2. Clocks and Resets
