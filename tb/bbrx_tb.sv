@@ -134,6 +134,7 @@ module bbrx_tb;
   // ==========================================================================
 
   logic   source_start = 1'b0;
+  logic   armed        = 1'b0;
   int     captured;
   int     word_count;
   real    first_capture;
@@ -162,6 +163,7 @@ module bbrx_tb;
   bbrx_tb_scoreboard scoreboard (
     .clk_1056  (clk_1056),
     .cycle     (cycle),
+    .armed     (armed),
     .dec_data  (dec_data),
     .dec_valid (dec_valid),
     .dec_ready (dec_ready),
@@ -513,7 +515,7 @@ module bbrx_tb;
   endfunction
 
   task automatic release_all_resets();
-    repeat (4) @(posedge clk_66);
+    repeat (8) @(posedge clk_66);
     @(negedge clk_apb);
     rst_apb_n = 1'b1;
     @(negedge clk_1056);
@@ -918,6 +920,7 @@ module bbrx_tb;
              int'(sizes[SIZE_WORDS]));
 
     release_all_resets();
+    armed = 1'b1;
     waiting_for = "configuration";
     if (test == "rate_change")
       check_register_map();

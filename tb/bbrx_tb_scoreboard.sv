@@ -9,6 +9,7 @@ module bbrx_tb_scoreboard
 (
   input  logic        clk_1056,
   input  longint      cycle,
+  input  logic        armed,
   input  logic [63:0] dec_data,
   input  logic        dec_valid,
   input  logic        dec_ready,
@@ -67,9 +68,10 @@ module bbrx_tb_scoreboard
   // Transfers
   // ==========================================================================
 
-  // Sampled half a period before the edge that transfers the word.
+  // Sampled half a period before the edge that transfers the word. Nothing
+  // is judged before the resets have acted.
   always @(negedge clk_1056) begin
-    if (dec_valid === 1'b1 && dec_ready === 1'b1)
+    if (armed && dec_valid === 1'b1 && dec_ready === 1'b1)
       take();
   end
 
