@@ -303,14 +303,24 @@ causes no switch.
 A write to ``PAYLOAD`` during a packet is the payload request. The core takes
 the request at the latch edge, which is the edge at which the core takes the
 converter word holding the first sample of payload symbol 0, two core clock
-periods after the ``clk_66`` edge that captured it (1.2). The request is on
-time when the APB access phase of its write ends at a ``clk_apb`` rising edge strictly earlier than two core
-clock cycles before the latch edge. On time, the packet continues with the
+periods after the ``clk_66`` edge that captured it (1.2). Payload symbol 0
+starts at sample ``w_18`` (BBRX Design Plan, section 2.2). The request is on
+time when the APB access phase of its write ends at a ``clk_apb`` rising edge
+strictly earlier than two core clock cycles before the latch edge. On time, the packet continues with the
 written rate and length and ``STATUS.TAKEN`` is set. Otherwise the packet
 ends with error code LATE, and a request that arrives later is discarded. A
 request is never carried into the next packet: one written with no packet in
 progress, or after its packet's latch edge, is discarded. A second write
 before the latch edge replaces the first.
+
+The PHY header, which holds the rate and length, lies in the first 120 coded
+bits of the first header block, so it leaves the decoder port in words 0 to
+7 of the packet. With ``dec_ready`` high, word 7 is taken at least 500 ns
+before the latch edge at either rate, which is the time the decoder and MAC
+have to decode the PHY header and write ``PAYLOAD``. The remaining words of
+the first header block can leave after the latch edge at reduced rate,
+because its 1,200 reads take 1.14 us on ``clk_1056`` while the core runs at
+528 MHz, so a MAC must not wait for ``EVENTS.HEADER`` before it writes.
 
 A packet that ends early sends its final word as follows. The blocks that
 were complete before the end are sent whole, and the block being written is
