@@ -653,6 +653,8 @@ module bbrx_tb;
           repeat (gap - STALL_LEAD) @(posedge clk_1056);
         stall_until = cycle + STALL_CYCLES;
         stalls_made = stalls_made + 1;
+        $display("[%0.1f ns] dec_ready low for %0d cycles after word %0d of packet %0d, next block due in %0d",
+                 $realtime, STALL_CYCLES, boundary, packet_index, (gap > STALL_LEAD) ? STALL_LEAD : gap);
         boundary = boundary + block_words(field(packet_index, FIELD_PAYLOAD) & 7);
       end
     end
