@@ -17,6 +17,7 @@ module bbrx_tb;
   localparam real APB_PERIOD   = 10.0;
   localparam real APB_OFFSET   = 3.333333;
   localparam int  HEADER_WORDS = 19;
+  localparam real PHY_MARGIN   = 500.0;
   localparam int  RESET_WORD   = 25;
   localparam int  EARLY_WORDS  = 32;
   localparam int  QUIET_WORDS  = 64;
@@ -723,6 +724,8 @@ module bbrx_tb;
 
   task automatic check_header_event(input int packet_index);
     logic [31:0] events;
+    waiting_for = $sformatf("first header block of packet %0d", packet_index);
+    wait (scoreboard.packet > packet_index || scoreboard.words >= HEADER_WORDS);
     for (int poll = 0; poll < 20; poll++) begin
       read_register(ADDR_EVENTS, events);
       if ((events & EVENT_HEADER) != 0)
@@ -826,6 +829,35 @@ module bbrx_tb;
                      value[15:0], value[31:16]));
   endtask
 
+  // The PHY header must have left by the latch word, or no MAC could make
+  // the request in time.
+  task automatic wait_for_words(input int packet_index, input int count);
+    while (!(scoreboard.packet > packet_index
+             || (scoreboard.packet == packet_index && scoreboard.words >= count))) begin
+      @(posedge clk_apb);
+      if (word_period > 0.0 && $realtime > capture_time(field(packet_index, FIELD_LATCH)))
+        fail($sformatf("packet %0d: %0d decoder words by the latch word %0d, expected %0d",
+                       packet_index, (scoreboard.packet == packet_index) ? scoreboard.words : 0,
+                       field(packet_index, FIELD_LATCH), count));
+    end
+  endtask
+
+  // With dec_ready high, the last word of the PHY header is taken at least
+  // 500 ns before the latch edge.
+  task automatic check_header_margin(input int packet_index);
+    real latch_edge;
+    real margin;
+
+    latch_edge = capture_time(field(packet_index, FIELD_LATCH))
+               + 2.0 * period_ns * (reduced_rate(packet_index) ? 2.0 : 1.0);
+    margin     = latch_edge - scoreboard.phy_time[packet_index];
+    $display("[%0.1f ns] packet %0d: PHY header taken %0.1f ns before the latch edge", $realtime, packet_index,
+             margin);
+    if (!scoreboard.phy_stalled[packet_index] && margin < PHY_MARGIN)
+      fail($sformatf("packet %0d: PHY header taken %0.1f ns before the latch edge, expected at least %0.0f",
+                     packet_index, margin, PHY_MARGIN));
+  endtask
+
   task automatic run_packet(input int packet_index);
     int reset_kind;
 
@@ -834,22 +866,14 @@ module bbrx_tb;
       timing_known = 1'b0;
 
     // MAC emulation
-    waiting_for = $sformatf("first header block of packet %0d", packet_index);
-    while (!(scoreboard.packet > packet_index
-             || (scoreboard.packet == packet_index && scoreboard.words >= HEADER_WORDS))) begin
-      @(posedge clk_apb);
-      if (word_period > 0.0 && $realtime > capture_time(field(packet_index, FIELD_LATCH)))
-        fail($sformatf("packet %0d: %0d words of the first header block by the latch word %0d, expected %0d",
-                       packet_index, (scoreboard.packet == packet_index) ? scoreboard.words : 0,
-                       field(packet_index, FIELD_LATCH), HEADER_WORDS));
-    end
-    $display("[%0.1f ns] packet %0d: first header block complete %0.1f ns before the latch word", $realtime,
-             packet_index, capture_time(field(packet_index, FIELD_LATCH)) - $realtime);
+    waiting_for = $sformatf("PHY header of packet %0d", packet_index);
+    wait_for_words(packet_index, PHY_WORDS);
+    check_header_margin(packet_index);
     request_payload(packet_index);
-    check_header_event(packet_index);
 
     // Reset in mid-traffic, or the state after the latch edge
     if (reset_kind != RESET_NONE) begin
+      check_header_event(packet_index);
       waiting_for = $sformatf("word %0d of packet %0d", RESET_WORD, packet_index);
       wait (scoreboard.packet > packet_index || scoreboard.words >= RESET_WORD);
       if (scoreboard.packet > packet_index)
@@ -857,6 +881,7 @@ module bbrx_tb;
       apply_reset(reset_kind, packet_index);
     end else begin
       check_in_progress(packet_index);
+      check_header_event(packet_index);
     end
 
     // End of the stream

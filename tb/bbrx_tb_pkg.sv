@@ -115,6 +115,9 @@ package bbrx_tb_pkg;
   // Decoder stream
   // ==========================================================================
 
+  // The PHY header leaves in the first eight words of a packet
+  localparam int PHY_WORDS = 8;
+
   // How the stream of a packet is expected to end
   localparam int END_EXACT      = 0;
   localparam int END_ERROR_WORD = 1;

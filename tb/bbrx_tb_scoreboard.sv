@@ -53,6 +53,8 @@ module bbrx_tb_scoreboard
   longint header_cycle  [MAX_PACKETS];
   longint last_cycle    [MAX_PACKETS];
   bit     error_word    [MAX_PACKETS];
+  real    phy_time      [MAX_PACKETS];
+  bit     phy_stalled   [MAX_PACKETS];
 
   initial begin
     for (int i = 0; i < MAX_PACKETS; i++) begin
@@ -61,6 +63,8 @@ module bbrx_tb_scoreboard
       header_cycle[i] = 0;
       last_cycle[i]   = 0;
       error_word[i]   = 1'b0;
+      phy_time[i]     = 0.0;
+      phy_stalled[i]  = 1'b0;
     end
   end
 
@@ -73,6 +77,8 @@ module bbrx_tb_scoreboard
   always @(negedge clk_1056) begin
     if (armed && dec_valid === 1'b1 && dec_ready === 1'b1)
       take();
+    if (armed && dec_ready !== 1'b1 && packet < packet_count && words < PHY_WORDS)
+      phy_stalled[packet] = 1'b1;
   end
 
   task automatic take();
@@ -112,6 +118,8 @@ module bbrx_tb_scoreboard
 
     words            = words + 1;
     received[packet] = words;
+    if (words == PHY_WORDS)
+      phy_time[packet] = $realtime;
     if (words == 2 * block_words(0))
       header_cycle[packet] = cycle + 1;
     if (dec_last === 1'b1) begin
