@@ -44,9 +44,9 @@ R5   The first radix-8 stage needs samples 16 apart and the       moderate   The
                                                                              and a 16-sample register buffer feeds the radix-2 stage.
 R6   The correlator windows alone hold about 8,200 flops, and     serious    40 chains of at most 600 flops, the count confirmed at      chain check in CI, scan shift
      16,000 to 19,000 flops exceed 32 chains of 500.                         the first synthesis.                                        simulation
-R6a  The netlist at two correlators holds 28,165 registers, of    blocking   52 chains of at most 600 flops (``scan_in[51:0]`` and      chain check in CI, scan shift
-     which 28,109 are scanned: 26,382 in the core domain, 775 in             ``scan_out[51:0]``). The core domain takes 48 chains of     simulation
-     the APB domain, 539 in the converter domain and 413 on the              about 550 and the other domains one or two each, which
+R6a  The netlist at two correlators holds 28,165 registers, of    blocking   52 chains of at most 600 flops (``scan_in[51:0]``           chain check in CI, scan shift
+     which 28,109 are scanned: 26,382 in the core domain, 775 in             and ``scan_out[51:0]``). The core domain takes 48 chains    simulation
+     the APB domain, 539 in the converter domain and 413 on the              of about 550 and the other domains one or two each, which
      read side. The core alone needs 44 chains of 600 and all                leaves room for about 2,400 more core registers.
      domains 48, against 40 scan ports.
 R7   Scan adds 11 to 13% of area and routing 8 to 24%, so a       fails a    Utilization is measured on the routed design and the core   utilization script on the placed
