@@ -201,8 +201,8 @@ Offset  Name                   Type  Content
 0x02C   ``CFO``                RO    bits 23:0 phase step of the last packet
 0x030   ``TIMING``             RO    bits 15:0 start of the first channel estimation symbol
 0x034   ``PACKETS``            RO    bits 15:0 packets ended, bits 31:16 packets with error
-0x040   ``PATTERN_A0-3`` RW C        128 signs of the first preamble pattern
-0x060   ``PATTERN_B0-3`` RW C        128 signs of the second preamble pattern
+0x040   ``PATTERN_A0-3``       RW C  128 signs of the first preamble pattern
+0x060   ``PATTERN_B0-3``       RW C  128 signs of the second preamble pattern
 0x080   ``CE_REF0-7``          RW C  channel estimation sequence, 2 bits per bin
 0x0A0   ``PILOT_REF``          RW C  bits 23:0 pilot values, 2 bits per pilot
 ======  =====================  ====  ======================================================
@@ -220,7 +220,7 @@ CONTROL.REDUCED         0           Rate request. 0: full rate, four branches on
                                     branches 0 and 1 on clk_528.
 STATUS[0] ACTIVE        0           A packet is in progress (from the first trigger to its end, 4.1).
 STATUS[1] RATE          0           Rate in force: 0 full, 1 reduced.
-STATUS[2] SWITCHING 0               A rate change is requested and not yet complete.
+STATUS[2] SWITCHING     0           A rate change is requested and not yet complete.
 STATUS[3] LOCKED        0           Symbol timing is locked.
 STATUS[4] CONFIG        0           Configuration written during a packet waits for its end.
 STATUS[5] TAKEN         0           The payload request of this packet has been taken by the core.
@@ -236,8 +236,8 @@ TFC.DISTANCE            3           Same-band distance in symbols (1, 2 or 3) fo
                                     codes, 2 for two-band codes. 0 is taken as 3.
 SYNC[5:0] RATIO         8           Trigger threshold in sixteenths.
 SYNC[9:8] CONFIRM       2           Further symbols that must trigger at the same lag (1 to 3, 0 as 1).
-SYNC[15:12] BACKOFF 4               Samples by which the window starts ahead of the correlation peak.
-SYNC[21:16] TIMEOUT 32              Symbols after lock within which frame sync must be found.
+SYNC[15:12] BACKOFF     4           Samples by which the window starts ahead of the correlation peak.
+SYNC[21:16] TIMEOUT     32          Symbols after lock within which frame sync must be found.
 AGC[5:0] INIT           32          Gain code at reset and after each packet.
 AGC[15:8] LOW           16          Raise the gain below this mean magnitude.
 AGC[23:16] HIGH         48          Lower the gain above this mean magnitude.
@@ -381,7 +381,7 @@ Several errors in one cycle                                                     
 ``dec_ready`` low across a block swap                                            Both blocks are held; the next block is dropped and
                                                                                  counted only when a third block must be written.
 Read of ``OVERFLOW`` in the cycle of an overrun                                  The overrun counts in the next value; none is lost.
-``EVENTS`` write-one-to-clear in the cycle of an event The new event stays set.
+``EVENTS`` write-one-to-clear in the cycle of an event                           The new event stays set.
 Reset of one domain in mid-packet                                                Section 2.2; the other domains keep their settings.
 APB access in the first cycle after ``rst_apb_n``                                Completes normally with reset values.
 Converter word in the first cycle after ``rst_afe_n``                            Taken normally (2.2).
