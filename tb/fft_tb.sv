@@ -100,7 +100,6 @@ module fft_tb;
   int          sent_frame  [SYMBOLS];
   logic [1:0]  sent_branch [SYMBOLS];
   logic [23:0] sent_token  [SYMBOLS];
-  logic        sent_last   [SYMBOLS];
   int          sent_count = 0;
 
   function automatic logic [23:0] make_token(input int symbol, input logic last);
@@ -125,7 +124,6 @@ module fft_tb;
     sent_frame[symbol]  = frame;
     sent_branch[symbol] = 2'(symbol % BRANCHES);
     sent_token[symbol]  = make_token(symbol, last);
-    sent_last[symbol]   = last;
 
     for (int position = 0; position < 64; position++) begin
       int column;
