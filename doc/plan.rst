@@ -386,39 +386,237 @@ otherwise ``x, y = x - (y >>> i), y + (x >>> i)`` and the angle loses
 ``atan_i``, where ``atan_i = round(2^16 * atan(2^-i) / (2 pi))``. The result
 is taken modulo ``2^16``. ``cordic(0)`` is 0.
 
-3. Memories
+3. Pipelines
+============
+
+3.1 Units
+---------
+
+Every unit is pipelined for the 946.97 ps period of ``clk_1056`` and runs
+unchanged on ``clk_528``. The register and cell counts below come from
+synthesis of the RTL at the slow corner with ``CORRELATORS`` at 2, before
+scan insertion. A macro counts as one cell. The planned figures are the first
+estimates, which were made for four correlators and grouped some units.
+
+=========================  ==============================  =========  =======  ================
+Unit                       Instance                        Registers  Cells    Planned cells
+=========================  ==============================  =========  =======  ================
+Gearbox                    ``u_gearbox``                   1,147      3,831    3,000
+Raw sample buffer ports    ``u_raw_port0`` to 3            256        256
+Raw sample buffers         ``u_raw_ram0`` to 3             0          322
+Packet synchronizer        ``u_packet_sync``               11,632     38,386   18,000
+Offset estimator           ``u_cfo_estimator``             1,567      6,146    6,000
+Rotator                    ``u_rotator``                   3,276      16,344   (with estimator)
+FFT                        ``u_fft``                       4,226      21,524   13,000
+Combiner                   ``u_combiner``                  3,133      21,478   7,000
+Demapper                   ``u_demapper``                  594        2,522    4,000
+Deinterleaver              ``u_deinterleaver``             446        1,883    (with demapper)
+Control                    ``u_control``                   513        2,691    2,500
+APB registers              ``u_apb_regs``                  1,361      4,613    (with control)
+Clocks, resets, top level  ``u_clock_mux``, ``u_reset_*``  14         122
+Total                                                      28,165     120,118  53,500
+=========================  ==============================  =========  =======  ================
+
+The block holds 2.2 times the estimated cells, and more than the 100,000 of
+the specification's limits. The four correlator windows alone hold 8,192
+registers, the rotator's three multipliers and its output queue were not
+estimated apart, and the FFT and the combiner each carry three complex
+multipliers of the three-stage form (3.5 to 3.7).
+
+3.2 Latency and throughput
+--------------------------
+
+The table gives each unit's latency in core cycles, as seen in the bench run
+``workload`` at full rate and ``reduced`` at reduced rate, and the unit's own
+rate. The synchronizer's and estimator's figures come from their unit
+simulations and are the same at both rates.
+
+=================  ===================================================  ====================================
+Unit               Latency                                              Throughput
+=================  ===================================================  ====================================
+Gearbox            The word is taken at the second core edge after the  One converter word per ``clk_66``
+                   ``clk_66`` edge that captured it, and sample 8w is   period
+                   on the stream in the next cycle.
+Synchronizer       ``trigger`` 8 cycles and the frame sync test 22      Two branches of a lag every second
+                   cycles after the lag's newest sample.                cycle (2.2)
+Offset estimator   ``delta_valid`` 30 cycles after ``frame_sync``.      Two lag products a cycle
+Rotator            First sample 27 to 30 cycles after                   2.5 rotations a cycle, 64 cycles a
+                   ``window_start``, 32 at reduced rate.                branch symbol
+FFT                First output word 109 cycles after the first         Two samples a cycle
+                   sample, ``spectrum_done`` 108 cycles after the
+                   last.
+Combiner           First data tone 76 cycles after ``spectrum_done``,   One data tone every second cycle,
+                   63 at reduced rate.                                  every cycle at reduced rate
+Demapper           Last write 4 cycles after the last tone, 5 at DCM    One tone a cycle
+                   rates.
+Deinterleaver      First decoder word 68 ns after the last write of     One read per ``clk_1056`` cycle
+                   the block.
+=================  ===================================================  ====================================
+
+A window holds the rotator for 268 to 270 cycles at full rate and 138 to 141
+at reduced rate, against 330 and 165 cycles a symbol. From the start of the
+window of the last symbol of a block to the first decoder word of that block
+the datapath takes 752 cycles at full rate (712 ns). The sustained run
+``workload`` measured 330.8 core cycles per payload symbol with no overflow.
+
+3.3 Gearbox and raw buffer ports
+--------------------------------
+
+The converter word is captured on ``clk_66`` beside a word toggle. The core
+follows the toggle in two registers and takes the word at its second edge,
+over a single-cycle synchronous path. It writes the two raw words of each
+active branch in the next two cycles. Sample 7 of a word is copied at the
+take edge, because at reduced rate it leaves the stream one cycle after the
+next ``clk_66`` edge has overwritten the capture register.
+
+A raw buffer port grants in a fixed order: the gearbox write, then the
+estimator's read, then the rotator's. The estimator and the rotator never
+request in the same phase of a packet, so no other arbitration is needed.
+Read data arrives two cycles after the grant and is registered straight
+after the macro.
+
+3.4 Packet synchronizer
+-----------------------
+
+Four windows of 128 samples shift behind their own clock gates. At full rate
+window ``b`` holds branch ``b``. At reduced rate windows 0 and 1 both hold
+branch 0, and windows 2 and 3 hold branch 1 one sample late, so that the two
+correlators finish a lag of both branches in consecutive cycles from the same
+streams. The configuration fields are copied into registers beside the
+correlators.
+
+The pair adders form only the sums ``x[m] + x[m+1]``. Each correlator adds
+the samples of negative sign over half a window (nothing, one sample or the
+pair sum), and the lag value is the window sum less twice that total. This
+is the ``C_b(n)`` of 2.2 bit for bit, with about half the adders of a
+sum-and-difference tree. The five adder levels of a correlator are
+registered after the first, third and fifth. The frame sync test forms
+``F_j`` one product a cycle on a single multiplier, in 13 cycles. Only even
+correlator counts are built: three builds two, five builds four and seven
+builds six.
+
+3.5 Offset estimator and rotator
+--------------------------------
+
+The estimator arms when ``locked`` rises and follows the first symbol window
+that starts at least eight samples after the newest sample, so that its first
+raw words are fetched in time. It reads the older samples up to three raw
+words ahead into a three-word queue (768 registers) and hands two lag products
+a cycle to multipliers 0 and 1 of the rotator, which return them four cycles
+later. A symbol sum is kept as a 16-bit low part and a 10-bit high part with a
+registered carry, and ``Z`` is updated once a symbol in three steps. The
+CORDIC takes 18 cycles.
+
+The rotator first steps the symbol phase ``165 * delta`` once a cycle up to
+the token's symbol number. It then reads the window in stride order, for each
+group of four columns the suffix rows 8 and 9 first and then rows 0 to 7,
+every raw word once (41 reads when the window does not start on a word). Rows
+pass a four-row queue, a phase stage and a table index stage, and the four
+lanes of a row are spread over the three multipliers, three rows in four
+cycles. Each multiplier has its own sine and cosine table, three product
+stages and a rounding register, and the overlap-add follows.
+
+The first plan had no output queue. A branch symbol must leave for the FFT in
+64 unbroken cycles, so the rotator queues up to eight rows and starts a branch
+symbol only when four are queued. A taken row can wait in the lane hold for
+the next one, so the start level must stay below the depth, or the two wait
+for each other. The reads of the next window overlap the tail of the current
+one.
+
+3.6 FFT
+-------
+
+Both radix-8 stages are single-path delay feedback pipelines with two paths.
+Stage 1 takes lanes 0 and 2 of each row on one path and lanes 1 and 3 on the
+other, with a latency of 20 cycles, and its twiddle product uses a table, a
+three-stage complex multiplier and a round-and-saturate register. The stage
+buffers hold ``B[k1][n2]`` in bank ``k1[0] xor n2[0]`` at address ``{k1,
+n2[3:1]}``, so each bank makes one access a cycle. A frame is read in the 64
+cycles after its last write.
+
+Stage 2 runs the butterflies ``m2 = 0`` and ``m2 = 1`` side by side, with a
+latency of 13 cycles, and feeds the radix-2 stage directly. The 16-sample
+register buffer of the first plan is therefore not built. The ``m2 = 0``
+path multiplies by ``W(0) = 8191`` as ``8192 v - v`` in the same three cycles
+as the other path's multiplier. The RTL carries ``A`` in 17 bits and ``Cv``
+in 18 bits, one bit more than 2.5 needs, and its results are the same.
+
+3.7 Combiner
+------------
+
+Two complex multipliers form ``conj(H) * Y`` for two branches a cycle. Lane
+``l`` reads branch ``l + 2 * pair``, and the pair alternates at full rate
+only. A third multiplier, which the first plan did not count, turns the data
+tones back by ``phi_t``, and forms the pilots' slope products before the
+angles are known. The pilot tracker has two CORDICs of its own, for
+``thetaA`` and ``thetaS``. The combiner holds at most one waiting symbol,
+because the FFT fills the other pair of output buffers meanwhile.
+
+The data tones leave in ascending order, except at the DCM rates, where they
+leave in the pairs 0, 50, 1, 51 and so on to 49, 99, so that the demapper
+combines each pair as it arrives.
+
+3.8 Demapper and deinterleaver
+------------------------------
+
+The demapper has an input register and three stages: values ahead of the
+shift, soft values, and word assembly in two streams. It writes words with a
+bit mask, so that a word shared by two symbols is merged in the block. A
+symbol's slot in its block follows the symbol number, so a symbol skipped
+after a raw buffer overrun leaves a gap rather than shifting the rest.
+
+The read side of the deinterleaver has a three-stage address generator, a
+two-entry read queue, the read, the spreading sums, the word packer and the
+output register. The output register loads only while it is empty, so a word
+waits one cycle after each transfer, which costs nothing at 16 or more reads
+a word. ``dec_ready`` reaches only the read enable, the queue pointers,
+``dec_valid`` and a few state registers, each as the last select.
+
+4. Memories
 ===========
 
-The 18 macros are the kit's abstract SRAMs, each behind a wrapper. Their
-timing views are typical only, so every figure that rests on them is an
-estimate, and the SDC derates them by 10%.
+The 18 macros are the kit's abstract SRAMs, each behind a wrapper that
+registers the read data straight after the macro. Their timing views are
+typical only, so every figure that rests on them is an estimate, and the SDC
+derates them by 10%. The macros take 6,611 um2.
 
-=====================  ====================  =====  =========================================
-Group                  Macro                 Count  Use
-=====================  ====================  =====  =========================================
-Raw sample buffers     fakeram7_128x64       4      one per branch, 512 samples, circular
-FFT stage buffers      fakeram7_64x28        4      two frames of ``B``, two banks each
-FFT output buffers     fakeram7_128x64       4      buffers 0, 1 even symbols, 2, 3 odd
-Channel estimates      fakeram_256x64        4      one per branch, 64 words per band
-Deinterleaver blocks   fakeregfile_128x64    2      ping-pong blocks of 75 words
-=====================  ====================  =====  =========================================
-
-A raw sample buffer port serves the gearbox's two writes per converter word
-first, then the estimator's reads (before frame sync) or the rotator's reads
-(after it), which never overlap in time. The oldest sample that the estimator
-reads lies 495 samples back, 17 samples inside the 512 that the buffer holds.
-At full rate the last branch window of a symbol is read about 128 samples
-after the symbol ends, and its first sample is overwritten 352 samples after
-the symbol ends.
+=====================  ====================  =====  ==============  =========================================
+Group                  Macro                 Count  Size (um)       Use
+=====================  ====================  =====  ==============  =========================================
+Raw sample buffers     fakeram7_128x64       4      16.72 x 21.60   one per branch, 512 samples, circular
+FFT stage buffers      fakeram7_64x28        4      14.63 x 6.00    two frames of ``B``, two banks each
+FFT output buffers     fakeram7_128x64       4      16.72 x 21.60   buffers 0, 1 even symbols, 2, 3 odd
+Channel estimates      fakeram_256x64        4      16.72 x 42.00   one per branch, 64 words per band
+Deinterleaver blocks   fakeregfile_128x64    2      8.36 x 33.60    ping-pong blocks of 75 words
+=====================  ====================  =====  ==============  =========================================
 
 FFT output buffer ``2 * (k mod 2) + (b mod 2)`` holds branch ``b`` of body
-symbol ``k`` at word ``64 * floor(b / 2) + q``. The FFT never writes a buffer
-that the combiner reads, because the two alternate by symbol. Channel
-estimate buffer ``b`` holds band ``n`` at words ``64n + q``, with the same
-packing as the FFT output. Its last 64 words are unused, because the kit has
-no 192-word macro.
+symbol ``k`` at word ``64 * floor(b / 2) + q``. Channel estimate buffer ``b``
+holds band ``n`` at words ``64n + q``, with the same packing as the FFT
+output. Its last 64 words are unused, because the kit has no 192-word macro.
 
-4. Unit Interfaces
+Every macro but the deinterleaver blocks has a single port. The next table
+gives the accesses that share each port and how they are kept apart.
+
+=====================  ==========================================================================
+Group                  Port use
+=====================  ==========================================================================
+Raw sample buffers     Two writes per converter word at one address in every active buffer, then
+                       the estimator's reads (before frame sync, all buffers at one address) or
+                       the rotator's (after frame sync, one buffer at a time). The write goes
+                       first, and the estimator and the rotator never meet.
+FFT stage buffers      Stage 1 writes two samples a cycle into the two banks of one frame while
+                       stage 2 reads two a cycle from the two banks of the other frame.
+FFT output buffers     The FFT writes one word a cycle into a buffer of the symbol's parity, and
+                       the combiner reads one word a cycle from each buffer of the other parity.
+Channel estimates      During channel estimation a buffer is read every second cycle and written
+                       five cycles after each read, in the cycles between. Otherwise it is only
+                       read.
+Deinterleaver blocks   The demapper writes masked words on the core clock, and the read side
+                       reads one word per ``clk_1056`` cycle on the second port.
+=====================  ==========================================================================
+
+5. Unit Interfaces
 ==================
 
 Every unit runs on ``clk_core`` unless the table says otherwise. A pulse is
@@ -438,38 +636,36 @@ Bits   Field
 
 The units exchange the signals in the next table.
 
-===============================================================  ======================  ===================  ====================================================
-Signal                                                           From                    To                   Meaning
-===============================================================  ======================  ===================  ====================================================
-``sample_valid``, ``sample[b]``,                                 gearbox                 synchronizer,        one sample of every active branch, in order
-``sample_number[23:0]``                                                                  estimator, control
-``word_taken``, ``word_number[20:0]``                            gearbox                 control              pulse when the core takes a converter word
-``raw_write*`` (enable, address, data)                           gearbox                 raw ports            two writes per word and branch
-``raw_read_request``, ``raw_read_address``                       estimator or rotator    raw ports            read request, held until granted
-``raw_read_grant``, ``raw_read_data``                            raw ports               estimator, rotator   data two cycles after the grant
-``sync_state``, ``trigger``, ``locked``                          synchronizer            control              search progress
-``frame_sync``, ``tau0[23:0]``                                   synchronizer            control, estimator   pulse at frame sync, with ``tau_0``
-``delta[23:0]``, ``delta_valid``                                 estimator               rotator, control     step per sample, valid from frame sync
-``window_start``, ``window_sample[23:0]``, control                                       rotator              start symbol ``k`` at ``w_k``
-``token``
-``window_busy``                                                  rotator, FFT            control              a symbol is in the rotator or FFT
-``spectrum_write*``, ``spectrum_done``,                          FFT                     combiner             output buffer writes, pulse per symbol
-``token``
-``tone_valid``, ``tone[31:0]``,                                  combiner                demapper             derotated data tones (at DCM rates in pairs i, i+50)
-``tone_index[6:0]``, ``token``
-``soft_write*``                                                  demapper                deinterleaver        soft value writes, 16 a word
-``soft_block_end``, ``soft_block_last``                          demapper                control              last block of the packet written
-``deint_overrun``                                                deinterleaver           control, registers   block dropped, both blocks full
-``payload_latch``                                                control                 registers            the cycle that ends at the latch edge
-``payload_taken``, ``payload_late``, ``payload_rate``,           registers               control              outcome of the payload request
-``payload_length``
-``search_enable``                                                control                 synchronizer         low for a cycle restarts the search
-``product_request``, ``product_a``, ``product_b``                estimator               rotator              two lag products a cycle before frame sync
-``product_valid``, ``product_re``, ``product_im``                rotator                 estimator            the products, in order
-``packet_abort``, ``abort_code``                                 control                 all units            end the packet early
-``band_next``                                                    control                 gearbox              band for the next ``clk_66`` edge
-``packet_receiving``, ``packet_end``                             control                 gearbox              packet span for gain control
-===============================================================  ======================  ===================  ====================================================
+================================================================  ====================  ================================  ============================================================
+Signal                                                            From                  To                                Meaning
+================================================================  ====================  ================================  ============================================================
+``sample_valid``, ``sample[b]``, ``sample_number[23:0]``          gearbox               synchronizer, estimator, control  one sample of every active branch, in order
+``word_taken``, ``word_number[20:0]``                             gearbox               control                           pulse when the core takes a converter word
+``raw_write*`` (enable, address, data)                            gearbox               raw ports                         two writes per word and branch
+``raw_read_request``, ``raw_read_address``                        estimator or rotator  raw ports                         read request, held until granted
+``raw_read_grant``, ``raw_read_data``                             raw ports             estimator, rotator                data two cycles after the grant
+``sync_state``, ``trigger``, ``locked``                           synchronizer          control                           search progress
+``frame_sync``, ``tau0[23:0]``                                    synchronizer          control, estimator                pulse at frame sync, with ``tau_0``
+``delta[23:0]``, ``delta_valid``                                  estimator             rotator, control                  step per sample, valid from frame sync
+``window_start``, ``window_sample[23:0]``, ``token``              control               rotator                           start symbol ``k`` at ``w_k``
+``window_busy``                                                   rotator               control                           the rotator cannot take a window
+``u_valid``, ``u_first``, ``u_last``, ``u_column``, ``u_branch``  rotator               FFT                               two samples of one branch a cycle, 64 cycles a branch symbol
+``u_data[51:0]``, ``u_token``                                     rotator               FFT                               the samples and the symbol token
+``spectrum_write*``, ``spectrum_done``, ``token``                 FFT                   combiner                          output buffer writes, pulse per symbol
+``tone_valid``, ``tone[31:0]``, ``tone_index[6:0]``, ``token``    combiner              demapper                          derotated data tones (at DCM rates in pairs ``i``, ``i+50``)
+``soft_write*``                                                   demapper              deinterleaver                     soft value writes, 16 a word
+``soft_block_end``, ``soft_block_last``                           demapper              control                           last block of the packet written
+``deint_overrun``                                                 deinterleaver         control, registers                block dropped, both blocks full
+``payload_latch``                                                 control               registers                         the cycle that ends at the latch edge
+``payload_taken``, ``payload_late``                               registers             control                           outcome of the payload request
+``payload_rate``, ``payload_length``                              registers             control                           the taken request
+``search_enable``                                                 control               synchronizer                      low for a cycle restarts the search
+``product_request``, ``product_a``, ``product_b``                 estimator             rotator                           two lag products a cycle before frame sync
+``product_valid``, ``product_re``, ``product_im``                 rotator               estimator                         the products, in order
+``packet_abort``                                                  control               all units                         end the packet early
+``band_next``                                                     control               gearbox                           band for the next ``clk_66`` edge
+``packet_receiving``, ``packet_end``                              control               gearbox                           packet span for gain control
+================================================================  ====================  ================================  ============================================================
 
 ``window_start`` of symbol ``k`` is high two cycles after the
 ``word_taken`` pulse of the word that holds sample ``w_k + 159``, or, if the
@@ -485,7 +681,7 @@ progress until its last block has been written to the deinterleaver, so the
 next packet can be triggered and locked while the back end finishes the
 previous one.
 
-5. Clocks, Resets and Modes
+6. Clocks, Resets and Modes
 ===========================
 
 ``clk_1056``, ``clk_528`` and ``clk_66`` come from one synthesizer and are
