@@ -684,24 +684,119 @@ previous one.
 6. Clocks, Resets and Modes
 ===========================
 
-``clk_1056``, ``clk_528`` and ``clk_66`` come from one synthesizer and are
-timed as synchronous. ``clk_apb`` is asynchronous and every crossing into or
-out of it uses a toggle handshake through two-stage synchronizers. The core
-clock is the output of the clock mux, three integrated clock gates
-(``clk_1056``, ``clk_528``, ``clk_scan``) and an OR, placed at the centre of
-the core. The mux closes one gate before it opens the other, each enable
-synchronized in its own clock, and switches only when no packet is in
-progress. ``scan_mode`` opens only the scan gate and holds both functional
-gates closed. The converter, read-side and APB domain roots each have a test
-multiplexer that selects ``clk_scan`` when ``scan_mode`` is high.
+6.1 Clock domains
+-----------------
 
-Each domain has its own reset pin, synchronized for assertion and release by
-two plain flip-flops, so that an assertion never reaches a running peer
-within its setup window. Registers reset synchronously. Each crossing carries
-the reset state of the other side through a synchronizer, and the crossing's
-own registers are cleared only after the peer has seen the reset.
+The clocks at the pins are given in the BBRX Interface Specification,
+section 2.1. Inside the block each clock drives one domain, named by its
+net. The register counts are those of the scan stitching of the current
+netlist and leave out the 56 registers that are not scanned (section 8).
 
-The three modes are timed with their own SDC. In ``full`` case analysis
-selects ``clk_1056`` through the mux, in ``reduced`` it selects ``clk_528``,
-and in ``shift`` ``scan_mode`` and ``scan_en`` are high and every scanned
-register runs on ``clk_scan``.
+============  ===========================  ===================================  =========
+Domain        Source                       Root cell                            Registers
+============  ===========================  ===================================  =========
+``clk_core``  ``clk_1056`` or ``clk_528``  OR of the clock mux ``u_clock_mux``  26,382
+``clk_read``  ``clk_1056``                 test mux ``u_test_mux_read``         413
+``clk_word``  ``clk_66``                   test mux ``u_test_mux_word``         539
+``clk_reg``   ``clk_apb``                  test mux ``u_test_mux_reg``          775
+============  ===========================  ===================================  =========
+
+The crossings between ``clk_core``, ``clk_word`` and ``clk_read`` are timed
+as single-cycle synchronous paths, because their clocks leave one
+synthesizer edge-aligned. The converter word, its toggle, ``afe_band`` and
+the gain codes cross between ``clk_word`` and the core, and the deinterleaver
+block flags, block details and abort toggle cross between the core and
+``clk_read``. Each receiving side reads them only in a cycle in which they
+are stable.
+
+Every crossing into or out of ``clk_reg`` is a toggle through a two-stage
+synchronizer (``bbrx_sync_bit``). The configuration fields, the payload
+request and the packet report travel beside their toggles as static buses,
+which the receiving side copies only after it has seen the toggle.
+
+6.2 Clock mux
+-------------
+
+The core clock is the OR of three integrated clock gates on ``clk_1056``,
+``clk_528`` and ``clk_scan``. The fast side keeps two enable stages on
+``clk_1056`` and the slow side two on ``clk_528``, and each side opens only
+while both stages of the other side are low, so a request that reverses in
+flight never leaves both gates open. Each gate latches its enable while its
+clock is low, which gives whole pulses. The control unit changes
+``select_reduced`` only while no packet is in progress and no search runs,
+and takes the change as complete when ``rate_reduced`` (the second slow
+stage) equals it.
+
+The mux takes ``rst_core_n`` through its own synchronizer on ``clk_1056``,
+because the core clock, and with it the core reset, waits for the mux to
+choose a clock. A core reset returns the mux to ``clk_1056``. ``scan_mode``
+closes both functional gates and opens the scan gate. The test enables of
+the three gates are tied low, so ``scan_en`` never opens a functional clock
+while the core shifts. The six state registers of the mux are not scanned.
+
+In the mode-change simulation of the RTL (``make clock-mux-sim``, 205
+checks) the shortest high and low pulses were 473.485 ps and the slowest
+change took 6.63 ns, 3.5 cycles of ``clk_528`` against the 16 allowed. The
+core clock stops for most of a change.
+
+6.3 Resets and the peer reset exchange
+--------------------------------------
+
+Each reset pin enters a two-stage synchronizer of plain registers in its own
+domain, so both assertion and release are synchronous and a domain resets
+only while its clock runs. The synchronized reset is an active-high
+synchronous reset of every register of the domain. What each reset clears,
+and what its peers do, is given in the BBRX Interface Specification, section
+2.2.
+
+A domain learns of a peer's reset through a synchronizer of the peer's reset
+state. The registers of a crossing must never be cleared while the peer
+still reads them as running, because a toggle that falls would look like a
+transfer. Each crossing follows one of the rules below.
+
+==================================  ==============================================================
+Crossing                            Rule
+==================================  ==============================================================
+Core and converter (gearbox)        The core holds its reset state until the converter side has
+                                    seen it, so a core reset shorter than a ``clk_66`` period
+                                    still pauses the word toggle. The toggle is cleared only once
+                                    the core has seen the converter reset. No word is taken while
+                                    either side is in reset or the held state is up.
+Core and read side (deinterleaver)  Each side stretches its reset state until the other side has
+                                    seen it, because a one-cycle ``clk_read`` reset can fall
+                                    between two ``clk_528`` edges. The block flags of a resetting
+                                    core are cleared only once the read side has seen the reset,
+                                    and a read-side reset empties both blocks.
+Core and APB (register block)       Each side clears its crossing registers, and the core its
+                                    configuration copy, only while its own reset is asserted and
+                                    the echo of its reset state has come back from the peer. The
+                                    APB reset is masked in the core for one cycle beyond its
+                                    synchronized end. The states are not stretched, so a reset too
+                                    short to be echoed leaves the crossing as it was.
+==================================  ==============================================================
+
+The minimum reset widths that follow from these rules are given in the BBRX
+Integration Notes.
+
+6.4 Modes and timing exceptions
+-------------------------------
+
+The three modes are timed with their own SDC, which share the clocks, the
+uncertainties and the derates. In ``full`` case analysis holds ``scan_mode``
+low and the outputs of the ``clk_528`` and ``clk_scan`` gates of the mux
+low, so the core runs on ``clk_1056``. In ``reduced`` the ``clk_1056`` and
+``clk_scan`` gate outputs are held low instead. In ``shift`` ``scan_mode``
+and ``scan_en`` are high, both functional gate outputs are held low, and the
+test muxes pass ``clk_scan`` to the other domains.
+
+The SDC has the timing exceptions below, each with its reason in the file.
+
+======================================  ==============================================  =============
+Paths                                   Exception                                       Modes
+======================================  ==============================================  =============
+Reset pins to their synchronizers       At most one ``clk_1056`` period, no hold check  all
+``clk_apb`` and the synthesizer clocks  At most one ``clk_1056`` period, no hold check  all
+``clk_scan`` and the mux handshake      At most one ``clk_1056`` period, no hold check  all
+Scan pins                               At most one ``clk_scan`` period, no hold check  full, reduced
+Functional pins                         At most one ``clk_scan`` period, no hold check  shift
+======================================  ==============================================  =============
