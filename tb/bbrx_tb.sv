@@ -12,8 +12,8 @@ module bbrx_tb;
   // Settings
   // ==========================================================================
 
-  // The APB clock is offset by a fraction of a femtosecond step that no
-  // clk_1056 edge can share, so a deadline edge is never ambiguous.
+  // Every clk_1056 edge lies on a multiple of 5 fs and the APB offset does
+  // not, so no clk_apb edge ever meets a capture edge at the deadline.
   localparam real APB_PERIOD   = 10.0;
   localparam real APB_OFFSET   = 3.333333;
   localparam int  HEADER_WORDS = 19;
@@ -670,9 +670,12 @@ module bbrx_tb;
       #(time_ns - $realtime);
   endtask
 
-  // The write's access phase ends two clk_apb edges after the one that the
-  // loop stops on, so the loop stops three or two periods before the edge
-  // that captures the latch word.
+  // An early request ends near the capture of word latch - 32, or at once if
+  // the PHY header came later. In the deadline run it follows a write of
+  // other values, which it must replace. Otherwise the access phase ends two
+  // clk_apb edges after the edge that the loop stops on, which is the first
+  // edge within three periods of the latch word's capture for a request at
+  // the deadline and within two for a late one.
   task automatic request_payload(input int packet_index);
     int          kind;
     real         capture;
@@ -704,7 +707,7 @@ module bbrx_tb;
     @(posedge clk_apb);
     edge_time = $realtime;
     if (edge_time + 2.0 * APB_PERIOD >= capture - ((kind == REQUEST_LATE) ? APB_PERIOD : 0.0))
-      fail($sformatf("packet %0d: first header block came too late to place the payload write", packet_index));
+      fail($sformatf("packet %0d: PHY header came too late to place the payload write", packet_index));
     while (edge_time + lead < capture) begin
       @(posedge clk_apb);
       edge_time = $realtime;
