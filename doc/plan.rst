@@ -734,10 +734,11 @@ closes both functional gates and opens the scan gate. The test enables of
 the three gates are tied low, so ``scan_en`` never opens a functional clock
 while the core shifts. The six state registers of the mux are not scanned.
 
-In the mode-change simulation of the RTL (``make clock-mux-sim``, 205
-checks) the shortest high and low pulses were 473.485 ps and the slowest
-change took 6.63 ns, 3.5 cycles of ``clk_528`` against the 16 allowed. The
-core clock stops for most of a change.
+In the mode-change simulation (``make mode-change-sim``, 205 checks on the
+RTL and on the synthesized netlist without delays) the shortest high and low
+pulses were 473.485 ps and the slowest change took 7.58 ns, 4.0 cycles of
+``clk_528`` against the 16 allowed. The core clock stops for most of a
+change.
 
 6.3 Resets and the peer reset exchange
 --------------------------------------
@@ -800,3 +801,313 @@ Reset pins to their synchronizers       At most one ``clk_1056`` period, no hold
 Scan pins                               At most one ``clk_scan`` period, no hold check  full, reduced
 Functional pins                         At most one ``clk_scan`` period, no hold check  shift
 ======================================  ==============================================  =============
+
+7. Floorplan and Clocking
+=========================
+
+The block is one flat level. Its macros lie in columns along the data flow
+from west to east, with their pins facing the logic that reads and writes
+them, so that every macro path is short and the core logic of each unit sits
+between its macros. Signals use M1 to M7, and M8 and M9 are left to the chip.
+
+7.1 Macro placement
+-------------------
+
+The floorplan script finds every macro by its master and instance name and
+places it by the region of its unit. The regions below are given for a core
+210 um wide, counted from its west edge, and stretch in proportion with the
+core width. The APB registers lie at the north centre.
+
+===========  ==============================  ====================================================
+Region (um)  Contents                        Macro placement
+===========  ==============================  ====================================================
+0 to 14      converter capture registers,
+             gain and hop-band outputs
+14 to 31     raw sample buffers              one column at mid-height, pins east
+31 to 84     synchronizer, offset estimator
+             and rotator
+84 to 130    FFT with its stage buffers      stage buffers as a 2 by 2 group at the centre of the
+                                             region, backs together, pins facing the butterflies
+                                             on either side
+130 to 147   FFT output buffers              one column at mid-height, pins east
+147 to 190   combiner with its channel       one pair on the north edge and one on the south edge
+             estimate buffers                against the east end of the region, backs together
+                                             with pins facing west and east, and the combiner
+                                             logic between the pairs
+190 to 210   demapper, deinterleaver         deinterleaver blocks in one column at mid-height
+             blocks, decoder port registers  within 30 um of the decoder pins, pins east
+===========  ==============================  ====================================================
+
+Stacked macros keep blocked channels of 4.32 um, and every macro has a halo
+of 2 um. Macro origins lie on the 48 nm M4 grid in y, so that their M4 pins
+meet the tracks. The macro obstructions end at M4, so M5 to M7 route over
+them. The four cells of the clock mux are placed at the core centre.
+
+7.2 Pins
+--------
+
+Pins are placed by script from their port groups, evenly over a stretch of
+their edge and alternately on the two layers of the edge.
+
+==========================  =====  ========================================  ======  ====
+Group                       Edge   Place                                     Layers  Pins
+==========================  =====  ========================================  ======  ====
+``afe_sample``              west   24 um from the south end to 4 um from     M4, M6  512
+                                   the north end, branch 0 at the north
+``afe_band``, ``afe_gain``  west   4 to 20 um from the south end             M4, M6  26
+``dec_*``                   east   36 um centred on the edge, ``dec_ready``  M4, M6  68
+                                   in the middle
+clocks                      north  4 um centred on the edge                  M7      5
+resets                      north  3 to 5 um west of the centre              M5, M7  4
+APB inputs                  north  7 to 40 um west of the centre             M5, M7  47
+APB outputs                 north  4 to 32 um east of the centre             M5, M7  34
+``scan_in``, ``scan_out``   south  chain i at its own place, evenly from 10  M5, M7  104
+                                   um to 10 um short of the east end
+``scan_en``, ``scan_mode``  south  2 um centred on the edge                  M5, M7  2
+==========================  =====  ========================================  ======  ====
+
+7.3 Power grid
+--------------
+
+The grid has one voltage domain with the nets ``VDD`` and ``VSS``. The
+supply pins of the block are its M7 straps, which the chip's M8 straps cross.
+The macros' supply pins are M4 bars across the whole macro, met by the core's
+M5 straps, which pass over the macros.
+
+======  ==========  ==========  ===========================================
+Layer   Width (um)  Pitch (um)  Use
+======  ==========  ==========  ===========================================
+M1, M2  0.018       0.54        rails and followpins of the rows
+M5      0.120       5.4         vertical straps over the whole core and the
+                                macros, meeting the macros' M4 supply bars
+M6      0.288       5.4         horizontal straps
+M7      0.544       10.8        vertical straps, the block's supply pins
+======  ==========  ==========  ===========================================
+
+The V6 cuts between M6 and M7 are set 78 nm apart, because the grid
+generator would place them 34 nm apart, under the 45 nm that the rules ask
+for.
+
+7.4 Clock trees
+---------------
+
+The clock pins lie at the middle of the north edge on M7. The core tree
+starts at the clock mux at the core centre, so that its far registers lie
+about half a core diagonal away, and the mux inputs have matching cells, so
+that one tree holds its skew at both rates. The read-side, converter and APB
+trees start at their test muxes. Macro clock pins are balanced against the
+registers of their own domain, not on a tree of their own. Every tree is
+built to the same insertion delay, because shift mode times the paths
+between the trees on one clock. The budgets are derived in 9.6.
+
+8. Scan
+=======
+
+Every register except the reset synchronizers (8), the clock mux state (6)
+and both stages of every bit synchronizer (42) is replaced by a scan flop
+(``SDFHx*``) after the floorplan and stitched after global placement. Since no
+synchronizer stage is scanned, no chain starts or ends on one. ``scan_en``
+drives the scan enable of every scan flop and the test enable of every clock
+gate outside the clock mux and the test muxes, through a buffer tree that the
+stitching script builds by location.
+
+A chain holds registers of one domain only, at most 600 of them, and runs
+from ``scan_in[i]`` to ``scan_out[i]`` of the 52 chains. A register's domain
+is the cell that starts its clock net. Each domain first gets the chains its
+registers need, and the remaining chains go one at a time to the domain with
+the longest chains. A domain is then cut into upright strips of equal count,
+one a chain, and each chain runs north through the west half of its strip and
+back south through the east half, so that it starts and ends near its pins
+on the south edge. Chains are numbered from west to east, as their pins are.
+
+The chains of the current netlist are listed below. The core has room for
+about 2,400 more registers before it needs another chain.
+
+============  =========  ======  =============  =====
+Domain        Registers  Chains  Longest chain  Room
+============  =========  ======  =============  =====
+``clk_core``  26,382     48      550            2,418
+``clk_reg``   775        2       388            425
+``clk_word``  539        1       539            61
+``clk_read``  413        1       413            187
+Total         28,109     52                     3,091
+============  =========  ======  =============  =====
+
+A load of the longest chain takes 550 cycles of ``clk_scan``, 2.75 us at
+200 MHz. In shift mode every scanned register runs on ``clk_scan``, the
+tester drives and samples the chains half a ``clk_scan`` period from the
+mean clock arrival, and the paths between the trees are held by matching
+their insertion delays (9.6). The shift simulation through every chain is
+``make scan-sim``.
+
+9. Sizes and Margins
+====================
+
+9.1 Setup budget
+----------------
+
+Setup is timed at SS (0.63 V, 100 C) with a derate of 5% each way on cells
+and nets and 10% on the macros. The flop figures below are the kit's
+Liberty values for a register-to-register path with a 40 ps clock slew and a
+light load. The budget for a path from one core register to the next,
+within one domain, is derived in the table.
+
+=====================================================================  ==============  =================
+Item                                                                   Full rate (ps)  Reduced rate (ps)
+=====================================================================  ==============  =================
+Period                                                                 946.97          1,893.94
+Setup uncertainty, 3% of the period                                    -28.5           -56.9
+Setup of a scan flop (SDFHx1)                                          -25.3           -25.3
+Skew within the domain, the specification's limit                      -80.0           -80.0
+Derate of the clock paths not shared, 5% of about 100 ps on each side  -10.0           -10.0
+Left for the launch and the data path                                  803.2           1,721.7
+The same before the 5% late derate                                     764.9           1,639.8
+Clock to output of a scan flop (SDFHx1, 1.1 fF)                        -88.7           -88.7
+Left for logic and wire                                                676.2           1,551.1
+=====================================================================  ==============  =================
+
+A pipeline stage at full rate is therefore held to about 680 ps of logic and
+wire, which is one 16-bit carry-propagate add or one partial-product
+reduction. The first placement had a worst path of 780 ps of logic inside
+the FFT's third stage, with ideal clocks (BBRX Run P1: First Placement,
+section 2). A macro read takes 239.8 ps from clock to output (218 ps at
+typical with the 10% derate), and the read data is registered straight after
+the macro, so about 535 ps remain for the wire to that register.
+
+9.2 Decoder port budget
+-----------------------
+
+The decoder port budgets count from the mean clock arrival at the port
+registers, so the insertion delay of the read-side tree cancels (BBRX
+Integration Notes). ``dec_ready`` arrives 615 ps after that edge and must
+stop the deinterleaver read in the same cycle. It reaches the read enable of
+the blocks through its input buffer and one gate, and every register that it
+reaches takes it as the last select.
+
+=====================================================================  ==============  ============
+Item                                                                   dec_ready (ps)  Outputs (ps)
+=====================================================================  ==============  ============
+Period of ``clk_1056``                                                 946.97          946.97
+Input or output delay                                                  -615.0          -615.0
+Setup uncertainty                                                      -28.5           -28.5
+Read enable setup of a deinterleaver block, with the 10% macro derate  -55.0
+Left before the 5% late derate                                         248.5           303.5
+Left after it                                                          236.7           289.0
+Clock to output of the port register (SDFHx1)                                          -88.7
+Left for buffers, gates and wire                                       236.7           200.3
+=====================================================================  ==============  ============
+
+The deinterleaver blocks lie within 30 um of the decoder pins to keep the
+wire of this path short. A port register whose clock arrives later than the
+mean gains that difference on an output and loses it on ``dec_ready``.
+
+9.3 Raw sample buffer occupancy
+-------------------------------
+
+The gearbox overwrites sample ``s`` of a branch when it writes sample
+``s + 512``. The table gives, for each reader, the span from the oldest
+sample it still needs to the newest sample written, and what remains of the
+512. The rotator figures were measured in the bench runs ``workload`` and
+``reduced`` at the first read of the last branch of each window, with 7
+samples added for a word written ahead of the sample stream.
+
+============================================  ==============  ===============
+Reader                                        Span (samples)  Spare (samples)
+============================================  ==============  ===============
+Offset estimator, distance 3                  495             17
+Offset estimator, distance 2                  330             182
+Rotator, full rate, four branches             268             244
+Rotator, reduced rate, two branches           241             271
+Rotator, window started at the overrun limit  496             16
+============================================  ==============  ===============
+
+The estimator reads its older samples up to three words ahead of their use.
+An early read is safe, because a sample is younger when it is read early.
+At full rate the rotator reads the last branch about 200 cycles after the
+window starts. A window that starts at the overrun limit (BBRX Interface
+Specification, section 4.4) leaves 128 samples for the reads of every branch
+and 16 samples of margin.
+
+9.4 Deinterleaver read budget
+-----------------------------
+
+A block holds six symbols, which take 1,980 cycles of ``clk_1056`` at either
+rate. The read side adds the spreading copies of each coded value on read,
+one stored value a cycle, so every rate needs 1,200 reads a block, as the
+table shows.
+
+================  ========  ========  =======  =======  =======
+Rates (Mb/s)      Values a  Copies a  Reads a  Words a  Reads a
+                  block     value     block    block    word
+================  ========  ========  =======  =======  =======
+header, 53.3, 80  300       4         1,200    19       64
+106.7, 160, 200   600       2         1,200    38       32
+320, 400, 480     1,200     1         1,200    75       16
+================  ========  ========  =======  =======  =======
+
+The read side needs 1,200 of the 1,980 cycles of a block period, and its
+first word follows the last write of the block by 72 cycles. It can
+therefore stand still for about 700 cycles a block period, on average,
+before a third block would have to be written. It stands still only once
+``dec_ready`` has been low long enough to fill the two-entry read queue and
+the output register, which is three words or 48 reads at the DCM rates.
+
+9.5 IR drop budget
+------------------
+
+The static drop is checked on each supply net at the power of the final
+netlist on the workload, fed at the block's M7 supply pins. The budget is
+set out below.
+
+==========================================================  ==================================
+Item                                                        Value
+==========================================================  ==================================
+Supply at the corner of the check (typical)                 0.70 V
+Limit on each of VDD and VSS, 3%                            21 mV
+Macros: 14 of 128x64 or 256x64 at 2 mW, 4 of 64x28 at 1 mW  32 mW
+Macro current on each rail                                  45.7 mA
+Cells                                                       power of the final netlist on the
+                                                            workload, not measured yet
+Sources                                                     the M7 supply pins, crossed by the
+                                                            chip's M8 straps every 20 um
+==========================================================  ==================================
+
+The drop of the chip grid from its own supplies down to the M8 straps adds
+to the block's drop, so the chip must keep its own share apart from the 3%
+of the block. The 20 um crossing pitch is an assumption of the block's
+analysis that the chip grid must meet.
+
+9.6 Insertion delay and skew
+----------------------------
+
+Every tree is held to the budgets below. The cell delays are the kit's
+Liberty values at SS.
+
+===========================================  ===========  ====================================
+Item                                         Budget (ps)  Basis
+===========================================  ===========  ====================================
+Insertion delay of every tree, mux included  350          the specification, at both rates
+Clock mux, one gate and the OR               80           52 ps rising and 82 ps falling at SS
+                                                          with a light load
+Core tree below the mux                      270          the rest of the insertion delay
+Test mux of the other trees (AO22)           41 to 49     rising and falling at SS
+Skew within a domain                         80           the specification, at both rates
+Difference between the trees                 as small as  single-cycle crossings and shift-
+                                             possible     mode hold
+===========================================  ===========  ====================================
+
+Port budgets count from the mean clock arrival at the port registers, so
+the insertion delay itself costs nothing at the ports, provided the chip
+delivers the decoder's and converter's clocks with it. A difference between
+the core tree and the read-side or converter trees moves the setup and hold
+slack of their single-cycle crossings by the same amount. In shift mode
+every tree runs on ``clk_scan``, and a path from one tree to another holds
+at FF only while the capture tree arrives no later than about 25 ps after
+the launch tree (SDFHx1 clock to output 44.6 ps less 5%, hold 9.1 ps,
+uncertainty 8 ps). The derate of two unshared trees takes a tenth of their
+insertion delay out of that, so even matched trees need hold repair on the
+paths between domains in shift mode.
+
+The rise and fall delays of the mux cells differ by about 30 ps at SS, which
+shortens the low phase of the core clock at full rate to about 443 ps. The
+pulse-width checks of static timing hold the duty cycle of the tree.
