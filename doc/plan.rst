@@ -18,7 +18,8 @@ branches 0 and 1, again two samples per cycle. Both rates carry every data
 rate up to 480 Mb/s. Ports, registers and the behaviour seen at them are in
 the BBRX Interface Specification. This document gives the arithmetic of every
 unit exactly, so that the reference model (``model/``) and the RTL agree bit
-for bit.
+for bit, and the block as built: its pipelines, memories, clocking,
+floorplan, scan and budgets.
 
 Conventions used below: ``>>>`` is an arithmetic right shift (rounding toward
 minus infinity), ``sat_N(v)`` clamps ``v`` to the N-bit two's complement
@@ -345,9 +346,8 @@ are stored apart and added on read. For coded bit ``q`` of distinct symbol
 with FDS, at ``c(q) = 2 * (99 - floor(q / 2)) + (q mod 2)``, in physical
 symbol ``j`` (no TDS) or in both physical symbols ``2j`` and ``2j + 1``
 (TDS). It then inverts the interleaving of 1.3 and sends ``U[0]`` to
-``U[N_CBP6S - 1]`` to the decoder, 16 values a word. Each block needs 1,200
-reads, one a cycle on ``clk_1056``, against 1,980 cycles per block. A packet
-that ends early drops the block that is being written, so a packet that ends
+``U[N_CBP6S - 1]`` to the decoder, 16 values a word, one read a cycle on
+``clk_1056`` (9.4). A packet that ends early drops the block that is being written, so a packet that ends
 with LATE sends only the first header block.
 
 2.8 Hop schedule
