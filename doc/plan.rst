@@ -1092,8 +1092,8 @@ Clock mux, one gate and the OR               80           52 ps rising and 82 ps
 Core tree below the mux                      270          the rest of the insertion delay
 Test mux of the other trees (AO22)           41 to 49     rising and falling at SS
 Skew within a domain                         80           the specification, at both rates
-Difference between the trees                 as small as  single-cycle crossings and shift-
-                                             possible     mode hold
+Difference between the trees                 as small as  single-cycle crossings and
+                                             possible     shift-mode hold
 ===========================================  ===========  ====================================
 
 Port budgets count from the mean clock arrival at the port registers, so
