@@ -456,8 +456,7 @@ Deinterleaver      First decoder word 68 ns after the last write of     One read
 A window holds the rotator for 268 to 270 cycles at full rate and 138 to 141
 at reduced rate, against 330 and 165 cycles a symbol. From the start of the
 window of the last symbol of a block to the first decoder word of that block
-the datapath takes 752 cycles at full rate (712 ns). The sustained run
-``workload`` measured 330.8 core cycles per payload symbol with no overflow.
+the datapath takes 752 cycles at full rate (712 ns).
 
 3.3 Gearbox and raw buffer ports
 --------------------------------
@@ -478,7 +477,8 @@ after the macro.
 3.4 Packet synchronizer
 -----------------------
 
-Four windows of 128 samples shift behind their own clock gates. At full rate
+Four windows of 128 samples shift behind their own clock gates, which open
+for each sample. At full rate
 window ``b`` holds branch ``b``. At reduced rate windows 0 and 1 both hold
 branch 0, and windows 2 and 3 hold branch 1 one sample late, so that the two
 correlators finish a lag of both branches in consecutive cycles from the same
@@ -895,8 +895,10 @@ The clock pins lie at the middle of the north edge on M7. The core tree
 starts at the clock mux at the core centre, so that its far registers lie
 about half a core diagonal away, and the mux inputs have matching cells, so
 that one tree holds its skew at both rates. The read-side, converter and APB
-trees start at their test muxes. Macro clock pins are balanced against the
-registers of their own domain, not on a tree of their own. Every tree is
+trees start at their test muxes. Below the mux the core tree passes the four
+clock gates of the correlator windows, which clock 8,192 registers. Macro
+clock pins are balanced against the registers of their own domain, not on a
+tree of their own. Every tree is
 built to the same insertion delay, because shift mode times the paths
 between the trees on one clock. The budgets are derived in 9.6.
 
