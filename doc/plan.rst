@@ -392,7 +392,7 @@ is taken modulo ``2^16``. ``cordic(0)`` is 0.
 3.1 Units
 ---------
 
-Every unit is pipelined for the 946.97 ps period of ``clk_1056`` and runs
+The units are pipelined for the 946.97 ps period of ``clk_1056`` and runs
 unchanged on ``clk_528``. The register and cell counts below come from
 synthesis of the RTL at the slow corner with ``CORRELATORS`` at 2, before
 scan insertion. A macro counts as one cell. The planned figures are the first
@@ -427,8 +427,8 @@ multipliers of the three-stage form (3.5 to 3.7).
 --------------------------
 
 The table gives each unit's latency in core cycles, as seen in the bench run
-``workload`` at full rate and ``reduced`` at reduced rate, and the unit's own
-rate. The synchronizer's and estimator's figures come from their unit
+``workload`` at full rate and ``reduced`` at reduced rate, and the rate
+of each unit. The synchronizer's and estimator's figures come from their unit
 simulations and are the same at both rates.
 
 =================  ===================================================  ====================================
@@ -469,7 +469,7 @@ take edge, because at reduced rate it leaves the stream one cycle after the
 next ``clk_66`` edge has overwritten the capture register.
 
 A raw buffer port grants in a fixed order: the gearbox write, then the
-estimator's read, then the rotator's. The estimator and the rotator never
+estimator's read, then the rotator's. The estimator and the rotator do not
 request in the same phase of a packet, so no other arbitration is needed.
 Read data arrives two cycles after the grant and is registered straight
 after the macro.
@@ -477,7 +477,7 @@ after the macro.
 3.4 Packet synchronizer
 -----------------------
 
-Four windows of 128 samples shift behind their own clock gates, which open
+Four windows of 128 samples shift behind a clock gate each, which opens
 for each sample. At full rate
 window ``b`` holds branch ``b``. At reduced rate windows 0 and 1 both hold
 branch 0, and windows 2 and 3 hold branch 1 one sample late, so that the two
@@ -510,10 +510,10 @@ CORDIC takes 18 cycles.
 The rotator first steps the symbol phase ``165 * delta`` once a cycle up to
 the token's symbol number. It then reads the window in stride order, for each
 group of four columns the suffix rows 8 and 9 first and then rows 0 to 7,
-every raw word once (41 reads when the window does not start on a word). Rows
+each raw word once (41 reads when the window does not start on a word). Rows
 pass a four-row queue, a phase stage and a table index stage, and the four
 lanes of a row are spread over the three multipliers, three rows in four
-cycles. Each multiplier has its own sine and cosine table, three product
+cycles. Each multiplier has a sine and cosine table, three product
 stages and a rounding register, and the overlap-add follows.
 
 The first plan had no output queue. A branch symbol must leave for the FFT in
@@ -548,7 +548,7 @@ Two complex multipliers form ``conj(H) * Y`` for two branches a cycle. Lane
 ``l`` reads branch ``l + 2 * pair``, and the pair alternates at full rate
 only. A third multiplier, which the first plan did not count, turns the data
 tones back by ``phi_t``, and forms the pilots' slope products before the
-angles are known. The pilot tracker has two CORDICs of its own, for
+angles are known. The pilot tracker has two further CORDICs, for
 ``thetaA`` and ``thetaS``. The combiner holds at most one waiting symbol,
 because the FFT fills the other pair of output buffers meanwhile.
 
@@ -595,16 +595,16 @@ symbol ``k`` at word ``64 * floor(b / 2) + q``. Channel estimate buffer ``b``
 holds band ``n`` at words ``64n + q``, with the same packing as the FFT
 output. Its last 64 words are unused, because the kit has no 192-word macro.
 
-Every macro but the deinterleaver blocks has a single port. The next table
+All macros but the deinterleaver blocks have a single port. The next table
 gives the accesses that share each port and how they are kept apart.
 
 =====================  ==========================================================================
 Group                  Port use
 =====================  ==========================================================================
-Raw sample buffers     Two writes per converter word at one address in every active buffer, then
+Raw sample buffers     Two writes per converter word at one address in all active buffers, then
                        the estimator's reads (before frame sync, all buffers at one address) or
                        the rotator's (after frame sync, one buffer at a time). The write goes
-                       first, and the estimator and the rotator never meet.
+                       first, and the estimator and the rotator do not meet.
 FFT stage buffers      Stage 1 writes two samples a cycle into the two banks of one frame while
                        stage 2 reads two a cycle from the two banks of the other frame.
 FFT output buffers     The FFT writes one word a cycle into a buffer of the symbol's parity, and
@@ -709,7 +709,7 @@ block flags, block details and abort toggle cross between the core and
 ``clk_read``. Each receiving side reads them only in a cycle in which they
 are stable.
 
-Every crossing into or out of ``clk_reg`` is a toggle through a two-stage
+Crossings into or out of ``clk_reg`` are toggles through a two-stage
 synchronizer (``bbrx_sync_bit``). The configuration fields, the payload
 request and the packet report travel beside their toggles as static buses,
 which the receiving side copies only after it has seen the toggle.
@@ -721,17 +721,17 @@ The core clock is the OR of three integrated clock gates on ``clk_1056``,
 ``clk_528`` and ``clk_scan``. The fast side keeps two enable stages on
 ``clk_1056`` and the slow side two on ``clk_528``, and each side opens only
 while both stages of the other side are low, so a request that reverses in
-flight never leaves both gates open. Each gate latches its enable while its
+flight cannot leave both gates open. Each gate latches its enable while its
 clock is low, which gives whole pulses. The control unit changes
 ``select_reduced`` only while no packet is in progress and no search runs,
 and takes the change as complete when ``rate_reduced`` (the second slow
 stage) equals it.
 
-The mux takes ``rst_core_n`` through its own synchronizer on ``clk_1056``,
+The mux takes ``rst_core_n`` through a separate synchronizer on ``clk_1056``,
 because the core clock, and with it the core reset, waits for the mux to
 choose a clock. A core reset returns the mux to ``clk_1056``. ``scan_mode``
 closes both functional gates and opens the scan gate. The test enables of
-the three gates are tied low, so ``scan_en`` never opens a functional clock
+the three gates are tied low, so ``scan_en`` cannot open a functional clock
 while the core shifts. The six state registers of the mux are not scanned.
 
 In the mode-change simulation (``make mode-change-sim``, 205 checks on the
@@ -743,15 +743,15 @@ change.
 6.3 Resets and the peer reset exchange
 --------------------------------------
 
-Each reset pin enters a two-stage synchronizer of plain registers in its own
+Each reset pin enters a two-stage synchronizer of plain registers in its
 domain, so both assertion and release are synchronous and a domain resets
 only while its clock runs. The synchronized reset is an active-high
-synchronous reset of every register of the domain. What each reset clears,
+synchronous reset of all registers of the domain. What each reset clears,
 and what its peers do, is given in the BBRX Interface Specification, section
 2.2.
 
 A domain learns of a peer's reset through a synchronizer of the peer's reset
-state. The registers of a crossing must never be cleared while the peer
+state. The registers of a crossing must not be cleared while the peer
 still reads them as running, because a toggle that falls would look like a
 transfer. Each crossing follows one of the rules below.
 
@@ -782,7 +782,7 @@ Integration Notes.
 6.4 Modes and timing exceptions
 -------------------------------
 
-The three modes are timed with their own SDC, which share the clocks, the
+The three modes are timed with separate SDC files, which share the clocks, the
 uncertainties and the derates. In ``full`` case analysis holds ``scan_mode``
 low and the outputs of the ``clk_528`` and ``clk_scan`` gates of the mux
 low, so the core runs on ``clk_1056``. In ``reduced`` the ``clk_1056`` and
@@ -807,13 +807,13 @@ Functional pins                         At most one ``clk_scan`` period, no hold
 
 The block is one flat level. Its macros lie in columns along the data flow
 from west to east, with their pins facing the logic that reads and writes
-them, so that every macro path is short and the core logic of each unit sits
+them, so that the macro paths are short and the core logic of each unit sits
 between its macros. Signals use M1 to M7, and M8 and M9 are left to the chip.
 
 7.1 Macro placement
 -------------------
 
-The floorplan script finds every macro by its master and instance name and
+The floorplan script finds each macro by its master and instance name and
 places it by the region of its unit. The regions below are given for a core
 210 um wide, counted from its west edge, and stretch in proportion with the
 core width. The APB registers lie at the north centre.
@@ -838,7 +838,7 @@ Region (um)  Contents                        Macro placement
              blocks, decoder port registers  within 30 um of the decoder pins, pins east
 ===========  ==============================  ====================================================
 
-Stacked macros keep blocked channels of 4.32 um, and every macro has a halo
+Stacked macros keep blocked channels of 4.32 um, and each macro has a halo
 of 2 um. Macro origins lie on the 48 nm M4 grid in y, so that their M4 pins
 meet the tracks. The macro obstructions end at M4, so M5 to M7 route over
 them. The four cells of the clock mux are placed at the core centre.
@@ -897,19 +897,19 @@ about half a core diagonal away, and the mux inputs have matching cells, so
 that one tree holds its skew at both rates. The read-side, converter and APB
 trees start at their test muxes. Below the mux the core tree passes the four
 clock gates of the correlator windows, which clock 8,192 registers. Macro
-clock pins are balanced against the registers of their own domain, not on a
-tree of their own. Every tree is
-built to the same insertion delay, because shift mode times the paths
-between the trees on one clock. The budgets are derived in 9.6.
+clock pins are balanced against the registers of their domain rather than
+on a separate tree. All trees are built to the same insertion delay, because
+shift mode times the paths between the trees on one clock. The budgets are
+derived in 9.6.
 
 8. Scan
 =======
 
-Every register except the reset synchronizers (8), the clock mux state (6)
-and both stages of every bit synchronizer (42) is replaced by a scan flop
+All registers except the reset synchronizers (8), the clock mux state (6)
+and both stages of each bit synchronizer (42) are replaced by a scan flop
 (``SDFHx*``) after the floorplan and stitched after global placement. Since no
 synchronizer stage is scanned, no chain starts or ends on one. ``scan_en``
-drives the scan enable of every scan flop and the test enable of every clock
+drives the scan enable of all scan flops and the test enable of all clock
 gate outside the clock mux and the test muxes, through a buffer tree that the
 stitching script builds by location.
 
@@ -936,10 +936,10 @@ Total         28,109     52                     3,091
 ============  =========  ======  =============  =====
 
 A load of the longest chain takes 550 cycles of ``clk_scan``, 2.75 us at
-200 MHz. In shift mode every scanned register runs on ``clk_scan``, the
+200 MHz. In shift mode all scanned registers run on ``clk_scan``, the
 tester drives and samples the chains half a ``clk_scan`` period from the
 mean clock arrival, and the paths between the trees are held by matching
-their insertion delays (9.6). The shift simulation through every chain is
+their insertion delays (9.6). The shift simulation through all chains is
 ``make scan-sim``.
 
 9. Sizes and Margins
@@ -983,7 +983,7 @@ The decoder port budgets count from the mean clock arrival at the port
 registers, so the insertion delay of the read-side tree cancels (BBRX
 Integration Notes). ``dec_ready`` arrives 615 ps after that edge and must
 stop the deinterleaver read in the same cycle. It reaches the read enable of
-the blocks through its input buffer and one gate, and every register that it
+the blocks through its input buffer and one gate, and each register that it
 reaches takes it as the last select.
 
 =====================================================================  ==============  ============
@@ -1027,7 +1027,7 @@ The estimator reads its older samples up to three words ahead of their use.
 An early read is safe, because a sample is younger when it is read early.
 At full rate the rotator reads the last branch about 200 cycles after the
 window starts. A window that starts at the overrun limit (BBRX Interface
-Specification, section 4.4) leaves 128 samples for the reads of every branch
+Specification, section 4.4) leaves 128 samples for the reads of all branches
 and 16 samples of margin.
 
 9.4 Deinterleaver read budget
@@ -1035,7 +1035,7 @@ and 16 samples of margin.
 
 A block holds six symbols, which take 1,980 cycles of ``clk_1056`` at either
 rate. The read side adds the spreading copies of each coded value on read,
-one stored value a cycle, so every rate needs 1,200 reads a block, as the
+one stored value a cycle, so each rate needs 1,200 reads a block, as the
 table shows.
 
 ================  ========  ========  =======  =======  =======
@@ -1074,15 +1074,15 @@ Sources                                                     the M7 supply pins, 
                                                             chip's M8 straps every 20 um
 ==========================================================  ==================================
 
-The drop of the chip grid from its own supplies down to the M8 straps adds
-to the block's drop, so the chip must keep its own share apart from the 3%
+The drop of the chip grid from its supplies down to the M8 straps adds
+to the block's drop, so the chip must keep its share apart from the 3%
 of the block. The 20 um crossing pitch is an assumption of the block's
 analysis that the chip grid must meet.
 
 9.6 Insertion delay and skew
 ----------------------------
 
-Every tree is held to the budgets below. The cell delays are the kit's
+The trees are held to the budgets below. The cell delays are the kit's
 Liberty values at SS.
 
 ===========================================  ===========  ====================================
@@ -1103,7 +1103,7 @@ the insertion delay itself costs nothing at the ports, provided the chip
 delivers the decoder's and converter's clocks with it. A difference between
 the core tree and the read-side or converter trees moves the setup and hold
 slack of their single-cycle crossings by the same amount. In shift mode
-every tree runs on ``clk_scan``, and a path from one tree to another holds
+all trees run on ``clk_scan``, and a path from one tree to another holds
 at FF only while the capture tree arrives no later than about 25 ps after
 the launch tree (SDFHx1 clock to output 44.6 ps less 5%, hold 9.1 ps,
 uncertainty 8 ps). The derate of two unshared trees takes a tenth of their
