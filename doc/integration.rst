@@ -66,7 +66,7 @@ measured figure.
 ------------------
 
 Each reset pin is asynchronous and enters a two-stage synchronizer in its
-own domain, so a reset acts only while its clock runs, and it must last long
+domain, so a reset acts only while its clock runs, and it must last long
 enough for its peers to see it (BBRX Design Plan, section 6.3). The widths
 below are derived from the synchronizers and the reset exchange.
 
@@ -91,21 +91,21 @@ Reset           Minimum low time               What sets it
 ==============  =============================  ==================================================
 
 A reset shorter than its minimum can leave a crossing uncleared and the end
-of a packet unreported, but never makes a peer take a false transfer.
+of a packet unreported, but does not make a peer take a false transfer.
 
 2.2 Sequence
 ------------
 
 At power-up all four resets are held low together for at least 61 ns, with
-every functional clock running and ``scan_mode`` low. They may then be
+all functional clocks running and ``scan_mode`` low. They may then be
 released in any order. The first APB access may start in the cycle after
 ``rst_apb_n`` is released. Software writes the configuration and sets
 ``CONTROL.ENABLE`` last.
 
 After a core reset alone the register block sends its whole configuration
 to the core again, so no register needs rewriting. After an APB reset alone
-the registers read their reset values while the core keeps its own copy.
-Because the next configuration write makes the core copy every register,
+the registers read their reset values while the core keeps its copy.
+Because the next configuration write makes the core copy all registers,
 software must then write the whole configuration again, with ``CONTROL``
 last.
 
@@ -113,7 +113,7 @@ last.
 =======
 
 The 52 chains run from ``scan_in[i]`` to ``scan_out[i]`` on the south edge,
-each pair at its own place along the edge, with ``scan_en`` and
+each pair placed along the edge beside its chain, with ``scan_en`` and
 ``scan_mode`` at the middle. The longest chain holds 550 registers, so a
 load takes 550 cycles of ``clk_scan``. The tester drives and samples the
 chains half a ``clk_scan`` period (2.5 ns) from the mean clock arrival at
@@ -121,11 +121,11 @@ the registers. The layout flow writes the order of the registers in each
 chain to ``scan_chains.txt`` among its reports.
 
 ``scan_mode`` is held high for the whole test and ``scan_en`` high while
-shifting, and every domain then runs on ``clk_scan``. The reset
+shifting, and all domains then run on ``clk_scan``. The reset
 synchronizers, the clock mux state and the bit synchronizers (56 registers)
 are on no chain, so a test ends with all four resets asserted before
 functional use. Capture, with ``scan_mode`` high and ``scan_en`` low, has no
-SDC of its own, so its speed is not signed off.
+separate SDC, so its speed is not signed off.
 
 4. Power
 ========
@@ -137,7 +137,7 @@ the block belong to the chip.
 
 The block's static drop is held to 3% of the supply on each rail, measured
 from its M7 pins. Its analysis assumes that the chip's M8 straps of each net
-cross every M7 strap at least every 20 um. The chip's own drop down to its
+cross each M7 strap at least once per 20 um. The chip's drop down to its
 M8 straps adds to the block's, so the chip must budget it apart from the
 block's 3%. The macros take 32 mW (BBRX Design Plan, section 9.5). The power
 of the cells on the sustained workload has not been measured yet.
@@ -167,7 +167,7 @@ pins.
 
 ``afe_gain`` holds one 6-bit code per branch. A code moves by at most one
 step per 256 samples, only while no packet is received, and returns to
-``AGC.INIT`` after every packet. At reduced rate the codes of branches 2 and
+``AGC.INIT`` after each packet. At reduced rate the codes of branches 2 and
 3 stay at ``AGC.INIT``.
 
 6. Decoder Stream
@@ -202,7 +202,7 @@ Review marked as not built.
 - It does not move the FFT window when the sample clock drifts by more than
   half a sample. The pilot tracker removes the phase slope that the drift
   leaves (row S1).
-- It tests every symbol during confirmation, frame sync and offset
+- It tests all symbols during confirmation, frame sync and offset
   estimation. With a converter that follows ``afe_band``, symbols of hopping
   codes sent in other bands never arrive before frame sync, so only the
   symbols of the band held during acquisition should be used (row S7).
@@ -221,8 +221,9 @@ accepts.
 =================
 
 The table gives each view, the file that holds it and the make target that
-builds it from a clean checkout. Layout results lie in ``build/layout/results/asap7/bbrx/base`` and layout
-reports in ``build/layout/reports/asap7/bbrx/base``.
+builds it from a clean checkout. Layout results lie in
+``build/layout/results/asap7/bbrx/base`` and layout reports in
+``build/layout/reports/asap7/bbrx/base``.
 
 ============================  =================================  ==============  ================
 View                          File                               Make target     State
@@ -249,6 +250,6 @@ The layout flow's make targets end at detailed placement (``make place``),
 so no view after routing is built yet, and the block is not signed off. The
 constraints read the sign-off installation's ``sdc.tcl`` for the mean clock
 arrival at the port registers, so a chip-level SDC must state the port
-budgets against that arrival in its own way. The kit's SRAM macros have no
+budgets against that arrival by other means. The kit's SRAM macros have no
 layout, so the block's GDS will hold empty cells for them, and the chip must
-merge the macros' own layouts.
+merge the macros' layouts.
