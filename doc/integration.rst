@@ -225,26 +225,26 @@ builds it from a clean checkout. Layout results lie in
 ``build/layout/results/asap7/bbrx/base`` and layout reports in
 ``build/layout/reports/asap7/bbrx/base``.
 
-============================  =================================  ==============  ================
-View                          File                               Make target     State
-============================  =================================  ==============  ================
-RTL                           ``rtl/*.sv``, listed in                            committed
+============================  =================================  =================  ================
+View                          File                               Make target        State
+============================  =================================  =================  ================
+RTL                           ``rtl/*.sv``, listed in                               committed
                               ``design.json``
-SDC, one per mode             ``constraints/bbrx_full.sdc``,                     committed
+SDC, one per mode             ``constraints/bbrx_full.sdc``,                        committed
                               ``bbrx_reduced.sdc`` and
                               ``bbrx_shift.sdc``
-Netlist after synthesis       ``build/synth/bbrx.v``             ``make synth``  built
-Scan chain order              ``scan_chains.txt`` among the      ``make          written at
-                              layout reports                     ci-place``      global placement
-Netlist after routing         ``6_final.v`` among the layout     none yet        not built
+Netlist after synthesis       ``build/synth/bbrx.v``             ``make synth``     built
+Scan chain order              ``scan_chains.txt`` among the      ``make ci-place``  written at
+                              layout reports                                        global placement
+Netlist after routing         ``6_final.v`` among the layout     none yet           not built
                               results
-SPEF                          ``6_final.spef`` among the layout  none yet        not built
+SPEF                          ``6_final.spef`` among the layout  none yet           not built
                               results
-GDS                           ``6_final.gds`` among the layout   none yet        not built
+GDS                           ``6_final.gds`` among the layout   none yet           not built
                               results
-LEF                                                              none yet        not built
-Liberty, per mode and corner                                     none yet        not built
-============================  =================================  ==============  ================
+LEF                                                              none yet           not built
+Liberty, per mode and corner                                     none yet           not built
+============================  =================================  =================  ================
 
 The layout flow's make targets end at detailed placement (``make place``),
 so no view after routing is built yet, and the block is not signed off. The
