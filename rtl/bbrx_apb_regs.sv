@@ -100,8 +100,8 @@ module bbrx_apb_regs (
   logic [2:0]   hop_lead_q;
   logic [4:0]   scale_mrc_q;
   logic [3:0]   scale_soft_q;
-  logic [127:0] pattern_a_q;
-  logic [127:0] pattern_b_q;
+  logic [3:0][31:0] pattern_a_q;
+  logic [3:0][31:0] pattern_b_q;
   logic [255:0] ce_ref_q;
   logic [23:0]  pilot_ref_q;
   logic [2:0]   payload_rate_q;
@@ -231,11 +231,11 @@ module bbrx_apb_regs (
     read_only     = 1'b0;
     configuration = 1'b0;
     if (index[9:3] == GROUP_PATTERN_A && !word_select[2]) begin
-      read_value    = pattern_a_q[{word_select[1:0], 5'd0} +: 32];
+      read_value    = pattern_a_q[word_select[1:0]];
       configuration = 1'b1;
     end
     else if (index[9:3] == GROUP_PATTERN_B && !word_select[2]) begin
-      read_value    = pattern_b_q[{word_select[1:0], 5'd0} +: 32];
+      read_value    = pattern_b_q[word_select[1:0]];
       configuration = 1'b1;
     end
     else if (index[9:3] == GROUP_CE_REF) begin
@@ -377,15 +377,15 @@ module bbrx_apb_regs (
   // Pattern and reference tables
   always_ff @(posedge clk_reg) begin
     if (reset_reg) begin
-      pattern_a_q <= 128'd0;
-      pattern_b_q <= 128'd0;
+      pattern_a_q <= '0;
+      pattern_b_q <= '0;
       ce_ref_q    <= 256'd0;
     end
     else if (register_write) begin
       if (index[9:3] == GROUP_PATTERN_A && !word_select[2])
-        pattern_a_q[{word_select[1:0], 5'd0} +: 32] <= apb_pwdata;
+        pattern_a_q[word_select[1:0]] <= apb_pwdata;
       if (index[9:3] == GROUP_PATTERN_B && !word_select[2])
-        pattern_b_q[{word_select[1:0], 5'd0} +: 32] <= apb_pwdata;
+        pattern_b_q[word_select[1:0]] <= apb_pwdata;
       if (index[9:3] == GROUP_CE_REF)
         ce_ref_q[{word_select, 5'd0} +: 32] <= apb_pwdata;
     end
