@@ -810,7 +810,38 @@ from west to east, with their pins facing the logic that reads and writes
 them, so that the macro paths are short and the core logic of each unit sits
 between its macros. Signals use M1 to M7, and M8 and M9 are left to the chip.
 
-7.1 Macro placement
+7.1 Outline
+-----------
+
+The core is sized from measured areas, so that the routed design lands at
+the specification's 52%. Utilization is the area of the standard cells
+(taps, tree and repair buffers included, fill excluded) and the macros over
+the core. The table gives the areas behind the outline.
+
+================================================  ==========  ==================================
+Item                                              Area (um2)  Source
+================================================  ==========  ==================================
+Logic of the synthesized netlist                  17,596      synthesis at ``CORRELATORS`` = 2,
+                                                              120,118 cells, 28,165 registers
+Scan flops in place of 28,109 registers           2,049       0.073 um2 more for each ``SDFHx1``
+Taps, port buffers, scan enable tree and          937         placed design
+placement repair
+Cells after placement                             20,582      placed design
+Growth from placement to routing, 3.4%            700         trial run on a core of 265.68 by
+                                                              209.25 um: trees, hold and setup
+                                                              repair
+Macros                                            6,611       18 macros of the kit
+Cells and macros at routing                       27,893
+Core at 52%                                       53,640
+================================================  ==========  ==================================
+
+The core is 4,847 sites by 764 rows, 261.738 by 206.280 um (53,991 um2, 1.27
+to 1), for an expected 51.7%. The 0.3 points below the limit cover the
+spread of repair between runs. A margin of 2.16 um (8 rows and 45 M4 tracks)
+on each side gives a die of 266.058 by 210.600 um. The regions of 7.2 are
+stretched by 1.246 to this width.
+
+7.2 Macro placement
 -------------------
 
 The floorplan script finds each macro by its master and instance name and
@@ -841,9 +872,10 @@ Region (um)  Contents                        Macro placement
 Stacked macros keep blocked channels of 4.32 um, and each macro has a halo
 of 2 um. Macro origins lie on the 48 nm M4 grid in y, so that their M4 pins
 meet the tracks. The macro obstructions end at M4, so M5 to M7 route over
-them. The four cells of the clock mux are placed at the core centre.
+them. The four cells of the clock mux and the three test muxes are placed
+together at the core centre, against the north edge of the stage buffers.
 
-7.2 Pins
+7.3 Pins
 --------
 
 Pins are placed by script from their port groups, evenly over a stretch of
@@ -866,7 +898,7 @@ APB outputs                 north  4 to 32 um east of the centre             M5,
 ``scan_en``, ``scan_mode``  south  2 um centred on the edge                  M5, M7  2
 ==========================  =====  ========================================  ======  ====
 
-7.3 Power grid
+7.4 Power grid
 --------------
 
 The grid has one voltage domain with the nets ``VDD`` and ``VSS``. The
@@ -888,7 +920,7 @@ The V6 cuts between M6 and M7 are set 78 nm apart, because the grid
 generator would place them 34 nm apart, under the 45 nm that the rules ask
 for.
 
-7.4 Clock trees
+7.5 Clock trees
 ---------------
 
 The clock pins lie at the middle of the north edge on M7. The core tree
@@ -901,6 +933,17 @@ clock pins are balanced against the registers of their domain rather than
 on a separate tree. All trees are built to the same insertion delay, because
 shift mode times the paths between the trees on one clock. The budgets are
 derived in 9.6.
+
+Each clock pin drives its wire to the centre through two equal buffers
+(``BUFx16f`` SLVT), one at the pin and one at the centre, and all gate
+inputs of that clock hang on the second. Every mode therefore reaches every
+tree within a few ps of the others. The mux cells and test muxes are
+swapped to their SLVT twins. The tree builder builds the trees from the
+clock pins with SLVT buffers and a skew limit of 40 ps. Each macro clock pin
+then gets a copy of the nearest leaf buffer of its domain, fed from the same
+net, and every tree that ends earlier than the latest one gets delay cells at
+its root until its mean arrival meets it. ``make clock-trees`` measures the
+insertion delay and skew of every tree in each mode and at both corners.
 
 8. Scan
 =======
