@@ -57,8 +57,8 @@ module bbrx_tb;
   logic         apb_pslverr;
   logic         scan_mode   = 1'b0;
   logic         scan_en     = 1'b0;
-  logic [39:0]  scan_in     = '0;
-  logic [39:0]  scan_out;
+  logic [51:0]  scan_in     = '0;
+  logic [51:0]  scan_out;
 
   bbrx dut (
     .afe_sample  (afe_sample),
