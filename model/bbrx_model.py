@@ -129,7 +129,7 @@ ERROR_TIMEOUT = 2
 
 
 def signs_to_words(signs):
-    words = [0] * 8
+    words = [0] * 4
     for k, s in enumerate(signs):
         if s < 0:
             words[k // 32] |= 1 << (k % 32)
@@ -249,8 +249,8 @@ class Config:
         scale = regs.get(ADDR_SCALE, 12 | 4 << 8)
         cfg.mrc_shift = scale & 0x1F
         cfg.soft_shift = (scale >> 8) & 0xF
-        cfg.pattern_a = words_to_signs([regs.get(ADDR_PATTERN_A + 4 * i, 0) for i in range(8)])
-        cfg.pattern_b = words_to_signs([regs.get(ADDR_PATTERN_B + 4 * i, 0) for i in range(8)])
+        cfg.pattern_a = words_to_signs([regs.get(ADDR_PATTERN_A + 4 * i, 0) for i in range(4)])
+        cfg.pattern_b = words_to_signs([regs.get(ADDR_PATTERN_B + 4 * i, 0) for i in range(4)])
         ce_bits = 0
         for index in range(8):
             ce_bits |= regs.get(ADDR_CE_REF + 4 * index, 0) << (32 * index)

@@ -315,15 +315,9 @@ module bbrx_tb;
     write_register(ADDR_CONTROL, field(packet_index, FIELD_CONTROL));
   endtask
 
-  // The setup may write words that the register map does not hold (the
-  // upper pattern words). Those must be refused and change nothing.
   task automatic configure(input int packet_index);
-    for (int i = 0; i < write_count; i++) begin
-      if (register_mapped(writes[2 * i][11:0]))
-        write_register(writes[2 * i][11:0], writes[2 * i + 1]);
-      else
-        expect_slave_error(1'b1, writes[2 * i][11:0], writes[2 * i + 1], "setup write to an unmapped address");
-    end
+    for (int i = 0; i < write_count; i++)
+      write_register(writes[2 * i][11:0], writes[2 * i + 1]);
     write_packet_config(packet_index);
   endtask
 

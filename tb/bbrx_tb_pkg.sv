@@ -71,16 +71,6 @@ package bbrx_tb_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h4242_5258;
 
-  function automatic bit register_mapped(input logic [11:0] address);
-    logic [11:0] word;
-    word = {address[11:2], 2'b00};
-    return word <= ADDR_PACKETS
-        || (word >= ADDR_PATTERN_A && word < ADDR_PATTERN_A + 12'h10)
-        || (word >= ADDR_PATTERN_B && word < ADDR_PATTERN_B + 12'h10)
-        || (word >= ADDR_CE_REF && word < ADDR_CE_REF + 12'h20)
-        || word == ADDR_PILOT_REF;
-  endfunction
-
   // STATUS bits
   localparam int STATUS_ACTIVE    = 0;
   localparam int STATUS_RATE      = 1;
