@@ -445,10 +445,10 @@ def write_fft(out):
 def cases():
     return [
         CaseSpec("workload", 101, [
-            PacketSpec(rate=7, payload=12, cfo_ppm=18.0, gap=0),
-            PacketSpec(rate=7, payload=6, cfo_ppm=-12.0, gap=66),
-            PacketSpec(rate=7, payload=12, cfo_ppm=5.0, gap=64),
-            PacketSpec(rate=7, payload=6, cfo_ppm=-25.0, gap=70),
+            PacketSpec(rate=7, payload=36, cfo_ppm=18.0, gap=0),
+            PacketSpec(rate=7, payload=36, cfo_ppm=-12.0, gap=66),
+            PacketSpec(rate=7, payload=36, cfo_ppm=5.0, gap=64),
+            PacketSpec(rate=7, payload=36, cfo_ppm=-25.0, gap=70),
         ]),
         CaseSpec("reduced", 102, [
             PacketSpec(rate=7, payload=12, reduced=True, cfo_ppm=-15.0, gap=0),

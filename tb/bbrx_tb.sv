@@ -901,40 +901,42 @@ module bbrx_tb;
   // Run
   // ==========================================================================
 
-  // A packet's payload is timed from the last word of its second header
-  // block to its last word, a whole number of blocks. Symbol windows start
-  // on converter word edges, so one span can be off by up to 16 cycles, and
-  // the mean is held to 330 within that much per packet.
+  // A window starts 165 samples after the one before, which is 20.625
+  // converter words, so a single symbol's time carries the quantization of
+  // the word edges. Four blocks (24 payload symbols) are 495 whole words and
+  // 7,920 cycles, so the spans from the first word of one payload block to
+  // the first word of the fourth after it are exact if the block keeps
+  // pace. Only spans with dec_ready high throughout count.
   task automatic report_workload();
     longint cycles;
-    longint symbols;
     longint span;
+    int     spans;
+    int     first;
+    int     last;
     real    mean;
-    real    bound;
-    int     rate;
-    int     count;
-    int     measured;
 
-    cycles   = 0;
-    symbols  = 0;
-    measured = 0;
+    cycles = 0;
+    spans  = 0;
     for (int i = 0; i < packet_count; i++) begin
       if (field(i, FIELD_ERROR) != ERROR_NONE)
         continue;
-      rate     = field(i, FIELD_PAYLOAD) & 7;
-      count    = payload_symbols(rate, field(i, FIELD_PAYLOAD) >> 4 & 32'hFFF);
-      span     = scoreboard.last_cycle[i] - scoreboard.header_cycle[i];
-      cycles   = cycles + span;
-      symbols  = symbols + longint'(count);
-      measured = measured + 1;
-      $display("packet %0d: %0d cycles for %0d payload symbols", i, span, count);
+      for (first = 2; first + 4 < scoreboard.blocks[i]; first++) begin
+        last = first + 4;
+        if (scoreboard.block_low[i][last] != scoreboard.block_low[i][first])
+          continue;
+        span   = scoreboard.block_cycle[i][last] - scoreboard.block_cycle[i][first];
+        cycles = cycles + span;
+        spans  = spans + 1;
+        $display("packet %0d: payload blocks %0d to %0d, %0d cycles", i, first - 2, last - 2, span);
+      end
     end
-    mean  = real'(cycles) / real'(symbols);
-    bound = 16.0 * real'(measured) / real'(symbols);
+    if (spans == 0)
+      fail("no span of 24 payload symbols with dec_ready high");
+    mean = real'(cycles) / real'(24 * spans);
     $display("FIGURE symbol_cycles %0.1f", mean);
     $display("FIGURE overflows %0d", overflows);
-    if (mean > 330.0 + bound || mean < 330.0 - bound)
-      fail($sformatf("%0.2f clk_1056 cycles per payload symbol, expected 330 within %0.2f", mean, bound));
+    if (mean > 330.0)
+      fail($sformatf("%0.3f clk_1056 cycles per payload symbol over %0d spans, the limit is 330", mean, spans));
   endtask
 
   initial begin

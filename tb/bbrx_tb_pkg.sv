@@ -13,6 +13,7 @@ package bbrx_tb_pkg;
   localparam int MAX_DECODER_WORDS = 4096;
   localparam int MAX_WRITES        = 64;
   localparam int MAX_BAND_CHANGES  = 1024;
+  localparam int MAX_BLOCKS        = 32;
   localparam int PACKET_FIELDS     = 16;
 
   // sizes.hex
@@ -117,11 +118,6 @@ package bbrx_tb_pkg;
     int values;
     values = (rate <= 1) ? 300 : (rate <= 4) ? 600 : 1200;
     return (values + 15) / 16;
-  endfunction
-
-  function automatic int payload_symbols(input int rate, input int length);
-    int bits_per_block [8] = '{100, 150, 200, 300, 375, 600, 750, 900};
-    return 6 * ((8 * length + 38 + bits_per_block[rate] - 1) / bits_per_block[rate]);
   endfunction
 
   // ==========================================================================

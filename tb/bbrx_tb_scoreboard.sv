@@ -50,21 +50,27 @@ module bbrx_tb_scoreboard
   int     words  = 0;
   int     ending        [MAX_PACKETS];
   int     received      [MAX_PACKETS];
-  longint header_cycle  [MAX_PACKETS];
-  longint last_cycle    [MAX_PACKETS];
   bit     error_word    [MAX_PACKETS];
   real    phy_time      [MAX_PACKETS];
   bit     phy_stalled   [MAX_PACKETS];
 
+  // Transfer cycle of the first word of every block, with the count of
+  // cycles that dec_ready had been low by then
+  longint ready_low = 0;
+  int     blocks        [MAX_PACKETS];
+  int     block_start   [MAX_PACKETS];
+  longint block_cycle   [MAX_PACKETS][MAX_BLOCKS];
+  longint block_low     [MAX_PACKETS][MAX_BLOCKS];
+
   initial begin
     for (int i = 0; i < MAX_PACKETS; i++) begin
-      ending[i]       = END_EXACT;
-      received[i]     = 0;
-      header_cycle[i] = 0;
-      last_cycle[i]   = 0;
-      error_word[i]   = 1'b0;
-      phy_time[i]     = 0.0;
-      phy_stalled[i]  = 1'b0;
+      ending[i]      = END_EXACT;
+      received[i]    = 0;
+      error_word[i]  = 1'b0;
+      phy_time[i]    = 0.0;
+      phy_stalled[i] = 1'b0;
+      blocks[i]      = 0;
+      block_start[i] = 0;
     end
   end
 
@@ -77,9 +83,23 @@ module bbrx_tb_scoreboard
   always @(negedge clk_1056) begin
     if (armed && dec_valid === 1'b1 && dec_ready === 1'b1)
       take();
-    if (armed && dec_ready !== 1'b1 && packet < packet_count && words < PHY_WORDS)
-      phy_stalled[packet] = 1'b1;
+    if (armed && dec_ready !== 1'b1) begin
+      ready_low = ready_low + 1;
+      if (packet < packet_count && words < PHY_WORDS)
+        phy_stalled[packet] = 1'b1;
+    end
   end
+
+  task automatic mark_block();
+    int rate;
+    if (words != block_start[packet] || blocks[packet] >= MAX_BLOCKS)
+      return;
+    rate = field(packet, FIELD_PAYLOAD) & 7;
+    block_cycle[packet][blocks[packet]] = cycle + 1;
+    block_low[packet][blocks[packet]]   = ready_low;
+    block_start[packet] = block_start[packet] + block_words(blocks[packet] < 2 ? 0 : rate);
+    blocks[packet]      = blocks[packet] + 1;
+  endtask
 
   task automatic take();
     int          index;
@@ -116,14 +136,12 @@ module bbrx_tb_scoreboard
                        dec_data, dec_last, dec_error));
     end
 
+    mark_block();
     words            = words + 1;
     received[packet] = words;
     if (words == PHY_WORDS)
       phy_time[packet] = $realtime;
-    if (words == 2 * block_words(0))
-      header_cycle[packet] = cycle + 1;
     if (dec_last === 1'b1) begin
-      last_cycle[packet] = cycle + 1;
       packet = packet + 1;
       words  = 0;
     end
