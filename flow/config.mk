@@ -34,10 +34,10 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Core of 3,889 sites by 611 rows (210.006 x 164.97 um) inside a margin of
-# 2.16 um, which is 8 rows and 45 M4 tracks.
-export DIE_AREA            = 0 0 214.326 169.290
-export CORE_AREA           = 2.160 2.160 212.166 167.130
+# Core of 4,847 sites by 764 rows (261.738 x 206.280 um) inside a margin of
+# 2.16 um, which is 8 rows and 45 M4 tracks. The plan derives it.
+export DIE_AREA            = 0 0 266.058 210.600
+export CORE_AREA           = 2.160 2.160 263.898 208.440
 
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl

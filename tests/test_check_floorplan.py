@@ -47,6 +47,11 @@ def cross_chains(text):
     return text.replace("( swap_placeholder QN )", "( chain4_stage1_q QN )")
 
 
+def drop_scan_port(text):
+    # The last scan input goes, as in a netlist with one chain fewer.
+    return re.sub(r"^    - scan_in\[51\] .*?;\n", "", text, count=1, flags=re.S | re.M)
+
+
 def drop_nets(text):
     return re.sub(r"^NETS .*?^END NETS\n", "", text, flags=re.S | re.M)
 
@@ -61,6 +66,7 @@ CASES = [
     ("macro_turned", turn_macro, 1, "FAIL spectrum_ram pins"),
     ("pin_on_wrong_edge", move_pin, 1, "FAIL pin sides"),
     ("chains_crossed", cross_chains, 1, "FAIL chains"),
+    ("scan_port_missing", drop_scan_port, 1, "FAIL chain count"),
     ("nets_missing", drop_nets, 1, "section NETS is missing"),
     ("file_cut_short", cut_short, 1, "FAIL input"),
 ]

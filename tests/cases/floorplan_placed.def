@@ -1,117 +1,144 @@
+# ==============================================================================
+# floorplan_placed.def   Placed bbrx floorplan with 52 two-flop scan chains
+# ==============================================================================
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN bbrx ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 214326 169290 ) ;
-ROW ROW_1_1 asap7sc7p5t 2160 2430 FS DO 2862 BY 1 STEP 54 0 ;
-ROW ROW_216_3 asap7sc7p5t 150930 60480 N DO 726 BY 1 STEP 54 0 ;
-ROW ROW_610_3 asap7sc7p5t 194184 166860 N DO 333 BY 1 STEP 54 0 ;
-COMPONENTS 102 ;
-    - u_combiner.u_channel_ram0.u_macro fakeram_256x64 + FIXED ( 158720 125088 ) N ;
-    - u_combiner.u_channel_ram1.u_macro fakeram_256x64 + FIXED ( 175440 125088 ) FN ;
-    - u_combiner.u_channel_ram2.u_macro fakeram_256x64 + FIXED ( 158720 2160 ) N ;
-    - u_combiner.u_channel_ram3.u_macro fakeram_256x64 + FIXED ( 175440 2160 ) FN ;
-    - u_deinterleaver.u_block_ram0.u_macro fakeregfile_128x64 + FIXED ( 192160 86784 ) FN ;
-    - u_deinterleaver.u_block_ram1.u_macro fakeregfile_128x64 + FIXED ( 192160 48864 ) FN ;
-    - u_fft.u_stage_ram0.u_macro fakeram7_64x28 + FIXED ( 92370 86784 ) N ;
-    - u_fft.u_stage_ram1.u_macro fakeram7_64x28 + FIXED ( 92370 76464 ) N ;
-    - u_fft.u_stage_ram2.u_macro fakeram7_64x28 + FIXED ( 111320 86784 ) FN ;
-    - u_fft.u_stage_ram3.u_macro fakeram7_64x28 + FIXED ( 111320 76464 ) FN ;
-    - u_raw_ram0.u_macro fakeram7_128x64 + FIXED ( 16160 112704 ) FN ;
-    - u_raw_ram1.u_macro fakeram7_128x64 + FIXED ( 16160 86784 ) FN ;
-    - u_raw_ram2.u_macro fakeram7_128x64 + FIXED ( 16160 60864 ) FN ;
-    - u_raw_ram3.u_macro fakeram7_128x64 + FIXED ( 16160 34944 ) FN ;
-    - u_spectrum_ram0.u_macro fakeram7_128x64 + FIXED ( 132160 112704 ) FN ;
-    - u_spectrum_ram1.u_macro fakeram7_128x64 + FIXED ( 132160 86784 ) FN ;
-    - u_spectrum_ram2.u_macro fakeram7_128x64 + FIXED ( 132160 60864 ) FN ;
-    - u_spectrum_ram3.u_macro fakeram7_128x64 + FIXED ( 132160 34944 ) FN ;
-    - PHY_EDGE_ROW_0_1_Left_1221 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 2160 2160 ) N ;
-    - PHY_EDGE_ROW_0_1_Right_113 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 156600 2160 ) FN ;
-    - PHY_EDGE_ROW_0_3_Left_3189 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 194184 2160 ) N ;
-    - PHY_EDGE_ROW_0_3_Right_3354 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 212058 2160 ) FN ;
+DIEAREA ( 0 0 ) ( 266058 210600 ) ;
+ROW ROW_1_1 asap7sc7p5t 2160 2430 FS DO 3729 BY 1 STEP 54 0 ;
+ROW ROW_267_3 asap7sc7p5t 182952 74250 FS DO 1000 BY 1 STEP 54 0 ;
+ROW ROW_763_3 asap7sc7p5t 241002 208170 FS DO 424 BY 1 STEP 54 0 ;
+COMPONENTS 126 ;
+    - u_combiner.u_channel_ram0.u_macro fakeram_256x64 + FIXED ( 205531 166416 ) N ;
+    - u_combiner.u_channel_ram1.u_macro fakeram_256x64 + FIXED ( 222251 166416 ) FN ;
+    - u_combiner.u_channel_ram2.u_macro fakeram_256x64 + FIXED ( 205531 2160 ) N ;
+    - u_combiner.u_channel_ram3.u_macro fakeram_256x64 + FIXED ( 222251 2160 ) FN ;
+    - u_combiner.u_spectrum_ram0.u_macro fakeram7_128x64 + FIXED ( 164188 133392 ) FN ;
+    - u_combiner.u_spectrum_ram1.u_macro fakeram7_128x64 + FIXED ( 164188 107472 ) FN ;
+    - u_combiner.u_spectrum_ram2.u_macro fakeram7_128x64 + FIXED ( 164188 81552 ) FN ;
+    - u_combiner.u_spectrum_ram3.u_macro fakeram7_128x64 + FIXED ( 164188 55632 ) FN ;
+    - u_deinterleaver.u_block_ram0.u_macro fakeregfile_128x64 + FIXED ( 238971 107472 ) FN ;
+    - u_deinterleaver.u_block_ram1.u_macro fakeregfile_128x64 + FIXED ( 238971 69552 ) FN ;
+    - u_fft.u_stage_ram0.u_macro fakeram7_64x28 + FIXED ( 120892 107472 ) N ;
+    - u_fft.u_stage_ram1.u_macro fakeram7_64x28 + FIXED ( 120892 97152 ) N ;
+    - u_fft.u_stage_ram2.u_macro fakeram7_64x28 + FIXED ( 135522 107472 ) FN ;
+    - u_fft.u_stage_ram3.u_macro fakeram7_64x28 + FIXED ( 135522 97152 ) FN ;
+    - u_raw_ram0.u_macro fakeram7_128x64 + FIXED ( 19609 133392 ) FN ;
+    - u_raw_ram1.u_macro fakeram7_128x64 + FIXED ( 19609 107472 ) FN ;
+    - u_raw_ram2.u_macro fakeram7_128x64 + FIXED ( 19609 81552 ) FN ;
+    - u_raw_ram3.u_macro fakeram7_128x64 + FIXED ( 19609 55632 ) FN ;
+    - PHY_EDGE_ROW_0_1_Left_927 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 2160 2160 ) N ;
+    - PHY_EDGE_ROW_0_1_Right_1090 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 203418 2160 ) FN ;
+    - PHY_EDGE_ROW_0_3_Left_1091 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 241002 2160 ) N ;
+    - PHY_EDGE_ROW_0_3_Right_1307 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 263790 2160 ) FN ;
     - chain0_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 10000 20000 ) N ;
-    - chain0_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 10000 155000 ) N ;
-    - chain1_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 14980 20000 ) N ;
-    - chain1_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 14980 155000 ) N ;
-    - chain2_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 19960 20000 ) N ;
-    - chain2_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 19960 155000 ) N ;
-    - chain3_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 24940 20000 ) N ;
-    - chain3_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 24940 155000 ) N ;
-    - chain4_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 29920 20000 ) N ;
-    - chain4_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 29920 155000 ) N ;
-    - chain5_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 34900 20000 ) N ;
-    - chain5_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 34900 155000 ) N ;
-    - chain6_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 39880 20000 ) N ;
-    - chain6_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 39880 155000 ) N ;
-    - chain7_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 44860 20000 ) N ;
-    - chain7_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 44860 155000 ) N ;
-    - chain8_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 49840 20000 ) N ;
-    - chain8_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 49840 155000 ) N ;
-    - chain9_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 54820 20000 ) N ;
-    - chain9_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 54820 155000 ) N ;
-    - chain10_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 59800 20000 ) N ;
-    - chain10_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 59800 155000 ) N ;
-    - chain11_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 64780 20000 ) N ;
-    - chain11_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 64780 155000 ) N ;
-    - chain12_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 69760 20000 ) N ;
-    - chain12_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 69760 155000 ) N ;
-    - chain13_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 74740 20000 ) N ;
-    - chain13_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 74740 155000 ) N ;
-    - chain14_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 79720 20000 ) N ;
-    - chain14_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 79720 155000 ) N ;
-    - chain15_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 84700 20000 ) N ;
-    - chain15_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 84700 155000 ) N ;
-    - chain16_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 89680 20000 ) N ;
-    - chain16_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 89680 155000 ) N ;
-    - chain17_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 94660 20000 ) N ;
-    - chain17_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 94660 155000 ) N ;
-    - chain18_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 99640 20000 ) N ;
-    - chain18_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 99640 155000 ) N ;
-    - chain19_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 104620 20000 ) N ;
-    - chain19_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 104620 155000 ) N ;
-    - chain20_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 109600 20000 ) N ;
-    - chain20_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 109600 155000 ) N ;
-    - chain21_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 114580 20000 ) N ;
-    - chain21_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 114580 155000 ) N ;
-    - chain22_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 119560 20000 ) N ;
-    - chain22_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 119560 155000 ) N ;
-    - chain23_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 124540 20000 ) N ;
-    - chain23_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 124540 155000 ) N ;
-    - chain24_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 129520 20000 ) N ;
-    - chain24_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 129520 155000 ) N ;
-    - chain25_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 134500 20000 ) N ;
-    - chain25_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 134500 155000 ) N ;
-    - chain26_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 139480 20000 ) N ;
-    - chain26_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 139480 155000 ) N ;
-    - chain27_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 144460 20000 ) N ;
-    - chain27_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 144460 155000 ) N ;
-    - chain28_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 149440 20000 ) N ;
-    - chain28_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 149440 155000 ) N ;
-    - chain29_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 154420 20000 ) N ;
-    - chain29_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 154420 155000 ) N ;
-    - chain30_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 159400 50000 ) N ;
-    - chain30_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 159400 120000 ) N ;
-    - chain31_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 164380 50000 ) N ;
-    - chain31_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 164380 120000 ) N ;
-    - chain32_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 169360 50000 ) N ;
-    - chain32_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 169360 120000 ) N ;
-    - chain33_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 174340 50000 ) N ;
-    - chain33_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 174340 120000 ) N ;
-    - chain34_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 179320 50000 ) N ;
-    - chain34_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 179320 120000 ) N ;
-    - chain35_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 184300 50000 ) N ;
-    - chain35_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 184300 120000 ) N ;
-    - chain36_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 186280 50000 ) N ;
-    - chain36_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 186280 120000 ) N ;
-    - chain37_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 197260 20000 ) N ;
-    - chain37_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 197260 155000 ) N ;
-    - chain38_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 199240 20000 ) N ;
-    - chain38_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 199240 155000 ) N ;
-    - chain39_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 204220 20000 ) N ;
-    - chain39_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 204220 155000 ) N ;
+    - chain0_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 10000 195600 ) N ;
+    - chain1_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 14806 20000 ) N ;
+    - chain1_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 14806 195600 ) N ;
+    - chain2_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 19558 20000 ) N ;
+    - chain2_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 19558 195600 ) N ;
+    - chain3_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 24364 20000 ) N ;
+    - chain3_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 24364 195600 ) N ;
+    - chain4_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 29116 20000 ) N ;
+    - chain4_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 29116 195600 ) N ;
+    - chain5_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 33922 20000 ) N ;
+    - chain5_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 33922 195600 ) N ;
+    - chain6_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 38728 20000 ) N ;
+    - chain6_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 38728 195600 ) N ;
+    - chain7_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 43480 20000 ) N ;
+    - chain7_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 43480 195600 ) N ;
+    - chain8_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 48286 20000 ) N ;
+    - chain8_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 48286 195600 ) N ;
+    - chain9_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 53092 20000 ) N ;
+    - chain9_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 53092 195600 ) N ;
+    - chain10_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 57844 20000 ) N ;
+    - chain10_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 57844 195600 ) N ;
+    - chain11_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 62650 20000 ) N ;
+    - chain11_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 62650 195600 ) N ;
+    - chain12_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 67402 20000 ) N ;
+    - chain12_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 67402 195600 ) N ;
+    - chain13_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 72208 20000 ) N ;
+    - chain13_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 72208 195600 ) N ;
+    - chain14_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 77014 20000 ) N ;
+    - chain14_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 77014 195600 ) N ;
+    - chain15_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 81766 20000 ) N ;
+    - chain15_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 81766 195600 ) N ;
+    - chain16_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 86572 20000 ) N ;
+    - chain16_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 86572 195600 ) N ;
+    - chain17_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 91378 20000 ) N ;
+    - chain17_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 91378 195600 ) N ;
+    - chain18_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 96130 20000 ) N ;
+    - chain18_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 96130 195600 ) N ;
+    - chain19_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 100936 20000 ) N ;
+    - chain19_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 100936 195600 ) N ;
+    - chain20_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 105688 20000 ) N ;
+    - chain20_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 105688 195600 ) N ;
+    - chain21_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 110494 20000 ) N ;
+    - chain21_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 110494 195600 ) N ;
+    - chain22_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 115300 20000 ) N ;
+    - chain22_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 115300 195600 ) N ;
+    - chain23_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 120052 20000 ) N ;
+    - chain23_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 120052 195600 ) N ;
+    - chain24_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 124858 20000 ) N ;
+    - chain24_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 124858 195600 ) N ;
+    - chain25_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 129610 20000 ) N ;
+    - chain25_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 129610 195600 ) N ;
+    - chain26_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 134416 20000 ) N ;
+    - chain26_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 134416 195600 ) N ;
+    - chain27_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 139222 20000 ) N ;
+    - chain27_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 139222 195600 ) N ;
+    - chain28_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 143974 20000 ) N ;
+    - chain28_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 143974 195600 ) N ;
+    - chain29_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 148780 20000 ) N ;
+    - chain29_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 148780 195600 ) N ;
+    - chain30_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 153586 20000 ) N ;
+    - chain30_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 153586 195600 ) N ;
+    - chain31_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 158338 20000 ) N ;
+    - chain31_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 158338 195600 ) N ;
+    - chain32_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 163144 20000 ) N ;
+    - chain32_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 163144 195600 ) N ;
+    - chain33_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 167896 20000 ) N ;
+    - chain33_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 167896 195600 ) N ;
+    - chain34_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 172702 20000 ) N ;
+    - chain34_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 172702 195600 ) N ;
+    - chain35_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 177508 20000 ) N ;
+    - chain35_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 177508 195600 ) N ;
+    - chain36_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 182260 20000 ) N ;
+    - chain36_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 182260 195600 ) N ;
+    - chain37_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 187066 20000 ) N ;
+    - chain37_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 187066 195600 ) N ;
+    - chain38_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 191872 20000 ) N ;
+    - chain38_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 191872 195600 ) N ;
+    - chain39_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 196624 20000 ) N ;
+    - chain39_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 196624 195600 ) N ;
+    - chain40_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 201430 20000 ) N ;
+    - chain40_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 201430 195600 ) N ;
+    - chain41_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 206182 50000 ) N ;
+    - chain41_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 206182 150600 ) N ;
+    - chain42_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 210988 50000 ) N ;
+    - chain42_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 210988 150600 ) N ;
+    - chain43_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 215794 50000 ) N ;
+    - chain43_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 215794 150600 ) N ;
+    - chain44_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 220546 50000 ) N ;
+    - chain44_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 220546 150600 ) N ;
+    - chain45_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 225352 50000 ) N ;
+    - chain45_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 225352 150600 ) N ;
+    - chain46_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 230104 50000 ) N ;
+    - chain46_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 230104 150600 ) N ;
+    - chain47_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 234910 50000 ) N ;
+    - chain47_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 234910 150600 ) N ;
+    - chain48_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 239716 50000 ) N ;
+    - chain48_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 239716 150600 ) N ;
+    - chain49_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 244468 20000 ) N ;
+    - chain49_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 244468 195600 ) N ;
+    - chain50_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 249274 20000 ) N ;
+    - chain50_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 249274 195600 ) N ;
+    - chain51_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 254080 20000 ) N ;
+    - chain51_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 254080 195600 ) N ;
 END COMPONENTS
-PINS 98 ;
+PINS 122 ;
     - afe_gain[0] + NET afe_gain[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
@@ -119,7 +146,7 @@ PINS 98 ;
     - afe_sample[0] + NET afe_sample[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -35 -16 ) ( 35 16 )
-        + FIXED ( 35 165264 ) N ;
+        + FIXED ( 35 206608 ) N ;
     - afe_sample[511] + NET afe_sample[511] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
@@ -127,59 +154,59 @@ PINS 98 ;
     - apb_prdata[0] + NET apb_prdata[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 111180 169248 ) N ;
+        + FIXED ( 137052 210558 ) N ;
     - apb_psel + NET apb_psel + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 76496 169255 ) N ;
+        + FIXED ( 102352 210565 ) N ;
     - clk_1056 + NET clk_1056 + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 105168 169255 ) N ;
+        + FIXED ( 131024 210565 ) N ;
     - clk_528 + NET clk_528 + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 106192 169255 ) N ;
+        + FIXED ( 132048 210565 ) N ;
     - clk_66 + NET clk_66 + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 108176 169255 ) N ;
+        + FIXED ( 134032 210565 ) N ;
     - clk_apb + NET clk_apb + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 109136 169255 ) N ;
+        + FIXED ( 135056 210565 ) N ;
     - clk_scan + NET clk_scan + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 107152 169255 ) N ;
+        + FIXED ( 133008 210565 ) N ;
     - dec_data[0] + NET dec_data[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + FIXED ( 214284 66636 ) N ;
+        + FIXED ( 266016 87324 ) N ;
     - dec_ready + NET dec_ready + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + FIXED ( 214284 83820 ) N ;
+        + FIXED ( 266016 104508 ) N ;
     - rst_afe_n + NET rst_afe_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 102156 169248 ) N ;
+        + FIXED ( 128028 210558 ) N ;
     - rst_apb_n + NET rst_apb_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 102800 169255 ) N ;
+        + FIXED ( 128720 210565 ) N ;
     - rst_core_n + NET rst_core_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 103500 169248 ) N ;
+        + FIXED ( 129372 210558 ) N ;
     - rst_dec_n + NET rst_dec_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 104144 169255 ) N ;
+        + FIXED ( 130000 210565 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 106140 42 ) N ;
+        + FIXED ( 132012 42 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
@@ -187,163 +214,211 @@ PINS 98 ;
     - scan_in[10] + NET scan_in[10] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 59244 42 ) N ;
+        + FIXED ( 57660 42 ) N ;
     - scan_in[11] + NET scan_in[11] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 64188 42 ) N ;
+        + FIXED ( 62460 42 ) N ;
     - scan_in[12] + NET scan_in[12] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 69180 42 ) N ;
+        + FIXED ( 67308 42 ) N ;
     - scan_in[13] + NET scan_in[13] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 74172 42 ) N ;
+        + FIXED ( 72108 42 ) N ;
     - scan_in[14] + NET scan_in[14] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 79164 42 ) N ;
+        + FIXED ( 76956 42 ) N ;
     - scan_in[15] + NET scan_in[15] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 84156 42 ) N ;
+        + FIXED ( 81756 42 ) N ;
     - scan_in[16] + NET scan_in[16] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 89100 42 ) N ;
+        + FIXED ( 86604 42 ) N ;
     - scan_in[17] + NET scan_in[17] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 94092 42 ) N ;
+        + FIXED ( 91404 42 ) N ;
     - scan_in[18] + NET scan_in[18] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 99084 42 ) N ;
+        + FIXED ( 96252 42 ) N ;
     - scan_in[19] + NET scan_in[19] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 104076 42 ) N ;
+        + FIXED ( 101052 42 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 14364 42 ) N ;
+        + FIXED ( 14220 42 ) N ;
     - scan_in[20] + NET scan_in[20] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 109068 42 ) N ;
+        + FIXED ( 105900 42 ) N ;
     - scan_in[21] + NET scan_in[21] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 114060 42 ) N ;
+        + FIXED ( 110700 42 ) N ;
     - scan_in[22] + NET scan_in[22] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 119004 42 ) N ;
+        + FIXED ( 115548 42 ) N ;
     - scan_in[23] + NET scan_in[23] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 123996 42 ) N ;
+        + FIXED ( 120348 42 ) N ;
     - scan_in[24] + NET scan_in[24] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 128988 42 ) N ;
+        + FIXED ( 125196 42 ) N ;
     - scan_in[25] + NET scan_in[25] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 133980 42 ) N ;
+        + FIXED ( 129996 42 ) N ;
     - scan_in[26] + NET scan_in[26] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 138972 42 ) N ;
+        + FIXED ( 134844 42 ) N ;
     - scan_in[27] + NET scan_in[27] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 143916 42 ) N ;
+        + FIXED ( 139644 42 ) N ;
     - scan_in[28] + NET scan_in[28] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 148908 42 ) N ;
+        + FIXED ( 144492 42 ) N ;
     - scan_in[29] + NET scan_in[29] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 153900 42 ) N ;
+        + FIXED ( 149292 42 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 19356 42 ) N ;
+        + FIXED ( 19068 42 ) N ;
     - scan_in[30] + NET scan_in[30] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 158892 42 ) N ;
+        + FIXED ( 154140 42 ) N ;
     - scan_in[31] + NET scan_in[31] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 163884 42 ) N ;
+        + FIXED ( 158988 42 ) N ;
     - scan_in[32] + NET scan_in[32] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 168828 42 ) N ;
+        + FIXED ( 163788 42 ) N ;
     - scan_in[33] + NET scan_in[33] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 173820 42 ) N ;
+        + FIXED ( 168636 42 ) N ;
     - scan_in[34] + NET scan_in[34] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 178812 42 ) N ;
+        + FIXED ( 173436 42 ) N ;
     - scan_in[35] + NET scan_in[35] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 183804 42 ) N ;
+        + FIXED ( 178284 42 ) N ;
     - scan_in[36] + NET scan_in[36] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 188796 42 ) N ;
+        + FIXED ( 183084 42 ) N ;
     - scan_in[37] + NET scan_in[37] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 193740 42 ) N ;
+        + FIXED ( 187932 42 ) N ;
     - scan_in[38] + NET scan_in[38] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 198732 42 ) N ;
+        + FIXED ( 192732 42 ) N ;
     - scan_in[39] + NET scan_in[39] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 203724 42 ) N ;
+        + FIXED ( 197580 42 ) N ;
     - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 24348 42 ) N ;
+        + FIXED ( 23868 42 ) N ;
+    - scan_in[40] + NET scan_in[40] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 202380 42 ) N ;
+    - scan_in[41] + NET scan_in[41] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 207228 42 ) N ;
+    - scan_in[42] + NET scan_in[42] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 212028 42 ) N ;
+    - scan_in[43] + NET scan_in[43] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 216876 42 ) N ;
+    - scan_in[44] + NET scan_in[44] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 221676 42 ) N ;
+    - scan_in[45] + NET scan_in[45] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 226524 42 ) N ;
+    - scan_in[46] + NET scan_in[46] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 231324 42 ) N ;
+    - scan_in[47] + NET scan_in[47] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 236172 42 ) N ;
+    - scan_in[48] + NET scan_in[48] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 240972 42 ) N ;
+    - scan_in[49] + NET scan_in[49] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 245820 42 ) N ;
     - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 29340 42 ) N ;
+        + FIXED ( 28716 42 ) N ;
+    - scan_in[50] + NET scan_in[50] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 250620 42 ) N ;
+    - scan_in[51] + NET scan_in[51] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 255468 42 ) N ;
     - scan_in[5] + NET scan_in[5] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 34332 42 ) N ;
+        + FIXED ( 33516 42 ) N ;
     - scan_in[6] + NET scan_in[6] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 39276 42 ) N ;
+        + FIXED ( 38364 42 ) N ;
     - scan_in[7] + NET scan_in[7] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 44268 42 ) N ;
+        + FIXED ( 43164 42 ) N ;
     - scan_in[8] + NET scan_in[8] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 49260 42 ) N ;
+        + FIXED ( 48012 42 ) N ;
     - scan_in[9] + NET scan_in[9] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 54252 42 ) N ;
+        + FIXED ( 52812 42 ) N ;
     - scan_mode + NET scan_mode + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 108176 35 ) N ;
+        + FIXED ( 134032 35 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
@@ -351,173 +426,221 @@ PINS 98 ;
     - scan_out[10] + NET scan_out[10] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 60432 35 ) N ;
+        + FIXED ( 58832 35 ) N ;
     - scan_out[11] + NET scan_out[11] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 65424 35 ) N ;
+        + FIXED ( 63696 35 ) N ;
     - scan_out[12] + NET scan_out[12] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 70416 35 ) N ;
+        + FIXED ( 68496 35 ) N ;
     - scan_out[13] + NET scan_out[13] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 75344 35 ) N ;
+        + FIXED ( 73296 35 ) N ;
     - scan_out[14] + NET scan_out[14] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 80336 35 ) N ;
+        + FIXED ( 78160 35 ) N ;
     - scan_out[15] + NET scan_out[15] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 85328 35 ) N ;
+        + FIXED ( 82960 35 ) N ;
     - scan_out[16] + NET scan_out[16] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 90320 35 ) N ;
+        + FIXED ( 87824 35 ) N ;
     - scan_out[17] + NET scan_out[17] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 95312 35 ) N ;
+        + FIXED ( 92624 35 ) N ;
     - scan_out[18] + NET scan_out[18] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 100304 35 ) N ;
+        + FIXED ( 97424 35 ) N ;
     - scan_out[19] + NET scan_out[19] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 105296 35 ) N ;
+        + FIXED ( 102288 35 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 15568 35 ) N ;
+        + FIXED ( 15440 35 ) N ;
     - scan_out[20] + NET scan_out[20] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 110224 35 ) N ;
+        + FIXED ( 107088 35 ) N ;
     - scan_out[21] + NET scan_out[21] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 115216 35 ) N ;
+        + FIXED ( 111888 35 ) N ;
     - scan_out[22] + NET scan_out[22] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 120208 35 ) N ;
+        + FIXED ( 116752 35 ) N ;
     - scan_out[23] + NET scan_out[23] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 125200 35 ) N ;
+        + FIXED ( 121552 35 ) N ;
     - scan_out[24] + NET scan_out[24] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 130192 35 ) N ;
+        + FIXED ( 126416 35 ) N ;
     - scan_out[25] + NET scan_out[25] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 135184 35 ) N ;
+        + FIXED ( 131216 35 ) N ;
     - scan_out[26] + NET scan_out[26] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 140176 35 ) N ;
+        + FIXED ( 136016 35 ) N ;
     - scan_out[27] + NET scan_out[27] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 145104 35 ) N ;
+        + FIXED ( 140880 35 ) N ;
     - scan_out[28] + NET scan_out[28] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 150096 35 ) N ;
+        + FIXED ( 145680 35 ) N ;
     - scan_out[29] + NET scan_out[29] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 155088 35 ) N ;
+        + FIXED ( 150544 35 ) N ;
     - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 20560 35 ) N ;
+        + FIXED ( 20240 35 ) N ;
     - scan_out[30] + NET scan_out[30] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 160080 35 ) N ;
+        + FIXED ( 155344 35 ) N ;
     - scan_out[31] + NET scan_out[31] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 165072 35 ) N ;
+        + FIXED ( 160144 35 ) N ;
     - scan_out[32] + NET scan_out[32] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 170064 35 ) N ;
+        + FIXED ( 165008 35 ) N ;
     - scan_out[33] + NET scan_out[33] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 175056 35 ) N ;
+        + FIXED ( 169808 35 ) N ;
     - scan_out[34] + NET scan_out[34] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 179984 35 ) N ;
+        + FIXED ( 174608 35 ) N ;
     - scan_out[35] + NET scan_out[35] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 184976 35 ) N ;
+        + FIXED ( 179472 35 ) N ;
     - scan_out[36] + NET scan_out[36] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 189968 35 ) N ;
+        + FIXED ( 184272 35 ) N ;
     - scan_out[37] + NET scan_out[37] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 194960 35 ) N ;
+        + FIXED ( 189136 35 ) N ;
     - scan_out[38] + NET scan_out[38] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 199952 35 ) N ;
+        + FIXED ( 193936 35 ) N ;
     - scan_out[39] + NET scan_out[39] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 204944 35 ) N ;
+        + FIXED ( 198736 35 ) N ;
     - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 25552 35 ) N ;
+        + FIXED ( 25104 35 ) N ;
+    - scan_out[40] + NET scan_out[40] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M7 ( -16 -35 ) ( 16 35 )
+        + FIXED ( 203600 35 ) N ;
+    - scan_out[41] + NET scan_out[41] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M7 ( -16 -35 ) ( 16 35 )
+        + FIXED ( 208400 35 ) N ;
+    - scan_out[42] + NET scan_out[42] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M7 ( -16 -35 ) ( 16 35 )
+        + FIXED ( 213264 35 ) N ;
+    - scan_out[43] + NET scan_out[43] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M7 ( -16 -35 ) ( 16 35 )
+        + FIXED ( 218064 35 ) N ;
+    - scan_out[44] + NET scan_out[44] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M7 ( -16 -35 ) ( 16 35 )
+        + FIXED ( 222864 35 ) N ;
+    - scan_out[45] + NET scan_out[45] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M7 ( -16 -35 ) ( 16 35 )
+        + FIXED ( 227728 35 ) N ;
+    - scan_out[46] + NET scan_out[46] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M7 ( -16 -35 ) ( 16 35 )
+        + FIXED ( 232528 35 ) N ;
+    - scan_out[47] + NET scan_out[47] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M7 ( -16 -35 ) ( 16 35 )
+        + FIXED ( 237328 35 ) N ;
+    - scan_out[48] + NET scan_out[48] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M7 ( -16 -35 ) ( 16 35 )
+        + FIXED ( 242192 35 ) N ;
+    - scan_out[49] + NET scan_out[49] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M7 ( -16 -35 ) ( 16 35 )
+        + FIXED ( 246992 35 ) N ;
     - scan_out[4] + NET scan_out[4] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 30544 35 ) N ;
+        + FIXED ( 29904 35 ) N ;
+    - scan_out[50] + NET scan_out[50] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M7 ( -16 -35 ) ( 16 35 )
+        + FIXED ( 251856 35 ) N ;
+    - scan_out[51] + NET scan_out[51] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M7 ( -16 -35 ) ( 16 35 )
+        + FIXED ( 256656 35 ) N ;
     - scan_out[5] + NET scan_out[5] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 35536 35 ) N ;
+        + FIXED ( 34704 35 ) N ;
     - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 40528 35 ) N ;
+        + FIXED ( 39568 35 ) N ;
     - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 45456 35 ) N ;
+        + FIXED ( 44368 35 ) N ;
     - scan_out[8] + NET scan_out[8] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 50448 35 ) N ;
+        + FIXED ( 49168 35 ) N ;
     - scan_out[9] + NET scan_out[9] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 55440 35 ) N ;
+        + FIXED ( 54032 35 ) N ;
 END PINS
 BLOCKAGES 10 ;
-    - PLACEMENT RECT ( 16160 56544 ) ( 32880 60864 ) ;
-    - PLACEMENT RECT ( 16160 82464 ) ( 32880 86784 ) ;
-    - PLACEMENT RECT ( 16160 108384 ) ( 32880 112704 ) ;
-    - PLACEMENT RECT ( 92370 76464 ) ( 125950 92784 ) ;
-    - PLACEMENT RECT ( 92370 82464 ) ( 107000 86784 ) ;
-    - PLACEMENT RECT ( 111320 82464 ) ( 125950 86784 ) ;
-    - PLACEMENT RECT ( 132160 56544 ) ( 148880 60864 ) ;
-    - PLACEMENT RECT ( 132160 82464 ) ( 148880 86784 ) ;
-    - PLACEMENT RECT ( 132160 108384 ) ( 148880 112704 ) ;
-    - PLACEMENT RECT ( 192160 82464 ) ( 200520 86784 ) ;
+    - PLACEMENT RECT ( 19609 77232 ) ( 36329 81552 ) ;
+    - PLACEMENT RECT ( 19609 103152 ) ( 36329 107472 ) ;
+    - PLACEMENT RECT ( 19609 129072 ) ( 36329 133392 ) ;
+    - PLACEMENT RECT ( 120892 97152 ) ( 150152 113472 ) ;
+    - PLACEMENT RECT ( 120892 103152 ) ( 135522 107472 ) ;
+    - PLACEMENT RECT ( 135522 103152 ) ( 150152 107472 ) ;
+    - PLACEMENT RECT ( 164188 77232 ) ( 180908 81552 ) ;
+    - PLACEMENT RECT ( 164188 103152 ) ( 180908 107472 ) ;
+    - PLACEMENT RECT ( 164188 129072 ) ( 180908 133392 ) ;
+    - PLACEMENT RECT ( 238971 103152 ) ( 247331 107472 ) ;
 END BLOCKAGES
-NETS 121 ;
+NETS 156 ;
     - scan_in[0] ( PIN scan_in[0] ) ( chain0_stage0_q SI ) + USE SIGNAL ;
     - chain0_link ( chain0_stage0_q QN ) ( chain0_stage1_q SI ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( chain0_stage1_q QN ) + USE SIGNAL ;
@@ -638,6 +761,41 @@ NETS 121 ;
     - scan_in[39] ( PIN scan_in[39] ) ( chain39_stage0_q SI ) + USE SIGNAL ;
     - chain39_link ( chain39_stage0_q QN ) ( chain39_stage1_q SI ) + USE SIGNAL ;
     - scan_out[39] ( PIN scan_out[39] ) ( chain39_stage1_q QN ) + USE SIGNAL ;
-    - clk_1056 ( PIN clk_1056 ) ( chain0_stage0_q CLK ) ( chain0_stage1_q CLK ) ( chain1_stage0_q CLK ) ( chain1_stage1_q CLK ) ( chain2_stage0_q CLK ) ( chain2_stage1_q CLK ) ( chain3_stage0_q CLK ) ( chain3_stage1_q CLK ) ( chain4_stage0_q CLK ) ( chain4_stage1_q CLK ) ( chain5_stage0_q CLK ) ( chain5_stage1_q CLK ) ( chain6_stage0_q CLK ) ( chain6_stage1_q CLK ) ( chain7_stage0_q CLK ) ( chain7_stage1_q CLK ) ( chain8_stage0_q CLK ) ( chain8_stage1_q CLK ) ( chain9_stage0_q CLK ) ( chain9_stage1_q CLK ) ( chain10_stage0_q CLK ) ( chain10_stage1_q CLK ) ( chain11_stage0_q CLK ) ( chain11_stage1_q CLK ) ( chain12_stage0_q CLK ) ( chain12_stage1_q CLK ) ( chain13_stage0_q CLK ) ( chain13_stage1_q CLK ) ( chain14_stage0_q CLK ) ( chain14_stage1_q CLK ) ( chain15_stage0_q CLK ) ( chain15_stage1_q CLK ) ( chain16_stage0_q CLK ) ( chain16_stage1_q CLK ) ( chain17_stage0_q CLK ) ( chain17_stage1_q CLK ) ( chain18_stage0_q CLK ) ( chain18_stage1_q CLK ) ( chain19_stage0_q CLK ) ( chain19_stage1_q CLK ) ( chain20_stage0_q CLK ) ( chain20_stage1_q CLK ) ( chain21_stage0_q CLK ) ( chain21_stage1_q CLK ) ( chain22_stage0_q CLK ) ( chain22_stage1_q CLK ) ( chain23_stage0_q CLK ) ( chain23_stage1_q CLK ) ( chain24_stage0_q CLK ) ( chain24_stage1_q CLK ) ( chain25_stage0_q CLK ) ( chain25_stage1_q CLK ) ( chain26_stage0_q CLK ) ( chain26_stage1_q CLK ) ( chain27_stage0_q CLK ) ( chain27_stage1_q CLK ) ( chain28_stage0_q CLK ) ( chain28_stage1_q CLK ) ( chain29_stage0_q CLK ) ( chain29_stage1_q CLK ) ( chain30_stage0_q CLK ) ( chain30_stage1_q CLK ) ( chain31_stage0_q CLK ) ( chain31_stage1_q CLK ) ( chain32_stage0_q CLK ) ( chain32_stage1_q CLK ) ( chain33_stage0_q CLK ) ( chain33_stage1_q CLK ) ( chain34_stage0_q CLK ) ( chain34_stage1_q CLK ) ( chain35_stage0_q CLK ) ( chain35_stage1_q CLK ) ( chain36_stage0_q CLK ) ( chain36_stage1_q CLK ) ( chain37_stage0_q CLK ) ( chain37_stage1_q CLK ) ( chain38_stage0_q CLK ) ( chain38_stage1_q CLK ) ( chain39_stage0_q CLK ) ( chain39_stage1_q CLK ) + USE CLOCK ;
+    - scan_in[40] ( PIN scan_in[40] ) ( chain40_stage0_q SI ) + USE SIGNAL ;
+    - chain40_link ( chain40_stage0_q QN ) ( chain40_stage1_q SI ) + USE SIGNAL ;
+    - scan_out[40] ( PIN scan_out[40] ) ( chain40_stage1_q QN ) + USE SIGNAL ;
+    - scan_in[41] ( PIN scan_in[41] ) ( chain41_stage0_q SI ) + USE SIGNAL ;
+    - chain41_link ( chain41_stage0_q QN ) ( chain41_stage1_q SI ) + USE SIGNAL ;
+    - scan_out[41] ( PIN scan_out[41] ) ( chain41_stage1_q QN ) + USE SIGNAL ;
+    - scan_in[42] ( PIN scan_in[42] ) ( chain42_stage0_q SI ) + USE SIGNAL ;
+    - chain42_link ( chain42_stage0_q QN ) ( chain42_stage1_q SI ) + USE SIGNAL ;
+    - scan_out[42] ( PIN scan_out[42] ) ( chain42_stage1_q QN ) + USE SIGNAL ;
+    - scan_in[43] ( PIN scan_in[43] ) ( chain43_stage0_q SI ) + USE SIGNAL ;
+    - chain43_link ( chain43_stage0_q QN ) ( chain43_stage1_q SI ) + USE SIGNAL ;
+    - scan_out[43] ( PIN scan_out[43] ) ( chain43_stage1_q QN ) + USE SIGNAL ;
+    - scan_in[44] ( PIN scan_in[44] ) ( chain44_stage0_q SI ) + USE SIGNAL ;
+    - chain44_link ( chain44_stage0_q QN ) ( chain44_stage1_q SI ) + USE SIGNAL ;
+    - scan_out[44] ( PIN scan_out[44] ) ( chain44_stage1_q QN ) + USE SIGNAL ;
+    - scan_in[45] ( PIN scan_in[45] ) ( chain45_stage0_q SI ) + USE SIGNAL ;
+    - chain45_link ( chain45_stage0_q QN ) ( chain45_stage1_q SI ) + USE SIGNAL ;
+    - scan_out[45] ( PIN scan_out[45] ) ( chain45_stage1_q QN ) + USE SIGNAL ;
+    - scan_in[46] ( PIN scan_in[46] ) ( chain46_stage0_q SI ) + USE SIGNAL ;
+    - chain46_link ( chain46_stage0_q QN ) ( chain46_stage1_q SI ) + USE SIGNAL ;
+    - scan_out[46] ( PIN scan_out[46] ) ( chain46_stage1_q QN ) + USE SIGNAL ;
+    - scan_in[47] ( PIN scan_in[47] ) ( chain47_stage0_q SI ) + USE SIGNAL ;
+    - chain47_link ( chain47_stage0_q QN ) ( chain47_stage1_q SI ) + USE SIGNAL ;
+    - scan_out[47] ( PIN scan_out[47] ) ( chain47_stage1_q QN ) + USE SIGNAL ;
+    - scan_in[48] ( PIN scan_in[48] ) ( chain48_stage0_q SI ) + USE SIGNAL ;
+    - chain48_link ( chain48_stage0_q QN ) ( chain48_stage1_q SI ) + USE SIGNAL ;
+    - scan_out[48] ( PIN scan_out[48] ) ( chain48_stage1_q QN ) + USE SIGNAL ;
+    - scan_in[49] ( PIN scan_in[49] ) ( chain49_stage0_q SI ) + USE SIGNAL ;
+    - chain49_link ( chain49_stage0_q QN ) ( chain49_stage1_q SI ) + USE SIGNAL ;
+    - scan_out[49] ( PIN scan_out[49] ) ( chain49_stage1_q QN ) + USE SIGNAL ;
+    - scan_in[50] ( PIN scan_in[50] ) ( chain50_stage0_q SI ) + USE SIGNAL ;
+    - chain50_link ( chain50_stage0_q QN ) ( chain50_stage1_q SI ) + USE SIGNAL ;
+    - scan_out[50] ( PIN scan_out[50] ) ( chain50_stage1_q QN ) + USE SIGNAL ;
+    - scan_in[51] ( PIN scan_in[51] ) ( chain51_stage0_q SI ) + USE SIGNAL ;
+    - chain51_link ( chain51_stage0_q QN ) ( chain51_stage1_q SI ) + USE SIGNAL ;
+    - scan_out[51] ( PIN scan_out[51] ) ( chain51_stage1_q QN ) + USE SIGNAL ;
 END NETS
 END DESIGN
