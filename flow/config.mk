@@ -21,8 +21,14 @@ export SDC_FILE            ?= $(BBRX_ROOT)/constraints/bbrx_full.sdc
 export ASAP7_USE_VT        ?= RVT LVT SLVT
 export CORNER               = WC
 
+# The regfile's LEF leaves its M4 obstruction 100 nm short of the pin edge,
+# and the router then ends pin stubs against it. The layout reads a copy with
+# the obstruction over the whole macro, as the fakeram LEFs have it, which
+# flow.mk writes into BBRX_LEF_DIR.
 BBRX_MACROS                = fakeram7_128x64 fakeram7_64x28 fakeram_256x64 fakeregfile_128x64
-export ADDITIONAL_LEFS     += $(foreach macro,$(BBRX_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+BBRX_LEF_DIR              ?= $(BBRX_ROOT)/build/layout/lef
+export ADDITIONAL_LEFS     += $(foreach macro,$(filter-out fakeregfile_128x64,$(BBRX_MACROS)),$(PLATFORM_DIR)/lef/$(macro).lef) \
+                              $(BBRX_LEF_DIR)/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS     += $(foreach macro,$(BBRX_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # The macros have a typical view only, so both corners read it.
@@ -55,8 +61,43 @@ export MAX_ROUTING_LAYER   = M7
 # Placement
 # ------------------------------------------------------------------------------
 
-export PLACE_DENSITY       = 0.62
+export PLACE_DENSITY         = 0.62
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/clock_mux.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Timing is repaired in the hook, after the SDC has been read again with the
+# tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL          = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL         = $(FLOW_DIR)/cts_post.tcl
+export BBRX_SDC            ?= $(SDC_FILE)
+
+export CTS_ARGS             = -repair_clock_nets -max_skew 40 \
+                              -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+
+export HOLD_SLACK_MARGIN    = 5
+export SETUP_SLACK_MARGIN   = 0
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sdc_refresh.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/sdc_refresh.tcl
+
+# The regfile macros have no layout in the kit, like the fakerams.
+export GDS_ALLOW_EMPTY      = fake.*
 
 # ------------------------------------------------------------------------------
 # Run

@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk   Floorplan and placement of bbrx, restarted by stamps
+# flow.mk   Layout of bbrx, restarted by stamps
 # ==============================================================================
 
 BBRX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -18,19 +18,38 @@ LAYOUT_PLACED_DEF   = $(LAYOUT_DIR)/bbrx_placed.def
 # Flops without a scan twin stay out of repair.
 LAYOUT_DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 
+LAYOUT_LEF_DIR      = $(LAYOUT_DIR)/lef
+REGFILE_LEF         = $(LAYOUT_LEF_DIR)/fakeregfile_128x64.lef
+
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-            DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_DIR) \
+            DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_DIR) BBRX_LEF_DIR=$(LAYOUT_LEF_DIR) \
             SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
             OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" NUM_CORES=8
 
-.PHONY: floorplan place ci-place place-report layout-check utilization picture clean-layout
+.PHONY: floorplan place cts grt route final gds ci-place place-report layout-check utilization picture picture-routed flow-run clean-layout
 
 floorplan: stage-2_4_floorplan_pdn
 place: stage-3_5_place_dp
+cts: stage-4_1_cts
+grt: stage-5_1_grt
+route: stage-5_3_fillcell
+final: stage-6_report
+gds: stage-6_gds
 
 ci-place: stage-3_3_place_gp
 	$(FLOW_MAKE) run RUN_SCRIPT=$(BBRX_ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_3_ci_checks \
 	    CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(LAYOUT_SDC)
+
+# ------------------------------------------------------------------------------
+# Macro views
+# ------------------------------------------------------------------------------
+
+# The regfile copy differs from the kit's LEF in its M4 obstruction alone.
+$(REGFILE_LEF): $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+	@mkdir -p $(dir $@)
+	sed 's/^    RECT 0.1 0 8.260 33.600 ;$$/    RECT 0 0 8.360 33.600 ;/' $< > $@.tmp
+	@if cmp -s $< $@.tmp; then echo "the regfile LEF has no M4 obstruction to widen"; rm -f $@.tmp; exit 1; fi
+	mv $@.tmp $@
 
 # ------------------------------------------------------------------------------
 # Stamps
@@ -41,13 +60,14 @@ ci-place: stage-3_3_place_gp
 # Inputs are the stage's scripts and its section of config.mk.
 layout_config_section = awk '/^\# -+$$$$/ { rule = !rule; next } rule { title = $$$$0 } title ~ /$(1)/' $(LAYOUT_CONFIG)
 
-# $(1) stage, $(2) stage before, $(3) files, $(4) config.mk section, $(5) flow targets
+# $(1) stage, $(2) stage before, $(3) files, $(4) config.mk section, $(5) flow
+# targets, $(6) result that must exist, by default the stage's database
 define layout_stage
 .PHONY: stage-$(1)
-stage-$(1): $(if $(2),stage-$(2))
+stage-$(1): $(if $(2),stage-$(2)) $(filter %.lef,$(3))
 	@mkdir -p $(LAYOUT_STAMPS)
 	@hash=$$$$( { cat $(if $(2),$(LAYOUT_STAMPS)/$(2)) $(3) /dev/null; $(if $(4),$(call layout_config_section,$(4));) } | sha256sum | cut -c1-16 ); \
-	if [ "$$$$hash" = "$$$$(cat $(LAYOUT_STAMPS)/$(1) 2>/dev/null)" ] && [ -f $(LAYOUT_RESULTS)/$(1).odb ]; then \
+	if [ "$$$$hash" = "$$$$(cat $(LAYOUT_STAMPS)/$(1) 2>/dev/null)" ] && [ -f $(LAYOUT_RESULTS)/$(if $(6),$(6),$(1).odb) ]; then \
 	    echo "$(1) is up to date"; \
 	else \
 	    rm -f $(LAYOUT_STAMPS)/$(1); \
@@ -56,16 +76,22 @@ stage-$(1): $(if $(2),stage-$(2))
 	fi
 endef
 
-$(eval $(call layout_stage,1_synth,,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CONSTRAINTS),Design,do-1_synth))
+$(eval $(call layout_stage,1_synth,,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CONSTRAINTS) $(REGFILE_LEF),Design,do-1_synth))
 $(eval $(call layout_stage,2_1_floorplan,1_synth,$(BBRX_ROOT)/flow/scan_swap.tcl $(BBRX_ROOT)/flow/pins.tcl,Floorplan,do-2_1_floorplan))
 $(eval $(call layout_stage,2_2_floorplan_macro,2_1_floorplan,$(BBRX_ROOT)/flow/floorplan.tcl,,do-2_2_floorplan_macro))
 $(eval $(call layout_stage,2_3_floorplan_tapcell,2_2_floorplan_macro,,,do-2_3_floorplan_tapcell))
 $(eval $(call layout_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,$(BBRX_ROOT)/flow/pdn.tcl,,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call layout_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,,Placement,do-3_1_place_gp_skip_io))
 $(eval $(call layout_stage,3_2_place_iop,3_1_place_gp_skip_io,,,do-3_2_place_iop))
-$(eval $(call layout_stage,3_3_place_gp,3_2_place_iop,$(BBRX_ROOT)/flow/scan_stitch.tcl,,do-3_3_place_gp))
+$(eval $(call layout_stage,3_3_place_gp,3_2_place_iop,$(BBRX_ROOT)/flow/clock_mux.tcl $(BBRX_ROOT)/flow/scan_stitch.tcl,,do-3_3_place_gp))
 $(eval $(call layout_stage,3_4_place_resized,3_3_place_gp,,,do-3_4_place_resized))
 $(eval $(call layout_stage,3_5_place_dp,3_4_place_resized,,,do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call layout_stage,4_1_cts,3_5_place_dp,$(BBRX_ROOT)/flow/cts_pre.tcl $(BBRX_ROOT)/flow/cts_post.tcl,Clock tree,do-4_1_cts do-4_cts))
+$(eval $(call layout_stage,5_1_grt,4_1_cts,$(BBRX_ROOT)/flow/sdc_refresh.tcl,Routing,do-5_1_grt))
+$(eval $(call layout_stage,5_2_route,5_1_grt,,,do-5_2_route))
+$(eval $(call layout_stage,5_3_fillcell,5_2_route,,,do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call layout_stage,6_report,5_3_fillcell,$(BBRX_ROOT)/flow/sdc_refresh.tcl,Finishing,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6_final.odb))
+$(eval $(call layout_stage,6_gds,6_report,,Finishing,do-gds,6_final.gds))
 
 # ------------------------------------------------------------------------------
 # Checks and picture
@@ -91,6 +117,14 @@ utilization: $(UTILIZATION_DEF)
 picture: $(LAYOUT_PLACED_DEF)
 	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen DEF_IN=$(LAYOUT_PLACED_DEF) IMAGE_OUT=$(LAYOUT_DIR)/bbrx_placed.png \
 	    openroad -no_init -gui -exit $(BBRX_ROOT)/flow/picture.tcl
+
+picture-routed: stage-6_report
+	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen DEF_IN=$(LAYOUT_RESULTS)/6_final.def IMAGE_OUT=$(LAYOUT_DIR)/bbrx_routed.png \
+	    PICTURE_SCALE=2.0 openroad -no_init -gui -exit $(BBRX_ROOT)/flow/picture.tcl
+
+# Any script on the saved stages, as the flow's own steps run them
+flow-run:
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_RUN_SCRIPT) RUN_LOG_NAME_STEM=$(notdir $(basename $(FLOW_RUN_SCRIPT)))
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)

@@ -24,6 +24,7 @@ set die   [$block getDieArea]
 set width  [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
 
-# The viewer leaves out cells drawn smaller than a few pixels, so the picture
-# keeps about 4 pixels to the micron.
-save_image -area [list 0 0 $width $height] -width [expr {round($width * 4.2)}] $::env(IMAGE_OUT)
+# The viewer leaves out cells drawn smaller than a few pixels, so a placed
+# picture keeps about 4 pixels to the micron. A routed one is drawn smaller.
+set scale [expr {[info exists ::env(PICTURE_SCALE)] ? $::env(PICTURE_SCALE) : 4.2}]
+save_image -area [list 0 0 $width $height] -width [expr {round($width * $scale)}] $::env(IMAGE_OUT)
