@@ -109,7 +109,9 @@
       "+test=cfo_max",
       "+test=rate_change",
       "+test=tfc_classes",
-      "+test=drift"
+      "+test=drift",
+      "+test=errors",
+      "+test=enable"
     ]
   },
   "spec": "doc/plan.rst",

@@ -291,21 +291,27 @@ def word_of(sample):
 # ============================================================================
 
 def gain_control(xi, xq, cfg, busy):
-    """Gain codes after every 256-sample block.
+    """Gain codes as afe_gain shows them.
 
     busy lists (first, last) sample spans with a packet in progress.
-    Returns (last sample of the block, codes by branch) for every change.
+    Returns (sample, codes by branch) for every change: at the last sample of
+    a block, or at the end sample of a packet, where the codes return to
+    AGC.INIT.
     """
-    codes = {b: cfg.agc_init for b in cfg.branches}
+    initial = {b: cfg.agc_init for b in cfg.branches}
+    codes = dict(initial)
     magnitude = np.abs(xi) + np.abs(xq)
     changes = []
-    for block in range(xi.shape[1] // 256):
+    length = xi.shape[1]
+    for block in range(-(-length // 256)):
         first = 256 * block
         last = first + 255
+        for _, end in busy:
+            if first <= end <= last and codes != initial:
+                codes = dict(initial)
+                changes.append((end, dict(codes)))
         before = dict(codes)
-        if any(first <= end < last for _, end in busy):
-            codes = {b: cfg.agc_init for b in cfg.branches}
-        if not any(start <= last <= end for start, end in busy):
+        if last < length and not any(start <= last <= end for start, end in busy):
             for b in cfg.branches:
                 mean = int(magnitude[b, first:last + 1].sum()) >> 8
                 if mean > cfg.agc_high:

@@ -23,6 +23,8 @@ module bbrx_tb;
   localparam int  QUIET_WORDS  = 64;
   localparam int  STALL_CYCLES = 1000;
   localparam int  STALL_LEAD   = 500;
+  localparam int  DEINT_STALL  = 6000;
+  localparam int  GAIN_LAG     = 4;
   localparam real STATUS_DELAY = 300.0;
   localparam real SETTLE_DELAY = 500.0;
 
@@ -177,20 +179,24 @@ module bbrx_tb;
   // ==========================================================================
 
   string       test;
-  logic [31:0] sizes       [0:5];
+  logic [31:0] sizes       [0:SIZE_ENTRIES-1];
   logic [31:0] packets     [0:MAX_PACKETS*PACKET_FIELDS-1];
   logic [31:0] writes      [0:2*MAX_WRITES-1];
   logic [31:0] band_list   [0:2*MAX_BAND_CHANGES-1];
+  logic [31:0] gain_list   [0:2*MAX_GAIN_CHANGES-1];
   int          packet_count;
   int          write_count;
   int          band_count;
+  int          gain_count;
   bit          case_loaded = 1'b0;
 
-  // Run state
+  // Run state. TIMING is known from the start because word 0 is the core's
+  // first word, and is learned again after a reset or rate change.
   string       waiting_for    = "reset";
-  bit          timing_known   = 1'b0;
+  bit          timing_known   = 1'b1;
   int          timing_offset  = 0;
   int          errors_so_far  = 0;
+  int          ended_so_far   = 0;
   longint      overflows      = 0;
   int          stalls_made    = 0;
   int          words_at_reset = 0;
@@ -201,15 +207,18 @@ module bbrx_tb;
     packet_count = int'(sizes[SIZE_PACKETS]);
     write_count  = int'(sizes[SIZE_WRITES]);
     band_count   = int'(sizes[SIZE_BAND_CHANGES]);
+    gain_count   = int'(sizes[SIZE_GAIN_CHANGES]);
     if (int'(sizes[SIZE_FIELDS]) != PACKET_FIELDS)
       fail($sformatf("case has %0d packet fields, the bench reads %0d", sizes[SIZE_FIELDS], PACKET_FIELDS));
     if (packet_count < 1 || packet_count > MAX_PACKETS || write_count > MAX_WRITES
-        || band_count > MAX_BAND_CHANGES)
+        || band_count > MAX_BAND_CHANGES || gain_count > MAX_GAIN_CHANGES)
       fail("case is larger than the bench");
     $readmemh(case_path("packets.hex"), packets, 0, packet_count * PACKET_FIELDS - 1);
     $readmemh(case_path("apb.hex"), writes, 0, 2 * write_count - 1);
     if (band_count > 0)
       $readmemh(case_path("bands.hex"), band_list, 0, 2 * band_count - 1);
+    if (gain_count > 0)
+      $readmemh(case_path("gains.hex"), gain_list, 0, 2 * gain_count - 1);
     case_loaded = 1'b1;
   end
 
@@ -223,6 +232,14 @@ module bbrx_tb;
 
   function automatic int base_band(input int packet_index);
     return field(packet_index, FIELD_TFC) & 3;
+  endfunction
+
+  function automatic bit enabled(input int packet_index);
+    return 1'(field(packet_index, FIELD_CONTROL) & 1);
+  endfunction
+
+  function automatic int packet_error(input int packet_index);
+    return field(packet_index, FIELD_ERROR);
   endfunction
 
   // clk_66 edge that captures stimulus word 'word'
@@ -426,9 +443,10 @@ module bbrx_tb;
   // ==========================================================================
 
   // Within a packet afe_band follows the model's list exactly. Between its
-  // end word (its latch word if it ended late) and the next packet's start,
-  // the next packet's configuration may take over, so either base band is
-  // accepted there.
+  // end word and the next packet's start, the next packet's configuration
+  // may take over, so either base band is accepted there. A packet that ends
+  // late or by an overrun is followed exactly only up to its latch word,
+  // because it returns to the base band when it ends.
   int  band_context  = -1;
   int  band_pointer  = 0;
   int  band_expected = 0;
@@ -453,7 +471,8 @@ module bbrx_tb;
       band_context  = band_context + 1;
       band_pointer  = field(band_context, FIELD_BAND_FIRST);
       band_expected = base_band(band_context);
-      band_exact_to = field(band_context, (field(band_context, FIELD_ERROR) == ERROR_LATE) ? FIELD_LATCH : FIELD_END);
+      band_exact_to = field(band_context, (packet_error(band_context) inside {ERROR_LATE, ERROR_DEINT})
+                                          ? FIELD_LATCH : FIELD_END);
     end
     if (band_context >= 0) begin
       last = field(band_context, FIELD_BAND_FIRST) + field(band_context, FIELD_BAND_COUNT);
@@ -476,6 +495,63 @@ module bbrx_tb;
       fail($sformatf("afe_band %0d after the edge capturing word %0d, expected %0d (packet %0d)",
                      afe_band, word, band_expected, band_context));
     band_checks = band_checks + 1;
+  endtask
+
+  // ==========================================================================
+  // Gain checks
+  // ==========================================================================
+
+  // afe_gain follows the model's list, each change within GAIN_LAG words of
+  // the word that holds the block's last sample or the packet's end sample.
+  // The specification gives no latency for the gain output, so the lag is
+  // the bench's own allowance. Only the branches of the first packet's rate
+  // are compared, because the list is made for them. The list stops holding
+  // at the first reset, rate change or deinterleaver overrun, where the
+  // block's packet spans leave the model's.
+  int          gain_pointer  = 0;
+  int          gain_stop     = 32'h7FFF_FFFF;
+  int          gain_checks   = 0;
+  logic [23:0] gain_expected = '0;
+  logic [23:0] gain_mask     = '1;
+
+  task automatic prepare_gains();
+    logic [5:0] initial_code;
+    initial_code = 6'd32;
+    for (int i = 0; i < write_count; i++)
+      if (writes[2 * i][11:0] == ADDR_AGC)
+        initial_code = writes[2 * i + 1][5:0];
+    gain_expected = {4{initial_code}};
+    gain_mask     = reduced_rate(0) ? 24'h000FFF : 24'hFFFFFF;
+    for (int i = 0; i < packet_count; i++) begin
+      if (i + 1 < packet_count && reduced_rate(i + 1) != reduced_rate(i) && gain_stop > field(i, FIELD_END))
+        gain_stop = field(i, FIELD_END) + GAIN_LAG + 2;
+      if (packet_error(i) == ERROR_DEINT && gain_stop > field(i, FIELD_LATCH))
+        gain_stop = field(i, FIELD_LATCH);
+    end
+  endtask
+
+  function automatic bit gain_matches(input logic [23:0] want);
+    return ((afe_gain ^ want) & gain_mask) == 24'h0;
+  endfunction
+
+  always @(negedge clk_66) begin
+    if (case_loaded && captured >= 0 && captured < gain_stop && captured < word_count)
+      check_gain(captured);
+  end
+
+  task automatic check_gain(input int word);
+    bit allowed;
+    while (gain_pointer < gain_count && int'(gain_list[2 * gain_pointer]) + GAIN_LAG <= word) begin
+      gain_expected = gain_list[2 * gain_pointer + 1][23:0];
+      gain_pointer  = gain_pointer + 1;
+    end
+    allowed = gain_matches(gain_expected) || (word < GAIN_LAG && afe_gain === 24'h0);
+    for (int i = gain_pointer; i < gain_count && int'(gain_list[2 * i]) <= word; i++)
+      allowed = allowed || gain_matches(gain_list[2 * i + 1][23:0]);
+    if (!allowed)
+      fail($sformatf("afe_gain %06h after the edge capturing word %0d, expected %06h (mask %06h)",
+                     afe_gain, word, gain_expected, gain_mask));
+    gain_checks = gain_checks + 1;
   endtask
 
   // ==========================================================================
@@ -516,9 +592,17 @@ module bbrx_tb;
     @(negedge clk_1056);
     rst_core_n = 1'b1;
     rst_dec_n  = 1'b1;
+    repeat (4) @(posedge clk_66);
+  endtask
+
+  // The converter domain stays in reset through the register setup, so that
+  // the core takes no word before word 0. Its synchronizer releases it at the
+  // second clk_66 edge after the pin, and word 0 is captured at the third.
+  task automatic start_stimulus();
     @(negedge clk_66);
     rst_afe_n = 1'b1;
-    repeat (4) @(posedge clk_66);
+    @(negedge clk_66);
+    source_start = 1'b1;
   endtask
 
   // dec_valid must stay low from the reset until the next packet starts
@@ -541,6 +625,8 @@ module bbrx_tb;
       fail($sformatf("reset of packet %0d at word %0d, outside its body", packet_index, captured));
     if (kind != RESET_APB)
       band_hold_to = next_start;
+    if (gain_stop > captured)
+      gain_stop = captured;
     words_at_reset = scoreboard.words;
 
     case (kind)
@@ -742,7 +828,8 @@ module bbrx_tb;
 
     latch  = capture_time(field(packet_index, FIELD_LATCH));
     late   = field(packet_index, FIELD_REQUEST) == REQUEST_LATE;
-    change = packet_index + 1 < packet_count && config_differs(packet_index, packet_index + 1);
+    change = packet_index + 1 < packet_count && config_differs(packet_index, packet_index + 1)
+          && field(packet_index + 1, FIELD_CONFIG_AT) == 0;
     if ($realtime > latch + 1000.0)
       fail($sformatf("packet %0d: the bench fell behind the packet", packet_index));
     wait_until(latch + STATUS_DELAY);
@@ -775,8 +862,9 @@ module bbrx_tb;
     int          code;
     int          offset;
     logic [31:0] want_events;
+    logic [31:0] want_overflow;
 
-    code = (reset_kind != RESET_NONE) ? reset_error(reset_kind) : field(packet_index, FIELD_ERROR);
+    code = (reset_kind != RESET_NONE) ? reset_error(reset_kind) : packet_error(packet_index);
     wait_until($realtime + SETTLE_DELAY);
 
     read_register(ADDR_STATUS, status);
@@ -787,7 +875,7 @@ module bbrx_tb;
       fail($sformatf("packet %0d: STATUS.TAKEN set after a late request", packet_index));
 
     want_events = EVENT_DONE | ((code != ERROR_NONE) ? EVENT_ERROR : 32'h0);
-    if (reset_kind == RESET_NONE)
+    if (reset_kind == RESET_NONE && code != ERROR_TIMEOUT)
       want_events = want_events | EVENT_HEADER;
     read_register(ADDR_EVENTS, events);
     if ((events & (reset_kind == RESET_NONE ? 32'h7 : 32'h3)) !== want_events)
@@ -795,7 +883,12 @@ module bbrx_tb;
     write_register(ADDR_EVENTS, events);
     check_register(ADDR_EVENTS, 32'h0, 32'h7, "EVENTS after clearing");
 
-    if (reset_kind == RESET_NONE) begin
+    // The model gives no step or timing for a packet without frame sync, and
+    // the register table sets both to zero.
+    if (code == ERROR_TIMEOUT) begin
+      check_register(ADDR_CFO, 32'h0, 32'hFF_FFFF, $sformatf("CFO of packet %0d without frame sync", packet_index));
+      check_register(ADDR_TIMING, 32'h0, 32'hFFFF, $sformatf("TIMING of packet %0d without frame sync", packet_index));
+    end else if (reset_kind == RESET_NONE) begin
       check_register(ADDR_CFO, field(packet_index, FIELD_CFO), 32'hFF_FFFF,
                      $sformatf("CFO of packet %0d", packet_index));
       read_register(ADDR_TIMING, value);
@@ -812,18 +905,22 @@ module bbrx_tb;
       end
     end
 
-    if (test != "resets") begin
-      if (code != ERROR_NONE)
-        errors_so_far = errors_so_far + 1;
-      check_register(ADDR_PACKETS, {16'(errors_so_far), 16'(packet_index + 1)}, '1,
+    ended_so_far = ended_so_far + 1;
+    if (code != ERROR_NONE)
+      errors_so_far = errors_so_far + 1;
+    if (test != "resets")
+      check_register(ADDR_PACKETS, {16'(errors_so_far), 16'(ended_so_far)}, '1,
                      $sformatf("PACKETS after packet %0d", packet_index));
-    end
 
+    // One overrun for the block dropped by a held stall, none elsewhere. The
+    // model has no deinterleaver, so the count follows the specification.
+    want_overflow = (code == ERROR_DEINT) ? 32'h0001_0000 : 32'h0;
     read_register(ADDR_OVERFLOW, value);
-    overflows = overflows + longint'(value[15:0]) + longint'(value[31:16]);
-    if (value !== 32'h0)
-      fail($sformatf("packet %0d: OVERFLOW %08h (RAW %0d, DEINT %0d)", packet_index, value,
-                     value[15:0], value[31:16]));
+    if (code != ERROR_DEINT)
+      overflows = overflows + longint'(value[15:0]) + longint'(value[31:16]);
+    if (value !== want_overflow)
+      fail($sformatf("packet %0d: OVERFLOW %08h (RAW %0d, DEINT %0d), expected %08h", packet_index, value,
+                     value[15:0], value[31:16], want_overflow));
   endtask
 
   // The PHY header must have left by the latch word, or no MAC could make
@@ -855,12 +952,103 @@ module bbrx_tb;
                      packet_index, margin, PHY_MARGIN));
   endtask
 
+  // ==========================================================================
+  // Packets without a payload
+  // ==========================================================================
+
+  task automatic wait_for_capture(input int word);
+    while (captured < word)
+      @(negedge clk_66);
+  endtask
+
+  // The model has no ENABLE. As specified, a block with ENABLE low must not
+  // see the packet at all: no trigger, event, counter or band change.
+  task automatic check_ignored(input int packet_index);
+    logic [31:0] status;
+    logic [31:0] events;
+
+    waiting_for = $sformatf("middle of ignored packet %0d", packet_index);
+    wait_for_capture((field(packet_index, FIELD_START) + field(packet_index, FIELD_END)) / 2);
+    read_register(ADDR_STATUS, status);
+    if (status[STATUS_ACTIVE] || status[STATUS_CONFIG])
+      fail($sformatf("packet %0d with ENABLE low: STATUS %08h, expected ACTIVE 0 CONFIG 0", packet_index, status));
+
+    waiting_for = $sformatf("end of ignored packet %0d", packet_index);
+    wait_for_capture(field(packet_index, FIELD_END) + 1);
+    wait_until($realtime + SETTLE_DELAY);
+    read_register(ADDR_EVENTS, events);
+    if ((events & (EVENT_DONE | EVENT_ERROR | EVENT_HEADER)) != 0)
+      fail($sformatf("packet %0d with ENABLE low: EVENTS %08h, expected none", packet_index, events));
+    check_register(ADDR_PACKETS, {16'(errors_so_far), 16'(ended_so_far)}, '1,
+                   $sformatf("PACKETS after ignored packet %0d", packet_index));
+    $display("[%0.1f ns] packet %0d ignored with ENABLE low", $realtime, packet_index);
+  endtask
+
+  // A timeout comes before any header block, so the packet sends no word
+  task automatic check_timeout(input int packet_index);
+    waiting_for = $sformatf("timeout of packet %0d", packet_index);
+    wait_for_capture(field(packet_index, FIELD_LATCH) + 1);
+    check_packet_end(packet_index, RESET_NONE);
+    $display("[%0.1f ns] packet %0d timed out", $realtime, packet_index);
+  endtask
+
+  // A change that the case places after the end word is written with no
+  // packet in progress, and must reach the core at once.
+  task automatic write_next_config(input int packet_index);
+    logic [31:0] status;
+    int          next;
+
+    next = packet_index + 1;
+    if (next >= packet_count || field(next, FIELD_CONFIG_AT) == 0 || !config_differs(packet_index, next))
+      return;
+    wait_for_capture(field(packet_index, FIELD_END) + 1);
+    if (captured + QUIET_WORDS / 2 > packet_start(next))
+      fail($sformatf("packet %0d: configuration written at word %0d, too close to the packet", next, captured));
+    write_packet_config(next);
+    wait_until($realtime + STATUS_DELAY);
+    read_register(ADDR_STATUS, status);
+    if (status[STATUS_ACTIVE] || status[STATUS_CONFIG])
+      fail($sformatf("configuration of packet %0d written between packets: STATUS %08h, expected ACTIVE 0 CONFIG 0",
+                     next, status));
+  endtask
+
+  // ==========================================================================
+  // Packet sequence
+  // ==========================================================================
+
+  // Held low from the edge after the PHY header has left, which leaves the
+  // first header block in the deinterleaver until a third block is due
+  int stall_packet = -1;
+
+  always @(negedge clk_1056) begin
+    if (stall_packet >= 0 && scoreboard.packet == stall_packet && scoreboard.words >= PHY_WORDS) begin
+      stall_until  = cycle + DEINT_STALL;
+      stalls_made  = stalls_made + 1;
+      $display("[%0.1f ns] dec_ready low for %0d cycles after word %0d of packet %0d", $realtime, DEINT_STALL,
+               scoreboard.words, stall_packet);
+      stall_packet = -1;
+    end
+  end
+
   task automatic run_packet(input int packet_index);
     int reset_kind;
 
     reset_kind = reset_of(packet_index);
     if (packet_index > 0 && reduced_rate(packet_index) != reduced_rate(packet_index - 1))
       timing_known = 1'b0;
+
+    if (!enabled(packet_index)) begin
+      check_ignored(packet_index);
+      write_next_config(packet_index);
+      return;
+    end
+    if (packet_error(packet_index) == ERROR_TIMEOUT) begin
+      check_timeout(packet_index);
+      write_next_config(packet_index);
+      return;
+    end
+    if (packet_error(packet_index) == ERROR_DEINT)
+      stall_packet = packet_index;
 
     // MAC emulation
     waiting_for = $sformatf("PHY header of packet %0d", packet_index);
@@ -895,6 +1083,7 @@ module bbrx_tb;
                scoreboard.received[packet_index], scoreboard.received[packet_index] - words_at_reset);
     else
       $display("[%0.1f ns] packet %0d done: %0d words", $realtime, packet_index, scoreboard.received[packet_index]);
+    write_next_config(packet_index);
   endtask
 
   // ==========================================================================
@@ -918,7 +1107,7 @@ module bbrx_tb;
     cycles = 0;
     spans  = 0;
     for (int i = 0; i < packet_count; i++) begin
-      if (field(i, FIELD_ERROR) != ERROR_NONE)
+      if (!enabled(i) || packet_error(i) != ERROR_NONE)
         continue;
       for (first = 2; first + 4 < scoreboard.blocks[i]; first++) begin
         last = first + 4;
@@ -951,9 +1140,13 @@ module bbrx_tb;
     if (test == "rate_change")
       check_register_map();
     configure(0);
+    prepare_gains();
+    start_stimulus();
+
+    // The rate switch is not made while the converter domain is in reset,
+    // so a case that starts at reduced rate waits for it after word 0.
     if (reduced_rate(0))
       wait_for_rate(1'b1);
-    source_start = 1'b1;
 
     for (int i = 0; i < packet_count; i++)
       run_packet(i);
@@ -961,14 +1154,14 @@ module bbrx_tb;
     waiting_for = "end of the stimulus";
     wait (captured >= word_count);
     wait_until($realtime + 2000.0);
-    if (scoreboard.packet < packet_count)
-      fail($sformatf("%0d of %0d packets closed", scoreboard.packet, packet_count));
+    if (scoreboard.closed() < packet_count)
+      fail($sformatf("%0d of %0d packets closed", scoreboard.closed(), packet_count));
     if (test == "stalls" && stalls_made == 0)
       fail("no long stall was made");
     if (test == "workload")
       report_workload();
-    $display("[%0.1f ns] %0d packets, %0d afe_band checks, %0d stalls", $realtime, packet_count, band_checks,
-             stalls_made);
+    $display("[%0.1f ns] %0d packets, %0d afe_band checks, %0d afe_gain checks, %0d stalls", $realtime,
+             packet_count, band_checks, gain_checks, stalls_made);
     $display("BENCH PASS");
     $finish;
   end

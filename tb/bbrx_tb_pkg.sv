@@ -13,8 +13,9 @@ package bbrx_tb_pkg;
   localparam int MAX_DECODER_WORDS = 4096;
   localparam int MAX_WRITES        = 64;
   localparam int MAX_BAND_CHANGES  = 1024;
+  localparam int MAX_GAIN_CHANGES  = 1024;
   localparam int MAX_BLOCKS        = 32;
-  localparam int PACKET_FIELDS     = 16;
+  localparam int PACKET_FIELDS     = 17;
 
   // sizes.hex
   localparam int SIZE_WORDS         = 0;
@@ -23,6 +24,8 @@ package bbrx_tb_pkg;
   localparam int SIZE_WRITES        = 3;
   localparam int SIZE_BAND_CHANGES  = 4;
   localparam int SIZE_FIELDS        = 5;
+  localparam int SIZE_GAIN_CHANGES  = 6;
+  localparam int SIZE_ENTRIES       = 7;
 
   // packets.hex
   localparam int FIELD_START      = 0;
@@ -41,6 +44,7 @@ package bbrx_tb_pkg;
   localparam int FIELD_TIMING     = 13;
   localparam int FIELD_BAND_FIRST = 14;
   localparam int FIELD_BAND_COUNT = 15;
+  localparam int FIELD_CONFIG_AT  = 16;
 
   // Payload request placement
   localparam int REQUEST_EARLY       = 0;

@@ -23,7 +23,7 @@ module bbrx_tb_scoreboard
 
   logic [63:0] expected [0:2*MAX_DECODER_WORDS-1];
   logic [31:0] packets  [0:MAX_PACKETS*PACKET_FIELDS-1];
-  logic [31:0] sizes    [0:5];
+  logic [31:0] sizes    [0:SIZE_ENTRIES-1];
   int          packet_count;
   int          word_total;
 
@@ -90,6 +90,20 @@ module bbrx_tb_scoreboard
     end
   end
 
+  // Packets that send nothing are passed over: those cut by a decoder reset
+  // once the next word arrives, and those that the case gives no words.
+  function automatic bit silent(input int packet_index);
+    return ending[packet_index] == END_CUT || field(packet_index, FIELD_DEC_COUNT) == 0;
+  endfunction
+
+  function automatic int closed();
+    int index;
+    index = packet;
+    while (index < packet_count && field(index, FIELD_DEC_COUNT) == 0)
+      index = index + 1;
+    return index;
+  endfunction
+
   task automatic mark_block();
     int rate;
     if (words != block_start[packet] || blocks[packet] >= MAX_BLOCKS)
@@ -106,8 +120,7 @@ module bbrx_tb_scoreboard
     logic [63:0] want_data;
     logic [1:0]  want_flags;
 
-    // A packet cut by a decoder reset sends no final word
-    if (packet < packet_count && ending[packet] == END_CUT) begin
+    while (packet < packet_count && silent(packet)) begin
       packet = packet + 1;
       words  = 0;
     end

@@ -17,7 +17,7 @@ module bbrx_tb_source
 );
 
   logic [511:0] stimulus [0:MAX_WORDS-1];
-  logic [31:0]  sizes    [0:5];
+  logic [31:0]  sizes    [0:SIZE_ENTRIES-1];
   int           presented = -1;
   int           next_word = 0;
 

@@ -33,7 +33,7 @@ BENCH_FLAGS = --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style
 # Runs
 # ----------------------------------------------------------------------------
 
-BENCH_RUNS = workload reduced spread stalls resets deadline cfo_max rate_change tfc_classes drift
+BENCH_RUNS = workload reduced spread stalls resets deadline cfo_max rate_change tfc_classes drift errors enable
 
 BENCH_ARGS_stalls = +seed=2
 
