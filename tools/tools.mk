@@ -30,3 +30,11 @@ synthesize = $(GATESYN) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2
 # $(5) RTL files
 check_equivalence = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TOOLS_DIR)/eqcheck.sh $(1) $(2) $(3) $(4) -- $(5) > $(1).log 2>&1 \
                     || { tail -20 $(1).log; false; }
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# The tree builder spends skew on setup slack unless a limit bounds it. The
+# limit leaves half of the specification's 80 ps for routing and repair.
+LAYOUT_CTS_OPTIONS ?= -max_skew 40
