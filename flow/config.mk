@@ -76,7 +76,8 @@ export PRE_CTS_TCL          = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL         = $(FLOW_DIR)/cts_post.tcl
 export BBRX_SDC            ?= $(SDC_FILE)
 
-export CTS_ARGS             = -repair_clock_nets -max_skew 40 \
+# LAYOUT_CTS_OPTIONS holds what the router's tree builder takes beyond these.
+export CTS_ARGS             = -repair_clock_nets $(LAYOUT_CTS_OPTIONS) \
                               -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 
 export HOLD_SLACK_MARGIN    = 5

@@ -24,7 +24,8 @@ REGFILE_LEF         = $(LAYOUT_LEF_DIR)/fakeregfile_128x64.lef
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_DIR) BBRX_LEF_DIR=$(LAYOUT_LEF_DIR) \
             SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
-            OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" NUM_CORES=8
+            OPENROAD_EXE=$(OPENROAD_EXE) LAYOUT_CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)" \
+            DONT_USE_CELLS="$(LAYOUT_DONT_USE)" NUM_CORES=8
 
 .PHONY: floorplan place cts grt route final gds ci-place place-report layout-check utilization picture picture-routed flow-run clean-layout
 
@@ -86,7 +87,7 @@ $(eval $(call layout_stage,3_2_place_iop,3_1_place_gp_skip_io,,,do-3_2_place_iop
 $(eval $(call layout_stage,3_3_place_gp,3_2_place_iop,$(BBRX_ROOT)/flow/clock_mux.tcl $(BBRX_ROOT)/flow/scan_stitch.tcl,,do-3_3_place_gp))
 $(eval $(call layout_stage,3_4_place_resized,3_3_place_gp,,,do-3_4_place_resized))
 $(eval $(call layout_stage,3_5_place_dp,3_4_place_resized,,,do-3_5_place_dp do-3_place do-3_place.sdc))
-$(eval $(call layout_stage,4_1_cts,3_5_place_dp,$(BBRX_ROOT)/flow/cts_pre.tcl $(BBRX_ROOT)/flow/cts_post.tcl,Clock tree,do-4_1_cts do-4_cts))
+$(eval $(call layout_stage,4_1_cts,3_5_place_dp,$(BBRX_ROOT)/flow/cts_pre.tcl $(BBRX_ROOT)/flow/cts_post.tcl $(BBRX_ROOT)/flow/clock_balance.tcl $(BBRX_ROOT)/tools/tools.mk,Clock tree,do-4_1_cts do-4_cts))
 $(eval $(call layout_stage,5_1_grt,4_1_cts,$(BBRX_ROOT)/flow/sdc_refresh.tcl,Routing,do-5_1_grt))
 $(eval $(call layout_stage,5_2_route,5_1_grt,,,do-5_2_route))
 $(eval $(call layout_stage,5_3_fillcell,5_2_route,,,do-5_3_fillcell do-5_route do-5_route.sdc))
