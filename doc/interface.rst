@@ -372,6 +372,8 @@ Case                                                                            
 APB write to configuration during a packet                                       Held, applied after the packet (4.2).
 Rate change requested during a packet                                            Made after the packet ends (4.2).
 Rate change and new trigger in the same cycle                                    The rate change wins; the search restarts after it.
+Rate change requested while the converter or read side is in reset               Made after that reset ends, since no search runs
+                                                                                 and the core waits for converter words.
 Configuration copy and new trigger in the same cycle                             The copy wins; the search restarts after it.
 Configuration write while one packet ends and the next is acquired               Copied when the first ends; the second is dropped
                                                                                  and the search restarts after the copy.

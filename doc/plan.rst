@@ -117,8 +117,11 @@ Gain control runs while no packet is in progress. For each active branch it
 sums ``|I| + |Q|`` over blocks of 256 samples and compares the sum divided by
 256 (the mean magnitude, ``sum >> 8``) with ``AGC.HIGH`` and ``AGC.LOW``.
 Above HIGH the gain code falls by one, below LOW it rises by one, within 0 to
-63. The code returns to ``AGC.INIT`` at reset and when a packet ends, and is
-frozen from the trigger to the end of the packet. Blocks are aligned to the
+63. The code returns to ``AGC.INIT`` when the core leaves reset and when a
+packet ends, and is frozen from the trigger to the end of the packet. A new
+code reaches ``afe_gain`` at the second ``clk_66`` edge after the edge that
+captured the block's last sample, and ``afe_gain`` reads 0 while the converter
+domain is in reset. Blocks are aligned to the
 sample numbers (samples ``256m`` to ``256m + 255``). A block whose last sample
 falls within a packet changes no code, and a search that restarts after a
 failed confirmation (2.2) is not a packet end.
