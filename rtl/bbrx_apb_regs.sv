@@ -102,7 +102,7 @@ module bbrx_apb_regs (
   logic [3:0]   scale_soft_q;
   logic [3:0][31:0] pattern_a_q;
   logic [3:0][31:0] pattern_b_q;
-  logic [255:0] ce_ref_q;
+  logic [7:0][31:0] ce_ref_q;
   logic [23:0]  pilot_ref_q;
   logic [2:0]   payload_rate_q;
   logic [11:0]  payload_length_q;
@@ -239,7 +239,7 @@ module bbrx_apb_regs (
       configuration = 1'b1;
     end
     else if (index[9:3] == GROUP_CE_REF) begin
-      read_value    = ce_ref_q[{word_select, 5'd0} +: 32];
+      read_value    = ce_ref_q[word_select];
       configuration = 1'b1;
     end
     else begin
@@ -379,7 +379,7 @@ module bbrx_apb_regs (
     if (reset_reg) begin
       pattern_a_q <= '0;
       pattern_b_q <= '0;
-      ce_ref_q    <= 256'd0;
+      ce_ref_q    <= '0;
     end
     else if (register_write) begin
       if (index[9:3] == GROUP_PATTERN_A && !word_select[2])
@@ -387,7 +387,7 @@ module bbrx_apb_regs (
       if (index[9:3] == GROUP_PATTERN_B && !word_select[2])
         pattern_b_q[word_select[1:0]] <= apb_pwdata;
       if (index[9:3] == GROUP_CE_REF)
-        ce_ref_q[{word_select, 5'd0} +: 32] <= apb_pwdata;
+        ce_ref_q[word_select] <= apb_pwdata;
     end
   end
 
