@@ -27,7 +27,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             OPENROAD_EXE=$(OPENROAD_EXE) LAYOUT_CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)" \
             DONT_USE_CELLS="$(LAYOUT_DONT_USE)" NUM_CORES=8
 
-.PHONY: floorplan place cts grt route final gds ci-place place-report layout-check utilization picture picture-routed flow-run clean-layout
+.PHONY: floorplan place cts grt route final gds ci-place place-report layout-check utilization picture picture-routed clock-trees clock-trees-selftest flow-run clean-layout
 
 floorplan: stage-2_4_floorplan_pdn
 place: stage-3_5_place_dp
@@ -122,6 +122,36 @@ picture: $(LAYOUT_PLACED_DEF)
 picture-routed: stage-6_report
 	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen DEF_IN=$(LAYOUT_RESULTS)/6_final.def IMAGE_OUT=$(LAYOUT_DIR)/bbrx_routed.png \
 	    PICTURE_SCALE=2.0 openroad -no_init -gui -exit $(BBRX_ROOT)/flow/picture.tcl
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# Insertion delay and skew of every tree, in each mode and at each corner, from
+# the mode's own SDC with the clocks propagated
+CLOCK_ODB             ?= 6_final.odb
+CLOCK_INSERTION_LIMIT ?= 350
+CLOCK_SKEW_LIMIT      ?= 80
+CLOCK_MODES           ?= full reduced shift
+
+clock-trees:
+	@status=0; \
+	for mode in $(CLOCK_MODES); do \
+	    for corner in slow fast; do \
+	        $(FLOW_MAKE) run RUN_SCRIPT=$(BBRX_ROOT)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_$${mode}_$$corner \
+	            CLOCK_ODB=$(CLOCK_ODB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	            CLOCK_SDC=$(BBRX_ROOT)/constraints/bbrx_$$mode.sdc \
+	            CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	            > $(LAYOUT_DIR)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
+	        grep -E "^(mode|$$mode |FAIL|clock-trees)" $(LAYOUT_DIR)/clock_$${mode}_$$corner.log \
+	            || { echo "FAIL $$mode $$corner: no report, see $(LAYOUT_DIR)/clock_$${mode}_$$corner.log"; status=1; }; \
+	    done; \
+	done; \
+	exit $$status
+
+# The check first shows that it still fails on broken trees.
+clock-trees-selftest:
+	python3 $(BBRX_ROOT)/tests/test_clock_trees.py
 
 # Any script on the saved stages, as the flow's own steps run them
 flow-run:
