@@ -121,7 +121,7 @@ picture: $(LAYOUT_PLACED_DEF)
 
 picture-routed: stage-6_report
 	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen DEF_IN=$(LAYOUT_RESULTS)/6_final.def IMAGE_OUT=$(LAYOUT_DIR)/bbrx_routed.png \
-	    PICTURE_SCALE=2.0 openroad -no_init -gui -exit $(BBRX_ROOT)/flow/picture.tcl
+	    PICTURE_SCALE=1.2 openroad -no_init -gui -exit $(BBRX_ROOT)/flow/picture.tcl
 
 # ------------------------------------------------------------------------------
 # Clock trees
