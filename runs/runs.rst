@@ -9,11 +9,16 @@ BBRX Runs
 1. Runs
 =======
 
-The table lists every layout run of the synthesized netlist. Timing is setup
-at the slow corner in the full mode, after placement and before the clock
-tree, with ideal clocks and wire loads estimated from the placement.
-Overflow is that of a trial global route which is not kept. Utilization is
-the plan's: cells with taps and buffers, and the macros, over the core.
+The table lists every layout run of the synthesized netlist. Timing is
+taken in the full mode at the last stage reached. Up to placement it is setup
+at the slow corner with ideal clocks and wires estimated from the placement,
+and overflow is that of a trial global route which is not kept. After the
+clock tree it has propagated clocks, with wires from the global routes or,
+for routed runs, extracted as the final report reads them, and hold is the
+worst of both corners. Runs P1
+to P1b placed the four-correlator netlist and the runs from L1 on the
+two-correlator netlist. Utilization is the plan's: cells with taps and
+buffers, and the macros, over the core.
 
 =====  =================  =========================  ========  ========  =======  ========  =======  ===========
 Run    Core (um)          Stage reached              WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Utilization
@@ -21,6 +26,17 @@ Run    Core (um)          Stage reached              WNS (ps)  TNS (ps)  Hold   
 P1     210.0 x 165.0      global placement, stopped  not run   not run   not run  not run   not run  82.5 % [1]
 P1a    210.0 x 165.0      detailed placement [2]     -20.18    -26.58    not run  0         not run  80.6 %
 P1b    268.5 x 211.4      detailed placement [2]     -32.39    -72.12    not run  0         not run  49.3 %
+L1     265.68 x 209.25    global route               +10.8     0         -18.4    0         not run  50.5 %
+L2a    265.68 x 209.25    clock tree, stopped [3]    not run   not run   not run  not run   not run  not run
+L2     265.68 x 209.25    global route               +20.8     0         -15.2    0         not run  50.5 %
+L3     265.68 x 209.25    clock tree, stopped [4]    not run   not run   not run  not run   not run  not run
+L4     265.68 x 209.25    global route               +9.2      0         -4.0     0         not run  50.2 %
+L5     261.738 x 206.280  detailed route [5]         +0.02     0         +5.0     0         223      51.8 %
+L6     261.738 x 206.280  GDS                        +25.4     0         -19.8    0         0        51.8 %
+L7     261.738 x 206.280  GDS                        +25.4     0         -20.0    0         0        51.8 %
+L8     261.738 x 206.280  GDS                        +11.0     0         -1.8     0         0        51.6 %
+L9     261.738 x 206.280  GDS                        -28.4     -53.5     +5.1     0         0        51.9 %
+L10    261.738 x 206.280  GDS                        +3.0      0         +4.8     0         0        51.8 %
 =====  =================  =========================  ========  ========  =======  ========  =======  ===========
 
 [1] The placer's figure for the cells over the free core, as the run
@@ -28,3 +44,23 @@ stopped before a DEF was written.
 
 [2] With the chain limit raised from 600 to 800, which the specification
 does not allow. The record of the first placement gives the cause.
+
+[3] The trees were built from the mux outputs alone, which left the clock
+gates of the correlator windows without a tree. The record of the clock
+tree runs gives the cause.
+
+[4] Stopped after the tree, which ended 45 ps later than L4's.
+
+[5] The final report stopped on shorts at the regfile pins, so timing is that
+of global routing. The record of the runs to GDS gives the cause.
+
+The records are these.
+
+======================  ===================================================
+Record                  Runs
+======================  ===================================================
+place_first_netlist     P1, P1a and P1b: first placement of the full netlist
+clock_trees             L1 to L4: building the four trees to one insertion
+route_to_gds            L5 to L10: routing on the final outline, GDS
+======================  ===================================================
+
