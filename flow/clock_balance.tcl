@@ -75,8 +75,8 @@ proc mean_arrival {pins} {
 }
 
 # Adds delay cells in front of a pin, or behind a driver when the pin is an
-# output, until its arrival or the mean arrival of the given sinks is within
-# a quarter cell of the target.
+# output, until its arrival, or the mean arrival of the given sinks, is less
+# than three quarters of a cell's delay short of the target.
 proc pad {pin_name target sinks} {
     set iterm [[ord::get_db_block] findITerm $pin_name]
     set output [$iterm isOutputSignal]
@@ -107,7 +107,7 @@ proc pad {pin_name target sinks} {
 # ------------------------------------------------------------------------------
 
 # Each macro clock pin gets a copy of the nearest leaf buffer of its old
-# clock's tree, fed from the same net. A macro pin loads a net like thirty
+# clock's tree, fed from the same net. A macro pin loads a net like forty
 # registers, so a leaf that took it as well would clock its registers late.
 estimate_parasitics -placement
 set leaves_of [dict create]

@@ -29,7 +29,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 941 "Took [llength $::macro_clock_pins] macro clock pins off their clock nets."
 
-
 # ------------------------------------------------------------------------------
 # Clock pins to the centre
 # ------------------------------------------------------------------------------
