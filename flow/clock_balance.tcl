@@ -87,10 +87,10 @@ proc pad {pin_name target sinks} {
         lassign [centre_of [[$iterm getInst] getBBox]] x y
         if {$output} {
             set cell [insert_buffer -buffer_cell $::delay_cell -net [$iterm getNet] -location [list $x $y] \
-                          -buffer_name clock_delay -net_name clock_delay]
+                          -buffer_name clock_delay -net_name clock_delay_net]
         } else {
             set cell [insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins $pin_name] -location [list $x $y] \
-                          -buffer_name clock_delay -net_name clock_delay]
+                          -buffer_name clock_delay -net_name clock_delay_net]
         }
         set_dont_touch $cell
         incr count
@@ -138,7 +138,7 @@ foreach entry $::macro_clock_pins {
     set leaf_buffer [$driver getInst]
     $iterm connect [[$leaf_buffer findITerm A] getNet]
     set copy [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins "$inst_name/$pin_name"] \
-                  -location [list $x $y] -buffer_name clock_macro -net_name clock_macro]
+                  -location [list $x $y] -buffer_name clock_macro -net_name clock_macro_net]
     set_dont_touch $copy
     utl::info FLW 944 [format "%-40s %-5s copies %-28s %6.1f um away" $inst_name $pin_name [$leaf_buffer getName] $distance]
 }

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
                        [expr {double([$box yMin]) / [$block getDbUnitsPerMicron]}]]
     for {set count 0} {$count < 4} {incr count} {
         set cell [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [$inst getName]/ren_in] \
-                      -location $location -buffer_name read_enable_delay -net_name read_enable_delay]
+                      -location $location -buffer_name read_enable_delay -net_name read_enable_delay_net]
         set_dont_touch $cell
     }
 }

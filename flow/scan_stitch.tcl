@@ -24,7 +24,7 @@ proc driver {net} {
 proc net_of {block name} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
     }
     return $net
 }
@@ -279,7 +279,7 @@ while {[llength $items] > 1 && $level < [llength $levels]} {
         set buffer [odb::dbInst_create $block [$db findMaster $master_name] $name]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         [$buffer findITerm Y] connect $net
         foreach item $group {
             [lindex $item 0] connect $net
