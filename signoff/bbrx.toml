@@ -8,10 +8,14 @@ design  = "design.json"
 # the synthesizer clocks are edge-aligned at the pins
 related_clocks = [["clk_1056", "clk_528", "clk_66"]]
 
+# the routed layout; -D layout=... judges an earlier stage's DEF
+[vars]
+layout = "build/layout/results/asap7/bbrx/base/6_final"
+
 [files]
 synth = "build/synth/bbrx.v"
-def   = "build/layout/results/asap7/bbrx/base/6_final.def"
-gds   = "build/layout/results/asap7/bbrx/base/6_final.gds"
+def   = "$layout.def"
+gds   = "$layout.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -60,6 +64,8 @@ model = ["rtl/models/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+# the layout's copy, whose obstruction covers the whole macro up to M4
+lef   = "build/layout/lef/fakeregfile_128x64.lef"
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -69,7 +75,7 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace the registers after the floorplan and are stitched into 40 chains after global placement"
+reason = "scan flops replace the registers after the floorplan and are stitched into 52 chains after global placement"
 
 # ------------------------------------------------------------------------------
 # Crossings
