@@ -3,13 +3,13 @@
 # eqcheck.sh   Equivalence of a laid-out netlist with the RTL
 # ==============================================================================
 #
-# tools/eqcheck.sh WORK_DIR NETLIST STAGES_DIR LIBS -- RTL_FILES...
+# tools/eqcheck.sh WORK_DIR NETLIST HINTS_DIR LIBS -- RTL_FILES...
 
 set -e
 
 work=$1
 netlist=$2
-stages=$3
+hints=$3
 shift 3
 libs=""
 while [ "$1" != "--" ]; do
@@ -32,7 +32,7 @@ mkdir -p "$work/in"
 "${GATESYN:-gatesyn}" ref --top bbrx $(for lib in $libs; do echo --lib $lib; done) \
     --remove-port scan_out --findings "$work/in/ref.found" -o "$work/in/ref.v" "$@"
 python3 "$(dirname "$0")/drop_port.py" "$netlist" "$work/in/net.v" bbrx scan_out
-cp -r "$stages" "$work/in/stages"
+cp -r "$hints" "$work/in/hints"
 
 # ------------------------------------------------------------------------------
 # Job
@@ -50,10 +50,12 @@ mode: replace
 golden_x: free
 coarse_cells: true
 clock: [clk_1056, clk_528, clk_66, clk_apb, clk_scan]
-hints: ['in/stages']
+hints: ['in/hints']
 control_rule: off
 constants: {scan_en: 0}
-budget_wall_s: 3600
+reset: {rst_core_n: 0, rst_dec_n: 0, rst_afe_n: 0, rst_apb_n: 0}
+reset_cycles: 4
+budget_wall_s: 1200
 threads: 4
 report_json: report.json
 log_file: eqcheck.log

@@ -59,7 +59,11 @@ set_keep_registers
 read_rtl -top bbrx {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/stages
+# The rewrites that the equivalence checker cannot follow are left out. Without
+# this the placed netlist stayed unproved after 30 minutes, and with it the
+# proof takes under a minute for about 3% more cells.
+synthesize -provable -stages $out_dir/stages
+write_hints $out_dir/hints
 
 # ------------------------------------------------------------------------------
 # Results
