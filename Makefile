@@ -6,12 +6,13 @@
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include tb/bench.mk
 -include model/model.mk
 -include tb/units/units.mk
 -include scripts/checks.mk
 
-.PHONY: all synth eqcheck early test
+.PHONY: all synth eqcheck early signoff test
 
 all: synth eqcheck early
 
@@ -85,7 +86,7 @@ $(CI_DEF): stage-3_3_place_gp
 
 eqcheck: synth $(CI_NETLIST)
 	$(call stamped,$(EQUIV_DIR)/stamp,$(CI_NETLIST) $(RTL_FILES) $(SYNTH_DIR)/stamp tools/eqcheck.sh tools/drop_port.py, \
-	    $(call check_equivalence,$(EQUIV_DIR)/run,$(CI_NETLIST),$(SYNTH_DIR)/stages,$(SLOW_LIBS),$(RTL_FILES)))
+	    $(call check_equivalence,$(EQUIV_DIR)/run,$(CI_NETLIST),$(SYNTH_DIR)/hints,$(SLOW_LIBS),$(RTL_FILES)))
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -96,6 +97,36 @@ SIGNOFF_CONFIG = signoff/bbrx.toml
 early: $(CI_DEF)
 	$(call stamped,build/early/stamp,$(CI_DEF) $(CONSTRAINT_FILES) $(SIGNOFF_CONFIG) signoff/bbrx.limits.toml, \
 	    signoff run $(SIGNOFF_CONFIG) --early $(CI_DEF))
+
+# The whole build from synthesis to GDS, one run of the sign-off command, then
+# the project's own checks on the routed netlist and DEF. A failed build step
+# stops the run. The checks all run and each failure is listed at the end, so
+# that one run shows every miss.
+SIGNOFF_FAILURES = build/signoff_failures.txt
+SIGNOFF_DESIGNS  = GATE_NETLIST=$(LAYOUT_RESULTS)/6_final.v SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v \
+                   SLVT_DESIGN=$(LAYOUT_RESULTS)/6_final.def UTILIZATION_DEF=$(LAYOUT_RESULTS)/6_final.def \
+                   CLOCK_ODB=6_final.odb
+
+signoff:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory floorplan
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory cts
+	$(MAKE) --no-print-directory grt
+	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory gds
+	@mkdir -p $(dir $(SIGNOFF_FAILURES)) && rm -f $(SIGNOFF_FAILURES)
+	signoff run $(SIGNOFF_CONFIG) || echo "signoff run $(SIGNOFF_CONFIG)" >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory mode-change-sim $(SIGNOFF_DESIGNS) || echo mode-change-sim >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory slvt-share $(SIGNOFF_DESIGNS) || echo slvt-share >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory xprop-sim $(SIGNOFF_DESIGNS) || echo xprop-sim >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory scan-sim $(SIGNOFF_DESIGNS) || echo scan-sim >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory utilization $(SIGNOFF_DESIGNS) || echo utilization >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory clock-trees $(SIGNOFF_DESIGNS) || echo clock-trees >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory views || echo views >> $(SIGNOFF_FAILURES)
+	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "signoff: FAIL"; sed 's/^/failed: /' $(SIGNOFF_FAILURES); exit 1; fi
+	@echo "signoff: no step failed"
 
 # ------------------------------------------------------------------------------
 # CI
