@@ -220,36 +220,82 @@ accepts.
 8. Hand-off Views
 =================
 
-The table gives each view, the file that holds it and the make target that
-builds it from a clean checkout. Layout results lie in
-``build/layout/results/asap7/bbrx/base`` and layout reports in
-``build/layout/reports/asap7/bbrx/base``.
+8.1 Views
+---------
 
-============================  =================================  =================  ================
-View                          File                               Make target        State
-============================  =================================  =================  ================
-RTL                           ``rtl/*.sv``, listed in                               committed
-                              ``design.json``
-SDC, one per mode             ``constraints/bbrx_full.sdc``,                        committed
-                              ``bbrx_reduced.sdc`` and
-                              ``bbrx_shift.sdc``
-Netlist after synthesis       ``build/synth/bbrx.v``             ``make synth``     built
-Scan chain order              ``scan_chains.txt`` among the      ``make ci-place``  written at
-                              layout reports                                        global placement
-Netlist after routing         ``6_final.v`` among the layout     none yet           not built
-                              results
-SPEF                          ``6_final.spef`` among the layout  none yet           not built
-                              results
-GDS                           ``6_final.gds`` among the layout   none yet           not built
-                              results
-LEF                                                              none yet           not built
-Liberty, per mode and corner                                     none yet           not built
-============================  =================================  =================  ================
+``make views`` writes the views of the routed block into ``build/views``
+from the final database of ``make gds`` and checks them against the routed
+netlist. Each view comes from a layout session of its own, and each timing
+view from a session with one corner loaded, so that a fast view carries no
+slow delay. ``make signoff`` builds the block from synthesis to GDS, runs
+the sign-off command and the project's own checks, and writes the views
+last.
 
-The layout flow's make targets end at detailed placement (``make place``),
-so no view after routing is built yet, and the block is not signed off. The
-constraints read the sign-off installation's ``sdc.tcl`` for the mean clock
-arrival at the port registers, so a chip-level SDC must state the port
-budgets against that arrival by other means. The kit's SRAM macros have no
-layout, so the block's GDS will hold empty cells for them, and the chip must
-merge the macros' layouts.
+The table gives each view, the file that holds it, the make target that
+builds it from a clean checkout and what it holds. MODE stands for
+``full``, ``reduced`` or ``shift``, and CORNER for ``slow`` or ``fast``.
+
+============================  ====================================  =================  ==================================================
+View                          File                                  Make target        Content
+============================  ====================================  =================  ==================================================
+RTL                           ``rtl/*.sv``                                             Committed source, listed in ``design.json``
+Constraints, one per mode     ``constraints/bbrx_MODE.sdc``                            Committed SDC, read by the layout and the sign-off
+                                                                                       command
+Netlist after synthesis       ``build/synth/bbrx.v``                ``make synth``     Flat netlist before scan insertion
+Scan chain order              ``scan_chains.txt`` among the         ``make ci-place``  Registers of each of the 52 chains in shift order,
+                              layout reports                                           written at global placement
+GDS                           ``build/views/bbrx.gds``              ``make views``     Copy of the final GDS, with empty SRAM cells
+LEF                           ``build/views/bbrx.lef``              ``make views``     Abstract of 266.058 by 210.600 um. Signal pins
+                                                                                       on M4 and M6 at the west and east edges and on M5
+                                                                                       and M7 at the north and south edges, ``VDD`` and
+                                                                                       ``VSS`` on the M7 straps, M1 to M7 obstructed over
+                                                                                       the whole block
+Netlist after routing         ``build/views/bbrx.v``                ``make views``     Flat netlist with the clock trees, repair buffers
+                                                                                       and scan cells, without taps, fill and decap cells
+SPEF, one per corner          ``build/views/bbrx_CORNER.spef``      ``make views``     Extracted parasitics of every net with a wire
+SDC, one per mode             ``build/views/bbrx_MODE.sdc``         ``make views``     The mode's constraints as read on the routed block
+                                                                                       at the slow corner, with propagated clocks, each
+                                                                                       port budget against its reference register and no
+                                                                                       port drivers, in ps and fF
+Liberty, per mode and corner  ``build/views/bbrx_MODE_CORNER.lib``  ``make views``     One cell ``bbrx`` with setup and hold at each
+                                                                                       input against its clock, clock to output at each
+                                                                                       output, the insertion delay of each tree that the
+                                                                                       mode uses and the minimum pulse width at each
+                                                                                       clock pin
+============================  ====================================  =================  ==================================================
+
+8.2 Timing Views
+----------------
+
+The timing views are written from a copy of the constraints without their
+``set_driving_cell`` lines. Those lines name a buffer of the slow library,
+and a timing model would count the clock pin's driver into every arc. The
+chip's own drivers take their place. The written SDC names the port
+registers that the sign-off installation's ``sdc.tcl`` chose as reference,
+so it can be read without that file.
+
+Ports that start or end no path have no arcs in the models. These are
+``scan_mode`` in every mode, ``scan_en`` in shift, the unconnected
+``apb_paddr[1:0]``, and in shift ``clk_66`` and ``clk_apb``, which the test
+muxes replace by ``clk_scan``. Exceptions given with ``-to`` or
+``-through`` are left out of the models, so a model can be tighter than the
+block's own timing.
+
+The kit's extraction rules hold a single set, so the two SPEF files carry
+the same parasitics, and the corners differ only in the libraries behind
+the timing models.
+
+8.3 Checks
+----------
+
+``make views`` fails when a port of the routed netlist has no LEF pin on its
+edge and layers, no Liberty pin with its direction, or no arc while it is
+connected and not held constant. It also fails when a SPEF lacks a net with
+a wire, when an SDC sets a port driver, or when a fast model's latest clock
+to output is not below the slow one's. ``make views-selftest`` shows the
+check failing on broken copies of each view.
+
+The views have been written from a routed database and pass these checks.
+They have not been read at a chip level, and the block is not signed off.
+The kit's SRAM macros have no layout, so the block's GDS holds empty cells
+for them, and the chip must merge the macros' layouts.
