@@ -85,3 +85,53 @@ reason = "scan flops replace the registers after the floorplan and are stitched 
 scheme = "synchroniser"
 from   = ["rst_core_n", "rst_dec_n", "rst_afe_n", "rst_apb_n"]
 reason = "each reset pin is asynchronous and enters only two-stage synchronizers of its domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_core.stage2_q", "u_reset_reg.stage2_q",
+          "u_apb_regs.u_sync_core_reset.stage2_q", "u_apb_regs.u_core_port.u_sync_apb_reset.stage2_q"]
+reason = "the core and APB domains pass their reset state and its echo to each other through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.config_request_q", "u_apb_regs.config_commit_q", "u_apb_regs.payload_request_q",
+          "u_apb_regs.u_core_port.config_ack", "u_apb_regs.u_core_port.payload_taken",
+          "u_apb_regs.u_core_port.done_event", "u_apb_regs.u_core_port.header_event",
+          "u_apb_regs.u_core_port.raw_event", "u_apb_regs.u_core_port.deint_event",
+          "u_apb_regs.u_core_port.status_active", "u_apb_regs.u_core_port.status_rate",
+          "u_apb_regs.u_core_port.status_switching", "u_apb_regs.u_core_port.status_locked"]
+reason = "request toggles, events and status bits between the APB and core domains, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.control_enable_q", "u_apb_regs.control_reduced_q", "u_apb_regs.tfc_bands_q",
+          "u_apb_regs.tfc_distance_q", "u_apb_regs.sync_ratio_q", "u_apb_regs.sync_confirm_q",
+          "u_apb_regs.sync_backoff_q", "u_apb_regs.sync_timeout_q", "u_apb_regs.agc_init_q",
+          "u_apb_regs.agc_low_q", "u_apb_regs.agc_high_q", "u_apb_regs.hop_lead_q",
+          "u_apb_regs.scale_mrc_q", "u_apb_regs.scale_soft_q", "u_apb_regs.pattern_a_q",
+          "u_apb_regs.ce_ref_q", "u_apb_regs.pilot_ref_q", "u_apb_regs.payload_rate_q",
+          "u_apb_regs.payload_length_q"]
+reason = "configuration stands still in the APB domain while the core copies it on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.u_core_port.report_error", "u_apb_regs.u_core_port.report_cfo",
+          "u_apb_regs.u_core_port.report_timing"]
+reason = "the packet report stands still from the end of a packet until the APB domain takes it on the synchronized done event"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+reason = "scan_en is low throughout functional operation and changes only on the tester"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["afe_sample", "dec_ready", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata"]
+reason = "the tester holds the functional inputs still while the chains shift"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["u_control.rate_request", "u_clock_mux.slow_stage2_q"]
+reason = "while the chains shift, scan_mode holds both functional gates of the clock mux closed and the scan flops take their scan inputs, so the rate handshake between core and mux changes neither the clock nor the shifted data"
