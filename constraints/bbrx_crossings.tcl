@@ -34,11 +34,15 @@ set_false_path -hold -from [get_clocks {clk_1056 clk_528 clk_66}] -to [get_clock
 
 # clk_scan comes from the tester and is asynchronous to the synthesizer. In
 # shift mode it meets the clock mux handshake, whose registers stay on clk_1056
-# and clk_528 and pass synchronizers. Each path is held to one clk_1056 period
-# and has no hold check.
+# and clk_528 and pass synchronizers. The paths into the handshake are held to
+# one clk_1056 period and have no hold check.
 set_max_delay -ignore_clock_latency 946.97 \
     -from [get_clocks clk_scan] -to [get_clocks {clk_1056 clk_528}]
 set_false_path -hold -from [get_clocks clk_scan] -to [get_clocks {clk_1056 clk_528}]
-set_max_delay -ignore_clock_latency 946.97 \
+
+# The way back reaches the core only through rate_reduced, which ends at the
+# functional inputs of scan flops, and shift does not capture them. These
+# paths are held to one clk_scan period and have no hold check.
+set_max_delay -ignore_clock_latency 5000.0 \
     -from [get_clocks {clk_1056 clk_528}] -to [get_clocks clk_scan]
 set_false_path -hold -from [get_clocks {clk_1056 clk_528}] -to [get_clocks clk_scan]
