@@ -329,6 +329,9 @@ module bbrx_tb;
   task automatic write_packet_config(input int packet_index);
     write_register(ADDR_TFC, field(packet_index, FIELD_TFC));
     write_register(ADDR_SCALE, field(packet_index, FIELD_SCALE));
+    write_register(ADDR_SYNC, field(packet_index, FIELD_SYNC));
+    for (int i = 0; i < 4; i++)
+      write_register(ADDR_PATTERN_A + 12'(4 * i), field(packet_index, FIELD_PATTERN + i));
     write_register(ADDR_CONTROL, field(packet_index, FIELD_CONTROL));
   endtask
 
@@ -339,6 +342,9 @@ module bbrx_tb;
   endtask
 
   function automatic bit config_differs(input int first, input int second);
+    for (int name = FIELD_SYNC; name < FIELD_PATTERN + 4; name++)
+      if (field(first, name) != field(second, name))
+        return 1'b1;
     return field(first, FIELD_CONTROL) != field(second, FIELD_CONTROL)
         || field(first, FIELD_TFC) != field(second, FIELD_TFC)
         || field(first, FIELD_SCALE) != field(second, FIELD_SCALE);

@@ -15,7 +15,7 @@ package bbrx_tb_pkg;
   localparam int MAX_BAND_CHANGES  = 1024;
   localparam int MAX_GAIN_CHANGES  = 1024;
   localparam int MAX_BLOCKS        = 32;
-  localparam int PACKET_FIELDS     = 17;
+  localparam int PACKET_FIELDS     = 22;
 
   // sizes.hex
   localparam int SIZE_WORDS         = 0;
@@ -45,6 +45,8 @@ package bbrx_tb_pkg;
   localparam int FIELD_BAND_FIRST = 14;
   localparam int FIELD_BAND_COUNT = 15;
   localparam int FIELD_CONFIG_AT  = 16;
+  localparam int FIELD_SYNC       = 17;
+  localparam int FIELD_PATTERN    = 18;
 
   // Payload request placement
   localparam int REQUEST_EARLY       = 0;
