@@ -824,6 +824,21 @@ module bbrx_tb;
                    packet_index, events));
   endtask
 
+  // A late packet sends only its first header block, so once that block's
+  // event is cleared, neither the error word nor anything else of the packet
+  // may set it again.
+  task automatic clear_header_event(input int packet_index);
+    check_header_event(packet_index);
+    if (stall_until <= cycle || scoreboard.packet > packet_index)
+      fail($sformatf("packet %0d: dec_ready was not held after the first header block", packet_index));
+    write_register(ADDR_EVENTS, EVENT_HEADER);
+    check_register(ADDR_EVENTS, 32'h0, EVENT_HEADER, $sformatf("EVENTS.HEADER of packet %0d after clearing",
+                                                             packet_index));
+    $display("[%0.1f ns] packet %0d: header event cleared with dec_ready low, error word still held",
+             $realtime, packet_index);
+    stall_until = cycle;
+  endtask
+
   // A change of configuration for the next packet is written after the
   // latch word and must wait for the end of this one.
   task automatic check_in_progress(input int packet_index);
@@ -880,8 +895,9 @@ module bbrx_tb;
     if (code == ERROR_LATE && status[STATUS_TAKEN])
       fail($sformatf("packet %0d: STATUS.TAKEN set after a late request", packet_index));
 
+    // A late packet had its header event cleared after its only header block
     want_events = EVENT_DONE | ((code != ERROR_NONE) ? EVENT_ERROR : 32'h0);
-    if (reset_kind == RESET_NONE && code != ERROR_TIMEOUT)
+    if (reset_kind == RESET_NONE && code != ERROR_TIMEOUT && code != ERROR_LATE)
       want_events = want_events | EVENT_HEADER;
     read_register(ADDR_EVENTS, events);
     if ((events & (reset_kind == RESET_NONE ? 32'h7 : 32'h3)) !== want_events)
@@ -1036,6 +1052,19 @@ module bbrx_tb;
     end
   end
 
+  // A late packet ends at its latch edge, shortly after the last word of its
+  // first header block, so its error word would leave before the bench could
+  // clear the header event. dec_ready is therefore held low from that word
+  // until the event has been cleared.
+  int hold_packet = -1;
+
+  always @(negedge clk_1056) begin
+    if (hold_packet >= 0 && scoreboard.packet == hold_packet && scoreboard.words >= HEADER_WORDS) begin
+      stall_until = cycle + DEINT_STALL;
+      hold_packet = -1;
+    end
+  end
+
   task automatic run_packet(input int packet_index);
     int reset_kind;
 
@@ -1055,12 +1084,16 @@ module bbrx_tb;
     end
     if (packet_error(packet_index) == ERROR_DEINT)
       stall_packet = packet_index;
+    if (packet_error(packet_index) == ERROR_LATE)
+      hold_packet = packet_index;
 
     // MAC emulation
     waiting_for = $sformatf("PHY header of packet %0d", packet_index);
     wait_for_words(packet_index, PHY_WORDS);
     check_header_margin(packet_index);
     request_payload(packet_index);
+    if (packet_error(packet_index) == ERROR_LATE)
+      clear_header_event(packet_index);
 
     // Reset in mid-traffic, or the state after the latch edge
     if (reset_kind != RESET_NONE) begin
@@ -1072,7 +1105,8 @@ module bbrx_tb;
       apply_reset(reset_kind, packet_index);
     end else begin
       check_in_progress(packet_index);
-      check_header_event(packet_index);
+      if (packet_error(packet_index) != ERROR_LATE)
+        check_header_event(packet_index);
     end
 
     // End of the stream
