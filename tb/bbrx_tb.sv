@@ -1006,8 +1006,32 @@ module bbrx_tb;
     $display("[%0.1f ns] packet %0d ignored with ENABLE low", $realtime, packet_index);
   endtask
 
+  // Once the packet is active, SYNC.TIMEOUT is raised to its largest value.
+  // The write must wait for the end of the packet, so the packet still times
+  // out at the lag that the case gives. The later packets keep the raised
+  // value, which changes nothing because they find frame sync early.
+  task automatic raise_timeout(input int packet_index);
+    logic [31:0] status;
+
+    waiting_for = $sformatf("trigger of packet %0d", packet_index);
+    wait_for_capture(field(packet_index, FIELD_START));
+    do begin
+      read_register(ADDR_STATUS, status);
+      if (captured > field(packet_index, FIELD_LATCH))
+        fail($sformatf("packet %0d never became active, STATUS %08h", packet_index, status));
+    end while (!status[STATUS_ACTIVE]);
+
+    write_register(ADDR_SYNC, field(packet_index, FIELD_SYNC) | 32'h003F_0000);
+    read_register(ADDR_STATUS, status);
+    if (!status[STATUS_ACTIVE] || !status[STATUS_CONFIG])
+      fail($sformatf("packet %0d: STATUS %08h after a SYNC write during the packet, expected ACTIVE 1 CONFIG 1",
+                     packet_index, status));
+    $display("[%0.1f ns] packet %0d: SYNC.TIMEOUT raised at word %0d", $realtime, packet_index, captured);
+  endtask
+
   // A timeout comes before any header block, so the packet sends no word
   task automatic check_timeout(input int packet_index);
+    raise_timeout(packet_index);
     waiting_for = $sformatf("timeout of packet %0d", packet_index);
     wait_for_capture(field(packet_index, FIELD_LATCH) + 1);
     check_packet_end(packet_index, RESET_NONE);
