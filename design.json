@@ -126,9 +126,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/bbrx_full.sdc",
-      "constraints/bbrx_reduced.sdc",
-      "constraints/bbrx_shift.sdc"
+      "constraints/bbrx_full.sdc"
     ]
   },
   "goal": {
