@@ -800,7 +800,8 @@ Paths                                   Exception                               
 ======================================  ==============================================  =============
 Reset pins to their synchronizers       At most one ``clk_1056`` period, no hold check  all
 ``clk_apb`` and the synthesizer clocks  At most one ``clk_1056`` period, no hold check  all
-``clk_scan`` and the mux handshake      At most one ``clk_1056`` period, no hold check  all
+``clk_scan`` into the mux handshake     At most one ``clk_1056`` period, no hold check  all
+Mux state to the scan flops             At most one ``clk_scan`` period, no hold check  all
 Scan pins                               At most one ``clk_scan`` period, no hold check  full, reduced
 Functional pins                         At most one ``clk_scan`` period, no hold check  shift
 ======================================  ==============================================  =============
