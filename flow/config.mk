@@ -92,6 +92,15 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# The read enables keep 10 ps of setup and of hold, the other setup ends 5 ps
+# after the extraction, and hold ends HOLD_SLACK_MARGIN.
+export ECO_READ_ENABLE_MARGIN = 10
+export ECO_SETUP_MARGIN       = 5
+
+# ------------------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------------------
 

@@ -29,7 +29,8 @@ estimate_parasitics -placement
 # against the block's clock at the late derate, with the block's 50 ps hold,
 # and the repair does not pad it, because the same gates feed the decoder port
 # registers. Four buffers at each enable pin add about 25 ps at FF and 45 ps
-# at SS, which the setup budget of the enable can spare.
+# at SS, which the setup budget of the enable can spare. The window is narrow,
+# so the ECO after routing sets their flavours from the extracted slack.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {

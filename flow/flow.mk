@@ -33,7 +33,7 @@ floorplan: stage-2_4_floorplan_pdn
 place: stage-3_5_place_dp
 cts: stage-4_1_cts
 grt: stage-5_1_grt
-route: stage-5_3_fillcell
+route: stage-5_4_eco
 final: stage-6_report
 gds: stage-6_gds
 
@@ -90,8 +90,9 @@ $(eval $(call layout_stage,3_5_place_dp,3_4_place_resized,,,do-3_5_place_dp do-3
 $(eval $(call layout_stage,4_1_cts,3_5_place_dp,$(BBRX_ROOT)/flow/cts_pre.tcl $(BBRX_ROOT)/flow/cts_post.tcl $(BBRX_ROOT)/flow/clock_balance.tcl $(BBRX_ROOT)/tools/tools.mk,Clock tree,do-4_1_cts do-4_cts))
 $(eval $(call layout_stage,5_1_grt,4_1_cts,$(BBRX_ROOT)/flow/sdc_refresh.tcl,Routing,do-5_1_grt))
 $(eval $(call layout_stage,5_2_route,5_1_grt,,,do-5_2_route))
-$(eval $(call layout_stage,5_3_fillcell,5_2_route,,,do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call layout_stage,6_report,5_3_fillcell,$(BBRX_ROOT)/flow/sdc_refresh.tcl,Finishing,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6_final.odb))
+$(eval $(call layout_stage,5_3_fillcell,5_2_route,,,do-5_3_fillcell))
+$(eval $(call layout_stage,5_4_eco,5_3_fillcell,$(BBRX_ROOT)/flow/eco.tcl,ECO,run RUN_SCRIPT=$(BBRX_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco do-5_route.sdc))
+$(eval $(call layout_stage,6_report,5_4_eco,$(BBRX_ROOT)/flow/sdc_refresh.tcl,Finishing,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6_final.odb))
 $(eval $(call layout_stage,6_gds,6_report,,Finishing,do-gds,6_final.gds))
 
 # ------------------------------------------------------------------------------

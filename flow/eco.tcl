@@ -1,0 +1,288 @@
+# ==============================================================================
+# eco.tcl   Timing repair on the routed and extracted design
+# ==============================================================================
+
+set window_margin [expr {double($::env(ECO_READ_ENABLE_MARGIN))}]
+set setup_margin  [expr {double($::env(ECO_SETUP_MARGIN))}]
+set hold_margin   [expr {double($::env(HOLD_SLACK_MARGIN))}]
+set delay_cell    BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Design and extracted parasitics
+# ------------------------------------------------------------------------------
+
+set libraries {}
+foreach corner $::env(CORNERS) {
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+        if {$library ni $libraries} {
+            read_liberty $library
+            lappend libraries $library
+        }
+    }
+}
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
+read_spef -name routed $::env(RESULTS_DIR)/5_4_eco_input.spef
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+# Each mode gets a scene at each corner, and its SDC is read once its scenes
+# exist. An SDC chooses its port reference registers over the scenes of every
+# mode read before it, so only the full mode and then shift, whose clk_scan
+# reaches no register in the full mode, are timed here as sign-off times them.
+# The reduced mode is left out for that reason.
+set ::clock_tree_built 1
+set constraints_dir [file dirname $::env(BBRX_SDC)]
+set scenes {}
+foreach mode {full shift} {
+    set_mode $mode
+    foreach corner $::env(CORNERS) {
+        define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES) -spef routed
+        lappend scenes ${mode}_$corner
+    }
+    source $constraints_dir/bbrx_$mode.sdc
+}
+
+proc worst_slack {pin side} {
+    set worst 1e30
+    foreach scene $::scenes {
+        set path [lindex [find_timing_paths -to $pin -path_delay $side -scenes $scene] 0]
+        if {$path ne ""} {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
+proc report_scenes {stage} {
+    foreach scene $::scenes {
+        foreach side {max min} {
+            set path [lindex [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack] 0]
+            utl::info FLW 960 [format "%s, %s %s: worst slack %.1f ps at %s" $stage $scene $side \
+                                   [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+}
+
+proc pin_location {pin} {
+    set box [[$::block findITerm [get_full_name $pin]] getBBox]
+    set dbu [$::block getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+report_scenes "Routed"
+
+# ------------------------------------------------------------------------------
+# Incremental routing
+# ------------------------------------------------------------------------------
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+set unchanged {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend unchanged $inst
+    }
+}
+set touched_nets {}
+
+# ------------------------------------------------------------------------------
+# Read enables of the deinterleaver blocks
+# ------------------------------------------------------------------------------
+
+# The delay cells at each read enable place its window between setup at SS and
+# the block's hold at FF, and the window is narrow. The cells are swapped
+# between the RVT, LVT and SLVT flavours, which share one footprint, and the
+# mix whose smaller slack is largest is kept. A cell is added at the head of
+# the chain only when hold is the side that falls short.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc delay_chain {pin} {
+    set chain {}
+    set driver [driver_of [[$::block findITerm [get_full_name $pin]] getNet]]
+    while {$driver ne "NULL" && [string match read_enable_delay* [$driver getName]]} {
+        set chain [linsert $chain 0 $driver]
+        set driver [driver_of [[$driver findITerm A] getNet]]
+    }
+    return $chain
+}
+
+proc set_chain {chain mix} {
+    foreach inst $chain flavour $mix {
+        set cell [get_cells [$inst getName]]
+        unset_dont_touch $cell
+        replace_cell $cell [get_lib_cells */BUFx2_ASAP7_75t_$flavour]
+        set_dont_touch $cell
+    }
+}
+
+# Mixes of a chain of count cells, slower flavours first
+proc chain_mixes {count} {
+    set mixes {}
+    for {set rvt 0} {$rvt <= $count} {incr rvt} {
+        for {set lvt 0} {$rvt + $lvt <= $count} {incr lvt} {
+            lappend mixes [concat [lrepeat $rvt R] [lrepeat $lvt L] [lrepeat [expr {$count - $rvt - $lvt}] SL]]
+        }
+    }
+    return $mixes
+}
+
+proc best_mix {pin chain} {
+    set best {}
+    foreach mix [chain_mixes [llength $chain]] {
+        set_chain $chain $mix
+        set setup [worst_slack $pin max]
+        set hold [worst_slack $pin min]
+        if {$best eq "" || min($setup, $hold) > min([lindex $best 1], [lindex $best 2])} {
+            set best [list $mix $setup $hold]
+        }
+    }
+    set_chain $chain [lindex $best 0]
+    return $best
+}
+
+set read_enables {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+        lappend read_enables [$inst getName]/ren_in
+    }
+}
+
+foreach name $read_enables {
+    set pin [get_pins $name]
+    set chain [delay_chain $pin]
+    set setup [worst_slack $pin max]
+    set hold [worst_slack $pin min]
+    utl::info FLW 961 [format "%s: %d delay cells, setup %.1f ps, hold %.1f ps" $name [llength $chain] $setup $hold]
+    if {[llength $chain] == 0 || min($setup, $hold) >= $window_margin} {
+        continue
+    }
+
+    set best [best_mix $pin $chain]
+    while {min([lindex $best 1], [lindex $best 2]) < $window_margin && [lindex $best 2] < [lindex $best 1] && [llength $chain] < 8} {
+        set head [lindex $chain 0]
+        set cell [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$head getName]/A] \
+                      -location [pin_location [get_pins [$head getName]/A]] \
+                      -buffer_name read_enable_delay -net_name read_enable_delay_net]
+        set_dont_touch $cell
+        set chain [delay_chain $pin]
+        lappend touched_nets [[[lindex $chain 0] findITerm A] getNet] [[$head findITerm A] getNet]
+        set best [best_mix $pin $chain]
+    }
+    lassign $best mix setup hold
+    utl::info FLW 962 [format "%s: %s, setup %.1f ps, hold %.1f ps" $name [join $mix ,] $setup $hold]
+}
+
+# ------------------------------------------------------------------------------
+# Setup repair
+# ------------------------------------------------------------------------------
+
+# Extracted wires are slower than the global routes that the last repair saw.
+# Cells of the failing paths change flavour only, so that no cell moves.
+repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -verbose
+
+# ------------------------------------------------------------------------------
+# Hold padding
+# ------------------------------------------------------------------------------
+
+# Hold repair times the full mode alone, so the hold ends of shift (the scan
+# inputs and the reset echoes between domains) are met here. Each round puts
+# one more delay cell before every end that still misses the margin in some
+# scene.
+set padded {}
+for {set round 1} {$round <= 12} {incr round} {
+    set short {}
+    foreach path [find_timing_paths -path_delay min -scenes $scenes -slack_max $hold_margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set name [get_full_name [get_property $path endpoint]]
+        if {[$block findITerm $name] eq "NULL"} {
+            utl::error FLW 968 "$name misses hold at a port, which padding cannot reach."
+        }
+        if {$name ni $short && $name ni $read_enables} {
+            lappend short $name
+        }
+    }
+    if {[llength $short] == 0} {
+        break
+    }
+    utl::info FLW 963 "Round $round: [llength $short] hold ends under $hold_margin ps."
+    foreach name $short {
+        set pin [get_pins $name]
+        set net [[$block findITerm $name] getNet]
+        set cell [insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [pin_location $pin] \
+                      -buffer_name hold_delay -net_name hold_delay_net]
+        set_dont_touch $cell
+        lappend touched_nets $net [[$block findITerm $name] getNet]
+        if {$name ni $padded} {
+            lappend padded $name
+        }
+    }
+}
+if {[llength $short] > 0} {
+    utl::error FLW 964 "[llength $short] hold ends still miss $hold_margin ps after padding."
+}
+
+foreach name $padded {
+    set setup [worst_slack [get_pins $name] max]
+    if {$setup < $setup_margin} {
+        utl::error FLW 965 [format "%s: padding left %.1f ps of setup." $name $setup]
+    }
+}
+utl::info FLW 966 "[llength $padded] hold ends padded."
+report_scenes "Repaired, new wires not extracted"
+
+# ------------------------------------------------------------------------------
+# Placement and routing of the changes
+# ------------------------------------------------------------------------------
+
+# Only the new cells move, so that the routing of the rest stands.
+foreach inst $unchanged {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+}
+
+foreach net [lsort -unique $touched_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+for {set pass 0} {$pass < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr pass} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
