@@ -37,6 +37,7 @@ L7     261.738 x 206.280  GDS                        +25.4     0         -20.0  
 L8     261.738 x 206.280  GDS                        +11.0     0         -1.8     0         0        51.6 %
 L9     261.738 x 206.280  GDS                        -28.4     -53.5     +5.1     0         0        51.9 %
 L10    261.738 x 206.280  GDS                        +3.0      0         +4.8     0         0        51.8 %
+L11    261.738 x 206.280  GDS, ECO                   +8.1      0         +5.2     0         0        52.1 %
 =====  =================  =========================  ========  ========  =======  ========  =======  ===========
 
 [1] The placer's figure for the cells over the free core, as the run
@@ -62,5 +63,6 @@ Record                  Runs
 place_first_netlist     P1, P1a and P1b: first placement of the full netlist
 clock_trees             L1 to L4: building the four trees to one insertion
 route_to_gds            L5 to L10: routing on the final outline, GDS
+routed_eco              L11: the current netlist, ECO on the routed design
 ======================  ===================================================
 
