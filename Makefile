@@ -133,7 +133,7 @@ signoff:
 # ------------------------------------------------------------------------------
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory ci-place
 	$(MAKE) --no-print-directory eqcheck
