@@ -13,8 +13,9 @@ hazards. Each row below gives the failing case, its severity, the fix (or the
 reason for none) and the test or run that covers it. Rows R1 to R11 and C1 to
 C2 come from the first review of the plan, rows S1 to S6 from a second review
 of the plan against the requirements, rows S7 to S9 from writing the
-reference model, row S10 from writing the synchronizer, and row R6a from
-the first placement of the full netlist, which revisited R6. The status of
+reference model, row S10 from writing the synchronizer, row R6a from
+the first placement of the full netlist, which revisited R6, and rows S11
+and S12 from the bench's case generation and the first routed layouts. The status of
 each covering test is kept in the README.
 
 1. Findings
@@ -105,6 +106,13 @@ S10  With two correlators at reduced rate a lag of both branches  blocking   At 
      (659 and 660) at every second boundary. At full rate it                 every lag of the peak window has its own pass, and the
      kept the pass of n0 through the peak window, but the next               pass of P holds from then on. The model follows the same
      lags are started before the trigger is decided.                         rules.
+S11  A trigger at lag 52,989, two samples before gain block 206   moderate   Not fixed at RTL freeze. The gain decision must wait for    open (README); the committed
+     ends, left that block's gain step in place, while the plan              the trigger decision of the block's last lags. Moving the   cases keep every trigger 48 or
+     says a block that ends within a packet changes no code.                 new packets of ``cfo_max`` to gaps of 64 words shows it     more samples from a block end
+                                                                             at word 6,625.
+S12  The shift mode had no hold repair, so the first register of  serious    An ECO stage on the routed design pads hold in the full     sign-off slack items of
+     every scan chain missed hold by up to 62 ps and the rate                and shift modes at both corners and sets the read-enable    ``shift``; run L11
+     state of the clock mux missed a one-period bound by 84 ps.              delays from extracted slack.
 ===  ===========================================================  =========  ==========================================================  ==================================
 
 2. Checked and Found Sound
