@@ -123,24 +123,3 @@ reason = "the packet report stands still from the end of a packet until the APB 
 scheme = "static"
 from   = ["scan_en"]
 reason = "scan_en is low throughout functional operation and changes only on the tester"
-
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["afe_sample", "dec_ready", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata"]
-reason = "the tester holds the functional inputs still while the chains shift"
-
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["u_control.rate_request", "u_clock_mux.slow_stage2_q"]
-reason = "while the chains shift, scan_mode holds both functional gates of the clock mux closed and the scan flops take their scan inputs, so the rate handshake between core and mux changes neither the clock nor the shifted data"
-
-# ------------------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["apb_paddr[0]", "apb_paddr[1]"]
-reason = "registers sit at word addresses and every access is of the whole word, so the two low address bits are ignored"
