@@ -145,20 +145,19 @@ foreach chain $chains {
         }
     }
 
-    # A register that already drives a port reaches scan_out through a buffer.
+    # Every chain reaches scan_out through a buffer of its own, so that no port
+    # meets the functional logic on the last register's output.
     set old [$scan_out getNet]
     if {$old ne "NULL"} {
         $scan_out disconnect
     }
-    if {[llength [$net getBTerms]] > 0} {
-        set last [lindex $members end]
-        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
-        $buffer setLocation {*}[centre $last]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block "scan_out_$index"]
-        [$buffer findITerm Y] connect $net
-    }
+    set last [lindex $members end]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
+    $buffer setLocation {*}[centre $last]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_out_$index"]
+    [$buffer findITerm Y] connect $net
     $scan_out connect $net
 
     # Names are written as the netlist has them, without the escapes of the database.
