@@ -177,9 +177,14 @@ foreach name $read_enables {
     set best [best_mix $pin $chain]
     while {min([lindex $best 1], [lindex $best 2]) < $window_margin && [lindex $best 2] < [lindex $best 1] && [llength $chain] < 8} {
         set head [lindex $chain 0]
+
+        # The head cell is held against repair, and a held cell's input takes no
+        # new buffer, so the hold is lifted for the insertion.
+        unset_dont_touch [get_cells [$head getName]]
         set cell [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$head getName]/A] \
                       -location [pin_location [get_pins [$head getName]/A]] \
                       -buffer_name read_enable_delay -net_name read_enable_delay_net]
+        set_dont_touch [get_cells [$head getName]]
         set_dont_touch $cell
         set chain [delay_chain $pin]
         lappend touched_nets [[[lindex $chain 0] findITerm A] getNet] [[$head findITerm A] getNet]
