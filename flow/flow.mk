@@ -160,3 +160,15 @@ flow-run:
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
+
+# Placed setup timing of the functional modes, after the flow's own placement
+# stage and after a timing repair on the placed database.
+place-modes: stage-3_5_place_dp
+	$(FLOW_MAKE) do-3_6_place_repair_timing
+	for odb in 3_5_place_dp.odb 3_6_place_repair_timing.odb; do \
+	    for mode in full reduced; do \
+	        $(FLOW_MAKE) run RUN_SCRIPT=$(BBRX_ROOT)/flow/report_place_modes.tcl RUN_LOG_NAME_STEM=place_$${mode}_$${odb%.odb} \
+	            MODE_ODB=$$odb MODE_NAME=$${mode}_$${odb%.odb} MODE_SDC=$(BBRX_ROOT)/constraints/bbrx_$$mode.sdc || exit 1; \
+	    done; \
+	done; \
+	cat $(LAYOUT_DIR)/reports/asap7/bbrx/base/place_*.txt
