@@ -38,6 +38,7 @@ L8     261.738 x 206.280  GDS                        +11.0     0         -1.8   
 L9     261.738 x 206.280  GDS                        -28.4     -53.5     +5.1     0         0        51.9 %
 L10    261.738 x 206.280  GDS                        +3.0      0         +4.8     0         0        51.8 %
 L11    261.738 x 206.280  GDS, ECO                   +8.1      0         +5.2     0         0        52.1 %
+L12    261.738 x 206.280  GDS, ECO                   +6.1      0         +5.0     0         0        52.3 %
 =====  =================  =========================  ========  ========  =======  ========  =======  ===========
 
 [1] The placer's figure for the cells over the free core, as the run
