@@ -123,3 +123,12 @@ reason = "the packet report stands still from the end of a packet until the APB 
 scheme = "static"
 from   = ["scan_en"]
 reason = "scan_en is low throughout functional operation and changes only on the tester"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers sit at word addresses and every access is of the whole word, so the two low address bits are ignored"
