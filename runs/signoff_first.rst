@@ -89,12 +89,36 @@ shift    TT      +437.8      +11.0
 shift    FF      +567.1      +4.9
 =======  ======  ==========  ==========
 
-3. Open
+3. DRC
+======
+
+Run full2 was stopped with 46 of the 119 DRC windows of the deck done. Most
+of their markers are of the rules that stock blocks also break, which the
+check counts apart, but some are not. The table gives the counts in those
+46 windows, from the windows' marker files.
+
+==================================  =======  =================
+Rule                                Markers  Stock rule
+==================================  =======  =================
+``V4.M5.AUX.2`` and like vias       22,314   yes
+``LIG.S.4-5``, ``GATE.S.1``         3,902    yes
+``M4.S.5``, ``M5.S.5``, ``M4.S.3``  1,733    yes
+unnamed category                    3,706    not known
+``GCUT.AUX.1``                      129      no
+``M4.W.5``                          38       no
+``M4.S.2``                          12       no
+``M2.A.1``                          10       no
+==================================  =======  =================
+
+The markers of the last four rules have not been looked at yet.
+
+4. Open
 =======
 
-The scan outputs of 35 chains still end on a register pin with no buffer,
-which fails ``electrical`` and stands in ``signoff/pending``. The DRC
-windows, the netlist simulations, ``rtl``, ``clocks``, ``constrained``,
-``mutants`` and the drop on VSS of run full2 did not end in this session,
-and full1's DRC was stopped for full2. The fixes of ``structure`` and
-``crossings`` were made after full2 and have not been through a run.
+The scan outputs of 35 chains ended on a register pin with no buffer in
+L11, which failed ``electrical``; run L12 buffers them
+(``runs/scan_outputs.rst``). Run full2 was stopped before its DRC windows,
+netlist simulations, ``rtl``, ``clocks``, ``constrained``, ``mutants`` and
+the drop on VSS had ended, and full1's DRC was stopped for full2. After
+full2, ``structure`` passed on the L12 layout in a run of that check alone
+(7 of 7 items), with the unread address bits listed.
