@@ -28,6 +28,9 @@ synthesize = $(GATESYN) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2
 
 # $(1) work folder, $(2) netlist, $(3) synthesis hints, $(4) Liberty files,
 # $(5) RTL files
+# Files of the equivalence step, for the stamps of the make targets.
+EQUIVALENCE_FILES = $(TOOLS_DIR)/eqcheck.sh $(TOOLS_DIR)/drop_port.py
+
 check_equivalence = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TOOLS_DIR)/eqcheck.sh $(1) $(2) $(3) $(4) -- $(5) > $(1).log 2>&1 \
                     || { tail -20 $(1).log; false; }
 
