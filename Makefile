@@ -12,9 +12,9 @@ include tools/tools.mk
 -include tb/units/units.mk
 -include scripts/checks.mk
 
-.PHONY: all synth eqcheck early signoff test
+.PHONY: all synth equivalence early signoff test
 
-all: synth eqcheck early
+all: synth equivalence early
 
 # ------------------------------------------------------------------------------
 # Sources and libraries
@@ -74,7 +74,7 @@ synth:
 CI_ODB     ?= 3_3_place_gp.odb
 CI_NETLIST ?= build/layout/bbrx_gp.v
 CI_DEF     ?= build/layout/bbrx_gp.def
-EQUIV_DIR   = build/eqcheck
+EQUIV_DIR   = build/equivalence
 
 $(CI_NETLIST): stage-3_3_place_gp
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=3_3_netlist \
@@ -84,8 +84,8 @@ $(CI_DEF): stage-3_3_place_gp
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_3_def \
 	    DEF_ODB=$(CI_ODB) DEF_OUT=$(abspath $@)
 
-eqcheck: synth $(CI_NETLIST)
-	$(call stamped,$(EQUIV_DIR)/stamp,$(CI_NETLIST) $(RTL_FILES) $(SYNTH_DIR)/stamp tools/eqcheck.sh tools/drop_port.py, \
+equivalence: synth $(CI_NETLIST)
+	$(call stamped,$(EQUIV_DIR)/stamp,$(CI_NETLIST) $(RTL_FILES) $(SYNTH_DIR)/stamp $(EQUIVALENCE_FILES), \
 	    $(call check_equivalence,$(EQUIV_DIR)/run,$(CI_NETLIST),$(SYNTH_DIR)/hints,$(SLOW_LIBS),$(RTL_FILES)))
 
 # ------------------------------------------------------------------------------
@@ -136,6 +136,6 @@ test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory ci-place
-	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory layout-check
