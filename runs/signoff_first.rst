@@ -120,5 +120,5 @@ L11, which failed ``electrical``; run L12 buffers them
 (``runs/scan_outputs.rst``). Run full2 was stopped before its DRC windows,
 netlist simulations, ``rtl``, ``clocks``, ``constrained``, ``mutants`` and
 the drop on VSS had ended, and full1's DRC was stopped for full2. After
-full2, ``structure`` passed on the L12 layout in a run of that check alone
-(7 of 7 items), with the unread address bits listed.
+full2, runs of single checks on the L12 layout passed ``structure`` (7 of 7
+items, with the unread address bits listed) and ``crossings`` (10 of 10).
