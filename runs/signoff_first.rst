@@ -121,4 +121,7 @@ L11, which failed ``electrical``; run L12 buffers them
 netlist simulations, ``rtl``, ``clocks``, ``constrained``, ``mutants`` and
 the drop on VSS had ended, and full1's DRC was stopped for full2. After
 full2, runs of single checks on the L12 layout passed ``structure`` (7 of 7
-items, with the unread address bits listed) and ``crossings`` (10 of 10).
+items, with the unread address bits listed), ``crossings`` (10 of 10),
+``slack`` (54 of 54), ``parasitics`` and ``electrical`` (every item but the
+pending row of the scan outputs, which that run still read and which is now
+removed).
