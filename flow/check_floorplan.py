@@ -279,11 +279,15 @@ def utilization(design, masters, core):
     return 100.0 * (cells + macros) / core_area, cells, macros, core_area, counts
 
 
-def check_settings(report, settings, design, core):
+def check_die(report, settings, design):
+    # The core comes from the configuration, so a DEF of another outline fails here.
     die = [float(value) for value in settings["DIE_AREA"].split()]
     def_die = [value / design["units"] for value in design["die"]]
     report.result("die", all(abs(a - b) < 0.01 for a, b in zip(die, def_die)),
                   f"DEF {def_die[2]:.3f} x {def_die[3]:.3f} um, config {die[2]:.3f} x {die[3]:.3f} um")
+
+
+def check_settings(report, settings, design, core):
     width, height = core[2] - core[0], core[3] - core[1]
     aspect = max(width, height) / min(width, height)
     report.result("aspect", aspect <= ASPECT_LIMIT, f"core {width:.3f} x {height:.3f} um, {aspect:.3f} to 1")
@@ -554,6 +558,7 @@ def main():
         design = read_def(options.def_file)
         core = [float(value) for value in settings["CORE_AREA"].split()]
 
+        check_die(report, settings, design)
         percent, cells, macros, core_area, counts = utilization(design, masters, core)
         report.result("utilization", percent <= UTILIZATION_LIMIT,
                       f"{percent:.1f}% = ({cells:.0f} um2 in {counts['cells']} cells + {macros:.0f} um2 in "

@@ -15,11 +15,11 @@ CONFIG = os.path.join(ROOT, "flow", "config.mk")
 CASE = os.path.join(ROOT, "tests", "cases", "floorplan_placed.def")
 
 
-def run_check(text, folder, name):
+def run_check(text, folder, name, options=()):
     path = os.path.join(folder, name + ".def")
     with open(path, "w") as stream:
         stream.write(text)
-    result = subprocess.run([sys.executable, CHECK, "--config", CONFIG, "--def", path],
+    result = subprocess.run([sys.executable, CHECK, "--config", CONFIG, "--def", path, *options],
                             capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -56,12 +56,21 @@ def drop_nets(text):
     return re.sub(r"^NETS .*?^END NETS\n", "", text, flags=re.S | re.M)
 
 
+def other_die(text):
+    # The die grows by 1 um each way, as a DEF of another outline would.
+    return re.sub(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;",
+                  lambda match: f"DIEAREA ( 0 0 ) ( {int(match.group(1)) + 1000} {int(match.group(2)) + 1000} ) ;",
+                  text, count=1, flags=re.M)
+
+
 def cut_short(text):
     return text[:len(text) // 2]
 
 
 CASES = [
     ("good", lambda text: text, 0, "PASSED"),
+    ("good_utilization", lambda text: text, 0, "PASSED", ["--utilization-only"]),
+    ("other_die_utilization", other_die, 1, "FAIL die", ["--utilization-only"]),
     ("macro_moved", move_macro, 1, "FAIL raw_ram region"),
     ("macro_turned", turn_macro, 1, "FAIL spectrum_ram pins"),
     ("pin_on_wrong_edge", move_pin, 1, "FAIL pin sides"),
@@ -77,13 +86,13 @@ def main():
         good = stream.read()
     failures = 0
     with tempfile.TemporaryDirectory() as folder:
-        for name, change, expected_code, expected_text in CASES:
+        for name, change, expected_code, expected_text, *options in CASES:
             text = change(good)
-            if name != "good" and text == good:
+            if not name.startswith("good") and text == good:
                 print(f"FAIL {name}: the change did not apply")
                 failures += 1
                 continue
-            code, output = run_check(text, folder, name)
+            code, output = run_check(text, folder, name, *options)
             passed = code == expected_code and expected_text in output
             print(f"{'PASS' if passed else 'FAIL'} {name}: exit {code}, expected {expected_code} with '{expected_text}'")
             if not passed:
