@@ -245,7 +245,7 @@ Netlist after synthesis       ``build/synth/bbrx.v``                ``make synth
 Scan chain order              ``scan_chains.txt`` among the         ``make ci-place``  Registers of each of the 52 chains in shift order,
                               layout reports                                           written at global placement
 GDS                           ``build/views/bbrx.gds``              ``make views``     Copy of the final GDS, with empty SRAM cells
-LEF                           ``build/views/bbrx.lef``              ``make views``     Abstract of 266.058 by 210.600 um. Signal pins
+LEF                           ``build/views/bbrx.lef``              ``make views``     Abstract of 267.462 by 211.680 um. Signal pins
                                                                                        on M4 and M6 at the west and east edges and on M5
                                                                                        and M7 at the north and south edges, ``VDD`` and
                                                                                        ``VSS`` on the M7 straps, M1 to M7 obstructed over

@@ -820,7 +820,9 @@ between its macros. Signals use M1 to M7, and M8 and M9 are left to the chip.
 The core is sized from measured areas, so that the routed design lands at
 the specification's 52%. Utilization is the area of the standard cells
 (taps, tree and repair buffers included, fill excluded) and the macros over
-the core. The table gives the areas behind the outline.
+the core. The first outline came from the placed design and a trial run's
+growth; the routed layouts then measured the area that the core must hold.
+The table gives the areas behind the outline.
 
 ================================================  ==========  ==================================
 Item                                              Area (um2)  Source
@@ -835,15 +837,22 @@ Growth from placement to routing, 3.4%            700         trial run on a cor
                                                               209.25 um: trees, hold and setup
                                                               repair
 Macros                                            6,611       18 macros of the kit
-Cells and macros at routing                       27,893
-Core at 52%                                       53,640
+Cells and macros at routing, first estimate       27,893
+Cells at routing, measured                        21,613      run L12: 143,001 cells with the
+                                                              scan output buffers and ECO cells
+Cells and macros at routing, measured             28,224      run L12
+Core at 51.7%                                     54,592
 ================================================  ==========  ==================================
 
-The core is 4,847 sites by 764 rows, 261.738 by 206.280 um (53,991 um2, 1.27
-to 1), for an expected 51.7%. The 0.3 points below the limit cover the
-spread of repair between runs. A margin of 2.16 um (8 rows and 45 M4 tracks)
-on each side gives a die of 266.058 by 210.600 um. The regions of 7.2 are
-stretched by 1.246 to this width.
+The first outline, 4,847 sites by 764 rows (261.738 by 206.280 um, 53,991
+um2), was drawn for 51.7% from the first estimate, and the routed layouts
+on it measured 51.8% (run L10) to 52.3% (run L12). The core is now 4,873
+sites by 768 rows, 263.142 by 207.360 um (54,565 um2, 1.27 to 1), for an
+expected 51.7% at the measured area. The 0.3 points below the limit cover
+the spread of repair between runs, which was 0.5 points from run L10 to run
+L12. A margin of 2.16 um (8 rows and 45 M4 tracks) on each side gives a die
+of 267.462 by 211.680 um. The regions of 7.2 are stretched by 1.253 to this
+width.
 
 7.2 Macro placement
 -------------------

@@ -40,10 +40,10 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Core of 4,847 sites by 764 rows (261.738 x 206.280 um) inside a margin of
+# Core of 4,873 sites by 768 rows (263.142 x 207.360 um) inside a margin of
 # 2.16 um, which is 8 rows and 45 M4 tracks. The plan derives it.
-export DIE_AREA            = 0 0 266.058 210.600
-export CORE_AREA           = 2.160 2.160 263.898 208.440
+export DIE_AREA            = 0 0 267.462 211.680
+export CORE_AREA           = 2.160 2.160 265.302 209.520
 
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl

@@ -1,38 +1,40 @@
 # ==============================================================================
 # floorplan_placed.def   Placed bbrx floorplan with 52 two-flop scan chains
 # ==============================================================================
+# Outline positions written by tests/refit_floorplan_fixture.py from the placed
+# DEF of run L13; the chains and nets are the fixture's own.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN bbrx ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 266058 210600 ) ;
-ROW ROW_1_1 asap7sc7p5t 2160 2430 FS DO 3729 BY 1 STEP 54 0 ;
-ROW ROW_267_3 asap7sc7p5t 182952 74250 FS DO 1000 BY 1 STEP 54 0 ;
-ROW ROW_763_3 asap7sc7p5t 241002 208170 FS DO 424 BY 1 STEP 54 0 ;
+DIEAREA ( 0 0 ) ( 267462 211680 ) ;
+ROW ROW_1_1 asap7sc7p5t 2160 2430 FS DO 3752 BY 1 STEP 54 0 ;
+ROW ROW_267_3 asap7sc7p5t 183816 74250 FS DO 1007 BY 1 STEP 54 0 ;
+ROW ROW_763_3 asap7sc7p5t 242244 208170 FS DO 427 BY 1 STEP 54 0 ;
 COMPONENTS 126 ;
-    - u_combiner.u_channel_ram0.u_macro fakeram_256x64 + FIXED ( 205531 166416 ) N ;
-    - u_combiner.u_channel_ram1.u_macro fakeram_256x64 + FIXED ( 222251 166416 ) FN ;
-    - u_combiner.u_channel_ram2.u_macro fakeram_256x64 + FIXED ( 205531 2160 ) N ;
-    - u_combiner.u_channel_ram3.u_macro fakeram_256x64 + FIXED ( 222251 2160 ) FN ;
-    - u_combiner.u_spectrum_ram0.u_macro fakeram7_128x64 + FIXED ( 164188 133392 ) FN ;
-    - u_combiner.u_spectrum_ram1.u_macro fakeram7_128x64 + FIXED ( 164188 107472 ) FN ;
-    - u_combiner.u_spectrum_ram2.u_macro fakeram7_128x64 + FIXED ( 164188 81552 ) FN ;
-    - u_combiner.u_spectrum_ram3.u_macro fakeram7_128x64 + FIXED ( 164188 55632 ) FN ;
-    - u_deinterleaver.u_block_ram0.u_macro fakeregfile_128x64 + FIXED ( 238971 107472 ) FN ;
-    - u_deinterleaver.u_block_ram1.u_macro fakeregfile_128x64 + FIXED ( 238971 69552 ) FN ;
-    - u_fft.u_stage_ram0.u_macro fakeram7_64x28 + FIXED ( 120892 107472 ) N ;
-    - u_fft.u_stage_ram1.u_macro fakeram7_64x28 + FIXED ( 120892 97152 ) N ;
-    - u_fft.u_stage_ram2.u_macro fakeram7_64x28 + FIXED ( 135522 107472 ) FN ;
-    - u_fft.u_stage_ram3.u_macro fakeram7_64x28 + FIXED ( 135522 97152 ) FN ;
-    - u_raw_ram0.u_macro fakeram7_128x64 + FIXED ( 19609 133392 ) FN ;
-    - u_raw_ram1.u_macro fakeram7_128x64 + FIXED ( 19609 107472 ) FN ;
-    - u_raw_ram2.u_macro fakeram7_128x64 + FIXED ( 19609 81552 ) FN ;
-    - u_raw_ram3.u_macro fakeram7_128x64 + FIXED ( 19609 55632 ) FN ;
-    - PHY_EDGE_ROW_0_1_Left_927 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 2160 2160 ) N ;
-    - PHY_EDGE_ROW_0_1_Right_1090 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 203418 2160 ) FN ;
-    - PHY_EDGE_ROW_0_3_Left_1091 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 241002 2160 ) N ;
-    - PHY_EDGE_ROW_0_3_Right_1307 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 263790 2160 ) FN ;
+    - u_combiner.u_channel_ram0.u_macro fakeram_256x64 + FIXED ( 206801 167520 ) N ;
+    - u_combiner.u_channel_ram1.u_macro fakeram_256x64 + FIXED ( 223521 167520 ) FN ;
+    - u_combiner.u_channel_ram2.u_macro fakeram_256x64 + FIXED ( 206801 2160 ) N ;
+    - u_combiner.u_channel_ram3.u_macro fakeram_256x64 + FIXED ( 223521 2160 ) FN ;
+    - u_combiner.u_spectrum_ram0.u_macro fakeram7_128x64 + FIXED ( 165057 133920 ) FN ;
+    - u_combiner.u_spectrum_ram1.u_macro fakeram7_128x64 + FIXED ( 165057 108000 ) FN ;
+    - u_combiner.u_spectrum_ram2.u_macro fakeram7_128x64 + FIXED ( 165057 82080 ) FN ;
+    - u_combiner.u_spectrum_ram3.u_macro fakeram7_128x64 + FIXED ( 165057 56160 ) FN ;
+    - u_deinterleaver.u_block_ram0.u_macro fakeregfile_128x64 + FIXED ( 240241 108000 ) FN ;
+    - u_deinterleaver.u_block_ram1.u_macro fakeregfile_128x64 + FIXED ( 240241 70080 ) FN ;
+    - u_fft.u_stage_ram0.u_macro fakeram7_64x28 + FIXED ( 121607 108000 ) N ;
+    - u_fft.u_stage_ram1.u_macro fakeram7_64x28 + FIXED ( 121607 97680 ) N ;
+    - u_fft.u_stage_ram2.u_macro fakeram7_64x28 + FIXED ( 136237 108000 ) FN ;
+    - u_fft.u_stage_ram3.u_macro fakeram7_64x28 + FIXED ( 136237 97680 ) FN ;
+    - u_raw_ram0.u_macro fakeram7_128x64 + FIXED ( 19703 133920 ) FN ;
+    - u_raw_ram1.u_macro fakeram7_128x64 + FIXED ( 19703 108000 ) FN ;
+    - u_raw_ram2.u_macro fakeram7_128x64 + FIXED ( 19703 82080 ) FN ;
+    - u_raw_ram3.u_macro fakeram7_128x64 + FIXED ( 19703 56160 ) FN ;
+    - PHY_EDGE_ROW_0_1_Left_930 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 2160 2160 ) N ;
+    - PHY_EDGE_ROW_0_1_Right_1093 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 204660 2160 ) FN ;
+    - PHY_EDGE_ROW_0_3_Left_1094 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 242244 2160 ) N ;
+    - PHY_EDGE_ROW_0_3_Right_1315 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 265194 2160 ) FN ;
     - chain0_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 10000 20000 ) N ;
     - chain0_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 10000 195600 ) N ;
     - chain1_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 14806 20000 ) N ;
@@ -146,7 +148,7 @@ PINS 122 ;
     - afe_sample[0] + NET afe_sample[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -35 -16 ) ( 35 16 )
-        + FIXED ( 35 206608 ) N ;
+        + FIXED ( 35 207696 ) N ;
     - afe_sample[511] + NET afe_sample[511] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
@@ -154,59 +156,59 @@ PINS 122 ;
     - apb_prdata[0] + NET apb_prdata[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 137052 210558 ) N ;
+        + FIXED ( 137724 211638 ) N ;
     - apb_psel + NET apb_psel + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 102352 210565 ) N ;
+        + FIXED ( 103056 211645 ) N ;
     - clk_1056 + NET clk_1056 + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 131024 210565 ) N ;
+        + FIXED ( 131728 211645 ) N ;
     - clk_528 + NET clk_528 + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 132048 210565 ) N ;
+        + FIXED ( 132752 211645 ) N ;
     - clk_66 + NET clk_66 + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 134032 210565 ) N ;
+        + FIXED ( 134736 211645 ) N ;
     - clk_apb + NET clk_apb + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 135056 210565 ) N ;
+        + FIXED ( 135760 211645 ) N ;
     - clk_scan + NET clk_scan + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 133008 210565 ) N ;
+        + FIXED ( 133712 211645 ) N ;
     - dec_data[0] + NET dec_data[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + FIXED ( 266016 87324 ) N ;
+        + FIXED ( 267420 87852 ) N ;
     - dec_ready + NET dec_ready + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + FIXED ( 266016 104508 ) N ;
+        + FIXED ( 267420 105036 ) N ;
     - rst_afe_n + NET rst_afe_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 128028 210558 ) N ;
+        + FIXED ( 128748 211638 ) N ;
     - rst_apb_n + NET rst_apb_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 128720 210565 ) N ;
+        + FIXED ( 129424 211645 ) N ;
     - rst_core_n + NET rst_core_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 129372 210558 ) N ;
+        + FIXED ( 130044 211638 ) N ;
     - rst_dec_n + NET rst_dec_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 130000 210565 ) N ;
+        + FIXED ( 130704 211645 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 132012 42 ) N ;
+        + FIXED ( 132732 42 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
@@ -214,211 +216,211 @@ PINS 122 ;
     - scan_in[10] + NET scan_in[10] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 57660 42 ) N ;
+        + FIXED ( 57900 42 ) N ;
     - scan_in[11] + NET scan_in[11] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 62460 42 ) N ;
+        + FIXED ( 62796 42 ) N ;
     - scan_in[12] + NET scan_in[12] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 67308 42 ) N ;
+        + FIXED ( 67644 42 ) N ;
     - scan_in[13] + NET scan_in[13] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 72108 42 ) N ;
+        + FIXED ( 72492 42 ) N ;
     - scan_in[14] + NET scan_in[14] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 76956 42 ) N ;
+        + FIXED ( 77340 42 ) N ;
     - scan_in[15] + NET scan_in[15] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 81756 42 ) N ;
+        + FIXED ( 82188 42 ) N ;
     - scan_in[16] + NET scan_in[16] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 86604 42 ) N ;
+        + FIXED ( 87036 42 ) N ;
     - scan_in[17] + NET scan_in[17] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 91404 42 ) N ;
+        + FIXED ( 91884 42 ) N ;
     - scan_in[18] + NET scan_in[18] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 96252 42 ) N ;
+        + FIXED ( 96732 42 ) N ;
     - scan_in[19] + NET scan_in[19] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 101052 42 ) N ;
+        + FIXED ( 101580 42 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 14220 42 ) N ;
+        + FIXED ( 14268 42 ) N ;
     - scan_in[20] + NET scan_in[20] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 105900 42 ) N ;
+        + FIXED ( 106428 42 ) N ;
     - scan_in[21] + NET scan_in[21] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 110700 42 ) N ;
+        + FIXED ( 111276 42 ) N ;
     - scan_in[22] + NET scan_in[22] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 115548 42 ) N ;
+        + FIXED ( 116172 42 ) N ;
     - scan_in[23] + NET scan_in[23] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 120348 42 ) N ;
+        + FIXED ( 121020 42 ) N ;
     - scan_in[24] + NET scan_in[24] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 125196 42 ) N ;
+        + FIXED ( 125868 42 ) N ;
     - scan_in[25] + NET scan_in[25] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 129996 42 ) N ;
+        + FIXED ( 130716 42 ) N ;
     - scan_in[26] + NET scan_in[26] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 134844 42 ) N ;
+        + FIXED ( 135564 42 ) N ;
     - scan_in[27] + NET scan_in[27] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 139644 42 ) N ;
+        + FIXED ( 140412 42 ) N ;
     - scan_in[28] + NET scan_in[28] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 144492 42 ) N ;
+        + FIXED ( 145260 42 ) N ;
     - scan_in[29] + NET scan_in[29] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 149292 42 ) N ;
+        + FIXED ( 150108 42 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 19068 42 ) N ;
+        + FIXED ( 19116 42 ) N ;
     - scan_in[30] + NET scan_in[30] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 154140 42 ) N ;
+        + FIXED ( 154956 42 ) N ;
     - scan_in[31] + NET scan_in[31] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 158988 42 ) N ;
+        + FIXED ( 159804 42 ) N ;
     - scan_in[32] + NET scan_in[32] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 163788 42 ) N ;
+        + FIXED ( 164652 42 ) N ;
     - scan_in[33] + NET scan_in[33] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 168636 42 ) N ;
+        + FIXED ( 169500 42 ) N ;
     - scan_in[34] + NET scan_in[34] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 173436 42 ) N ;
+        + FIXED ( 174396 42 ) N ;
     - scan_in[35] + NET scan_in[35] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 178284 42 ) N ;
+        + FIXED ( 179244 42 ) N ;
     - scan_in[36] + NET scan_in[36] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 183084 42 ) N ;
+        + FIXED ( 184092 42 ) N ;
     - scan_in[37] + NET scan_in[37] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 187932 42 ) N ;
+        + FIXED ( 188940 42 ) N ;
     - scan_in[38] + NET scan_in[38] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 192732 42 ) N ;
+        + FIXED ( 193788 42 ) N ;
     - scan_in[39] + NET scan_in[39] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 197580 42 ) N ;
+        + FIXED ( 198636 42 ) N ;
     - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 23868 42 ) N ;
+        + FIXED ( 23964 42 ) N ;
     - scan_in[40] + NET scan_in[40] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 202380 42 ) N ;
+        + FIXED ( 203484 42 ) N ;
     - scan_in[41] + NET scan_in[41] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 207228 42 ) N ;
+        + FIXED ( 208332 42 ) N ;
     - scan_in[42] + NET scan_in[42] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 212028 42 ) N ;
+        + FIXED ( 213180 42 ) N ;
     - scan_in[43] + NET scan_in[43] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 216876 42 ) N ;
+        + FIXED ( 218028 42 ) N ;
     - scan_in[44] + NET scan_in[44] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 221676 42 ) N ;
+        + FIXED ( 222876 42 ) N ;
     - scan_in[45] + NET scan_in[45] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 226524 42 ) N ;
+        + FIXED ( 227772 42 ) N ;
     - scan_in[46] + NET scan_in[46] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 231324 42 ) N ;
+        + FIXED ( 232620 42 ) N ;
     - scan_in[47] + NET scan_in[47] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 236172 42 ) N ;
+        + FIXED ( 237468 42 ) N ;
     - scan_in[48] + NET scan_in[48] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 240972 42 ) N ;
+        + FIXED ( 242316 42 ) N ;
     - scan_in[49] + NET scan_in[49] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 245820 42 ) N ;
+        + FIXED ( 247164 42 ) N ;
     - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 28716 42 ) N ;
+        + FIXED ( 28812 42 ) N ;
     - scan_in[50] + NET scan_in[50] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 250620 42 ) N ;
+        + FIXED ( 252012 42 ) N ;
     - scan_in[51] + NET scan_in[51] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 255468 42 ) N ;
+        + FIXED ( 256860 42 ) N ;
     - scan_in[5] + NET scan_in[5] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 33516 42 ) N ;
+        + FIXED ( 33660 42 ) N ;
     - scan_in[6] + NET scan_in[6] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 38364 42 ) N ;
+        + FIXED ( 38508 42 ) N ;
     - scan_in[7] + NET scan_in[7] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 43164 42 ) N ;
+        + FIXED ( 43356 42 ) N ;
     - scan_in[8] + NET scan_in[8] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 48012 42 ) N ;
+        + FIXED ( 48204 42 ) N ;
     - scan_in[9] + NET scan_in[9] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 52812 42 ) N ;
+        + FIXED ( 53052 42 ) N ;
     - scan_mode + NET scan_mode + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 134032 35 ) N ;
+        + FIXED ( 134736 35 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
@@ -426,43 +428,43 @@ PINS 122 ;
     - scan_out[10] + NET scan_out[10] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 58832 35 ) N ;
+        + FIXED ( 59152 35 ) N ;
     - scan_out[11] + NET scan_out[11] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 63696 35 ) N ;
+        + FIXED ( 63952 35 ) N ;
     - scan_out[12] + NET scan_out[12] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 68496 35 ) N ;
+        + FIXED ( 68816 35 ) N ;
     - scan_out[13] + NET scan_out[13] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 73296 35 ) N ;
+        + FIXED ( 73680 35 ) N ;
     - scan_out[14] + NET scan_out[14] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 78160 35 ) N ;
+        + FIXED ( 78544 35 ) N ;
     - scan_out[15] + NET scan_out[15] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 82960 35 ) N ;
+        + FIXED ( 83408 35 ) N ;
     - scan_out[16] + NET scan_out[16] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 87824 35 ) N ;
+        + FIXED ( 88208 35 ) N ;
     - scan_out[17] + NET scan_out[17] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 92624 35 ) N ;
+        + FIXED ( 93072 35 ) N ;
     - scan_out[18] + NET scan_out[18] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 97424 35 ) N ;
+        + FIXED ( 97936 35 ) N ;
     - scan_out[19] + NET scan_out[19] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 102288 35 ) N ;
+        + FIXED ( 102800 35 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
@@ -470,175 +472,175 @@ PINS 122 ;
     - scan_out[20] + NET scan_out[20] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 107088 35 ) N ;
+        + FIXED ( 107664 35 ) N ;
     - scan_out[21] + NET scan_out[21] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 111888 35 ) N ;
+        + FIXED ( 112528 35 ) N ;
     - scan_out[22] + NET scan_out[22] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 116752 35 ) N ;
+        + FIXED ( 117328 35 ) N ;
     - scan_out[23] + NET scan_out[23] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 121552 35 ) N ;
+        + FIXED ( 122192 35 ) N ;
     - scan_out[24] + NET scan_out[24] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 126416 35 ) N ;
+        + FIXED ( 127056 35 ) N ;
     - scan_out[25] + NET scan_out[25] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 131216 35 ) N ;
+        + FIXED ( 131920 35 ) N ;
     - scan_out[26] + NET scan_out[26] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 136016 35 ) N ;
+        + FIXED ( 136784 35 ) N ;
     - scan_out[27] + NET scan_out[27] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 140880 35 ) N ;
+        + FIXED ( 141584 35 ) N ;
     - scan_out[28] + NET scan_out[28] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 145680 35 ) N ;
+        + FIXED ( 146448 35 ) N ;
     - scan_out[29] + NET scan_out[29] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 150544 35 ) N ;
+        + FIXED ( 151312 35 ) N ;
     - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 20240 35 ) N ;
+        + FIXED ( 20304 35 ) N ;
     - scan_out[30] + NET scan_out[30] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 155344 35 ) N ;
+        + FIXED ( 156176 35 ) N ;
     - scan_out[31] + NET scan_out[31] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 160144 35 ) N ;
+        + FIXED ( 161040 35 ) N ;
     - scan_out[32] + NET scan_out[32] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 165008 35 ) N ;
+        + FIXED ( 165840 35 ) N ;
     - scan_out[33] + NET scan_out[33] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 169808 35 ) N ;
+        + FIXED ( 170704 35 ) N ;
     - scan_out[34] + NET scan_out[34] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 174608 35 ) N ;
+        + FIXED ( 175568 35 ) N ;
     - scan_out[35] + NET scan_out[35] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 179472 35 ) N ;
+        + FIXED ( 180432 35 ) N ;
     - scan_out[36] + NET scan_out[36] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 184272 35 ) N ;
+        + FIXED ( 185296 35 ) N ;
     - scan_out[37] + NET scan_out[37] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 189136 35 ) N ;
+        + FIXED ( 190160 35 ) N ;
     - scan_out[38] + NET scan_out[38] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 193936 35 ) N ;
+        + FIXED ( 194960 35 ) N ;
     - scan_out[39] + NET scan_out[39] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 198736 35 ) N ;
+        + FIXED ( 199824 35 ) N ;
     - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 25104 35 ) N ;
+        + FIXED ( 25168 35 ) N ;
     - scan_out[40] + NET scan_out[40] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 203600 35 ) N ;
+        + FIXED ( 204688 35 ) N ;
     - scan_out[41] + NET scan_out[41] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 208400 35 ) N ;
+        + FIXED ( 209552 35 ) N ;
     - scan_out[42] + NET scan_out[42] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 213264 35 ) N ;
+        + FIXED ( 214416 35 ) N ;
     - scan_out[43] + NET scan_out[43] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 218064 35 ) N ;
+        + FIXED ( 219216 35 ) N ;
     - scan_out[44] + NET scan_out[44] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 222864 35 ) N ;
+        + FIXED ( 224080 35 ) N ;
     - scan_out[45] + NET scan_out[45] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 227728 35 ) N ;
+        + FIXED ( 228944 35 ) N ;
     - scan_out[46] + NET scan_out[46] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 232528 35 ) N ;
+        + FIXED ( 233808 35 ) N ;
     - scan_out[47] + NET scan_out[47] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 237328 35 ) N ;
+        + FIXED ( 238672 35 ) N ;
     - scan_out[48] + NET scan_out[48] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 242192 35 ) N ;
+        + FIXED ( 243536 35 ) N ;
     - scan_out[49] + NET scan_out[49] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 246992 35 ) N ;
+        + FIXED ( 248336 35 ) N ;
     - scan_out[4] + NET scan_out[4] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 29904 35 ) N ;
+        + FIXED ( 30032 35 ) N ;
     - scan_out[50] + NET scan_out[50] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 251856 35 ) N ;
+        + FIXED ( 253200 35 ) N ;
     - scan_out[51] + NET scan_out[51] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 256656 35 ) N ;
+        + FIXED ( 258064 35 ) N ;
     - scan_out[5] + NET scan_out[5] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 34704 35 ) N ;
+        + FIXED ( 34832 35 ) N ;
     - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 39568 35 ) N ;
+        + FIXED ( 39696 35 ) N ;
     - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 44368 35 ) N ;
+        + FIXED ( 44560 35 ) N ;
     - scan_out[8] + NET scan_out[8] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 49168 35 ) N ;
+        + FIXED ( 49424 35 ) N ;
     - scan_out[9] + NET scan_out[9] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 54032 35 ) N ;
+        + FIXED ( 54288 35 ) N ;
 END PINS
 BLOCKAGES 10 ;
-    - PLACEMENT RECT ( 19609 77232 ) ( 36329 81552 ) ;
-    - PLACEMENT RECT ( 19609 103152 ) ( 36329 107472 ) ;
-    - PLACEMENT RECT ( 19609 129072 ) ( 36329 133392 ) ;
-    - PLACEMENT RECT ( 120892 97152 ) ( 150152 113472 ) ;
-    - PLACEMENT RECT ( 120892 103152 ) ( 135522 107472 ) ;
-    - PLACEMENT RECT ( 135522 103152 ) ( 150152 107472 ) ;
-    - PLACEMENT RECT ( 164188 77232 ) ( 180908 81552 ) ;
-    - PLACEMENT RECT ( 164188 103152 ) ( 180908 107472 ) ;
-    - PLACEMENT RECT ( 164188 129072 ) ( 180908 133392 ) ;
-    - PLACEMENT RECT ( 238971 103152 ) ( 247331 107472 ) ;
+    - PLACEMENT RECT ( 19703 77760 ) ( 36423 82080 ) ;
+    - PLACEMENT RECT ( 19703 103680 ) ( 36423 108000 ) ;
+    - PLACEMENT RECT ( 19703 129600 ) ( 36423 133920 ) ;
+    - PLACEMENT RECT ( 121607 97680 ) ( 150867 114000 ) ;
+    - PLACEMENT RECT ( 121607 103680 ) ( 136237 108000 ) ;
+    - PLACEMENT RECT ( 136237 103680 ) ( 150867 108000 ) ;
+    - PLACEMENT RECT ( 165057 77760 ) ( 181777 82080 ) ;
+    - PLACEMENT RECT ( 165057 103680 ) ( 181777 108000 ) ;
+    - PLACEMENT RECT ( 165057 129600 ) ( 181777 133920 ) ;
+    - PLACEMENT RECT ( 240241 103680 ) ( 248601 108000 ) ;
 END BLOCKAGES
 NETS 156 ;
     - scan_in[0] ( PIN scan_in[0] ) ( chain0_stage0_q SI ) + USE SIGNAL ;
