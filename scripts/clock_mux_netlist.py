@@ -156,15 +156,31 @@ def main():
             for bit in bits:
                 if bit != clock_bits[0] and any(reader not in local for reader, _ in readers[bit]):
                     read_outside.add((name, pin, bit))
-    for name in copied:
+    # A register output may also pass a chain of buffers and inverters that
+    # the mux's cone holds (hold and repair buffers) before another unit reads it.
+    def through_buffers(name):
         cell, connections = cells[name]
-        if cell != gates.ASSIGN and not re.match(r"^(BUF|INV|HB)", cell):
-            continue
-        source = connections["A"][0]
-        output = connections["Y"][0]
-        if drivers.get(source, ("",))[0] in inside and any(reader not in local for reader, _ in readers[output]):
-            owner, pin = drivers[source]
-            read_outside.add((owner, pin, source))
+        return name in copied and (cell == gates.ASSIGN or re.match(r"^(BUF|INV|HB)", cell))
+
+    for name in inside:
+        cell, connections = cells[name]
+        for pin, bits in connections.items():
+            if pins[cell].get(pin) != "output":
+                continue
+            for bit in bits:
+                if bit == clock_bits[0]:
+                    continue
+                chain, followed = [bit], set()
+                while chain:
+                    current = chain.pop()
+                    if current in followed:
+                        continue
+                    followed.add(current)
+                    for reader, _ in readers[current]:
+                        if reader not in local:
+                            read_outside.add((name, pin, bit))
+                        elif through_buffers(reader):
+                            chain.append(cells[reader][1]["Y"][0])
     state_registers = {(name, pin) for name, pin, _ in read_outside}
     if len(state_registers) != 1:
         sys.exit(f"clock_mux_netlist: {state_port} must come from one register, found {sorted(state_registers)}")

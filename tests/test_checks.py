@@ -15,6 +15,7 @@ WORK_DIR = "build/checks/selftest"
 # that its output must hold.
 CASES = [
     ("mode-change-netlist", "MODE_CHANGE_NETLIST", "clock_mux_good.v", True, "clock mux: 205 passed, 0 failed"),
+    ("mode-change-netlist", "MODE_CHANGE_NETLIST", "clock_mux_buffered.v", True, "clock mux: 205 passed, 0 failed"),
     ("mode-change-netlist", "MODE_CHANGE_NETLIST", "clock_mux_glitch.v", False, "FAIL high pulse of 0.000 ps"),
     ("mode-change-netlist", "MODE_CHANGE_NETLIST", "slvt_good.v", False, "no cell of u_clock_mux"),
     ("slvt-share", "SLVT_DESIGN", "slvt_good.v", True, "slvt-share: PASS 20.00 %"),
