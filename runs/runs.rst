@@ -39,6 +39,7 @@ L9     261.738 x 206.280  GDS                        -28.4     -53.5     +5.1   
 L10    261.738 x 206.280  GDS                        +3.0      0         +4.8     0         0        51.8 %
 L11    261.738 x 206.280  GDS, ECO                   +8.1      0         +5.2     0         0        52.1 %
 L12    261.738 x 206.280  GDS, ECO                   +6.1      0         +5.0     0         0        52.3 %
+L13    263.142 x 207.360  GDS, ECO                   +5.8      0         +5.2     0         0        51.7 %
 =====  =================  =========================  ========  ========  =======  ========  =======  ===========
 
 [1] The placer's figure for the cells over the free core, as the run
@@ -58,12 +59,14 @@ of global routing. The record of the runs to GDS gives the cause.
 
 The records are these.
 
-======================  ===================================================
+======================  ====================================================
 Record                  Runs
-======================  ===================================================
+======================  ====================================================
 place_first_netlist     P1, P1a and P1b: first placement of the full netlist
 clock_trees             L1 to L4: building the four trees to one insertion
-route_to_gds            L5 to L10: routing on the final outline, GDS
+route_to_gds            L5 to L10: routing on the first outline, GDS
 routed_eco              L11: the current netlist, ECO on the routed design
-======================  ===================================================
+scan_outputs            L12: every scan output buffered; placed timing
+outline                 L13: the outline derived from the routed area
+======================  ====================================================
 
