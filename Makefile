@@ -117,6 +117,7 @@ signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory gds
 	@mkdir -p $(dir $(SIGNOFF_FAILURES)) && rm -f $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory power-sources-check || echo power-sources-check >> $(SIGNOFF_FAILURES)
 	signoff run $(SIGNOFF_CONFIG) || echo "signoff run $(SIGNOFF_CONFIG)" >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory mode-change-sim $(SIGNOFF_DESIGNS) || echo mode-change-sim >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory slvt-share $(SIGNOFF_DESIGNS) || echo slvt-share >> $(SIGNOFF_FAILURES)

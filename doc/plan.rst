@@ -1114,8 +1114,11 @@ the output register, which is three words or 48 reads at the DCM rates.
 ------------------
 
 The static drop is checked on each supply net at the power of the final
-netlist on the workload, fed at the block's M7 supply pins. The budget is
-set out below.
+netlist on the workload, fed at the points where the chip's M8 straps cross
+the block's M7 supply pins: one source on each M7 strap every 20 um, from
+10 um above the die's lower edge. The sources are generated from the routed
+DEF into an include of the sign-off configuration, and ``make signoff``
+holds that include to the routed DEF. The budget is set out below.
 
 ==========================================================  ==================================
 Item                                                        Value

@@ -27,7 +27,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             OPENROAD_EXE=$(OPENROAD_EXE) LAYOUT_CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)" \
             DONT_USE_CELLS="$(LAYOUT_DONT_USE)" NUM_CORES=8
 
-.PHONY: floorplan place cts grt route final gds ci-place place-report layout-check utilization picture picture-routed clock-trees clock-trees-selftest flow-run clean-layout
+.PHONY: floorplan place cts grt route final gds ci-place place-report layout-check utilization picture picture-routed clock-trees clock-trees-selftest power-sources power-sources-check flow-run clean-layout
 
 floorplan: stage-2_4_floorplan_pdn
 place: stage-3_5_place_dp
@@ -153,6 +153,24 @@ clock-trees:
 # The check first shows that it still fails on broken trees.
 clock-trees-selftest:
 	python3 $(BBRX_ROOT)/tests/test_clock_trees.py
+
+# ------------------------------------------------------------------------------
+# Drop sources
+# ------------------------------------------------------------------------------
+
+# The sign-off's drop sources at the chip's M8 crossings of the M7 supply pins,
+# generated from the routed DEF into a committed include of the configuration.
+# The check first shows that it still fails on broken inputs, then holds the
+# committed file to the routed DEF.
+POWER_SOURCES     = $(BBRX_ROOT)/signoff/bbrx_sources.toml
+POWER_SOURCES_DEF ?= $(LAYOUT_RESULTS)/6_final.def
+
+power-sources:
+	python3 $(BBRX_ROOT)/flow/power_sources.py $(POWER_SOURCES_DEF) --output $(POWER_SOURCES)
+
+power-sources-check:
+	python3 $(BBRX_ROOT)/tests/test_power_sources.py
+	python3 $(BBRX_ROOT)/flow/power_sources.py $(POWER_SOURCES_DEF) --check $(POWER_SOURCES)
 
 # Any script on the saved stages, as the flow's own steps run them
 flow-run:
