@@ -916,18 +916,28 @@ APB outputs                 north  4 to 32 um east of the centre             M5,
 
 The grid has one voltage domain with the nets ``VDD`` and ``VSS``. The
 supply pins of the block are its M7 straps, which the chip's M8 straps cross.
-The macros' supply pins are M4 bars across the whole macro, met by the core's
-M5 straps, which pass over the macros.
+The macros' supply pins are M4 bars across the whole macro. Over each macro
+and its halo, M5 straps five times denser than the core's meet those bars
+and the core's M6 straps, which pass over the macros.
 
 ======  ==========  ==========  ===========================================
 Layer   Width (um)  Pitch (um)  Use
 ======  ==========  ==========  ===========================================
 M1, M2  0.018       0.54        rails and followpins of the rows
-M5      0.120       5.4         vertical straps over the whole core and the
-                                macros, meeting the macros' M4 supply bars
-M6      0.288       5.4         horizontal straps
-M7      0.544       10.8        vertical straps, the block's supply pins
+M5      0.120       5.4         vertical straps over the core
+M5      0.120       1.08        vertical straps over each macro, meeting the
+                                macros' M4 supply bars
+M6      0.288       5.4         horizontal straps over the core and the
+                                macros
+M7      0.544       5.4         vertical straps, the block's supply pins
 ======  ==========  ==========  ===========================================
+
+The first grid had M7 straps at a pitch of 10.8 um and the core's M5 straps
+alone over the macros. Fed at the M8 crossings of 9.5, it dropped 3.31% at
+the FFT stage buffers, whose supply current leaves through one M6 strap
+each. The denser M5 over the macros brought that to 2.99%, and the M7 pitch
+of 5.4 um, which halves the M6 path to an M7 strap, to 1.85% (runs L13 to
+L15).
 
 The V6 cuts between M6 and M7 are set 78 nm apart, because the grid
 generator would place them 34 nm apart, under the 45 nm that the rules ask

@@ -39,7 +39,9 @@ L9     261.738 x 206.280  GDS                        -28.4     -53.5     +5.1   
 L10    261.738 x 206.280  GDS                        +3.0      0         +4.8     0         0        51.8 %
 L11    261.738 x 206.280  GDS, ECO                   +8.1      0         +5.2     0         0        52.1 %
 L12    261.738 x 206.280  GDS, ECO                   +6.1      0         +5.0     0         0        52.3 %
-L13    263.142 x 207.360  GDS, ECO                   +5.8      0         +5.2     0         0        51.7 %
+L13    263.142 x 207.360  GDS, ECO                   +5.8      0         +5.2     0 [6]     0        51.7 %
+L14    263.142 x 207.360  GDS, ECO                   +2.9      0         +6.3     1 [6]     0        51.8 %
+L15    263.142 x 207.360  GDS, ECO                   +16.8     0         +6.2     0 [6]     0        51.9 %
 =====  =================  =========================  ========  ========  =======  ========  =======  ===========
 
 [1] The placer's figure for the cells over the free core, as the run
@@ -57,16 +59,22 @@ tree runs gives the cause.
 [5] The final report stopped on shorts at the regfile pins, so timing is that
 of global routing. The record of the runs to GDS gives the cause.
 
+[6] The column gives the gcell edges left short of tracks after global
+routing. Runs L13, L14 and L15 ended it with 1, 35 and 2 tracks of overflow
+on 1, 34 and 2 edges, of which 0, 1 and 0 were short; detailed routing then
+ended with no marker in each.
+
 The records are these.
 
-======================  ====================================================
+======================  ======================================================
 Record                  Runs
-======================  ====================================================
+======================  ======================================================
 place_first_netlist     P1, P1a and P1b: first placement of the full netlist
 clock_trees             L1 to L4: building the four trees to one insertion
 route_to_gds            L5 to L10: routing on the first outline, GDS
 routed_eco              L11: the current netlist, ECO on the routed design
 scan_outputs            L12: every scan output buffered; placed timing
 outline                 L13: the outline derived from the routed area
-======================  ====================================================
+power_grid              L14 and L15: the grid for the drop at the M8 crossings
+======================  ======================================================
 
