@@ -1,9 +1,9 @@
 .. ============================================================================
-.. signoff_full5.rst   Sign-off runs full4 and full5
+.. signoff_full5.rst   Sign-off runs full4, full5 and full6
 .. ============================================================================
 
 =======================================
-BBRX Sign-Off Runs full4 and full5
+BBRX Sign-Off Runs full4 to full6
 =======================================
 
 1. Runs
@@ -108,3 +108,20 @@ The worst setup paths of the full and reduced modes run from the input
 ``dec_ready`` to a deinterleaver read enable. The worst hold path of all,
 +2.2 ps in the shift mode at FF, runs from the APB register of the payload
 request into the first stage of its synchronizer.
+
+5. Run full6
+============
+
+Run full6 was ``make signoff`` alone, with ``HOME`` empty, on a clean clone
+of commit ``62edfe2`` with an empty build folder. It synthesized the RTL,
+took the netlist through the flow to GDS (the final DEF was byte for byte
+that of run L15), ran the drop-source check, the sign-off command and the
+project's own checks, and wrote the views, in 67 minutes. Its last lines::
+
+    SIGNOFF PASS bbrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    ...
+    views: PASS
+    signoff: no step failed
+
+The ``record`` check compared 17 items with the figures of run full5 in
+``runs/signoff.csv`` and passed.
