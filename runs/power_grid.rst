@@ -33,18 +33,20 @@ its rail every 10.8 um.
 ======================
 
 Each run took the netlist of run L13 through the whole flow in a layout
-folder of its own. The drop comes from ``signoff run --only ir`` with the
+folder of its own. The grid of L14 was tried from the working tree and not
+committed on its own; the grid of L15 is that of commit ``1433f7f``. The drop comes from ``signoff run --only ir`` with the
 sources at the M8 crossings of each run's M7 straps.
 
-=====  ===============================================  ==========  ==========  ========  =======  ===========
-Run    Grid                                             VDD drop    VSS drop    Setup     Hold     Utilization
-=====  ===============================================  ==========  ==========  ========  =======  ===========
-L13    M5 5.4 um over core and macros, M7 10.8 um       3.31 %      3.27 %      +5.8 ps   +5.2 ps  51.7 %
-L14    and M5 1.08 um over each macro                   2.99 %      2.91 %      +2.9 ps   +6.3 ps  51.8 %
-L15    and M7 5.4 um                                    1.85 %      see full5   +16.8 ps  +6.2 ps  51.9 %
-=====  ===============================================  ==========  ==========  ========  =======  ===========
+=====  ===============================================  ==========  ===============  ========  =======  ===========
+Run    Grid                                             VDD drop    VSS drop         Setup     Hold     Utilization
+=====  ===============================================  ==========  ===============  ========  =======  ===========
+L13    M5 5.4 um over core and macros, M7 10.8 um       3.31 %      3.27 %           +5.8 ps   +5.2 ps  51.7 %
+L14    and M5 1.08 um over each macro                   2.99 %      2.91 %           +2.9 ps   +6.3 ps  51.8 %
+L15    and M7 5.4 um                                    1.85 %      1.85 % +16.8 ps  +6.2 ps   51.9 %
+=====  ===============================================  ==========  ===============  ========  =======  ===========
 
-Setup and hold are the flow's final report in the full mode. In L14 the
+Setup and hold are the flow's final report in the full mode; the VSS drop
+of L15 is that of sign-off run full5. In L14 the
 dense M5 straps cut the deinterleaver blocks from 2.1% to 0.9%, but the
 stage buffers kept most of their drop, which then lay in the one M6 strap;
 halving the M7 pitch halves that path. In L15 the worst cell drops 0.6%.
