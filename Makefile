@@ -12,7 +12,7 @@ include tools/tools.mk
 -include tb/units/units.mk
 -include scripts/checks.mk
 
-.PHONY: all synth equivalence early signoff test test-bench test-layout
+.PHONY: all synth equivalence equivalence-final early signoff test test-bench test-layout
 
 comma := ,
 
@@ -90,6 +90,16 @@ equivalence: synth $(CI_NETLIST)
 	$(call stamped,$(EQUIV_DIR)/stamp,$(CI_NETLIST) $(RTL_FILES) $(SYNTH_DIR)/stamp $(EQUIVALENCE_FILES), \
 	    $(call check_equivalence,$(EQUIV_DIR)/run,$(CI_NETLIST),$(SYNTH_DIR)/hints,$(SLOW_LIBS),$(RTL_FILES)))
 
+# The routed netlist against the RTL, proved in full from the reset with the
+# synthesis hints. The sign-off's rtl check compares the same netlist, but
+# leaves points that its prover does not decide to random cycles.
+FINAL_NETLIST   = $(LAYOUT_RESULTS)/6_final.v
+FINAL_EQUIV_DIR = build/equivalence_final
+
+equivalence-final: synth
+	$(call stamped,$(FINAL_EQUIV_DIR)/stamp,$(FINAL_NETLIST) $(RTL_FILES) $(SYNTH_DIR)/stamp $(EQUIVALENCE_FILES), \
+	    $(call check_equivalence,$(FINAL_EQUIV_DIR)/run,$(FINAL_NETLIST),$(SYNTH_DIR)/hints,$(SLOW_LIBS),$(RTL_FILES)))
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
@@ -125,6 +135,7 @@ signoff:
 	@mkdir -p $(dir $(SIGNOFF_FAILURES)) && rm -f $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory power-sources-check || echo power-sources-check >> $(SIGNOFF_FAILURES)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || echo "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)" >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory equivalence-final || echo equivalence-final >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory mode-change-sim $(SIGNOFF_DESIGNS) || echo mode-change-sim >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory slvt-share $(SIGNOFF_DESIGNS) || echo slvt-share >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory xprop-sim $(SIGNOFF_DESIGNS) || echo xprop-sim >> $(SIGNOFF_FAILURES)
