@@ -9,6 +9,12 @@ design  = "design.json"
 # the synthesizer clocks are edge-aligned at the pins
 related_clocks = [["clk_1056", "clk_528", "clk_66"]]
 
+# Each mode's timing audit traces the 685 ports one at a time in a single
+# thread. In run full11 the full mode's audit at SS had traced 405 of them
+# when the tool's time-out of 60 minutes stopped it, so every time-out is
+# doubled from the 3 that the tool took for a design of this size.
+patience = 6
+
 # the routed layout; -D layout=... judges an earlier stage's DEF
 [vars]
 layout = "build/layout/results/asap7/bbrx/base/6_final"
