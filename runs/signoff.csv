@@ -23,11 +23,11 @@ bbrx,core_area_um2,57602.5
 bbrx,die_area_um2,59709.3
 bbrx,excepted_endpoints,122258
 bbrx,exceptions,24
-bbrx,hold_slack_ns,-0.000162
+bbrx,hold_slack_ns,0.002355
 bbrx,max_delays_ns,5.94697
 bbrx,period_ns,0.94697
 bbrx,power_mw,167.716
-bbrx,setup_slack_ns,0.00884
+bbrx,setup_slack_ns,0.001141
 bbrx,synth_cells,133837
 bbrx,timed_endpoints,241679
 bbrx,wire_length_um,698650
