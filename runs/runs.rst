@@ -55,6 +55,7 @@ L24    270.054 x 213.300  GDS, ECO                   +13.8     0         +3.0   
 L25    270.054 x 213.300  GDS, ECO                   not kept  not kept  +5.7     0 [6]     0        51.7 %
 L26    270.054 x 213.300  GDS, ECO                   +11.4     0         +5.7     0 [6]     0        51.7 %
 L27    270.054 x 213.300  GDS, ECO                   +7.1      0         +6.6     0 [6]     0        51.7 %
+L28    270.054 x 213.300  GDS, ECO [8]               +7.1      0         +6.6     0 [6]     0        51.7 %
 =====  =================  =========================  ========  ========  =======  ========  =======  ===========
 
 [1] The placer's figure for the cells over the free core, as the run
@@ -81,6 +82,10 @@ hold is that of the ECO stage before its new wires are extracted.
 [7] Stopped after the ECO stage, so timing is that of the ECO stage at SS
 and FF before its new wires are extracted.
 
+[8] The flow of L27 run again by ``make signoff`` on a clean clone of commit
+``6665926`` with an empty build folder, after the machine that held L27 was
+replaced. Its ECO stage and final report gave the same figures as L27's.
+
 The records are these.
 
 ======================  ======================================================
@@ -97,5 +102,6 @@ floorplan_regions       L16: macro regions from the units' synthesized areas
 dual_carrier_gains      L17: the pilot polarity and the dual-carrier weights
 outline                 L18 and L19: the outline drawn again for the review rows
 read_enable             L20 to L27: the deinterleaver read enables
+signoff_full11          L28: the final layout rebuilt from a clean clone
 ======================  ======================================================
 
