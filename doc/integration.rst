@@ -14,16 +14,13 @@ Interface Specification, and its design and budgets in the BBRX Design Plan.
 These notes give what the chip must provide around the block and what it
 can rely on.
 
-The figures come from the layout of run L23, its sign-off run full8 and its
-views (``runs/views.rst``), unless a table names another run. Run full8 ended
-without a report, so the figures that only its report gives (clock arrivals
-at the port registers, power) and the view checks still stand at layout L15
-and sign-off run full5, and say so where they appear. The final layout, run
-L27, differs from L23 only in the delay cells that the ECO stage puts before
-the two read enables of the deinterleaver blocks, so its clock trees, scan
-chains, power grid and crossings are those of L23. Its sign-off run is full10
-(``runs/signoff_full8.rst``), whose read-enable margins are given in section
-8.
+The figures come from the final layout, run L28, its sign-off run full11
+and its views (``runs/views.rst``, ``runs/signoff_full11.rst``), unless a
+table names another run. L28 is the flow of run L27 built again by ``make
+signoff`` on a clean clone, and gave L27's figures. Run full11's clock check
+did not end (its timing audit timed out), so the clock arrivals at the port
+registers still stand at layout L15 and sign-off run full5, and say so where
+they appear.
 
 1. Clocks
 =========
@@ -67,10 +64,11 @@ full mode the core and the read side both run on ``clk_1056``, and
 ``clk_528`` reaches only the slow side of the clock mux handshake. In the
 reduced mode the core runs on ``clk_528`` and the read side on ``clk_1056``.
 
-The figures come from ``make clock-alignment`` on the views of L23 (their
+The figures come from ``make clock-alignment`` on the views of L28 (their
 parasitics, the project's constraints with the port drivers, 5% OCV and the
 specification's uncertainties), whose worst slacks lie within 1.2 ps of the
-timing of sign-off run full8 in setup and within 1.8 ps in hold. TT was not
+timing of sign-off run full11 in setup and within 1.9 ps in hold. Every
+bound lies within 0.01 ps of the same measurement on layout L23. TT was not
 run, since FF and SS bound it.
 
 ========  =============================  ======  ==========  ===========
@@ -108,9 +106,10 @@ the ``clk_apb`` and ``clk_scan`` arrivals in the same way.
 
 The table gives the mean arrival at the port registers of each group and
 the largest distance of one of them from that mean, from the clock check of
-sign-off run full5 on layout L15. Run full8 ended without a report, so these
-figures were not refreshed for L23, and the chip must take them from the
-sign-off run of the final layout.
+sign-off run full5 on layout L15. The clock check of run full11 did not end,
+so these figures were not refreshed for the final layout L28, and the chip
+must take them from a sign-off run of L28 whose clock check has ended. The
+trees' own figures below are from L28.
 
 =============  ============  =======  ======  ======  ======  ==========
 Ports          Clock         Mode     SS      TT      FF      Spread
@@ -127,7 +126,7 @@ The decoder port registers sit on the read-side tree, which runs from
 ``clk_1056`` at both rates, so the decoder clock needs the same delay at
 either rate. The trees of the block reach 301.9 ps at most (core tree,
 reduced mode, SS) with a skew of 27.9 ps (core tree, SS), from ``make
-clock-trees`` on the layout of run L23, within the specification's 350 ps and
+clock-trees`` on the layout of run L28, within the specification's 350 ps and
 80 ps.
 
 2. Resets
@@ -204,7 +203,7 @@ With ``scan_mode`` high the clock mux closes its ``clk_1056`` and
 hand ``clk_scan`` to the read side (in place of ``clk_1056``), the converter
 domain (in place of ``clk_66``) and the register block (in place of
 ``clk_apb``). All four domains then run on ``clk_scan``, and the functional
-clocks may stop. The longest chain holds 584 registers (run L23), so a load
+clocks may stop. The longest chain holds 584 registers (run L28), so a load
 takes 584 cycles of ``clk_scan``, 2.92 us at 200 MHz. The tester drives and
 samples the chains half a ``clk_scan`` period (2.5 ns) from the mean clock
 arrival at the registers (1.3). The layout flow writes the order of the
@@ -220,7 +219,7 @@ has no SDC of its own, so its speed is not signed off.
 
 The block has the nets ``VDD`` and ``VSS`` only, with no power gating. Its
 supply pins are its M7 straps, 0.544 um wide and vertical, one of each net
-every 5.4 um across the whole block (50 of each in run L23). Signals use M1
+every 5.4 um across the whole block (50 of each in run L28). Signals use M1
 to M7, and M8 and M9 over the block belong to the chip.
 
 The block's static drop is held to 3% of the supply on each rail, measured
@@ -230,20 +229,18 @@ above the block's lower edge (550 crossings a rail). M9 plays no part in the
 block's analysis. The chip's drop down to its M8 straps adds to the block's,
 so the chip must keep its own share of the budget apart from what the block
 uses. The table gives the figures of the sign-off runs on the sustained
-workload (``workload``) at TT. The drop of L23 is read from the drop analysis
-logs of full8, since full8 ended without a report. Its power figures were not
-refreshed, so they stand at full5 on L15.
+workload (``workload``) at TT, from sign-off run full11 on L28.
 
 =====================================  ======================================  ===========
 Item                                   Value                                   Run
 =====================================  ======================================  ===========
-Static drop, VDD                       1.72% (12.1 mV)                         full8, L23
-Static drop, VSS                       1.95% (13.6 mV)                         full8, L23
-Left of the 3% for the chip's grid     1.28% on VDD, 1.05% on VSS              full8, L23
-Power, total                           162.6 mW                                full5, L15
-Macros                                 91.4 mW                                 full5, L15
-Clock network                          13.0 mW                                 full5, L15
-Leakage                                2.4 mW                                  full5, L15
+Static drop, VDD                       1.72% (12.1 mV)                         full11, L28
+Static drop, VSS                       1.95% (13.6 mV)                         full11, L28
+Left of the 3% for the chip's grid     1.28% on VDD, 1.05% on VSS              full11, L28
+Power, total                           167.7 mW                                full11, L28
+Macros                                 91.4 mW                                 full11, L28
+Clock network                          12.9 mW                                 full11, L28
+Leakage                                2.4 mW                                  full11, L28
 =====================================  ======================================  ===========
 
 Leakage at SS is several times the TT figure and is not given by the
@@ -392,32 +389,35 @@ the timing models.
 
 ``make views`` checks the views against the signed-off database, the plan
 and the block's own timing, and ``make views-selftest`` shows each check
-failing on a broken copy (23 cases, run on L15). The table gives each check
-and its result on the views of L15 against sign-off run full5. On L23 the views
-were written and timed, but the check could not run, because full8 ended
-without a report and the layout folder of L23 is gone (``runs/views.rst``).
-The check also asks for a sign-off verdict of PASS, which full8's setup miss
-in the reduced mode would not have given.
+failing on a broken copy. The table gives each check and its result on the
+views of L28 against sign-off run full11 (``runs/views.rst``). Two checks
+fail there. The GDS check asks for a sign-off verdict of PASS or OPEN, and
+full11's verdict is FAIL, because its timing audits timed out. The model's
+setup at ``apb_paddr[6]`` lies 0.247 ps (SS) and 0.160 ps (FF) below the
+block's, over the tolerance of 0.1 ps, on the longest path of the APB
+address decode. The model is the pessimistic side there, so the chip reads
+that input 0.25 ps tighter than the block is.
 
 ==========================  ================================================  ==============================================
-Check                       Compares                                          Result on L15
+Check                       Compares                                          Result on L28
 ==========================  ================================================  ==============================================
 GDS                         SHA-256 of the view against the GDS that the      same file. The sign-off's DRC and LVS found no
-                            sign-off run read                                 wire, via, pin or cell of the database missing
-                                                                              from it, and no open or short
+                            sign-off run read, and that run's verdict         wire, via, pin or cell of the database missing
+                                                                              from it, and no open or short. FAIL on the
+                                                                              verdict of full11
 DEF                         SHA-256 of the routed DEF against the sign-off    same file
                             run's
-Netlist                     every cell, master and net against the DEF        136,424 cells, the other 179,962 components
-                                                                              taps, fill and decap. 146,763 nets equal
-LEF                         size, pins, directions, layers, boxes and sides   267.462 by 211.68 um. 802 pins on their DEF
+Netlist                     every cell, master and net against the DEF        145,948 cells, the other 192,183 components
+                                                                              taps, fill and decap. 158,419 nets equal
+LEF                         size, pins, directions, layers, boxes and sides   274.374 by 217.62 um. 802 pins on their DEF
                             against the DEF and the plan's pin table,         boxes, edges and layers. 9 groups with the
                             obstructions                                      plan's counts. M1 to M7 obstructed
-SPEF                        every net with a wire and every port              146,765 nets, 802 ports
-Liberty inputs              setup and hold slack of every input against the   within 0.052 ps (tolerance 0.1 ps)
-                            block under the same port budgets
-Liberty outputs             setup and hold slack of every output, which       within 0.65 ps (tolerance 1.5 ps). The fast
+SPEF                        every net with a wire and every port              158,421 nets, 802 ports
+Liberty inputs              setup and hold slack of every input against the   FAIL: within 0.012 ps except ``apb_paddr[6]``
+                            block under the same port budgets                 setup, 0.247 ps (tolerance 0.1 ps)
+Liberty outputs             setup and hold slack of every output, which       within 0.69 ps (tolerance 1.5 ps). The fast
                             holds the clock to output, at each corner         models carry the fast clock to output
-Liberty clock arcs          clock tree arcs against the block's clock         equal to 0.01 ps
+Liberty clock arcs          clock tree arcs against the block's clock         equal to 0.001 ps
                             latency, per clock and edge
 SDC read back               the written SDC on the written netlist and SPEF   no warning on any object. Worst slack equal to
                             against the routed database                       0.01 ps, and at the slow corner equal to the
@@ -469,20 +469,23 @@ shows it.
 =========================================  ===============================================  =================
 Limit                                      Figure                                           Run
 =========================================  ===============================================  =================
-Setup margin at SS, full and reduced       +9.9 and +1.1 ps, ``dec_ready`` to the read      full10, L27
+Setup margin at SS, full and reduced       +9.9 and +1.1 ps, ``dec_ready`` to the read      full11, L28
                                            enable of deinterleaver block 1
-Hold margin at FF, full and reduced        +2.4 and +8.2 ps. The full mode's is             full10, L27
+Hold margin at FF, full and reduced        +2.4 and +8.2 ps. The full mode's is             full11, L28
                                            ``dec_ready`` to the read enable of block 0
-Hold margin in shift at FF                 +8.5 ps                                          full10, L27
-Hold at FF with ideal clock edges          +1.2 ps in the full mode with the project's      views of L23
-                                           constraints without port drivers, +3.2 ps
+Hold margin in shift at FF                 +8.5 ps                                          full11, L28
+Hold at FF with ideal clock edges          +2.0 ps in the full mode with the project's      views of L28
+                                           constraints without port drivers, +4.0 ps
                                            with the written SDC
-Views against sign-off                     worst setup +2.1 to +9.6 ps and hold -5.9 to     views of L23
-                                           +0.1 ps from full8, from the port drivers left
+Views against sign-off                     worst setup +1.0 to +9.6 ps and hold -5.9 to     views of L28
+                                           +1.6 ps from full11, from the port drivers left
                                            out of the timing views. With the drivers the
                                            same parasitics come within 1.2 ps (setup) and
-                                           1.8 ps (hold) of full8
+                                           1.9 ps (hold) of full11
+Timing model at ``apb_paddr[6]``           setup 0.25 ps (SS) and 0.16 ps (FF) lower on     views of L28
+                                           the model than on the block, over the view
+                                           check's 0.1 ps
 Alignment of ``clk_528`` at the pins       at most 15.3 ps ahead of and 18.4 ps behind      ``make
                                            ``clk_1056``                                     clock-alignment``
-                                                                                            on L23
+                                                                                            on L28
 =========================================  ===============================================  =================
