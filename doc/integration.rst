@@ -397,6 +397,8 @@ setup at ``apb_paddr[6]`` lies 0.247 ps (SS) and 0.160 ps (FF) below the
 block's, over the tolerance of 0.1 ps, on the longest path of the APB
 address decode. The model is the pessimistic side there, so the chip reads
 that input 0.25 ps tighter than the block is.
+``make views-selftest`` on L28 saw 21 of its 23 broken copies fail as they
+must; the two cases that need passing views failed with the views.
 
 ==========================  ================================================  ==============================================
 Check                       Compares                                          Result on L28

@@ -69,6 +69,14 @@ model's characterization differs on this path was not traced, and the
 tolerance of 0.1 ps, set on layout L15, was not changed, so the check stands
 failed on L28.
 
+``make views-selftest`` on the views of L28 broke them in 23 ways. The 21
+broken copies failed the check as they must. The two cases that start from
+passing views failed, because the views of L28 fail their check: the views
+as written did not give ``views: PASS``, and the copy of a failed sign-off
+report could not be told from the real one::
+
+    views-selftest: 21 passed, 2 failed
+
 3. Timing Against Sign-off
 ==========================
 
