@@ -63,9 +63,8 @@ again left 31 of 90,700 compare points, the bits of
 ``make equivalence-final`` (commit ``24f1691``) proved the routed netlist of
 L28 equal to the RTL in full, from the reset, with ``scan_en`` held at 0,
 the scan outputs removed on both sides and the 18 macros compared at their
-pins, in about two minutes::
-
-    Verdict: EQUIVALENT (exit 0)
+pins, in about two minutes. The equivalence checker found no difference,
+and its proof was complete.
 
 The table gives the worst slack of each mode and corner (ps, extracted, 5%
 OCV). TNS is 0 in every case, and the figures equal those of run full10 on
