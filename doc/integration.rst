@@ -17,10 +17,14 @@ can rely on.
 The figures come from the final layout, run L28, its sign-off run full11
 and its views (``runs/views.rst``, ``runs/signoff_full11.rst``), unless a
 table names another run. L28 is the flow of run L27 built again by ``make
-signoff`` on a clean clone, and gave L27's figures. Run full11's clock check
-did not end (its timing audit timed out), so the clock arrivals at the port
-registers still stand at layout L15 and sign-off run full5, and say so where
-they appear.
+signoff`` on a clean clone, and gave L27's figures. The clock arrivals at the
+port registers come from the release run full12, which rebuilt the same
+layout once more, since full11's clock check did not end.
+
+The block is not signed off. Its release run full12 fails on the goal of a
+die of at most 56,617 um2, which the final die of 59,709 um2 misses, and the
+view check fails on that verdict and on one input of the timing models
+(7.3). Every other sign-off check and every own check passed.
 
 1. Clocks
 =========
@@ -106,25 +110,25 @@ the ``clk_apb`` and ``clk_scan`` arrivals in the same way.
 
 The table gives the mean arrival at the port registers of each group and
 the largest distance of one of them from that mean, from the clock check of
-sign-off run full5 on layout L15. The clock check of run full11 did not end,
-so these figures were not refreshed for the final layout L28, and the chip
-must take them from a sign-off run of L28 whose clock check has ended. The
-trees' own figures below are from L28.
+the release run full12 on the final layout (``runs/signoff_full11.rst``).
 
 =============  ============  =======  ======  ======  ======  ==========
 Ports          Clock         Mode     SS      TT      FF      Spread
                                       (ps)    (ps)    (ps)    (ps)
 =============  ============  =======  ======  ======  ======  ==========
-``dec_*``      ``clk_1056``  full     261.0   202.4   171.8   3.5
-``dec_*``      ``clk_1056``  reduced  260.1   201.9   171.4   2.9
-``afe_*``      ``clk_66``    both     265.6   207.8   177.9   3.8
-``apb_*``      ``clk_apb``   both     273.2   209.6   175.9   2.0
-``scan_*``     ``clk_scan``  shift    264.5   205.3   174.5   9.1
+``dec_*``      ``clk_1056``  full     257.4   198.9   168.3   12.3
+``dec_*``      ``clk_1056``  reduced  266.9   207.6   176.3   3.1
+``afe_*``      ``clk_66``    both     257.3   202.5   173.9   3.6
+``apb_*``      ``clk_apb``   both     270.0   207.6   174.5   2.8
+``scan_*``     ``clk_scan``  shift    261.9   202.9   172.0   10.5
 =============  ============  =======  ======  ======  ======  ==========
 
-The decoder port registers sit on the read-side tree, which runs from
+The decoder's port registers sit on the read-side tree, which runs from
 ``clk_1056`` at both rates, so the decoder clock needs the same delay at
-either rate. The trees of the block reach 301.9 ps at most (core tree,
+either rate. In the full mode the ``clk_1056`` port registers also include
+core registers that ``dec_ready`` reaches, whose tree ends earlier, so the
+mean that the decoder budget counts from lies 9.5 ps earlier at SS than in
+the reduced mode. The trees of the block reach 301.9 ps at most (core tree,
 reduced mode, SS) with a skew of 27.9 ps (core tree, SS), from ``make
 clock-trees`` on the layout of run L28, within the specification's 350 ps and
 80 ps.

@@ -22,6 +22,8 @@ Run        Layout  Commit       Verdict
 full11     L28     ``6665926``  FAIL: clocks, sdc, constrained and exceptions stopped by the
                                 60-minute time-out of the timing audit; goals open (die area,
                                 pending); 22 checks passed
+full12     L28     ``e2fc3ea``  release run, FAIL: goals (die area, which a release may not
+                                leave open); 28 checks passed
 =========  ======  ===========  ==================================================================
 
 2. Run full11
@@ -96,3 +98,53 @@ timed every view, and its check failed in two ways: the GDS check asks for a
 sign-off verdict of PASS or OPEN, and the timing model's setup at
 ``apb_paddr[6]`` lies 0.247 ps (SS) and 0.160 ps (FF) below the block's,
 against the tolerance of 0.1 ps (``runs/views.rst``).
+
+3. Run full12, the Release Run
+==============================
+
+Run full12 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit ``e2fc3ea`` beside the project's other checkouts, with an empty build
+folder and an empty HOME, in 133 minutes: the layout (17 minutes), ``signoff
+run signoff/bbrx.toml --release`` with the doubled time-outs (about 116
+minutes), the own checks, ``make equivalence-final`` and ``make views``. It
+rebuilt the layout of L28 into a DEF identical byte for byte with full11's.
+
+Its verdict line::
+
+    SIGNOFF FAIL bbrx (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The one failed item is the goal on the die area, which the pending list
+holds open and which a release run does not accept open::
+
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 59709 (at most 56617) [open: 59,709 um2 against 56,617: ...]
+
+Every other check passed, among them lock (against the locked limits),
+slack (54 of 54), clocks (27 of 27), sdc (33 of 33), constrained (26 of
+26), exceptions, drc, lvs, rtl, ir, gatesim, mutants, coverage and record
+(34 of 34 figures within 2% of ``runs/signoff.csv``). The timing audits
+that had timed out in full11 ended 107 to 116 minutes into the run::
+
+    PASS  exceptions   3 of 3 items passed, 6396 s
+    PASS  clocks       27 of 27 items passed, 6400 s
+    PASS  sdc          33 of 33 items passed, 6408 s
+    PASS  constrained  26 of 26 items passed, 6951 s
+
+No run without ``--release`` was made on this commit. With these results
+such a run would end SIGNOFF OPEN, because its only failure is on the
+pending list, and that is the best verdict that the block can have while
+the die area goal is open. Its timing, drop,
+power, DRC and LVS figures equal full11's (section 2). The clock check gives
+the mean clock arrival at the port registers of each clock, which the
+integration notes pass on: 257.4 ps for ``clk_1056`` in the full mode and
+266.9 ps in the reduced mode at SS, with at most 12.3 ps between a port
+register and that mean (0.5 ns and 47.3 ps allowed for the APB and decoder
+ports). It counted 122,258 excepted endpoints of 241,679 under 24
+exceptions, as full9 and full10 did.
+
+The own checks passed again: mode change, SLVT share (3.47%), four-state
+reset, scan shift through 52 chains, utilization (51.7%), clock trees, and
+``make equivalence-final``, which proved the routed netlist equal to the
+RTL. ``make views`` failed as in full11, on the sign-off verdict and on the
+timing models' setup at ``apb_paddr[6]`` (``runs/views.rst``). The release
+is therefore not 1.0.
