@@ -40,10 +40,10 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Core of 5,001 sites by 790 rows (270.054 x 213.300 um) inside a margin of
+# Core of 4,873 sites by 768 rows (263.142 x 207.360 um) inside a margin of
 # 2.16 um, which is 8 rows and 45 M4 tracks. The plan derives it.
-export DIE_AREA            = 0 0 274.374 217.620
-export CORE_AREA           = 2.160 2.160 272.214 215.460
+export DIE_AREA            = 0 0 267.462 211.680
+export CORE_AREA           = 2.160 2.160 265.302 209.520
 
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
