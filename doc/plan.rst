@@ -650,27 +650,28 @@ offset. The moves are seen at ``afe_band`` and at the packet end.
 The units are pipelined for the 946.97 ps period of ``clk_1056`` and run
 unchanged on ``clk_528``. The register and cell counts below come from
 synthesis of the final RTL (commit ``0a2b0ae``) at the slow corner with
-``CORRELATORS`` at 4, before scan insertion (``scripts/unit_cells.py``). A
+``CORRELATORS`` at 4 and the fractional-drive cells allowed (7.1), before
+scan insertion (``scripts/unit_cells.py``). A
 macro counts as one cell. The planned figures are the first estimates,
 which were made for four correlators and grouped some units.
 
 =========================  ==============================  =========  =======  ================
 Unit                       Instance                        Registers  Cells    Planned cells
 =========================  ==============================  =========  =======  ================
-Gearbox                    ``u_gearbox``                   1,163      3,778    3,000
+Gearbox                    ``u_gearbox``                   1,163      3,653    3,000
 Raw sample buffer ports    ``u_raw_port0`` to 3            256        256
-Raw sample buffers         ``u_raw_ram0`` to 3             0          322
-Packet synchronizer        ``u_packet_sync``               12,556     46,503   18,000
-Offset estimator           ``u_cfo_estimator``             1,486      5,906    6,000
-Rotator                    ``u_rotator``                   3,276      16,531   (with estimator)
-FFT                        ``u_fft``                       4,226      21,449   13,000
-Combiner                   ``u_combiner``                  3,677      25,003   7,000
-Demapper                   ``u_demapper``                  742        4,005    4,000
-Deinterleaver              ``u_deinterleaver``             446        1,892    (with demapper)
-Control                    ``u_control``                   586        3,452    2,500
-APB registers              ``u_apb_regs``                  1,361      4,635    (with control)
-Clocks, resets, top level  ``u_clock_mux``, ``u_reset_*``  14         123
-Total                                                      29,789     133,855  53,500
+Raw sample buffers         ``u_raw_ram0`` to 3             0          319
+Packet synchronizer        ``u_packet_sync``               12,556     46,561   18,000
+Offset estimator           ``u_cfo_estimator``             1,486      5,813    6,000
+Rotator                    ``u_rotator``                   3,276      15,654   (with estimator)
+FFT                        ``u_fft``                       4,226      21,199   13,000
+Combiner                   ``u_combiner``                  3,677      25,232   7,000
+Demapper                   ``u_demapper``                  742        3,725    4,000
+Deinterleaver              ``u_deinterleaver``             446        1,680    (with demapper)
+Control                    ``u_control``                   586        3,293    2,500
+APB registers              ``u_apb_regs``                  1,361      3,732    (with control)
+Clocks, resets, top level  ``u_clock_mux``, ``u_reset_*``  14         210
+Total                                                      29,789     131,327  53,500
 =========================  ==============================  =========  =======  ================
 
 The block holds 2.5 times the estimated cells, and more than the 100,000 of
@@ -1194,16 +1195,38 @@ between runs, which was 0.5 points from run L10 to run L12.
 The rows of the second review (S1, S7, S8, S9 and S11, with the review
 rows V1 to V17 that followed them) and the four correlators grew the
 synthesized netlist from 123,466 cells and 28,165 registers to 133,855
-cells and 29,789 registers in the final synthesis, and its logic area from
-18,221 to 19,666 um2 (7.9%). Trial run L18 on the freeze outline measured 29,627 um2 of cells
-and macros at routing, 54.3%. The core was drawn again for 51.7% at that
-area with the control unit's additions, as 5,001 sites by 790 rows, 270.054
-by 213.300 um (57,603 um2, 1.27 to 1), and run L19 measured 51.7% on it
-(23,167 um2 in cells and 6,611 um2 in macros). A margin of 2.16 um (8 rows
-and 45 M4 tracks) on each side gives a die of 274.374 by 217.620 um (59,709
-um2). That is 3,092 um2 (5.5%) over the 56,617 um2 of the freeze outline,
-which the specification's limits hold as a goal, so the goal stands in the
-pending list of the sign-off.
+cells and 29,789 registers, and its logic area from 18,221 to 19,666 um2
+(7.9%). Trial run L18 on the freeze outline measured 29,627 um2 of cells
+and macros at routing, 54.3%. For runs L19 to L28 the core was drawn again
+for 51.7% at that area, as 5,001 sites by 790 rows (270.054 by 213.300 um),
+which gave a die of 59,709 um2, 5.5% over the 56,617 um2 of the freeze
+outline that the specification's limits hold as a goal.
+
+Synthesis then took the kit's fractional-drive cells, which the kit's own
+list of unused cells bars to ease routing. They map the muxes, inverters and
+exclusive-or gates of the logic in smaller cells, and the final synthesis
+holds 131,327 cells and 29,789 registers in 17,598 um2 of logic by the
+Liberty areas, 9.3% less than the 19,410 um2 before. The layout keeps the kit's list for the cells that it adds.
+The table gives the routed areas on the freeze outline, which the block
+uses again.
+
+============================================  =====================  =====================
+Item                                          Run L28, 270.054 x     Run L29, 263.142 x
+                                              213.300 um core        207.360 um core
+============================================  =====================  =====================
+Logic of the synthesized netlist (um2)        19,410                 17,598
+Cells at routing (um2)                        22,940                 21,409
+Macros (um2)                                  6,611                  6,611
+Core (um2)                                    57,603                 54,565
+Utilization                                   51.7%                  51.4%
+Die (um2)                                     59,709                 56,616
+============================================  =====================  =====================
+
+Global routing of run L29 on the freeze outline ended with 1 track of
+overflow (run L28: 8), and detailed routing left no marker. With the
+fractional cells also open to repair (run L30), the first global routes
+overflowed by 49,541 tracks against L29's 41,415, and the read enables kept
+1.7 ps less setup, so repair keeps the kit's list.
 
 7.2 Macro placement
 -------------------
