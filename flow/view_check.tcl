@@ -46,6 +46,26 @@ foreach port [get_ports *] {
 close $out
 
 # ------------------------------------------------------------------------------
+# Inputs as the timing model writer times them
+# ------------------------------------------------------------------------------
+
+# Each data input at zero slew, with every other data input at the largest
+# slew of its table in the late analysis, as the model writer characterizes it
+if {$kind eq "block" && [info exists ::env(CHECK_SLEWS)] && $::env(CHECK_SLEWS) ne ""} {
+    source $::env(CHECK_SLEWS)
+    set out [open $::env(CHECK_OUT).merged w]
+    foreach input $merged_inputs {
+        lassign $input name slew
+        set port [get_ports $name]
+        set_input_transition -max 0 $port
+        puts $out "port\t[get_full_name $port]\t[get_property $port slack_max]\t[get_property $port slack_min]"
+        set_input_transition -max $slew $port
+    }
+    close $out
+    set_input_transition 0 [all_inputs]
+}
+
+# ------------------------------------------------------------------------------
 # Clock latency
 # ------------------------------------------------------------------------------
 
