@@ -541,30 +541,65 @@ def largest(differences):
 # worst setup and hold slack on the model as on the block under the same port
 # budgets. Ports under a max-delay exception that ignores clock latency are
 # left out, because the model folds the latency into its arcs, and clock pins
-# are held to the block's clock latency instead.
+# are held to the block's clock latency instead. Each input is held to the
+# block timed as the model writer characterizes it, with the other inputs at
+# the largest slew of their tables, and must never read more slack on the
+# model than on the block with ideal edges at every input.
+def read_merged(path):
+    ports = {}
+    for line in read_text(path).split("\n"):
+        words = line.split("\t")
+        if words[0] == "port" and len(words) == 4:
+            ports[words[1]] = (float(words[2]), float(words[3]))
+        elif line.strip():
+            raise ViewError(f"{path}: cannot read {line[:60]!r}")
+    if not ports:
+        raise ViewError(f"{path} holds no input timing")
+    return ports
+
+
 def check_model_timing(report, label, check_dir, case, cell, sdc_path, netlist):
     _, block = read_timing(os.path.join(check_dir, f"block_{case}.tsv"))
     _, model = read_timing(os.path.join(check_dir, f"model_{case}.tsv"))
+    merged = read_merged(os.path.join(check_dir, f"block_{case}.tsv.merged"))
     excepted, clocks = timed_by_exception(sdc_path)
     outcome = {"input": [], "output": []}
-    one_sided = []
+    ideal, one_sided, unmerged = [], [], []
     for name, direction in netlist["ports"].items():
         if name in excepted or name in clocks:
             continue
+        if direction == "input" and name not in merged:
+            unmerged.append(name)
+            continue
         for index, check in enumerate(("setup", "hold")):
             on_block, on_model = block[name][index], model[name][index]
-            if abs(on_block) > INFINITE and abs(on_model) > INFINITE:
+            reference = merged[name][index] if direction == "input" else on_block
+            if all(abs(value) > INFINITE for value in (on_block, on_model, reference)):
                 continue
-            if (abs(on_block) > INFINITE) != (abs(on_model) > INFINITE):
+            if len({abs(value) > INFINITE for value in (on_block, on_model, reference)}) > 1:
                 one_sided.append(f"{name} {check}")
                 continue
-            outcome[direction].append((on_model - on_block, f"{name} {check}"))
+            outcome[direction].append((on_model - reference, f"{name} {check}"))
+            if direction == "input":
+                ideal.append((on_model - on_block, f"{name} {check}"))
     for direction, tolerance in (("input", ARC_TOLERANCE), ("output", OUTPUT_TOLERANCE)):
         difference, where = largest(outcome[direction])
-        passed = abs(difference) <= tolerance and not one_sided
+        passed = abs(difference) <= tolerance and not one_sided and not (direction == "input" and unmerged)
+        against = " against the block as the model writer times it" if direction == "input" else ""
         report.result(f"{label} {direction}s", passed,
-                      f"{len(outcome[direction])} port checks, largest difference {difference:+.3f} ps at {where} "
-                      f"(at most {tolerance})" + (f", path on one side only: {', '.join(one_sided[:3])}" if one_sided else ""))
+                      f"{len(outcome[direction])} port checks{against}, largest difference {difference:+.3f} ps at "
+                      f"{where} (at most {tolerance})"
+                      + (f", path on one side only: {', '.join(one_sided[:3])}" if one_sided else "")
+                      + (f", input not timed as the model writer times it: {', '.join(sorted(unmerged)[:3])}"
+                         if direction == "input" and unmerged else ""))
+
+    # At ideal edges the model may read less slack than the block, never more.
+    optimistic = max(ideal, default=(0.0, "none"))
+    pessimistic = min(ideal, default=(0.0, "none"))
+    report.result(f"{label} inputs at ideal edges", bool(ideal) and optimistic[0] <= ARC_TOLERANCE,
+                  f"{len(ideal)} port checks against the block with every input at zero slew, most optimistic "
+                  f"{optimistic[0]:+.3f} ps at {optimistic[1]} (at most {ARC_TOLERANCE}), most pessimistic "
+                  f"{pessimistic[0]:+.3f} ps at {pessimistic[1]}")
 
     latency = read_latency(os.path.join(check_dir, f"block_{case}.tsv.latency"))
     arcs = model_clock_arcs(cell)

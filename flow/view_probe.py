@@ -4,8 +4,12 @@
 # ==============================================================================
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_views import DESIGN, ViewError, liberty_pins, read_liberty  # noqa: E402
 
 OBJECTS_INSIDE = re.compile(r"\[get_(pins|cells|nets|lib_cells)\b")
 REFERENCE_PIN = re.compile(r"\s+-reference_pin\s+\[get_pins\s+\{[^}]*\}\]")
@@ -53,6 +57,33 @@ def wrapper(netlist):
     return "\n".join(text) + "\n"
 
 
+# The timing model writer characterizes the setup of each input with the other
+# inputs at the largest slew of their tables in the late analysis, so that at
+# gates shared by several inputs the merged late slew is the largest one and
+# the model reads somewhat less setup slack than the block with ideal edges.
+# Its hold arcs see every other input at zero slew. The block is timed in that
+# state too, one input at a time at zero slew, so that the model can be held
+# to it within the rounding of its tables (views record, section on
+# tolerances). Clock pins keep their ideal edges.
+def slews(liberty):
+    library = read_liberty(liberty)
+    cells = [cell for cell in library.find("cell") if cell.arguments[:1] == [DESIGN]]
+    if len(cells) != 1:
+        raise ViewError(f"no cell {DESIGN} in {liberty}")
+    lines = []
+    for name, pin in sorted(liberty_pins(cells[0]).items()):
+        if pin.attributes.get("direction") != "input" or pin.attributes.get("clock") == "true":
+            continue
+        if "max_transition" not in pin.attributes:
+            raise ViewError(f"{liberty}: input {name} has no max_transition")
+        slew = float(pin.attributes["max_transition"])
+        lines.append(f"set_input_transition -max {slew:.5f} [get_ports {{{name}}}]")
+        lines.append(f"lappend merged_inputs [list {{{name}}} {slew:.5f}]")
+    if not lines:
+        raise ViewError(f"{liberty}: no data input")
+    return "set merged_inputs {}\n" + "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the port constraints and wrapper of a model comparison.")
     parser.add_argument("--sdc", help="SDC of the mode as written with the views")
@@ -60,7 +91,17 @@ def main():
     parser.add_argument("--model", help="constraints for the model")
     parser.add_argument("--netlist", help="netlist of the block, for the wrapper")
     parser.add_argument("--wrapper", help="netlist that holds the model as one instance")
+    parser.add_argument("--liberty", help="timing model whose input slews the block is timed with")
+    parser.add_argument("--slews", help="Tcl file of those slews")
     options = parser.parse_args()
+
+    if options.liberty:
+        try:
+            text = slews(options.liberty)
+        except ViewError as error:
+            raise SystemExit(f"view_probe: {error}")
+        with open(options.slews, "w") as stream:
+            stream.write(text)
 
     if options.sdc:
         with open(options.sdc) as stream:

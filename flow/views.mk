@@ -150,10 +150,20 @@ $(VIEWS_CHECK_DIR)/readback_%.tsv: $(VIEWS_DIR)/bbrx.v $(VIEWS_SDC) $(VIEWS_DIR)
 	$(call check_view,readback,CHECK_NETLIST=$(VIEWS_DIR)/bbrx.v VIEW_SPEF=$(VIEWS_DIR)/bbrx_$(view_corner).spef \
 	    CHECK_SDC=$(VIEWS_DIR)/bbrx_$(view_mode).sdc)
 
+# The input slews at which the model writer characterizes each input, from
+# the model of the mode and corner; the block timing also writes each input's
+# slack in that state, to block_MODE_CORNER.tsv.merged.
+.PRECIOUS: $(VIEWS_CHECK_DIR)/%_slews.tcl
+
+$(VIEWS_CHECK_DIR)/%_slews.tcl: $(VIEWS_DIR)/bbrx_%.lib $(VIEWS_ROOT)/flow/view_probe.py $(VIEWS_ROOT)/flow/check_views.py
+	@mkdir -p $(@D)
+	python3 $(VIEWS_ROOT)/flow/view_probe.py --liberty $< --slews $@
+
 $(VIEWS_CHECK_DIR)/block_%.tsv: $(VIEWS_DIR)/bbrx_slow.spef $(VIEWS_DIR)/bbrx_fast.spef $(VIEWS_CHECK_DIR)/full_block.sdc \
-                                $(VIEWS_CHECK_DIR)/reduced_block.sdc $(VIEWS_CHECK_DIR)/shift_block.sdc $(VIEWS_CHECK_SCRIPT)
+                                $(VIEWS_CHECK_DIR)/reduced_block.sdc $(VIEWS_CHECK_DIR)/shift_block.sdc \
+                                $(VIEWS_CHECK_DIR)/%_slews.tcl $(VIEWS_CHECK_SCRIPT)
 	$(call check_view,block,VIEW_ODB=$(VIEWS_ODB) VIEW_SPEF=$(VIEWS_DIR)/bbrx_$(view_corner).spef \
-	    CHECK_SDC=$(VIEWS_CHECK_DIR)/$(view_mode)_block.sdc)
+	    CHECK_SDC=$(VIEWS_CHECK_DIR)/$(view_mode)_block.sdc CHECK_SLEWS=$(VIEWS_CHECK_DIR)/$*_slews.tcl)
 
 $(VIEWS_CHECK_DIR)/model_%.tsv: $(VIEWS_LIBERTY) $(VIEWS_CHECK_DIR)/wrapper.v $(VIEWS_CHECK_DIR)/full_model.sdc \
                                 $(VIEWS_CHECK_DIR)/reduced_model.sdc $(VIEWS_CHECK_DIR)/shift_model.sdc $(VIEWS_CHECK_SCRIPT)

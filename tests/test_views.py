@@ -23,6 +23,7 @@ FILES = ["bbrx.gds", "bbrx.lef", "bbrx.v", "bbrx_slow.spef", "bbrx_fast.spef"] +
         [f"bbrx_{case}.lib" for case in CASES_TIMED] + \
         [f"check/{kind}_{case}.tsv" for kind in ("own", "written", "readback", "block", "model") for case in CASES_TIMED] + \
         [f"check/block_{case}.tsv.latency" for case in CASES_TIMED] + \
+        [f"check/block_{case}.tsv.merged" for case in CASES_TIMED] + \
         [f"logs/check_readback_{case}.log" for case in CASES_TIMED]
 INPUTS = ["check/wrapper.v"] + [f"check/{mode}_model.sdc" for mode in MODES]
 
@@ -94,15 +95,32 @@ def netlist_pins_swapped(text):
     return text[:cell.start()] + swapped + text[cell.end():]
 
 
-def liberty_later_setup(text):
+def liberty_setup_shifted(text, shift):
     start, end = liberty_pin(text, "dec_ready")
     body = text[start:end]
     setup = body.index("setup_rising")
     group = block_end(body, body.rindex("timing()", 0, setup))
     shifted = re.sub(r'values\((.*?)\);', lambda match: "values(" + re.sub(
-        r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) + 2.0:g}", match.group(1)) + ");",
+        r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) + shift:g}", match.group(1)) + ");",
         body[setup:group], flags=re.S)
     return text[:start] + body[:setup] + shifted + body[group:] + text[end:]
+
+
+def liberty_later_setup(text):
+    return liberty_setup_shifted(text, 2.0)
+
+
+def liberty_earlier_setup(text):
+    return liberty_setup_shifted(text, -1.0)
+
+
+def merged_more_slack(text):
+    return re.sub(r"^port\tdec_ready\t(\S+)", lambda match: f"port\tdec_ready\t{float(match.group(1)) + 1.0}",
+                  text, count=1, flags=re.M)
+
+
+def merged_without_input(text):
+    return re.sub(r"^port\tdec_ready\t.*\n", "", text, count=1, flags=re.M)
 
 
 def liberty_tree_arc(text):
@@ -164,6 +182,12 @@ CASES = [
     ("netlist with two pins swapped", "bbrx.v", netlist_pins_swapped, False, "FAIL netlist nets"),
     ("GDS other than the signed-off one", "bbrx.gds", lambda data: data + b"\x00\x04\x04\x00", False, "FAIL gds signed off"),
     ("model setup 2 ps late", "bbrx_full_slow.lib", liberty_later_setup, False, "FAIL lib full slow inputs"),
+    ("model setup 1 ps early, optimistic", "bbrx_full_slow.lib", liberty_earlier_setup, False,
+     "FAIL lib full slow inputs at ideal edges"),
+    ("block as the model writer times it, 1 ps more slack", "check/block_reduced_fast.tsv.merged", merged_more_slack,
+     False, "FAIL lib reduced fast inputs"),
+    ("block as the model writer times it, an input missing", "check/block_shift_slow.tsv.merged",
+     merged_without_input, False, "FAIL lib shift slow inputs"),
     ("model clock tree arc 3 ps late", "bbrx_reduced_slow.lib", liberty_tree_arc, False, "FAIL lib reduced slow clock arcs"),
     ("readback with a missing object", "logs/check_readback_shift_slow.log", readback_warning, False,
      "FAIL sdc shift slow readback"),
