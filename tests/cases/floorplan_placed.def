@@ -2,40 +2,41 @@
 # floorplan_placed.def   Placed bbrx floorplan with 52 two-flop scan chains
 # ==============================================================================
 # Outline positions written by tests/refit_floorplan_fixture.py from the placed
-# DEF of run L19; the chains and nets are the fixture's own, with some chain
+# DEF of the freeze outline (run L29's netlist, placed by make ci-place at commit
+# 3b10a36); the chains and nets are the fixture's own, with some chain
 # registers moved west of the channel estimate buffers' halos.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN bbrx ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 274374 217620 ) ;
-ROW ROW_1_1 asap7sc7p5t 2160 2430 FS DO 4079 BY 1 STEP 54 0 ;
-ROW ROW_267_3 asap7sc7p5t 197100 74250 FS DO 1089 BY 1 STEP 54 0 ;
-ROW ROW_763_3 asap7sc7p5t 259956 208170 FS DO 227 BY 1 STEP 54 0 ;
+DIEAREA ( 0 0 ) ( 267462 211680 ) ;
+ROW ROW_1_1 asap7sc7p5t 2160 2430 FS DO 3961 BY 1 STEP 54 0 ;
+ROW ROW_267_3 asap7sc7p5t 191214 74250 FS DO 1080 BY 1 STEP 54 0 ;
+ROW ROW_763_3 asap7sc7p5t 253584 208170 FS DO 217 BY 1 STEP 54 0 ;
 COMPONENTS 126 ;
-    - u_combiner.u_channel_ram0.u_macro fakeram_256x64 + FIXED ( 224470 173424 ) N ;
-    - u_combiner.u_channel_ram1.u_macro fakeram_256x64 + FIXED ( 241190 173424 ) FN ;
-    - u_combiner.u_channel_ram2.u_macro fakeram_256x64 + FIXED ( 224470 2160 ) N ;
-    - u_combiner.u_channel_ram3.u_macro fakeram_256x64 + FIXED ( 241190 2160 ) FN ;
-    - u_combiner.u_spectrum_ram0.u_macro fakeram7_128x64 + FIXED ( 178378 136896 ) FN ;
-    - u_combiner.u_spectrum_ram1.u_macro fakeram7_128x64 + FIXED ( 178378 110976 ) FN ;
-    - u_combiner.u_spectrum_ram2.u_macro fakeram7_128x64 + FIXED ( 178378 85056 ) FN ;
-    - u_combiner.u_spectrum_ram3.u_macro fakeram7_128x64 + FIXED ( 178378 59136 ) FN ;
-    - u_deinterleaver.u_block_ram0.u_macro fakeregfile_128x64 + FIXED ( 257910 110976 ) FN ;
-    - u_deinterleaver.u_block_ram1.u_macro fakeregfile_128x64 + FIXED ( 257910 73056 ) FN ;
-    - u_fft.u_stage_ram0.u_macro fakeram7_64x28 + FIXED ( 145783 110976 ) N ;
-    - u_fft.u_stage_ram1.u_macro fakeram7_64x28 + FIXED ( 145783 100656 ) N ;
-    - u_fft.u_stage_ram2.u_macro fakeram7_64x28 + FIXED ( 160413 110976 ) FN ;
-    - u_fft.u_stage_ram3.u_macro fakeram7_64x28 + FIXED ( 160413 100656 ) FN ;
-    - u_raw_ram0.u_macro fakeram7_128x64 + FIXED ( 6993 136896 ) FN ;
-    - u_raw_ram1.u_macro fakeram7_128x64 + FIXED ( 6993 110976 ) FN ;
-    - u_raw_ram2.u_macro fakeram7_128x64 + FIXED ( 6993 85056 ) FN ;
-    - u_raw_ram3.u_macro fakeram7_128x64 + FIXED ( 6993 59136 ) FN ;
-    - PHY_EDGE_ROW_0_1_Left_953 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 2160 2160 ) N ;
-    - PHY_EDGE_ROW_0_1_Right_1116 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 222318 2160 ) FN ;
-    - PHY_EDGE_ROW_0_3_Left_1117 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 259956 2160 ) N ;
-    - PHY_EDGE_ROW_0_3_Right_1359 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 272106 2160 ) FN ;
+    - u_combiner.u_channel_ram0.u_macro fakeram_256x64 + FIXED ( 218100 167520 ) N ;
+    - u_combiner.u_channel_ram1.u_macro fakeram_256x64 + FIXED ( 234820 167520 ) FN ;
+    - u_combiner.u_channel_ram2.u_macro fakeram_256x64 + FIXED ( 218100 2160 ) N ;
+    - u_combiner.u_channel_ram3.u_macro fakeram_256x64 + FIXED ( 234820 2160 ) FN ;
+    - u_combiner.u_spectrum_ram0.u_macro fakeram7_128x64 + FIXED ( 172459 133920 ) FN ;
+    - u_combiner.u_spectrum_ram1.u_macro fakeram7_128x64 + FIXED ( 172459 108000 ) FN ;
+    - u_combiner.u_spectrum_ram2.u_macro fakeram7_128x64 + FIXED ( 172459 82080 ) FN ;
+    - u_combiner.u_spectrum_ram3.u_macro fakeram7_128x64 + FIXED ( 172459 56160 ) FN ;
+    - u_deinterleaver.u_block_ram0.u_macro fakeregfile_128x64 + FIXED ( 251540 108000 ) FN ;
+    - u_deinterleaver.u_block_ram1.u_macro fakeregfile_128x64 + FIXED ( 251540 70080 ) FN ;
+    - u_fft.u_stage_ram0.u_macro fakeram7_64x28 + FIXED ( 140545 108000 ) N ;
+    - u_fft.u_stage_ram1.u_macro fakeram7_64x28 + FIXED ( 140545 97680 ) N ;
+    - u_fft.u_stage_ram2.u_macro fakeram7_64x28 + FIXED ( 155175 108000 ) FN ;
+    - u_fft.u_stage_ram3.u_macro fakeram7_64x28 + FIXED ( 155175 97680 ) FN ;
+    - u_raw_ram0.u_macro fakeram7_128x64 + FIXED ( 7460 133920 ) FN ;
+    - u_raw_ram1.u_macro fakeram7_128x64 + FIXED ( 7460 108000 ) FN ;
+    - u_raw_ram2.u_macro fakeram7_128x64 + FIXED ( 7460 82080 ) FN ;
+    - u_raw_ram3.u_macro fakeram7_128x64 + FIXED ( 7460 56160 ) FN ;
+    - PHY_EDGE_ROW_0_1_Left_930 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 2160 2160 ) N ;
+    - PHY_EDGE_ROW_0_1_Right_1093 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 215946 2160 ) FN ;
+    - PHY_EDGE_ROW_0_3_Left_1094 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 253584 2160 ) N ;
+    - PHY_EDGE_ROW_0_3_Right_1315 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 265194 2160 ) FN ;
     - chain0_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 10000 20000 ) N ;
     - chain0_stage1_q SDFHx1_ASAP7_75t_R + PLACED ( 10000 195600 ) N ;
     - chain1_stage0_q SDFHx1_ASAP7_75t_R + PLACED ( 14806 20000 ) N ;
@@ -149,7 +150,7 @@ PINS 122 ;
     - afe_sample[0] + NET afe_sample[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -35 -16 ) ( 35 16 )
-        + FIXED ( 35 213648 ) N ;
+        + FIXED ( 35 207696 ) N ;
     - afe_sample[511] + NET afe_sample[511] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
@@ -157,59 +158,59 @@ PINS 122 ;
     - apb_prdata[0] + NET apb_prdata[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 141180 217578 ) N ;
+        + FIXED ( 137724 211638 ) N ;
     - apb_psel + NET apb_psel + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 106512 217585 ) N ;
+        + FIXED ( 103056 211645 ) N ;
     - clk_1056 + NET clk_1056 + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 135184 217585 ) N ;
+        + FIXED ( 131728 211645 ) N ;
     - clk_528 + NET clk_528 + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 136208 217585 ) N ;
+        + FIXED ( 132752 211645 ) N ;
     - clk_66 + NET clk_66 + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 138192 217585 ) N ;
+        + FIXED ( 134736 211645 ) N ;
     - clk_apb + NET clk_apb + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 139216 217585 ) N ;
+        + FIXED ( 135760 211645 ) N ;
     - clk_scan + NET clk_scan + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 137168 217585 ) N ;
+        + FIXED ( 133712 211645 ) N ;
     - dec_data[0] + NET dec_data[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + FIXED ( 274332 90828 ) N ;
+        + FIXED ( 267420 87852 ) N ;
     - dec_ready + NET dec_ready + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + FIXED ( 274332 108012 ) N ;
+        + FIXED ( 267420 105036 ) N ;
     - rst_afe_n + NET rst_afe_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 132204 217578 ) N ;
+        + FIXED ( 128748 211638 ) N ;
     - rst_apb_n + NET rst_apb_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 132880 217585 ) N ;
+        + FIXED ( 129424 211645 ) N ;
     - rst_core_n + NET rst_core_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 133500 217578 ) N ;
+        + FIXED ( 130044 211638 ) N ;
     - rst_dec_n + NET rst_dec_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 134160 217585 ) N ;
+        + FIXED ( 130704 211645 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 136188 42 ) N ;
+        + FIXED ( 132732 42 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
@@ -217,211 +218,211 @@ PINS 122 ;
     - scan_in[10] + NET scan_in[10] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 59292 42 ) N ;
+        + FIXED ( 57900 42 ) N ;
     - scan_in[11] + NET scan_in[11] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 64284 42 ) N ;
+        + FIXED ( 62796 42 ) N ;
     - scan_in[12] + NET scan_in[12] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 69276 42 ) N ;
+        + FIXED ( 67644 42 ) N ;
     - scan_in[13] + NET scan_in[13] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 74220 42 ) N ;
+        + FIXED ( 72492 42 ) N ;
     - scan_in[14] + NET scan_in[14] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 79212 42 ) N ;
+        + FIXED ( 77340 42 ) N ;
     - scan_in[15] + NET scan_in[15] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 84204 42 ) N ;
+        + FIXED ( 82188 42 ) N ;
     - scan_in[16] + NET scan_in[16] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 89196 42 ) N ;
+        + FIXED ( 87036 42 ) N ;
     - scan_in[17] + NET scan_in[17] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 94188 42 ) N ;
+        + FIXED ( 91884 42 ) N ;
     - scan_in[18] + NET scan_in[18] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 99180 42 ) N ;
+        + FIXED ( 96732 42 ) N ;
     - scan_in[19] + NET scan_in[19] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 104172 42 ) N ;
+        + FIXED ( 101580 42 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 14364 42 ) N ;
+        + FIXED ( 14268 42 ) N ;
     - scan_in[20] + NET scan_in[20] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 109164 42 ) N ;
+        + FIXED ( 106428 42 ) N ;
     - scan_in[21] + NET scan_in[21] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 114156 42 ) N ;
+        + FIXED ( 111276 42 ) N ;
     - scan_in[22] + NET scan_in[22] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 119148 42 ) N ;
+        + FIXED ( 116172 42 ) N ;
     - scan_in[23] + NET scan_in[23] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 124140 42 ) N ;
+        + FIXED ( 121020 42 ) N ;
     - scan_in[24] + NET scan_in[24] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 129084 42 ) N ;
+        + FIXED ( 125868 42 ) N ;
     - scan_in[25] + NET scan_in[25] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 134076 42 ) N ;
+        + FIXED ( 130716 42 ) N ;
     - scan_in[26] + NET scan_in[26] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 139068 42 ) N ;
+        + FIXED ( 135564 42 ) N ;
     - scan_in[27] + NET scan_in[27] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 144060 42 ) N ;
+        + FIXED ( 140412 42 ) N ;
     - scan_in[28] + NET scan_in[28] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 149052 42 ) N ;
+        + FIXED ( 145260 42 ) N ;
     - scan_in[29] + NET scan_in[29] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 154044 42 ) N ;
+        + FIXED ( 150108 42 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 19356 42 ) N ;
+        + FIXED ( 19116 42 ) N ;
     - scan_in[30] + NET scan_in[30] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 159036 42 ) N ;
+        + FIXED ( 154956 42 ) N ;
     - scan_in[31] + NET scan_in[31] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 164028 42 ) N ;
+        + FIXED ( 159804 42 ) N ;
     - scan_in[32] + NET scan_in[32] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 169020 42 ) N ;
+        + FIXED ( 164652 42 ) N ;
     - scan_in[33] + NET scan_in[33] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 174012 42 ) N ;
+        + FIXED ( 169500 42 ) N ;
     - scan_in[34] + NET scan_in[34] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 179004 42 ) N ;
+        + FIXED ( 174396 42 ) N ;
     - scan_in[35] + NET scan_in[35] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 183948 42 ) N ;
+        + FIXED ( 179244 42 ) N ;
     - scan_in[36] + NET scan_in[36] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 188940 42 ) N ;
+        + FIXED ( 184092 42 ) N ;
     - scan_in[37] + NET scan_in[37] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 193932 42 ) N ;
+        + FIXED ( 188940 42 ) N ;
     - scan_in[38] + NET scan_in[38] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 198924 42 ) N ;
+        + FIXED ( 193788 42 ) N ;
     - scan_in[39] + NET scan_in[39] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 203916 42 ) N ;
+        + FIXED ( 198636 42 ) N ;
     - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 24348 42 ) N ;
+        + FIXED ( 23964 42 ) N ;
     - scan_in[40] + NET scan_in[40] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 208908 42 ) N ;
+        + FIXED ( 203484 42 ) N ;
     - scan_in[41] + NET scan_in[41] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 213900 42 ) N ;
+        + FIXED ( 208332 42 ) N ;
     - scan_in[42] + NET scan_in[42] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 218892 42 ) N ;
+        + FIXED ( 213180 42 ) N ;
     - scan_in[43] + NET scan_in[43] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 223884 42 ) N ;
+        + FIXED ( 218028 42 ) N ;
     - scan_in[44] + NET scan_in[44] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 228876 42 ) N ;
+        + FIXED ( 222876 42 ) N ;
     - scan_in[45] + NET scan_in[45] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 233868 42 ) N ;
+        + FIXED ( 227772 42 ) N ;
     - scan_in[46] + NET scan_in[46] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 238812 42 ) N ;
+        + FIXED ( 232620 42 ) N ;
     - scan_in[47] + NET scan_in[47] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 243804 42 ) N ;
+        + FIXED ( 237468 42 ) N ;
     - scan_in[48] + NET scan_in[48] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 248796 42 ) N ;
+        + FIXED ( 242316 42 ) N ;
     - scan_in[49] + NET scan_in[49] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 253788 42 ) N ;
+        + FIXED ( 247164 42 ) N ;
     - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 29340 42 ) N ;
+        + FIXED ( 28812 42 ) N ;
     - scan_in[50] + NET scan_in[50] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 258780 42 ) N ;
+        + FIXED ( 252012 42 ) N ;
     - scan_in[51] + NET scan_in[51] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 263772 42 ) N ;
+        + FIXED ( 256860 42 ) N ;
     - scan_in[5] + NET scan_in[5] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 34332 42 ) N ;
+        + FIXED ( 33660 42 ) N ;
     - scan_in[6] + NET scan_in[6] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 39324 42 ) N ;
+        + FIXED ( 38508 42 ) N ;
     - scan_in[7] + NET scan_in[7] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 44316 42 ) N ;
+        + FIXED ( 43356 42 ) N ;
     - scan_in[8] + NET scan_in[8] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 49308 42 ) N ;
+        + FIXED ( 48204 42 ) N ;
     - scan_in[9] + NET scan_in[9] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 54300 42 ) N ;
+        + FIXED ( 53052 42 ) N ;
     - scan_mode + NET scan_mode + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 138192 35 ) N ;
+        + FIXED ( 134736 35 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
@@ -429,219 +430,219 @@ PINS 122 ;
     - scan_out[10] + NET scan_out[10] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 60496 35 ) N ;
+        + FIXED ( 59152 35 ) N ;
     - scan_out[11] + NET scan_out[11] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 65488 35 ) N ;
+        + FIXED ( 63952 35 ) N ;
     - scan_out[12] + NET scan_out[12] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 70480 35 ) N ;
+        + FIXED ( 68816 35 ) N ;
     - scan_out[13] + NET scan_out[13] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 75472 35 ) N ;
+        + FIXED ( 73680 35 ) N ;
     - scan_out[14] + NET scan_out[14] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 80400 35 ) N ;
+        + FIXED ( 78544 35 ) N ;
     - scan_out[15] + NET scan_out[15] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 85392 35 ) N ;
+        + FIXED ( 83408 35 ) N ;
     - scan_out[16] + NET scan_out[16] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 90384 35 ) N ;
+        + FIXED ( 88208 35 ) N ;
     - scan_out[17] + NET scan_out[17] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 95376 35 ) N ;
+        + FIXED ( 93072 35 ) N ;
     - scan_out[18] + NET scan_out[18] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 100368 35 ) N ;
+        + FIXED ( 97936 35 ) N ;
     - scan_out[19] + NET scan_out[19] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 105360 35 ) N ;
+        + FIXED ( 102800 35 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 15568 35 ) N ;
+        + FIXED ( 15440 35 ) N ;
     - scan_out[20] + NET scan_out[20] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 110352 35 ) N ;
+        + FIXED ( 107664 35 ) N ;
     - scan_out[21] + NET scan_out[21] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 115344 35 ) N ;
+        + FIXED ( 112528 35 ) N ;
     - scan_out[22] + NET scan_out[22] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 120336 35 ) N ;
+        + FIXED ( 117328 35 ) N ;
     - scan_out[23] + NET scan_out[23] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 125328 35 ) N ;
+        + FIXED ( 122192 35 ) N ;
     - scan_out[24] + NET scan_out[24] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 130320 35 ) N ;
+        + FIXED ( 127056 35 ) N ;
     - scan_out[25] + NET scan_out[25] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 135312 35 ) N ;
+        + FIXED ( 131920 35 ) N ;
     - scan_out[26] + NET scan_out[26] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 140304 35 ) N ;
+        + FIXED ( 136784 35 ) N ;
     - scan_out[27] + NET scan_out[27] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 145296 35 ) N ;
+        + FIXED ( 141584 35 ) N ;
     - scan_out[28] + NET scan_out[28] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 150288 35 ) N ;
+        + FIXED ( 146448 35 ) N ;
     - scan_out[29] + NET scan_out[29] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 155216 35 ) N ;
+        + FIXED ( 151312 35 ) N ;
     - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 20560 35 ) N ;
+        + FIXED ( 20304 35 ) N ;
     - scan_out[30] + NET scan_out[30] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 160208 35 ) N ;
+        + FIXED ( 156176 35 ) N ;
     - scan_out[31] + NET scan_out[31] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 165200 35 ) N ;
+        + FIXED ( 161040 35 ) N ;
     - scan_out[32] + NET scan_out[32] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 170192 35 ) N ;
+        + FIXED ( 165840 35 ) N ;
     - scan_out[33] + NET scan_out[33] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 175184 35 ) N ;
+        + FIXED ( 170704 35 ) N ;
     - scan_out[34] + NET scan_out[34] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 180176 35 ) N ;
+        + FIXED ( 175568 35 ) N ;
     - scan_out[35] + NET scan_out[35] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 185168 35 ) N ;
+        + FIXED ( 180432 35 ) N ;
     - scan_out[36] + NET scan_out[36] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 190160 35 ) N ;
+        + FIXED ( 185296 35 ) N ;
     - scan_out[37] + NET scan_out[37] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 195152 35 ) N ;
+        + FIXED ( 190160 35 ) N ;
     - scan_out[38] + NET scan_out[38] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 200144 35 ) N ;
+        + FIXED ( 194960 35 ) N ;
     - scan_out[39] + NET scan_out[39] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 205136 35 ) N ;
+        + FIXED ( 199824 35 ) N ;
     - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 25552 35 ) N ;
+        + FIXED ( 25168 35 ) N ;
     - scan_out[40] + NET scan_out[40] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 210128 35 ) N ;
+        + FIXED ( 204688 35 ) N ;
     - scan_out[41] + NET scan_out[41] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 215120 35 ) N ;
+        + FIXED ( 209552 35 ) N ;
     - scan_out[42] + NET scan_out[42] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 220112 35 ) N ;
+        + FIXED ( 214416 35 ) N ;
     - scan_out[43] + NET scan_out[43] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 225104 35 ) N ;
+        + FIXED ( 219216 35 ) N ;
     - scan_out[44] + NET scan_out[44] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 230032 35 ) N ;
+        + FIXED ( 224080 35 ) N ;
     - scan_out[45] + NET scan_out[45] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 235024 35 ) N ;
+        + FIXED ( 228944 35 ) N ;
     - scan_out[46] + NET scan_out[46] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 240016 35 ) N ;
+        + FIXED ( 233808 35 ) N ;
     - scan_out[47] + NET scan_out[47] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 245008 35 ) N ;
+        + FIXED ( 238672 35 ) N ;
     - scan_out[48] + NET scan_out[48] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 250000 35 ) N ;
+        + FIXED ( 243536 35 ) N ;
     - scan_out[49] + NET scan_out[49] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 254992 35 ) N ;
+        + FIXED ( 248336 35 ) N ;
     - scan_out[4] + NET scan_out[4] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 30544 35 ) N ;
+        + FIXED ( 30032 35 ) N ;
     - scan_out[50] + NET scan_out[50] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 259984 35 ) N ;
+        + FIXED ( 253200 35 ) N ;
     - scan_out[51] + NET scan_out[51] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 264976 35 ) N ;
+        + FIXED ( 258064 35 ) N ;
     - scan_out[5] + NET scan_out[5] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 35536 35 ) N ;
+        + FIXED ( 34832 35 ) N ;
     - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 40528 35 ) N ;
+        + FIXED ( 39696 35 ) N ;
     - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 45520 35 ) N ;
+        + FIXED ( 44560 35 ) N ;
     - scan_out[8] + NET scan_out[8] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 50512 35 ) N ;
+        + FIXED ( 49424 35 ) N ;
     - scan_out[9] + NET scan_out[9] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
-        + FIXED ( 55504 35 ) N ;
+        + FIXED ( 54288 35 ) N ;
 END PINS
 BLOCKAGES 10 ;
-    - PLACEMENT RECT ( 6993 80736 ) ( 23713 85056 ) ;
-    - PLACEMENT RECT ( 6993 106656 ) ( 23713 110976 ) ;
-    - PLACEMENT RECT ( 6993 132576 ) ( 23713 136896 ) ;
-    - PLACEMENT RECT ( 145783 100656 ) ( 175043 116976 ) ;
-    - PLACEMENT RECT ( 145783 106656 ) ( 160413 110976 ) ;
-    - PLACEMENT RECT ( 160413 106656 ) ( 175043 110976 ) ;
-    - PLACEMENT RECT ( 178378 80736 ) ( 195098 85056 ) ;
-    - PLACEMENT RECT ( 178378 106656 ) ( 195098 110976 ) ;
-    - PLACEMENT RECT ( 178378 132576 ) ( 195098 136896 ) ;
-    - PLACEMENT RECT ( 257910 106656 ) ( 266270 110976 ) ;
+    - PLACEMENT RECT ( 7460 77760 ) ( 24180 82080 ) ;
+    - PLACEMENT RECT ( 7460 103680 ) ( 24180 108000 ) ;
+    - PLACEMENT RECT ( 7460 129600 ) ( 24180 133920 ) ;
+    - PLACEMENT RECT ( 140545 97680 ) ( 169805 114000 ) ;
+    - PLACEMENT RECT ( 140545 103680 ) ( 155175 108000 ) ;
+    - PLACEMENT RECT ( 155175 103680 ) ( 169805 108000 ) ;
+    - PLACEMENT RECT ( 172459 77760 ) ( 189179 82080 ) ;
+    - PLACEMENT RECT ( 172459 103680 ) ( 189179 108000 ) ;
+    - PLACEMENT RECT ( 172459 129600 ) ( 189179 133920 ) ;
+    - PLACEMENT RECT ( 251540 103680 ) ( 259900 108000 ) ;
 END BLOCKAGES
 NETS 156 ;
     - scan_in[0] ( PIN scan_in[0] ) ( chain0_stage0_q SI ) + USE SIGNAL ;
