@@ -18,16 +18,16 @@ bbrx,bench_window_moves_p0,1
 bbrx,bench_window_moves_p1,1
 bbrx,bench_window_moves_p2,2
 bbrx,bench_window_moves_p3,2
-bbrx,cell_area_um2,22940.7
-bbrx,core_area_um2,57602.5
-bbrx,die_area_um2,59709.3
+bbrx,cell_area_um2,21198.8
+bbrx,core_area_um2,54565.1
+bbrx,die_area_um2,56616.4
 bbrx,excepted_endpoints,122258
 bbrx,exceptions,24
-bbrx,hold_slack_ns,0.002355
+bbrx,hold_slack_ns,0.007083
 bbrx,max_delays_ns,5.94697
 bbrx,period_ns,0.94697
-bbrx,power_mw,167.716
-bbrx,setup_slack_ns,0.001141
-bbrx,synth_cells,133837
+bbrx,power_mw,163.24
+bbrx,setup_slack_ns,0.010922
+bbrx,synth_cells,131309
 bbrx,timed_endpoints,241679
-bbrx,wire_length_um,698650
+bbrx,wire_length_um,664293
