@@ -58,6 +58,7 @@ L27    270.054 x 213.300  GDS, ECO                   +7.1      0         +6.6   
 L28    270.054 x 213.300  GDS, ECO [8]               +7.1      0         +6.6     0 [6]     0        51.7 %
 L29    263.142 x 207.360  GDS, ECO                   +16.4     0         +8.8     0 [6]     0        51.4 %
 L30    263.142 x 207.360  final report, ECO [9]      +10.0     0         +7.8     0 [6]     0        51.1 %
+L31    263.142 x 207.360  GDS, ECO [10]              +16.4     0         +8.8     0 [6]     0        51.4 %
 =====  =================  =========================  ========  ========  =======  ========  =======  ===========
 
 [1] The placer's figure for the cells over the free core, as the run
@@ -78,7 +79,7 @@ of global routing. The record of the runs to GDS gives the cause.
 [6] The column gives the gcell edges left short of tracks after global
 routing. Runs L13 to L27 ended it with 1, 35, 2, 1, 2, 5, 2, 7, 8, 8, 8, 8, 8,
 8 and 8 tracks of overflow on as many edges (34 for L14), of which only one of L14
-was short, and runs L28 to L30 with 8, 1 and 4; detailed routing then ended with no marker in each. From L18 on,
+was short, and runs L28 to L31 with 8, 1, 4 and 1; detailed routing then ended with no marker in each. From L18 on,
 hold is that of the ECO stage before its new wires are extracted.
 
 [7] Stopped after the ECO stage, so timing is that of the ECO stage at SS
@@ -90,6 +91,12 @@ replaced. Its ECO stage and final report gave the same figures as L27's.
 
 [9] Synthesis and outline of L29, with the fractional-drive cells also open
 to the layout's repair. Run beside L29 and stopped after the final report.
+
+[10] The flow of L29 run again by ``make signoff`` on a clean clone of
+commit ``2dd7cd2`` with an empty build folder (sign-off run full13), after
+the machine that held L29 was replaced. Its ECO stage and final report gave
+L29's figures (read enables 14.8 and 15.0 ps of setup and 9.7 and 8.8 ps of
+hold, final setup +16.41 ps).
 
 The records are these.
 
@@ -109,5 +116,8 @@ outline                 L18 and L19: the outline drawn again for the review rows
 read_enable             L20 to L27: the deinterleaver read enables
 signoff_full11          L28: the final layout rebuilt from a clean clone
 die_area                L29 and L30: the final RTL on the freeze outline
+signoff_full13          L31: the final layout rebuilt from a clean clone,
+                        signed off
+views                   the hand-off views of L31 and their checks
 ======================  ======================================================
 

@@ -1,56 +1,63 @@
 .. ============================================================================
-.. views.rst   Hand-off views of layout L28 and their checks
+.. views.rst   Hand-off views of the final layout and their checks
 .. ============================================================================
 
 =======================================
-BBRX Views of Layout L28
+BBRX Views of the Final Layout
 =======================================
 
 1. Runs
 =======
 
-The views were written from the routed database of run L28, the final
-layout that ``make signoff --record`` built on a clean clone of commit
-``6665926`` and that sign-off run full11 judged (``runs/signoff_full11.rst``).
-``make signoff`` ran ``make -j4 views`` as its last step, and the commands
-below followed in the same clone::
+The views were written from the routed database of the final layout, the
+flow of run L29 built again as L31 by ``make signoff --record`` on a clean
+clone of commit ``2dd7cd2`` (sign-off run full13, ``runs/signoff_full13.rst``).
+Its DEF is the one that full13 judged. The view check itself was first run
+on a copy of that database in the working checkout, at commit ``3b10a36``,
+with the commands below, and ``make views-check`` then read full13's
+report::
 
-    make clock-alignment ALIGNMENT_MODES="full reduced shift"
-    make views-selftest
+    make -j3 views VIEWS_DIR=... VIEWS_ODB=... VIEWS_GDS=... VIEWS_DEF=...
+    make clock-alignment ALIGNMENT_MODES="full reduced shift" VIEWS_DIR=... VIEWS_ODB=...
+    make views-check VIEWS_DIR=... VIEWS_DEF=... VIEWS_SIGNOFF=.../report.json
+    make views-selftest VIEWS_DIR=... VIEWS_DEF=... VIEWS_SIGNOFF=... VIEWS_ODB=...
 
 ``make views`` wrote the GDS, LEF, netlist, two SPEF files, three SDC files
 and six timing models, each in a session of its own with one corner loaded,
-then timed every mode at both corners in 30 sessions of one thread, four at
-a time, and checked the views.
+then timed every mode at both corners in 30 sessions of one thread, three at
+a time, and checked the views (149 to 287 s). The release run, ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean clone, runs the same steps as
+its last one (``runs/signoff_full13.rst``, section on the release run).
 
 2. Checks
 =========
 
-The check failed on L28 in two ways, and passed every other comparison.
-The table gives each check and its result.
+The table gives each check and its result on the views of L31 against
+sign-off run full13.
 
 ==========================  ================================================  ==============================================
-Check                       Compares                                          Result on L28
+Check                       Compares                                          Result on L31
 ==========================  ================================================  ==============================================
-GDS                         SHA-256 of the view against the GDS that the      same file. The sign-off's DRC and LVS found no
-                            sign-off run read, and that run's verdict         wire, via, pin or cell of the database missing
-                                                                              from it, and no open or short. FAIL, because
-                                                                              full11's verdict is FAIL (its timing audits
-                                                                              timed out)
+GDS                         SHA-256 of the view against the GDS that the      same file; full13's verdict is PASS, and its DRC
+                            sign-off run read, and that run's verdict         and LVS found no wire, via, pin or cell of the
+                                                                              database missing from it, and no open or short
 DEF                         SHA-256 of the routed DEF against the sign-off    same file
                             run's
-Netlist                     every cell, master and net against the DEF        145,948 cells, the other 192,183 components
-                                                                              taps, fill and decap. 158,419 nets equal
-LEF                         size, pins, directions, layers, boxes and sides   274.374 by 217.62 um. 802 pins on their DEF
+Netlist                     every cell, master and net against the DEF        143,220 cells, the other 182,561 components
+                                                                              taps, fill and decap. 155,090 nets equal
+LEF                         size, pins, directions, layers, boxes and sides   267.462 by 211.68 um. 802 pins on their DEF
                             against the DEF and the plan's pin table,         boxes, edges and layers. 9 groups with the
                             obstructions                                      plan's counts. M1 to M7 obstructed
-SPEF                        every net with a wire and every port              158,421 nets, 802 ports, at both corners
-Liberty inputs              setup and hold slack of every input against the   FAIL: within 0.012 ps except ``apb_paddr[6]``,
-                            block under the same port budgets                 whose setup is 0.247 ps (SS) and 0.160 ps (FF)
-                                                                              lower on the model (tolerance 0.1 ps)
-Liberty outputs             setup and hold slack of every output, which       within 0.69 ps (tolerance 1.5 ps). The fast
+SPEF                        every net with a wire and every port              155,092 nets, 802 ports, at both corners
+Liberty inputs              setup and hold slack of every input against the   within 0.008 ps (tolerance 0.1 ps)
+                            block timed as the model writer characterizes
+                            it (section 3)
+Liberty inputs at ideal     the same against the block with every input at    never more slack on the model (at most
+edges                       zero slew: the model may read less, never more    +0.007 ps); at most 0.654 ps less
+                                                                              (``apb_paddr[3]``, setup, SS)
+Liberty outputs             setup and hold slack of every output, which       within 0.532 ps (tolerance 1.5 ps). The fast
                             holds the clock to output, at each corner         models carry the fast clock to output (latest
-                                                                              585.8 ps against 1,105.7 ps slow)
+                                                                              464.9 ps against 824.3 ps slow)
 Liberty clock arcs          clock tree arcs against the block's clock         equal to 0.001 ps
                             latency, per clock and edge
 SDC read back               the written SDC on the written netlist and SPEF   no warning on any object. Worst slack equal to
@@ -58,71 +65,125 @@ SDC read back               the written SDC on the written netlist and SPEF   no
                                                                               project's own constraints
 ==========================  ================================================  ==============================================
 
-The input at ``apb_paddr[6]`` starts the longest path of the APB address
-decode, 1,150 ps through 15 cells to ``u_apb_regs.ce_ref_q[55]``. Timed
-alone from the port, that path reads 4,772.827 ps (rise) and 4,766.076 ps
-(fall) of setup slack on the block, and the model's arcs at zero slew read
-4,772.460 and 4,765.830 ps, the table corners of 927.54 and 934.17 ps. The
-model is thus 0.37 and 0.25 ps pessimistic, about 0.03% of the path; every
-other input comes within the rounding of the written tables. Why the timing
-model's characterization differs on this path was not traced, and the
-tolerance of 0.1 ps, set on layout L15, was not changed, so the check stands
-failed on L28.
+The line of the check::
 
-``make views-selftest`` on the views of L28 broke them in 23 ways. The 21
-broken copies failed the check as they must. The two cases that start from
-passing views failed, because the views of L28 fail their check: the views
-as written did not give ``views: PASS``, and the copy of a failed sign-off
-report could not be told from the real one::
+    views: PASS
 
-    views-selftest: 21 passed, 2 failed
+``make views-selftest`` broke the views in 26 ways, three of them new for
+the input comparison of section 3 (a model 1 ps optimistic at an input, the
+block's timing in the model writer's state with 1 ps more slack, and that
+timing with an input missing). The views as written passed, and each of the
+25 broken copies failed the check as it must, in 267 s::
 
-3. Timing Against Sign-off
+    views-selftest: 26 passed, 0 failed
+
+3. Tolerances and the Input Arcs
+================================
+
+The model and the block are timed on the same netlist, parasitics and
+derates, and the port budgets give both an ideal edge at every port, which
+is the first index of every table of the model.
+
+On layouts L15 to L28 the check compared each input of the model with the
+block at zero slew on every input, and the setup of the APB address inputs
+came out lower on the model, by 0.052 ps on L15, 0.25 ps on L28 and
+0.654 ps here (``apb_paddr[3]``), against a tolerance of 0.1 ps. The cause
+is the model writer's own state. It characterizes the setup of each input
+with the other inputs left at the largest slew of their tables, 319 to
+320 ps, in the late analysis, and the hold with them at zero slew. Where
+several inputs meet at one gate, as the address bits do in the APB decode,
+the timer carries the largest of the slews that arrive, so the path from
+the input under test sees a slew that a lone ideal edge would not give it.
+Timed in the working checkout with every other ``apb_paddr`` input at
+319.8 ps, the block read 4,836.494 ps of setup slack at ``apb_paddr[3]``
+(full, SS) against 4,837.145 ps with ideal edges, and the model reads
+4,836.490 ps; with the other inputs at that slew for the early analysis too,
+the hold of ``apb_penable`` rose by 1.24 ps on the block and not on the
+model.
+
+The check therefore times the block a second way in each of its block
+sessions: each data input at zero slew, one at a time, with every other
+data input at the ``max_transition`` of its model pin for the late analysis
+(``flow/view_probe.py`` writes those slews from the model). The model is held
+to that timing within the rounding of its tables, and to the timing with
+ideal edges on one side only, so that a model that reads more slack than the
+block fails.
+
+==================  =========  =========  ==================================================
+Comparison          Tolerance  Largest    Basis
+                    (ps)       seen (ps)
+==================  =========  =========  ==================================================
+Input setup, hold   0.1        0.008      tables printed to 0.01 ps, against the block in the
+                                          model writer's state
+Input, ideal edges  0.1        +0.007     the same rounding, one-sided: the model may read
+                                          less slack than the block, by 0.654 ps at most
+                                          here, and at most 0.1 ps more
+Output setup, hold  1.5        0.532      the 10 fF probe load lies between the load points
+                                          6.5 and 11.5 fF, where linear interpolation of a
+                                          convex delay errs by at most a quarter of the
+                                          interval times the change of slope: 5.0 / 4 x
+                                          (3.11 - 2.26) ps/fF = 1.07 ps for ``dec_valid``
+                                          (layout L15)
+Clock tree arcs     0.1        0.000      tables printed to 0.01 ps, read at zero slew
+SDC read back       0.01       0.000      same netlist and parasitics, SDC printed to
+                                          0.0001 ps
+==================  =========  =========  ==================================================
+
+For the chip the model is thus pessimistic at the APB address inputs by up
+to 0.65 ps of setup at SS and 0.47 ps at FF, where the chip's own slews lie
+below the tables' largest, and exact elsewhere.
+
+4. Timing Against Sign-off
 ==========================
 
 The views' own timing leaves out the port drivers, since a model must not
 count the clock pin's driver. ``make clock-alignment`` times the same
 parasitics with the project's constraints, drivers included. The table gives
-the worst slack of each against full11.
+the worst slack of each against full13.
 
 =======  ======  ================  ================  ================
-Mode     Corner  full11 (ps)       Views without     Views with
+Mode     Corner  full13 (ps)       Views without     Views with
                  setup, hold       drivers (ps)      drivers (ps)
 =======  ======  ================  ================  ================
-full     SS      +9.93, +25.17     +13.80, +25.24    +9.48, +25.24
-full     FF      +123.13, +2.35    +124.11, +3.97    +122.47, +3.60
-reduced  SS      +1.14, +25.17     +10.74, +25.24    +0.57, +25.24
-reduced  FF      +115.06, +8.19    +119.59, +7.26    +114.68, +10.00
-shift    SS      +38.07, +25.17    +41.96, +19.27    +39.22, +25.24
-shift    FF      +506.62, +8.54    +508.73, +5.71    +507.58, +10.00
+full     SS      +14.31, +25.45    +22.90, +23.38    +12.45, +25.67
+full     FF      +119.54, +7.08    +125.20, +3.28    +119.32, +7.52
+reduced  SS      +10.92, +25.45    +20.85, +23.38    +10.40, +25.67
+reduced  FF      +116.97, +9.26    +122.79, +3.28    +116.82, +10.11
+shift    SS      +345.16, +25.45   +344.98, +7.44    +342.00, +25.67
+shift    FF      +666.03, +9.09    +665.90, -0.26    +664.65, +9.07
 =======  ======  ================  ================  ================
 
-With the drivers, the views come within 1.2 ps of full11 in setup and within
-1.9 ps in hold. The written SDC, read back on the written netlist and SPEF,
-gave the same worst slack as the routed database under it in all six cases,
-and at the slow corner the same as the project's own constraints. At the
-fast corner it reads up to 2.0 ps more hold than the own constraints in the
-full mode, because its port budgets count from registers chosen at the slow
-corner.
+With the drivers, the views come within 3.2 ps of full13 in setup (shift,
+SS) and within 0.9 ps in hold. Without them, the columns give the written
+SDC read back on the written netlist and SPEF, which the check holds equal
+to the routed database under the same SDC in all six cases.
 
-4. Clock Alignment
+Without the drivers the shift mode at FF reads -2.16 ps of hold at
+``scan_in[50]`` under the project's constraints (-0.26 ps under the
+written SDC, whose budgets count from registers chosen at the slow corner).
+The constraints time every input through the driver that the specification
+names, and the sign-off run and the views with drivers meet hold there; an
+ideal edge at the pin, with no driver delay, would not. The integration
+notes pass this on.
+
+5. Clock Alignment
 ==================
 
 ``make clock-alignment`` gives the worst slack of the crossings between
-``clk_1056``, ``clk_528`` and ``clk_66`` in each direction. Every bound
-lies within 0.01 ps of that of L23. The two tightest are these::
+``clk_1056``, ``clk_528`` and ``clk_66`` in each direction. The tightest
+are these::
 
-    alignment full slow clk_528 -> clk_1056 setup 18.44 hold 109.28
-    alignment reduced fast clk_528 -> clk_1056 setup 507.58 hold 15.33
+    alignment reduced fast clk_528 -> clk_1056 setup 648.09 hold 17.55
+    alignment reduced fast clk_1056 -> clk_528 setup 678.57 hold 20.51
+    alignment reduced fast clk_66 -> clk_528 setup 1432.64 hold 20.49
+    alignment full slow clk_528 -> clk_1056 setup 22.97 hold 100.58
 
-The first is the path from the clock mux's ``slow_stage2_q`` into the energy
-registers of the packet synchronizer, so ``clk_528`` may lag ``clk_1056`` by
-at most 18.4 ps at the pins. The second is the hold from ``abort_packet`` in
-the deinterleaver's write side into ``error_packet`` on the read side in the
-reduced mode, so ``clk_528`` may lead ``clk_1056`` by at most 15.3 ps. The
-integration notes give all bounds.
+So ``clk_528`` may lead ``clk_1056`` by at most 17.5 ps and lag it by at
+most 20.5 ps at the pins, both bounds from hold at FF in the reduced mode,
+and ``clk_66`` may lead the core clock by at most 20.5 ps. The integration
+notes give all bounds.
 
-5. Earlier Runs
+6. Earlier Runs
 ===============
 
 On L15 and sign-off run full5 every view check passed (inputs within
@@ -130,9 +191,12 @@ On L15 and sign-off run full5 every view check passed (inputs within
 the models' clock to output and clock tree arcs carry no derate, while their
 setup and hold arcs do, so the integration notes ask the chip for the
 block's derate on the model's delay arcs. On L23 the views were written and
-timed, but the check could not run, because run full8 wrote no report.
+timed, but the check could not run, because run full8 wrote no report. On
+L28 the check failed on the verdict of run full11 and on the input at
+``apb_paddr[6]`` (0.247 ps under the block at SS, then untraced), and the
+self-test saw 21 of its 23 cases behave as they must.
 
-6. Not Checked
+7. Not Checked
 ==============
 
 The views have not been read at a chip level. The GDS is compared with the
