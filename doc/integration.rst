@@ -14,17 +14,16 @@ Interface Specification, and its design and budgets in the BBRX Design Plan.
 These notes give what the chip must provide around the block and what it
 can rely on.
 
-The figures come from the final layout, run L28, its sign-off run full11
-and its views (``runs/views.rst``, ``runs/signoff_full11.rst``), unless a
-table names another run. L28 is the flow of run L27 built again by ``make
-signoff`` on a clean clone, and gave L27's figures. The clock arrivals at the
-port registers come from the release run full12, which rebuilt the same
-layout once more, since full11's clock check did not end.
+The figures come from the final layout, run L31, its sign-off run full13
+and its views (``runs/views.rst``, ``runs/signoff_full13.rst``), unless a
+table names another run. L31 is the flow of run L29 built again by ``make
+signoff`` on a clean clone of commit ``2dd7cd2``, and gave L29's figures.
 
-The block is not signed off. Its release run full12 fails on the goal of a
-die of at most 56,617 um2, which the final die of 59,709 um2 misses, and the
-view check fails on that verdict and on one input of the timing models
-(7.3). Every other sign-off check and every own check passed.
+Sign-off run full13 gave SIGNOFF PASS on L31, and the release run full14,
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+``616ed24``, rebuilt the same layout, gave SIGNOFF PASS with nothing open and
+passed every own check and the view check. These notes describe release 1.0
+of the block.
 
 1. Clocks
 =========
@@ -68,33 +67,37 @@ full mode the core and the read side both run on ``clk_1056``, and
 ``clk_528`` reaches only the slow side of the clock mux handshake. In the
 reduced mode the core runs on ``clk_528`` and the read side on ``clk_1056``.
 
-The figures come from ``make clock-alignment`` on the views of L28 (their
+The figures come from ``make clock-alignment`` on the views of L31 (their
 parasitics, the project's constraints with the port drivers, 5% OCV and the
-specification's uncertainties), whose worst slacks lie within 1.2 ps of the
-timing of sign-off run full11 in setup and within 1.9 ps in hold. Every
-bound lies within 0.01 ps of the same measurement on layout L23. TT was not
-run, since FF and SS bound it.
+specification's uncertainties; ``runs/views.rst``), whose worst slacks are
+compared there with those of sign-off run full13. TT was not run, since FF
+and SS bound it. Each bound is rounded down to 0.1 ps. In the shift mode
+the only crossings between the three clocks are those of the clock mux
+handshake, whose bounds there are no tighter than in the full mode (27.3 ps
+of lead at FF), and the functional clocks may stop.
 
 ========  =============================  ======  ==========  ===========
 Mode      Clocks                         Corner  Lag (ps)    Lead (ps)
 ========  =============================  ======  ==========  ===========
-full      ``clk_66`` to ``clk_1056``     SS      82.3        72.0
-full      ``clk_66`` to ``clk_1056``     FF      26.1        26.6
-full      ``clk_528`` to ``clk_1056``    SS      18.4        109.3
-full      ``clk_528`` to ``clk_1056``    FF      131.5       34.3
-reduced   ``clk_528`` to ``clk_1056``    SS      39.2        63.4
-reduced   ``clk_528`` to ``clk_1056``    FF      22.8        15.3
-reduced   ``clk_66`` to ``clk_528``      SS      87.0        67.1
-reduced   ``clk_66`` to ``clk_528``      FF      29.3        23.3
+full      ``clk_66`` to ``clk_1056``     SS      88.9        48.8
+full      ``clk_66`` to ``clk_1056``     FF      30.9        22.4
+full      ``clk_528`` to ``clk_1056``    SS      22.9        100.5
+full      ``clk_528`` to ``clk_1056``    FF      131.4       27.3
+reduced   ``clk_528`` to ``clk_1056``    SS      65.0        62.5
+reduced   ``clk_528`` to ``clk_1056``    FF      20.5        17.5
+reduced   ``clk_66`` to ``clk_528``      SS      92.4        45.3
+reduced   ``clk_66`` to ``clk_528``      FF      32.9        20.4
 ========  =============================  ======  ==========  ===========
 
-The chip must therefore hold ``clk_528`` between 15.3 ps ahead of and
-18.4 ps behind ``clk_1056``, and ``clk_66`` between 23.3 ps ahead of and
-26.1 ps behind the core clock, at the block pins and at every corner. The
-bound of 18.4 ps comes from the setup at SS of the path from the clock mux's
-``clk_528`` stage into the packet synchronizer's energy registers, and the
-bound of 15.3 ps from the hold at FF of the deinterleaver's abort flag from
-the write side into the read side in the reduced mode.
+The chip must therefore hold ``clk_528`` between 17.5 ps ahead of and
+20.5 ps behind ``clk_1056``, and ``clk_66`` between 20.4 ps ahead of and
+30.9 ps behind the core clock, at the block pins and at every corner. Both
+bounds on ``clk_528`` come from hold at FF in the reduced mode, across the
+clock mux handshake and between the deinterleaver's write and read sides;
+the tightest at SS is 22.9 ps of lag in the full mode, the setup of the path
+from the clock mux's ``clk_528`` stage into the packet synchronizer. The
+lead of ``clk_66`` is bounded by the hold at FF of the converter crossing in
+the reduced mode (20.49 ps).
 
 1.3 Insertion delay at the port registers
 -----------------------------------------
@@ -109,29 +112,30 @@ difference comes out of the decoder's 615 ps or the converter's 7.0 ns and
 the ``clk_apb`` and ``clk_scan`` arrivals in the same way.
 
 The table gives the mean arrival at the port registers of each group and
-the largest distance of one of them from that mean, from the clock check of
-the release run full12 on the final layout (``runs/signoff_full11.rst``).
+the largest distance of one of them from that mean over the three corners,
+from the clock check of sign-off run full13 on L31
+(``runs/signoff_full13.rst``).
 
 =============  ============  =======  ======  ======  ======  ==========
 Ports          Clock         Mode     SS      TT      FF      Spread
                                       (ps)    (ps)    (ps)    (ps)
 =============  ============  =======  ======  ======  ======  ==========
-``dec_*``      ``clk_1056``  full     257.4   198.9   168.3   12.3
-``dec_*``      ``clk_1056``  reduced  266.9   207.6   176.3   3.1
-``afe_*``      ``clk_66``    both     257.3   202.5   173.9   3.6
-``apb_*``      ``clk_apb``   both     270.0   207.6   174.5   2.8
-``scan_*``     ``clk_scan``  shift    261.9   202.9   172.0   10.5
+``dec_*``      ``clk_1056``  full     266.1   206.1   174.6   8.6
+``dec_*``      ``clk_1056``  reduced  269.6   209.6   178.1   5.1
+``afe_*``      ``clk_66``    both     261.3   204.9   175.5   2.9
+``apb_*``      ``clk_apb``   both     268.6   206.3   173.5   2.8
+``scan_*``     ``clk_scan``  shift    267.6   207.2   175.6   8.3
 =============  ============  =======  ======  ======  ======  ==========
 
 The decoder's port registers sit on the read-side tree, which runs from
 ``clk_1056`` at both rates, so the decoder clock needs the same delay at
 either rate. In the full mode the ``clk_1056`` port registers also include
 core registers that ``dec_ready`` reaches, whose tree ends earlier, so the
-mean that the decoder budget counts from lies 9.5 ps earlier at SS than in
-the reduced mode. The trees of the block reach 301.9 ps at most (core tree,
-reduced mode, SS) with a skew of 27.9 ps (core tree, SS), from ``make
-clock-trees`` on the layout of run L28, within the specification's 350 ps and
-80 ps.
+mean that the decoder budget counts from lies 3.5 ps earlier at SS than in
+the reduced mode. The trees of the block reach 301.7 ps at most (core tree,
+shift mode, SS) with a skew of 22.7 ps within one domain (core tree, SS) and
+30.3 ps across all trees (reduced mode, SS), from ``make clock-trees`` on
+L31 in run full13, within the specification's 350 ps and 80 ps.
 
 2. Resets
 =========
@@ -207,7 +211,7 @@ With ``scan_mode`` high the clock mux closes its ``clk_1056`` and
 hand ``clk_scan`` to the read side (in place of ``clk_1056``), the converter
 domain (in place of ``clk_66``) and the register block (in place of
 ``clk_apb``). All four domains then run on ``clk_scan``, and the functional
-clocks may stop. The longest chain holds 584 registers (run L28), so a load
+clocks may stop. The longest chain holds 584 registers (run L31), so a load
 takes 584 cycles of ``clk_scan``, 2.92 us at 200 MHz. The tester drives and
 samples the chains half a ``clk_scan`` period (2.5 ns) from the mean clock
 arrival at the registers (1.3). The layout flow writes the order of the
@@ -223,28 +227,29 @@ has no SDC of its own, so its speed is not signed off.
 
 The block has the nets ``VDD`` and ``VSS`` only, with no power gating. Its
 supply pins are its M7 straps, 0.544 um wide and vertical, one of each net
-every 5.4 um across the whole block (50 of each in run L28). Signals use M1
+every 5.4 um across the whole block (49 of each in run L31). Signals use M1
 to M7, and M8 and M9 over the block belong to the chip.
 
 The block's static drop is held to 3% of the supply on each rail, measured
 from its M7 pins. Its analysis takes the chip's M8 straps of each net to
 cross every M7 strap of that net at least once every 20 um, from 10 um
-above the block's lower edge (550 crossings a rail). M9 plays no part in the
+above the block's lower edge (490 crossings a rail, listed in
+``signoff/bbrx_sources.toml``). M9 plays no part in the
 block's analysis. The chip's drop down to its M8 straps adds to the block's,
 so the chip must keep its own share of the budget apart from what the block
 uses. The table gives the figures of the sign-off runs on the sustained
-workload (``workload``) at TT, from sign-off run full11 on L28.
+workload (``workload``) at TT, from sign-off run full13 on L31.
 
 =====================================  ======================================  ===========
 Item                                   Value                                   Run
 =====================================  ======================================  ===========
-Static drop, VDD                       1.72% (12.1 mV)                         full11, L28
-Static drop, VSS                       1.95% (13.6 mV)                         full11, L28
-Left of the 3% for the chip's grid     1.28% on VDD, 1.05% on VSS              full11, L28
-Power, total                           167.7 mW                                full11, L28
-Macros                                 91.4 mW                                 full11, L28
-Clock network                          12.9 mW                                 full11, L28
-Leakage                                2.4 mW                                  full11, L28
+Static drop, VDD                       1.88% (13.2 mV)                         full13, L31
+Static drop, VSS                       1.92% (13.4 mV)                         full13, L31
+Left of the 3% for the chip's grid     1.12% on VDD, 1.08% on VSS              full13, L31
+Power, total                           163.2 mW                                full13, L31
+Macros                                 91.4 mW                                 full13, L31
+Clock network                          13.1 mW                                 full13, L31
+Leakage                                2.4 mW                                  full13, L31
 =====================================  ======================================  ===========
 
 Leakage at SS is several times the TT figure and is not given by the
@@ -340,7 +345,7 @@ Netlist after synthesis       ``build/synth/bbrx.v``                ``make synth
 Scan chain order              ``scan_chains.txt`` among the         ``make ci-place``  Registers of each of the 52 chains in shift order,
                               layout reports                                           written at global placement
 GDS                           ``build/views/bbrx.gds``              ``make views``     Copy of the final GDS, with empty SRAM cells
-LEF                           ``build/views/bbrx.lef``              ``make views``     Abstract of 274.374 by 217.620 um. Signal pins
+LEF                           ``build/views/bbrx.lef``              ``make views``     Abstract of 267.462 by 211.680 um. Signal pins
                                                                                        on M4 and M6 at the west and east edges and on M5
                                                                                        and M7 at the north and south edges, ``VDD`` and
                                                                                        ``VSS`` on the M7 straps, M1 to M7 obstructed over
@@ -377,6 +382,18 @@ the block's derate on the model's delay arcs, for example
 ``[get_lib_cells */bbrx]``, and no derate on its check arcs. Without it a
 model reads up to 30 ps more output slack than the block (7.3).
 
+The model writer characterizes the setup of each input with the other
+inputs at the largest slew of their tables, so where inputs share gates the
+model reads less setup slack than the block with ideal edges: by up to
+0.65 ps at SS and 0.47 ps at FF on the APB address inputs of L31, and
+within 0.01 ps elsewhere (7.3). The model is the pessimistic side there.
+
+The constraints time every input through the port driver that the
+specification names. With an ideal edge at the pin and no driver, the shift
+mode at FF reads -2.16 ps of hold at ``scan_in[50]`` (views of L31), so the
+tester path must give the scan inputs at least the delay and slew of that
+driver, as any real driver does.
+
 Ports that start or end no path have no arcs in the models. These are
 ``scan_mode`` in every mode, ``scan_en`` in shift, the unconnected
 ``apb_paddr[1:0]``, and in shift ``clk_66`` and ``clk_apb``, which the test
@@ -394,34 +411,29 @@ the timing models.
 ``make views`` checks the views against the signed-off database, the plan
 and the block's own timing, and ``make views-selftest`` shows each check
 failing on a broken copy. The table gives each check and its result on the
-views of L28 against sign-off run full11 (``runs/views.rst``). Two checks
-fail there. The GDS check asks for a sign-off verdict of PASS or OPEN, and
-full11's verdict is FAIL, because its timing audits timed out. The model's
-setup at ``apb_paddr[6]`` lies 0.247 ps (SS) and 0.160 ps (FF) below the
-block's, over the tolerance of 0.1 ps, on the longest path of the APB
-address decode. The model is the pessimistic side there, so the chip reads
-that input 0.25 ps tighter than the block is.
-``make views-selftest`` on L28 saw 21 of its 23 broken copies fail as they
-must; the two cases that need passing views failed with the views.
+views of L31 against sign-off run full13 (``runs/views.rst``).
+Every check passes there, and ``make views-selftest`` on the same views saw
+all 26 of its cases behave as they must.
 
 ==========================  ================================================  ==============================================
-Check                       Compares                                          Result on L28
+Check                       Compares                                          Result on L31
 ==========================  ================================================  ==============================================
-GDS                         SHA-256 of the view against the GDS that the      same file. The sign-off's DRC and LVS found no
-                            sign-off run read, and that run's verdict         wire, via, pin or cell of the database missing
-                                                                              from it, and no open or short. FAIL on the
-                                                                              verdict of full11
+GDS                         SHA-256 of the view against the GDS that the      same file; full13's verdict is PASS, and its DRC
+                            sign-off run read, and that run's verdict         and LVS found no wire, via, pin or cell of the
+                                                                              database missing from it, and no open or short
 DEF                         SHA-256 of the routed DEF against the sign-off    same file
                             run's
-Netlist                     every cell, master and net against the DEF        145,948 cells, the other 192,183 components
-                                                                              taps, fill and decap. 158,419 nets equal
-LEF                         size, pins, directions, layers, boxes and sides   274.374 by 217.62 um. 802 pins on their DEF
+Netlist                     every cell, master and net against the DEF        143,220 cells, the other 182,561 components
+                                                                              taps, fill and decap. 155,090 nets equal
+LEF                         size, pins, directions, layers, boxes and sides   267.462 by 211.68 um. 802 pins on their DEF
                             against the DEF and the plan's pin table,         boxes, edges and layers. 9 groups with the
                             obstructions                                      plan's counts. M1 to M7 obstructed
-SPEF                        every net with a wire and every port              158,421 nets, 802 ports
-Liberty inputs              setup and hold slack of every input against the   FAIL: within 0.012 ps except ``apb_paddr[6]``
-                            block under the same port budgets                 setup, 0.247 ps (tolerance 0.1 ps)
-Liberty outputs             setup and hold slack of every output, which       within 0.69 ps (tolerance 1.5 ps). The fast
+SPEF                        every net with a wire and every port              155,092 nets, 802 ports
+Liberty inputs              setup and hold slack of every input against the   within 0.008 ps (tolerance 0.1 ps)
+                            block timed as the model writer characterizes it
+Liberty inputs at ideal     the same against the block with ideal edges; the  at most +0.007 ps more on the model, and
+edges                       model may read less slack, never more             0.654 ps less at ``apb_paddr[3]``
+Liberty outputs             setup and hold slack of every output, which       within 0.532 ps (tolerance 1.5 ps). The fast
                             holds the clock to output, at each corner         models carry the fast clock to output
 Liberty clock arcs          clock tree arcs against the block's clock         equal to 0.001 ps
                             latency, per clock and edge
@@ -475,23 +487,24 @@ shows it.
 =========================================  ===============================================  =================
 Limit                                      Figure                                           Run
 =========================================  ===============================================  =================
-Setup margin at SS, full and reduced       +9.9 and +1.1 ps, ``dec_ready`` to the read      full11, L28
+Setup margin at SS, full and reduced       +14.3 and +10.9 ps, ``dec_ready`` to the read    full13, L31
                                            enable of deinterleaver block 1
-Hold margin at FF, full and reduced        +2.4 and +8.2 ps. The full mode's is             full11, L28
-                                           ``dec_ready`` to the read enable of block 0
-Hold margin in shift at FF                 +8.5 ps                                          full11, L28
-Hold at FF with ideal clock edges          +2.0 ps in the full mode with the project's      views of L28
-                                           constraints without port drivers, +4.0 ps
-                                           with the written SDC
-Views against sign-off                     worst setup +1.0 to +9.6 ps and hold -5.9 to     views of L28
-                                           +1.6 ps from full11, from the port drivers left
-                                           out of the timing views. With the drivers the
-                                           same parasitics come within 1.2 ps (setup) and
-                                           1.9 ps (hold) of full11
-Timing model at ``apb_paddr[6]``           setup 0.25 ps (SS) and 0.16 ps (FF) lower on     views of L28
-                                           the model than on the block, over the view
-                                           check's 0.1 ps
-Alignment of ``clk_528`` at the pins       at most 15.3 ps ahead of and 18.4 ps behind      ``make
+Hold margin at FF, full and reduced        +7.1 and +9.3 ps. The full mode's is             full13, L31
+                                           ``dec_ready`` to the read enable of block 1,
+                                           the reduced mode's ``afe_sample[133]`` into
+                                           the gearbox
+Hold margin in shift at FF                 +9.1 ps, the APB configuration request into      full13, L31
+                                           its synchronizer
+Hold at FF with ideal edges at the         +3.2 ps in the full and reduced modes, and       views of L31
+inputs, no port drivers                    -2.16 ps in shift at ``scan_in[50]`` with the
+                                           project's constraints (-0.26 ps with the
+                                           written SDC)
+Views against sign-off                     with the port drivers, within 3.2 ps of full13   views of L31
+                                           in setup and 0.9 ps in hold
+Timing models at the APB address inputs    setup up to 0.65 ps (SS) and 0.47 ps (FF)        views of L31
+                                           lower on the model than on the block with
+                                           ideal edges, from the model writer's slews
+Alignment of ``clk_528`` at the pins       at most 17.5 ps ahead of and 20.5 ps behind      ``make
                                            ``clk_1056``                                     clock-alignment``
-                                                                                            on L28
+                                                                                            on L31
 =========================================  ===============================================  =================
