@@ -75,6 +75,17 @@ on L28 the worst setup rose from +1.1 to +10.9 ps and the worst hold at FF
 from +2.4 to +7.1 ps; the ECO stage set the read-enable chains of L31 with
 14.8 and 15.0 ps of setup and 9.7 and 8.8 ps of hold in its own extraction.
 
+Against run full5 on L15, the margins that the closure milestone compares
+with, the full mode's setup at SS rose from +13.2 to +14.3 ps and the shift
+mode's hold at FF from +2.2 to +9.1 ps. The reduced mode's setup at SS fell
+from +14.1 to +10.9 ps, on ``dec_ready`` to the read enable of
+deinterleaver block 1. On that path the macro's setup at SS and its 50 ps
+hold at FF share one window, and the delay cells that the ECO stage sets in
+front of the read enable trade one against the other. The stage times setup
+in the full mode only and counts 8.8 ps for the reduced mode's later
+decoder budget (plan section 9.7, ``runs/read_enable.rst``), so the reduced
+mode keeps the smaller setup margin.
+
 The other figures of the run:
 
 - utilization 51.35%, die 267.462 by 211.680 um (56,616 um2), core 263.142 by
