@@ -11,6 +11,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/units/units.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 .PHONY: all synth equivalence equivalence-final early signoff test test-bench test-layout
 
