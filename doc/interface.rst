@@ -81,6 +81,23 @@ antenna-side hop by ``HOP.LEAD`` words, and after the last symbol of the
 packet it returns to position 3 (BBRX Design Plan, sections 2.2 and 2.8). ``afe_gain`` holds one 6-bit gain code per branch, branch
 ``b`` at bits ``6b+5:6b``. Both change only on ``clk_66`` rising edges.
 
+The block steps the gain from measured means, so the converter must meet
+the following, which the chip states to the block through ``AGC_STEP``:
+
+1. A higher code gives more gain, by the same ``G`` dB from each code to the
+   next over the range that the chip uses, within 0.25 dB. ``AGC_STEP.CODES``
+   gives ``G``.
+2. The word captured at the ``clk_66`` edge ``k`` is converted with the code
+   that ``afe_gain`` carried after edge ``k - D``, for ``D`` from 1 to 15.
+   Words captured before that may be converted with either code or in
+   between. ``AGC_STEP.SETTLE`` gives ``D``.
+3. A change of code changes the phase of neither part, nor their balance.
+4. Each part is clipped at -128 and +127, as a sample of the eight bits
+   allows.
+
+The bench's converter model meets these exactly, with ``G`` of 1 dB, code
+32 at unity gain and ``D`` from ``AGC_STEP.SETTLE``.
+
 1.3 Decoder stream
 ------------------
 
@@ -156,17 +173,20 @@ Reset           Clears                            Effect on the other domains
 ``rst_core_n``  synchronizer, correlators,        The packet in progress ends with error code CORE_RESET
                 offset estimator, FFT, combiner,  (``dec_last`` and ``dec_error`` on a final word). The
                 demapper, control, clock-mux      read side empties both deinterleaver blocks. The gearbox
-                request, counters                 stops offering words. APB configuration stays as written.
+                request, counters, gain control   stops offering words. APB configuration stays as written.
+                (codes to ``AGC.INIT``)
 ``rst_dec_n``   deinterleaver read side,          The core ends the packet in progress with error code
                 decoder port                      DEC_RESET and empties both blocks. ``dec_valid`` is low
                                                   during reset and until a new packet starts.
 ``rst_afe_n``   capture registers, word toggle,   The core ends the packet in progress with error code
                 ``afe_band``, ``afe_gain``        AFE_RESET and takes no word until the converter
-                                                  domain has left reset.
+                                                  domain has left reset. A gain step not yet made is
+                                                  dropped, and no window counts before the converter
+                                                  has delivered ``AGC_STEP.SETTLE`` words after the reset.
 ``rst_apb_n``   APB registers                     Registers return to their reset values. The core keeps
                                                   the configuration that it holds, and the packet in
-                                                  progress continues. A payload request not yet taken is
-                                                  withdrawn.
+                                                  progress continues, with its gain steps. A payload
+                                                  request not yet taken is withdrawn.
 ==============  ================================  ===========================================================
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -207,6 +227,7 @@ Offset  Name                   Type  Content
 0x02C   ``CFO``                RO    bits 23:0 phase step of the last packet
 0x030   ``TIMING``             RO    bits 15:0 start of the first channel estimation symbol
 0x034   ``PACKETS``            RO    bits 15:0 packets ended, bits 31:16 packets with error
+0x038   ``AGC_STEP``           RW C  gain steps within a packet and the converter's response
 0x040   ``PATTERN_A0-3``       RW C  128 signs of the first preamble pattern
 0x060   ``PATTERN_B0-3``       RW C  128 signs of the second preamble pattern
 0x080   ``CE_REF0-7``          RW C  channel estimation sequence, 2 bits per bin
@@ -250,6 +271,15 @@ SYNC[21:16] TIMEOUT     32          Symbols after the last confirmed symbol with
 AGC[5:0] INIT           32          Gain code at reset and from each packet's end sample.
 AGC[15:8] LOW           16          Raise the gain below this mean magnitude.
 AGC[23:16] HIGH         48          Lower the gain above this mean magnitude.
+AGC_STEP[7:0] TARGET    32          Mean magnitude that a packet's steps aim at (BBRX Design Plan, section
+                                    2.1.2). 0 is taken as 1.
+AGC_STEP[15:8] CODES    96          The converter's gain codes per octave, in sixteenths of a code:
+                                    ``round(16 * 6.0206 / G)`` for ``G`` dB a code. The chip must set it
+                                    for its converter. 96 is one code per dB. 0 turns the steps within a
+                                    packet off.
+AGC_STEP[19:16] SETTLE  2           The converter's delay ``D`` in words from a code on ``afe_gain`` to
+                                    the first word converted with it (1.2). The chip must set it for its
+                                    converter. 0 is taken as 1.
 HOP.LEAD                2           Converter words by which ``afe_band`` leads the antenna-side hop.
 SCALE.MRC_SHIFT         12          Right shift of the combiner sums and of the tone gains.
 SCALE.SOFT_SHIFT        4           Right shift ahead of soft value saturation.
@@ -294,10 +324,14 @@ The next packet may be triggered before that, so ``STATUS.ACTIVE`` can stay
 high from one packet into the next. A search whose confirmation fails ends
 no packet: ``STATUS.ACTIVE`` falls and no event or counter changes.
 
-Gain control does not follow ``STATUS.ACTIVE``. It holds ``afe_gain`` from a
-packet's trigger to its end sample and returns it to ``AGC.INIT`` there (BBRX
-Design Plan, sections 2.1 and 2.2), which can be several hundred samples
-before ``EVENTS.DONE``.
+Gain control does not follow ``STATUS.ACTIVE``. From a packet's trigger it
+stops the steps between packets. Once the peak is known it measures each
+active branch on the packet's preamble symbols in the held band and steps its
+code toward ``AGC_STEP.TARGET``, up to the first frame sync symbol, and from
+frame sync it holds the codes to the packet's end sample, where they return
+to ``AGC.INIT`` (BBRX Design Plan, sections 2.1 and 2.2). The end sample can
+be several hundred samples before ``EVENTS.DONE``. A search whose
+confirmation fails keeps the codes that it reached.
 
 During the payload the core follows the drift of the converter's sample
 clock against the transmitter's. Whenever the drift that the pilots show
@@ -415,6 +449,11 @@ Several errors in one cycle                                                     
 Read of ``OVERFLOW`` in the cycle of an overrun                                  The overrun counts in the next value; none is lost.
 ``EVENTS`` write-one-to-clear in the cycle of an event                           The new event stays set.
 Reset of one domain in mid-packet                                                Section 2.2; the other domains keep their settings.
+``AGC`` or ``AGC_STEP`` written while a packet steps gain                        Held; the packet steps with the values it started
+                                                                                 with (4.2).
+Reset of one domain while a gain step is pending or settling                     Core: codes to ``AGC.INIT``. Converter or read side:
+                                                                                 the packet ends, the step is dropped, codes to
+                                                                                 ``AGC.INIT``. APB: no effect (2.2).
 APB access in the first cycle after ``rst_apb_n``                                Completes normally with reset values.
 Converter word in the first cycle after ``rst_afe_n``                            Taken normally (2.2).
 ``dec_ready`` in the first cycle after ``rst_dec_n``                             Accepted; ``dec_valid`` is low until the next packet.

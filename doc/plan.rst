@@ -124,7 +124,7 @@ synchronous path) and takes the word at the edge after, when it writes two
 eight samples of each branch to the synchronizer, one sample per branch every
 two cycles at full rate and every cycle at reduced rate.
 
-Gain control runs while no packet is in progress. For each active branch it
+Between packets, gain control follows the idle noise. For each active branch it
 sums ``|I| + |Q|`` over blocks of 256 samples and compares the sum divided by
 256 (the mean magnitude, ``sum >> 8``) with ``AGC.HIGH`` and ``AGC.LOW``.
 Above HIGH the gain code falls by one, below LOW it rises by one, within 0 to
@@ -149,6 +149,137 @@ in progress, or if a packet has ended since the block's last sample. A new
 code reaches ``afe_gain`` at the second ``clk_66`` edge after the edge that
 captured the block's last sample at full rate, and at the third edge at
 reduced rate. ``afe_gain`` reads 0 while the converter domain is in reset.
+
+2.1.1 Gain within a packet
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Within a packet the gain is set from the packet's own preamble. From the
+trigger the codes hold as above. Once the peak window has closed and the peak
+lag ``P`` is known, each active branch ``b`` is measured on the window of
+each lag ``P + 165j`` (``j >= 1``), which holds the 128 samples ``P - 127 +
+165j`` to ``P + 165j`` of symbol ``j``::
+
+    m_b(j) = (sum over the window of |I| + |Q|) >> 7        (0 to 254)
+    L(x)   = 8e + f     for x >= 1, where bit e is the leading one of x
+                        and f the three bits below it (zeros below bit 0)
+    L(0)   = 0
+    s_b    = (CODES * (L(TARGET) - L(m_b(j))) + 64) >>> 7  (signed, floor)
+    code_b = min(63, max(0, code_b + s_b))
+
+``TARGET`` and ``CODES`` are fields of ``AGC_STEP``. ``L`` is the base-2
+logarithm in eighths of an octave, at most 0.09 octave (0.52 dB) below the
+exact value, and ``CODES`` is the converter's number of codes per octave of
+gain in sixteenths of a code. A branch steps at the lag of every symbol ``j``
+of the held band's set A (2.2) that triggers while the synchronizer confirms
+or waits for frame sync, up to and including the first frame sync symbol
+``j_fs``, if the window of that lag counts. A window counts when both of the
+following hold:
+
+1. Its first sample ``P - 127 + 165j`` lies at least 144 samples after the
+   trigger lag ``n0``. The gain control starts to follow the lags when the
+   peak window closes, about 131 samples after ``n0``, so the window of
+   ``j = 1`` counts only when ``P`` lies at least 106 lags after ``n0``.
+   That is the case for a strong packet, whose trigger comes early in the
+   symbol.
+2. Its first sample lies in a word at or after the settle word of the last
+   step of any branch (below), so that the converter delivered all of it
+   with the codes in force.
+
+A step of the lag of symbol ``j`` is made when the core takes word ``W + 3``,
+where ``W = floor((P + 165j) / 8)`` is the word of the lag's sample.
+``afe_gain`` then carries it from the ``clk_66`` edge that captures word
+``W + 4``, and with the converter's delay ``D`` (``AGC_STEP.SETTLE``, section
+5 of the BBRX Interface Specification) the first word converted with it is
+``W + 4 + D``, the settle word. A step between packets (2.1) reaches
+``afe_gain`` at the edge that captures word ``B + 2`` or ``B + 3``, where
+``B`` is the word of the block's last sample, so its settle word is taken as
+``B + 3 + D`` at both rates. A converter-domain reset makes the first word
+taken after it ``+ D`` the settle word, since ``afe_gain`` reads 0 during the
+reset. A step that changes no code sets no settle word.
+
+Frame sync freezes the codes. No step is made from the cycle in which frame
+sync is found to the packet's end sample, where the codes return to
+``AGC.INIT`` as before. The last step, that of ``j_fs``, reaches the
+converter by word ``W + 4 + 15``, which is 208 samples or less after the lag
+of ``j_fs``, while channel estimation symbol 0 starts 368 samples after it.
+Channel estimation and the payload therefore see one code in every case.
+
+A search whose confirmation fails keeps the codes that its steps reached.
+Gain control between packets resumes at once and moves them by one a block
+if the idle mean lies outside LOW and HIGH. Codes are not returned to the
+trigger's, because the common failure is the designed one of codes 3 and 4,
+where the peak falls on the second symbol of a held pair of a real packet,
+and the next pair is then measured at the right gain. After a strong
+interfering burst the codes can be up to 63 below the idle point, and come
+back by one code a block (256 samples).
+
+``CODES`` at 0 gives every step as 0, which is the behaviour of release 1.0.
+
+2.1.2 Target level and clipping
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The target is set so that the payload is clipped rarely, with quantization
+noise far below the receiver's noise. A packet sync symbol of power ``A^2``
+has a mean magnitude between ``A`` and ``1.41 A`` depending on its phase,
+and a payload symbol of the same power is close to Gaussian, with ``A /
+1.41`` rms per part. A measured mean of ``T`` therefore gives at most ``0.71
+T`` rms per part. The step leaves the level within ``+0.5`` code and ``+0.52
+dB`` of the logarithm's error of the target, 1.0 dB at one code per dB. With
+``TARGET`` 32 the payload is at most 25.3 rms per part, and the converter's
+full scale of 127 lies 5.0 rms away, where a part is clipped with a
+probability of ``6e-7``. The bench counts clipped samples per packet section,
+and a payload or channel estimation symbol that follows a settled step should
+show none in a packet of a few thousand samples. At 25 rms per part the
+quantization noise lies 49 dB below the signal.
+
+A clipped window reads low, so its step falls short. A packet sync symbol 20
+dB above the target reads 127 to 254 and steps by 12 to 18 codes at one code
+per dB, which leaves it 2 to 8 dB above the target. The next window that
+counts takes it the rest of the way.
+
+The number of windows that count before ``j_fs`` follows from the class and
+the preamble, as the table below gives for a packet whose first packet sync
+symbol of the held band triggers. With the standard preamble every class has
+at least three. With the burst preamble codes 3 and 4 have one to three, and
+a packet whose first held pair is missed has one, in which case a clipped
+window leaves the payload clipped.
+
+===========  ================================  ================================  ================================
+Class        Windows, standard preamble        Windows, burst preamble           A step lands inside the window of
+===========  ================================  ================================  ================================
+Three bands  ``j`` = 3 to 21 in steps of 3     ``j`` = 3, 6, 9                   lag ``P + 165(j+1)``, another
+             (seven)                                                             band's symbol, not evaluated
+Pairs        ``j`` = 1 if it counts, 6, 12,    ``j`` = 1 if it counts, 6, and 7  lag ``P + 165(j+1)``: the second
+             18, and 7, 13, 19 where no step   where no step was made at 6 or    of a held pair, a confirmation
+             was made at 6, 12, 18 or it has   it has settled                    or frame sync test
+             settled
+Two bands    ``j`` = 2 to 20, even (ten)       ``j`` = 2, 4, 6, 8                lag ``P + 165(j+1)``, another
+                                                                                 band's symbol, not evaluated
+One band     every second ``j`` after a step,  every second ``j`` after a step,  lag ``P + 165(j+1)``: a
+             every ``j`` after none            every ``j`` after none            confirmation or frame sync test
+===========  ================================  ================================  ================================
+
+2.1.3 What the synchronizer and estimators see
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A step only scales the converter's samples and must leave their phase in
+place (interface section 1.2). The trigger compares ``16 M(n)`` with
+``SYNC.RATIO * E(n)`` of one window, the frame sync test takes the sign of
+``F_j``, and the offset estimator takes the angle of a sum of products of two
+lags. None of them depends on the scale of the samples. A step that lands
+inside a window, as it does for the lag after every step, mixes two scales
+in that window: ``M`` and ``E`` grow together, so the trigger holds, ``C_b``
+keeps its angle, so the frame sync test holds, and that lag's product weighs
+more or less in the offset estimate without turning it. This holds at both
+rates, with both preambles and in every class. The lags of the offset
+estimate (2.3) start at ``j = 2`` and run to the frame sync symbol, so they
+span the steps. A lag before the first step is taken from clipped
+samples. Clipping each part on its own does not commute with a rotation, so
+the product of such a lag can turn a little with the offset. The bench's
+gain cases compare the estimate and the soft values with the model, which
+clips alike, and with the model of a converter that never clips.
+The channel estimator and the payload see the frozen
+codes only (2.1.1).
 
 2.2 Packet synchronizer
 -----------------------
