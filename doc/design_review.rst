@@ -19,7 +19,8 @@ and S12 from the bench's case generation and the first routed layouts,
 rows V1 to V3 from a review of the changed gain control sections, and rows
 V4 to V7 and V17 from the review of the held-band acquisition of row S7, and
 rows V8 to V11 from the review of the dual-carrier demapper of row S8, and
-rows V12 to V15 from the review of the window moves of row S1.
+rows V12 to V15 from the review of the window moves of row S1, and
+rows V18 to V24 from the review of the gain control of release 1.1.
 The status of each covering test is kept in the README.
 
 1. Findings
@@ -123,14 +124,14 @@ S11  A trigger at lag 52,989, two samples before gain block 206   moderate   Fix
 S12  The shift mode had no hold repair, so the first register of  serious    An ECO stage on the routed design pads hold in the full     sign-off slack items of
      every scan chain missed hold by up to 62 ps and the rate                and shift modes at both corners and sets the read-enable    ``shift``; run L11
      state of the clock mux missed a one-period bound by 84 ps.              delays from extracted slack.
-V1   Idle noise sets the gain that a packet gets. Noise with a    serious    Open. Gain control should run from the trigger to lock on   none yet. Needs a case with a
-     mean magnitude of 16 to 48 leaves the code in place, and                the windows of the held-band symbols, with a step computed  packet 20 dB above idle noise
-     the code is held from the trigger, which comes less than                from the measured mean, and freeze at lock. It is not       whose mean lies between LOW and
-     128 samples into the first held packet sync symbol. A                   built because it rests on a held band, its symbol set A     HIGH
-     packet 20 dB above that noise is 100 to 300 rms per part                and four correlators, which the synchronizer does not have
-     against the converter's limit of 127, so channel estimation             yet (with two correlators only half of the branches are
-     and payload are clipped.                                                evaluated at a lag), and because the converter's gain per
-                                                                             code is not stated, so no step can be derived from a mean.
+V1   Idle noise sets the gain that a packet gets. Noise with a    serious    Fixed in release 1.1 by a functional ECO: from the peak to  V1 cases of the ECO bench at 53.3
+     mean magnitude of 16 to 48 leaves the code in place, and                frame sync the gain control measures each branch on the     and 480 Mb/s at both rates,
+     the code is held from the trigger, which comes less than                held band's windows and steps its code toward               failing on release 1.0
+     128 samples into the first held packet sync symbol. A                   AGC_STEP.TARGET by a step computed from the mean, with the
+     packet 20 dB above that noise is 100 to 300 rms per part                converter's gain per code and delay as register fields
+     against the converter's limit of 127, so channel estimation             (plan 2.1.1 to 2.1.3). Rows V18 to V24 come from the
+     and payload are clipped.                                                review of that change. A burst packet of codes 3 and 4
+                                                                             whose first held pair is missed can stay clipped (V19).
 V2   The plan returned the code to INIT when a packet ends,       moderate   Fixed in the plan and interface. For gain control a packet  model test of back-to-back
      which the interface places at its last block write, about               is in progress from its trigger lag to its end sample, and  packets. No bench case has a
      350 samples after the end sample at full rate. A packet B               the code returns to INIT at the end sample, so the blocks   trigger before the previous last
@@ -219,6 +220,42 @@ V17  Interface 1.2 said that ``afe_band`` holds BANDS[3] while    minor      Int
      no packet is in progress, but plan 2.8 holds it until the                                                                           run with the converter model that
      hop after the last frame sync symbol, so a testbench could                                                                          follows ``afe_band``
      not predict ``afe_band`` between a trigger and frame sync.
+V18  The step of the first frame sync symbol was to be made at    serious    Plan 2.1.1 states the rule in lags: the lags up to and      bench gain cases, afe_gain checked
+     word W + 3 while no step was to be made from the cycle in               including j_fs step, each at its word W + 3, and no later   against the model word by word
+     which frame sync is found, which comes 25 to 40 cycles                  lag steps. The RTL decides the step at the lag and makes
+     after the lag at full rate and 25 to 33 at reduced rate,                it at W + 3 whatever frame sync does meanwhile.
+     before W + 3 at full rate and on either side of it at
+     reduced rate. The code of channel estimation was undefined.
+V19  Codes 3 and 4 with the burst preamble measured one window    serious    A window whose first samples precede the settle word, or    tfc_classes run of the ECO bench
+     when the window of j = 1 did not qualify (P less than 106               the 144-sample bound, is measured over its last 64 samples  with both preambles
+     lags after n0) and D was 2 or more, since the window of j =             when those qualify. With D up to 8 the window after every
+     7 always held the step of j = 6. A packet of 300 rms per                step then counts, and j = 1 counts from P at least 42 lags
+     part read 220, stepped 16 codes and kept 0.67% of its                   after n0. A packet whose first held pair is missed can
+     payload parts clipped.                                                  still have one clipped window, which stays open as the
+                                                                             remaining case of V1 (plan 2.1.2). A step from the peak
+                                                                             symbol's own energy would close it, at the cost of a
+                                                                             correlator change.
+V20  The logarithm truncated its mantissa to three bits, up to    moderate   L takes four mantissa bits through a 16-entry table of      model test of the step over every
+     0.20 octave low rather than the 0.09 stated, so one step                rounded logarithms (error -0.053 to +0.113 octave), TARGET  mean, V1 cases' clip counts
+     could leave a branch 1.7 dB above TARGET 32, and a payload              resets to 28, and plan 2.1.2 derives the level from the
+     part was clipped with a probability of 3.7e-6 rather than               exact arithmetic (-0.92 to +0.62 dB) with the converter's
+     6e-7.                                                                   0.5 dB and the preamble's ratio of mean magnitude to rms.
+V21  A window of parts all at -128 gives a mean of 256, which an  minor      The mean is 9 bits (0 to 256) and L runs from 0 to 64.      model test of a window at -128
+     8-bit mean wraps to 0, turning a step of -17 into +30.
+V22  The figures of 208 samples to the last settle word, 49 dB    minor      Corrected in plan 2.1.1 and 2.1.2.                          none needed
+     of quantization margin and 131 samples to the end of the
+     peak window were wrong: 152, 38.8 dB, and 131 at full rate
+     but 135 at reduced rate.
+V23  Keeping the codes after a failed confirmation was argued     minor      A return from confirmation or lock to search or idle        bench gain case with a failed
+     from the designed failure of codes 3 and 4, where no step               without a packet end restores the codes held at the         confirmation
+     has been made yet. After a noise or interferer confirmation             trigger, at the take of word W + 3 of the last lag
+     that stepped, the codes stayed low and came back one code               followed.
+     per 256 samples.
+V24  Several afe_gain events were not given in words: the return  moderate   Plan 2.1.1 gives each in words or as a rule: INIT from the  bench gain checks, word by word
+     to INIT at the end sample, afe_gain leaving 0 after the                 edge capturing W + 1 or W + 2 by the position of the
+     converter reset, the codes of a packet dropped by a                     sample before the end, the settle word after a converter
+     configuration copy, and whether a newly copied INIT moves               reset, a dropped packet as a failed confirmation, and a
+     the codes.                                                              new INIT from the next packet end.
 ===  ===========================================================  =========  ==========================================================  ==================================
 
 2. Checked and Found Sound

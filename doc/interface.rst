@@ -84,9 +84,9 @@ packet it returns to position 3 (BBRX Design Plan, sections 2.2 and 2.8). ``afe_
 The block steps the gain from measured means, so the converter must meet
 the following, which the chip states to the block through ``AGC_STEP``:
 
-1. A higher code gives more gain, by the same ``G`` dB from each code to the
-   next over the range that the chip uses, within 0.25 dB. ``AGC_STEP.CODES``
-   gives ``G``.
+1. A higher code gives more gain. Over the range that the chip uses, the
+   gain in dB lies within 0.5 dB of ``G`` times the code plus a constant.
+   ``AGC_STEP.CODES`` gives ``G``.
 2. The word captured at the ``clk_66`` edge ``k`` is converted with the code
    that ``afe_gain`` carried after edge ``k - D``, for ``D`` from 1 to 15.
    Words captured before that may be converted with either code or in
@@ -271,7 +271,7 @@ SYNC[21:16] TIMEOUT     32          Symbols after the last confirmed symbol with
 AGC[5:0] INIT           32          Gain code at reset and from each packet's end sample.
 AGC[15:8] LOW           16          Raise the gain below this mean magnitude.
 AGC[23:16] HIGH         48          Lower the gain above this mean magnitude.
-AGC_STEP[7:0] TARGET    32          Mean magnitude that a packet's steps aim at (BBRX Design Plan, section
+AGC_STEP[7:0] TARGET    28          Mean magnitude that a packet's steps aim at (BBRX Design Plan, section
                                     2.1.2). 0 is taken as 1.
 AGC_STEP[15:8] CODES    96          The converter's gain codes per octave, in sixteenths of a code:
                                     ``round(16 * 6.0206 / G)`` for ``G`` dB a code. The chip must set it
@@ -331,7 +331,7 @@ code toward ``AGC_STEP.TARGET``, up to the first frame sync symbol, and from
 frame sync it holds the codes to the packet's end sample, where they return
 to ``AGC.INIT`` (BBRX Design Plan, sections 2.1 and 2.2). The end sample can
 be several hundred samples before ``EVENTS.DONE``. A search whose
-confirmation fails keeps the codes that it reached.
+confirmation fails returns the codes to those held at its trigger.
 
 During the payload the core follows the drift of the converter's sample
 clock against the transmitter's. Whenever the drift that the pilots show

@@ -157,61 +157,76 @@ Within a packet the gain is set from the packet's own preamble. From the
 trigger the codes hold as above. Once the peak window has closed and the peak
 lag ``P`` is known, each active branch ``b`` is measured on the window of
 each lag ``P + 165j`` (``j >= 1``), which holds the 128 samples ``P - 127 +
-165j`` to ``P + 165j`` of symbol ``j``::
+165j`` to ``P + 165j`` of symbol ``j``. The mean is taken over the whole
+window, or over its last 64 samples where only those qualify (below)::
 
-    m_b(j) = (sum over the window of |I| + |Q|) >> 7        (0 to 254)
-    L(x)   = 8e + f     for x >= 1, where bit e is the leading one of x
-                        and f the three bits below it (zeros below bit 0)
-    L(0)   = 0
-    s_b    = (CODES * (L(TARGET) - L(m_b(j))) + 64) >>> 7  (signed, floor)
+    m_b(j) = (sum of |I| + |Q| over the 128 samples) >> 7      (0 to 256)
+    m_b(j) = (sum of |I| + |Q| over the last 64 samples) >> 6  (0 to 256)
+    L(x)   = 8e + R[k]   for x >= 1, where bit e is the leading one of x
+                         and k the four bits below it (zeros below bit 0)
+    L(0)   = 0                                                   (0 to 64)
+    R[k]   = round(8 * log2(1 + k / 16))
+           = 0 1 1 2 3 3 4 4 5 5 6 6 6 7 7 8        (k = 0 to 15)
+    s_b    = (CODES * (L(TARGET) - L(m_b(j))) + 64) >> 7   (signed, floor)
     code_b = min(63, max(0, code_b + s_b))
 
 ``TARGET`` and ``CODES`` are fields of ``AGC_STEP``. ``L`` is the base-2
-logarithm in eighths of an octave, at most 0.09 octave (0.52 dB) below the
-exact value, and ``CODES`` is the converter's number of codes per octave of
-gain in sixteenths of a code. A branch steps at the lag of every symbol ``j``
-of the held band's set A (2.2) that triggers while the synchronizer confirms
-or waits for frame sync, up to and including the first frame sync symbol
-``j_fs``, if the window of that lag counts. A window counts when both of the
-following hold:
+logarithm in eighths of an octave, between 0.053 octave above and 0.113
+octave below the exact value, and ``CODES`` is the converter's number of
+codes per octave of gain in sixteenths of a code. A set of samples qualifies
+when both of the following hold:
 
-1. Its first sample ``P - 127 + 165j`` lies at least 144 samples after the
-   trigger lag ``n0``. The gain control starts to follow the lags when the
-   peak window closes, about 131 samples after ``n0``, so the window of
-   ``j = 1`` counts only when ``P`` lies at least 106 lags after ``n0``.
-   That is the case for a strong packet, whose trigger comes early in the
-   symbol.
+1. Its first sample lies at least 144 samples after the trigger lag ``n0``.
+   The gain control starts to follow the lags when the peak window closes,
+   131 samples after ``n0`` at full rate and 135 at reduced rate, so the
+   whole window of ``j = 1`` qualifies when ``P`` lies at least 106 lags
+   after ``n0``, and its last 64 samples when ``P`` lies at least 42 lags
+   after it.
 2. Its first sample lies in a word at or after the settle word of the last
-   step of any branch (below), so that the converter delivered all of it
-   with the codes in force.
+   step (below), so that the converter delivered all of it with the codes
+   in force.
 
-A step of the lag of symbol ``j`` is made when the core takes word ``W + 3``,
-where ``W = floor((P + 165j) / 8)`` is the word of the lag's sample.
-``afe_gain`` then carries it from the ``clk_66`` edge that captures word
-``W + 4``, and with the converter's delay ``D`` (``AGC_STEP.SETTLE``, section
-5 of the BBRX Interface Specification) the first word converted with it is
-``W + 4 + D``, the settle word. A step between packets (2.1) reaches
-``afe_gain`` at the edge that captures word ``B + 2`` or ``B + 3``, where
-``B`` is the word of the block's last sample, so its settle word is taken as
-``B + 3 + D`` at both rates. A converter-domain reset makes the first word
-taken after it ``+ D`` the settle word, since ``afe_gain`` reads 0 during the
-reset. A step that changes no code sets no settle word.
+A branch steps at the lag of every symbol ``j`` of the held band's set A
+(2.2) that triggers while the synchronizer confirms or waits for frame sync,
+if its window or the window's last 64 samples qualify. Every active branch
+steps at such a lag, and a step of 0 changes nothing. The step of the lag of
+symbol ``j`` is made when the core takes word ``W + 3``, where ``W =
+floor((P + 165j) / 8)`` is the word of the lag's sample. ``afe_gain`` then
+carries it from the ``clk_66`` edge that captures word ``W + 4``, and with the
+converter's delay ``D`` (``AGC_STEP.SETTLE``, BBRX Interface Specification,
+section 1.2) the first word converted with it is ``W + 4 + D``, the settle
+word. A step between packets (2.1) reaches ``afe_gain`` at the edge that
+captures word ``B + 2`` or ``B + 3``, where ``B`` is the word of the block's
+last sample, so its settle word is taken as ``B + 3 + D`` at both rates. After
+a converter-domain reset the settle word is the first word taken after it,
+plus ``D``, since ``afe_gain`` reads 0 during the reset. A step that changes no
+code sets no settle word.
 
-Frame sync freezes the codes. No step is made from the cycle in which frame
-sync is found to the packet's end sample, where the codes return to
-``AGC.INIT`` as before. The last step, that of ``j_fs``, reaches the
-converter by word ``W + 4 + 15``, which is 208 samples or less after the lag
-of ``j_fs``, while channel estimation symbol 0 starts 368 samples after it.
-Channel estimation and the payload therefore see one code in every case.
+The lags that step are those up to and including the first frame sync
+symbol ``j_fs``. Frame sync is found 22 or 23 cycles after the lag of
+``j_fs``, which is after that lag's step has been decided and before the
+lag of the next symbol, so every step is made at its word ``W + 3`` and no
+later lag steps. The codes then hold to the packet's end sample, where they
+return to ``AGC.INIT`` as before. The last step reaches the converter by word
+``W + 19``, whose first sample lies at most 152 samples after the lag of
+``j_fs``, while channel estimation symbol 0 starts 368 samples after it.
+Channel estimation and the payload therefore see one code in every class and
+at both rates.
 
-A search whose confirmation fails keeps the codes that its steps reached.
-Gain control between packets resumes at once and moves them by one a block
-if the idle mean lies outside LOW and HIGH. Codes are not returned to the
-trigger's, because the common failure is the designed one of codes 3 and 4,
-where the peak falls on the second symbol of a held pair of a real packet,
-and the next pair is then measured at the right gain. After a strong
-interfering burst the codes can be up to 63 below the idle point, and come
-back by one code a block (256 samples).
+When the synchronizer returns from confirmation or lock to the search or to
+idle without a packet end (a failed confirmation, or a search stopped for a
+configuration copy or a rate change), each branch's code returns to the code
+it held at the trigger. The return is made when the core takes word ``W +
+3``, where ``W`` is the word of the last lag that the synchronizer followed,
+and it sets a settle word like a step.
+
+At a packet's end the codes return to ``AGC.INIT`` in the core cycle after the
+end is signalled, which follows the sample ``e - 1`` before the end sample
+``e`` (3.2). With ``W = floor((e - 1) / 8)`` and ``s = (e - 1) mod 8``,
+``afe_gain`` carries ``AGC.INIT`` from the edge that captures word ``W + 1``
+when ``s`` is at most 5 at full rate or at most 2 at reduced rate, and from
+the edge that captures word ``W + 2`` otherwise. A new ``AGC.INIT`` that is
+copied after a packet is used from the next packet's end.
 
 ``CODES`` at 0 gives every step as 0, which is the behaviour of release 1.0.
 
@@ -219,44 +234,53 @@ back by one code a block (256 samples).
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The target is set so that the payload is clipped rarely, with quantization
-noise far below the receiver's noise. A packet sync symbol of power ``A^2``
-has a mean magnitude between ``A`` and ``1.41 A`` depending on its phase,
-and a payload symbol of the same power is close to Gaussian, with ``A /
-1.41`` rms per part. A measured mean of ``T`` therefore gives at most ``0.71
-T`` rms per part. The step leaves the level within ``+0.5`` code and ``+0.52
-dB`` of the logarithm's error of the target, 1.0 dB at one code per dB. With
-``TARGET`` 32 the payload is at most 25.3 rms per part, and the converter's
-full scale of 127 lies 5.0 rms away, where a part is clipped with a
-probability of ``6e-7``. The bench counts clipped samples per packet section,
-and a payload or channel estimation symbol that follows a settled step should
-show none in a packet of a few thousand samples. At 25 rms per part the
-quantization noise lies 49 dB below the signal.
+noise far below the receiver's noise. A packet sync symbol is real before
+the channel turns it. With rms ``A`` and a mean magnitude of ``rho A`` per
+sample, its mean of ``|I| + |Q|`` lies between ``rho A`` and ``1.41 rho A``
+depending on its phase, and a payload symbol of the same power is close to
+Gaussian, with ``A / 1.41`` rms per part. A measured mean of ``T`` therefore
+gives at most ``0.71 T / rho`` rms per part. ``rho`` is 0.80 for a sequence
+whose amplitudes are Gaussian and 0.95 for the bench's preamble. Over every
+measured mean from 1 to 256 the step leaves the level between 0.92 dB below
+and 0.62 dB above ``TARGET`` 28 at one code per dB, from the logarithm and
+the rounding of the step, and the converter's allowance of 0.5 dB comes on
+top (interface section 1.2).
+
+With ``TARGET`` 28 and ``rho`` of 0.80 the payload is at most 24.7 rms per
+part, and 28.2 with both allowances. The converter's full scale of 127 then
+lies 4.5 rms away, where a part is clipped with a probability of ``7e-6``.
+With the bench's preamble it is 23.8 rms and ``1e-7``, so a settled packet of
+the bench shows no clipped sample in its channel estimation and payload. At
+24.7 rms per part the quantization noise lies 38.6 dB below the signal.
 
 A clipped window reads low, so its step falls short. A packet sync symbol 20
-dB above the target reads 127 to 254 and steps by 12 to 18 codes at one code
-per dB, which leaves it 2 to 8 dB above the target. The next window that
-counts takes it the rest of the way.
+dB above the target reads 127 to 256 and steps by 11 to 17 codes at one code
+per dB, which leaves it 3 to 9 dB above the target. The next window that
+qualifies takes it the rest of the way.
 
-The number of windows that count before ``j_fs`` follows from the class and
+The number of windows that qualify before ``j_fs`` follows from the class and
 the preamble, as the table below gives for a packet whose first packet sync
-symbol of the held band triggers. With the standard preamble every class has
-at least three. With the burst preamble codes 3 and 4 have one to three, and
-a packet whose first held pair is missed has one, in which case a clipped
-window leaves the payload clipped.
+symbol of the held band triggers, with ``D`` up to 8. A step lands inside the
+window of the next lag, so that window qualifies in its last 64 samples only.
+With the standard preamble every class has at least six. With the burst
+preamble codes 3 and 4 have two or three, and a packet whose first held pair
+is missed has one, from ``j = 1``, when ``P`` lies at least 42 lags after
+``n0``, and none otherwise. A packet left with one clipped window keeps its
+payload clipped, which is the remaining case of review row V1.
+
 
 ===========  ================================  ================================  ================================
 Class        Windows, standard preamble        Windows, burst preamble           A step lands inside the window of
 ===========  ================================  ================================  ================================
 Three bands  ``j`` = 3 to 21 in steps of 3     ``j`` = 3, 6, 9                   lag ``P + 165(j+1)``, another
              (seven)                                                             band's symbol, not evaluated
-Pairs        ``j`` = 1 if it counts, 6, 12,    ``j`` = 1 if it counts, 6, and 7  lag ``P + 165(j+1)``: the second
-             18, and 7, 13, 19 where no step   where no step was made at 6 or    of a held pair, a confirmation
-             was made at 6, 12, 18 or it has   it has settled                    or frame sync test
-             settled
+Pairs        ``j`` = 1 if it qualifies, and    ``j`` = 1 if it qualifies, and    lag ``P + 165(j+1)``: the second
+             6, 7, 12, 13, 18, 19 (six or      6, 7 (two or three)               of a held pair, a confirmation
+             seven)                                                              or frame sync test
 Two bands    ``j`` = 2 to 20, even (ten)       ``j`` = 2, 4, 6, 8                lag ``P + 165(j+1)``, another
                                                                                  band's symbol, not evaluated
-One band     every second ``j`` after a step,  every second ``j`` after a step,  lag ``P + 165(j+1)``: a
-             every ``j`` after none            every ``j`` after none            confirmation or frame sync test
+One band     ``j`` = 1 if it qualifies, and    ``j`` = 1 if it qualifies, and    lag ``P + 165(j+1)``: a
+             2 to 21                           2 to 9                            confirmation or frame sync test
 ===========  ================================  ================================  ================================
 
 2.1.3 What the synchronizer and estimators see
