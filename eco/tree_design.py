@@ -21,6 +21,7 @@ def main():
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = rooted(tree, bench[key])
+    bench["defines"] = {"BBRX_CASES": f'"{tree}/tests/cases"'}
     design["model"] = f"{tree}/{design['model']}"
     design["flow"]["sdc"] = rooted(tree, design["flow"]["sdc"])
 
