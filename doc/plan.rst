@@ -224,8 +224,10 @@ At a packet's end the codes return to ``AGC.INIT`` in the core cycle after the
 end is signalled, which follows the sample ``e - 1`` before the end sample
 ``e`` (3.2). With ``W = floor((e - 1) / 8)`` and ``s = (e - 1) mod 8``,
 ``afe_gain`` carries ``AGC.INIT`` from the edge that captures word ``W + 1``
-when ``s`` is at most 5 at full rate or at most 2 at reduced rate, and from
-the edge that captures word ``W + 2`` otherwise. A new ``AGC.INIT`` that is
+when ``s`` is at most 5 at full rate or at most 3 at reduced rate, and from
+the edge that captures word ``W + 2`` otherwise. After a reset of any domain
+the codes return without a word that this plan fixes, and a testbench must
+allow for that. A new ``AGC.INIT`` that is
 copied after a packet is used from the next packet's end.
 
 ``CODES`` at 0 gives every step as 0, which is the behaviour of release 1.0.
@@ -254,8 +256,8 @@ the bench shows no clipped sample in its channel estimation and payload. At
 24.7 rms per part the quantization noise lies 38.6 dB below the signal.
 
 A clipped window reads low, so its step falls short. A packet sync symbol 20
-dB above the target reads 127 to 256 and steps by 11 to 17 codes at one code
-per dB, which leaves it 3 to 9 dB above the target. The next window that
+dB above the target reads 127 to 256 and steps by 13 to 19 codes at one code
+per dB, which leaves it 1 to 7 dB above the target. The next window that
 qualifies takes it the rest of the way.
 
 The number of windows that qualify before ``j_fs`` follows from the class and
@@ -328,10 +330,12 @@ packet ends, and only a lag whose whole window lies at or after the sample at
 which the search started can trigger. A packet that ends normally ends after
 the window of its last payload symbol (sample ``w_k + 160``), and one that
 ends with LATE after its payload latch word (2.8). One that ends with TIMEOUT
-has its search restart at the lag after its last test ``L_t``. Its end sample
-follows the sample that leaves the gearbox as the test is decided (3.2). It is
-``L_t + 12`` at full rate and ``L_t + 23`` at reduced rate, so that the gain
-blocks decided before the decision stay held. A search that restarts after a
+has its search restart at the lag after its last symbol ``L_t``. Its end
+sample follows the sample that leaves the gearbox as the timeout is decided
+(3.2). It is ``L_t + 12`` at full rate and ``L_t + 23`` at reduced rate when
+the last symbol takes a frame sync test, so that the gain blocks decided
+before the decision stay held, and ``L_t + 5`` and ``L_t + 9`` when it takes
+none, since the timeout is then decided with the lag. A search that restarts after a
 failed confirmation keeps its window.
 
 While no packet is in progress ``afe_band`` holds ``BANDS[3]``, the band of
