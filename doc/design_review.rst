@@ -124,13 +124,13 @@ S11  A trigger at lag 52,989, two samples before gain block 206   moderate   Fix
 S12  The shift mode had no hold repair, so the first register of  serious    An ECO stage on the routed design pads hold in the full     sign-off slack items of
      every scan chain missed hold by up to 62 ps and the rate                and shift modes at both corners and sets the read-enable    ``shift``; run L11
      state of the clock mux missed a one-period bound by 84 ps.              delays from extracted slack.
-V1   Idle noise sets the gain that a packet gets. Noise with a    serious    Fixed in release 1.1 by a functional ECO: from the peak to  V1 cases of the ECO bench at 53.3
-     mean magnitude of 16 to 48 leaves the code in place, and                frame sync the gain control measures each branch on the     and 480 Mb/s at both rates,
-     the code is held from the trigger, which comes less than                held band's windows and steps its code toward               failing on release 1.0
-     128 samples into the first held packet sync symbol. A                   AGC_STEP.TARGET by a step computed from the mean, with the
-     packet 20 dB above that noise is 100 to 300 rms per part                converter's gain per code and delay as register fields
-     against the converter's limit of 127, so channel estimation             (plan 2.1.1 to 2.1.3). Rows V18 to V24 come from the
-     and payload are clipped.                                                review of that change. A burst packet of codes 3 and 4
+V1   Idle noise sets the gain that a packet gets. Noise with a    serious    Fixed in release 1.1 by a functional ECO: from the peak to  bench run rate_change of the ECO
+     mean magnitude of 16 to 48 leaves the code in place, and                frame sync the gain control measures each branch on the     bench: five packets 20 dB over
+     the code is held from the trigger, which comes less than                held band's windows and steps its code toward               idle noise at 53.3, 480 and 400
+     128 samples into the first held packet sync symbol. A                   AGC_STEP.TARGET by a step computed from the mean, with the  Mb/s at both rates, failing on
+     packet 20 dB above that noise is 100 to 300 rms per part                converter's gain per code and delay as register fields      release 1.0 (make eco-v1-on-1.0)
+     against the converter's limit of 127, so channel estimation             (plan 2.1.1 to 2.1.3). Rows V18 to V24 come from the        and passing on 1.1
+     and payload are clipped.                                                review of that change. A burst packet of codes 3 and 4      (runs/gain_v1.rst)
                                                                              whose first held pair is missed can stay clipped (V19).
 V2   The plan returned the code to INIT when a packet ends,       moderate   Fixed in the plan and interface. For gain control a packet  model test of back-to-back
      which the interface places at its last block write, about               is in progress from its trigger lag to its end sample, and  packets. No bench case has a
@@ -220,42 +220,45 @@ V17  Interface 1.2 said that ``afe_band`` holds BANDS[3] while    minor      Int
      no packet is in progress, but plan 2.8 holds it until the                                                                           run with the converter model that
      hop after the last frame sync symbol, so a testbench could                                                                          follows ``afe_band``
      not predict ``afe_band`` between a trigger and frame sync.
-V18  The step of the first frame sync symbol was to be made at    serious    Plan 2.1.1 states the rule in lags: the lags up to and      bench gain cases, afe_gain checked
-     word W + 3 while no step was to be made from the cycle in               including j_fs step, each at its word W + 3, and no later   against the model word by word
-     which frame sync is found, which comes 25 to 40 cycles                  lag steps. The RTL decides the step at the lag and makes
-     after the lag at full rate and 25 to 33 at reduced rate,                it at W + 3 whatever frame sync does meanwhile.
+V18  The step of the first frame sync symbol was to be made at    serious    Plan 2.1.1 states the rule in lags: the lags up to and      model test
+     word W + 3 while no step was to be made from the cycle in               including j_fs step, each at its word W + 3, and no later   test_gain_no_step_after_frame_sync;
+     which frame sync is found, which comes 25 to 40 cycles                  lag steps. The RTL decides the step at the lag and makes    afe_gain checked word by word in
+     after the lag at full rate and 25 to 33 at reduced rate,                it at W + 3 whatever frame sync does meanwhile.             every ECO bench run
      before W + 3 at full rate and on either side of it at
      reduced rate. The code of channel estimation was undefined.
-V19  Codes 3 and 4 with the burst preamble measured one window    serious    A window whose first samples precede the settle word, or    tfc_classes run of the ECO bench
-     when the window of j = 1 did not qualify (P less than 106               the 144-sample bound, is measured over its last 64 samples  with both preambles
-     lags after n0) and D was 2 or more, since the window of j =             when those qualify. With D up to 8 the window after every
-     7 always held the step of j = 6. A packet of 300 rms per                step then counts, and j = 1 counts from P at least 42 lags
-     part read 220, stepped 16 codes and kept 0.67% of its                   after n0. A packet whose first held pair is missed can
-     payload parts clipped.                                                  still have one clipped window, which stays open as the
+V19  Codes 3 and 4 with the burst preamble measured one window    serious    A window whose first samples precede the settle word, or    model test
+     when the window of j = 1 did not qualify (P less than 106               the 144-sample bound, is measured over its last 64 samples  test_gain_windows_whole_and_tail;
+     lags after n0) and D was 2 or more, since the window of j =             when those qualify. With D up to 8 the window after every   run tfc_classes with both
+     7 always held the step of j = 6. A packet of 300 rms per                step then counts, and j = 1 counts from P at least 42 lags  preambles. No run has a burst
+     part read 220, stepped 16 codes and kept 0.67% of its                   after n0. A packet whose first held pair is missed can      packet of codes 3 and 4 whose
+     payload parts clipped.                                                  still have one clipped window, which stays open as the      first held pair is missed
                                                                              remaining case of V1 (plan 2.1.2). A step from the peak
                                                                              symbol's own energy would close it, at the cost of a
                                                                              correlator change.
-V20  The logarithm truncated its mantissa to three bits, up to    moderate   L takes four mantissa bits through a 16-entry table of      model test of the step over every
-     0.20 octave low rather than the 0.09 stated, so one step                rounded logarithms (error -0.053 to +0.113 octave), TARGET  mean, V1 cases' clip counts
-     could leave a branch 1.7 dB above TARGET 32, and a payload              resets to 28, and plan 2.1.2 derives the level from the
-     part was clipped with a probability of 3.7e-6 rather than               exact arithmetic (-0.92 to +0.62 dB) with the converter's
+V20  The logarithm truncated its mantissa to three bits, up to    moderate   L takes four mantissa bits through a 16-entry table of      model tests test_gain_log_table
+     0.20 octave low rather than the 0.09 stated, so one step                rounded logarithms (error -0.053 to +0.113 octave), TARGET  and
+     could leave a branch 1.7 dB above TARGET 32, and a payload              resets to 28, and plan 2.1.2 derives the level from the     test_gain_step_over_every_mean;
+     part was clipped with a probability of 3.7e-6 rather than               exact arithmetic (-0.92 to +0.62 dB) with the converter's   clip counts of run rate_change
      6e-7.                                                                   0.5 dB and the preamble's ratio of mean magnitude to rms.
-V21  A window of parts all at -128 gives a mean of 256, which an  minor      The mean is 9 bits (0 to 256) and L runs from 0 to 64.      model test of a window at -128
-     8-bit mean wraps to 0, turning a step of -17 into +30.
+V21  A window of parts all at -128 gives a mean of 256, which an  minor      The mean is 9 bits (0 to 256) and L runs from 0 to 64.      model test
+     8-bit mean wraps to 0, turning a step of -17 into +30.                                                                              test_gain_step_of_a_clipped_window
 V22  The figures of 208 samples to the last settle word, 49 dB    minor      Corrected in plan 2.1.1 and 2.1.2.                          none needed
      of quantization margin and 131 samples to the end of the
      peak window were wrong: 152, 38.8 dB, and 131 at full rate
      but 135 at reduced rate.
-V23  Keeping the codes after a failed confirmation was argued     minor      A return from confirmation or lock to search or idle        bench gain case with a failed
-     from the designed failure of codes 3 and 4, where no step               without a packet end restores the codes held at the         confirmation
-     has been made yet. After a noise or interferer confirmation             trigger, at the take of word W + 3 of the last lag
+V23  Keeping the codes after a failed confirmation was argued     minor      A return from confirmation or lock to search or idle        model test
+     from the designed failure of codes 3 and 4, where no step               without a packet end restores the codes held at the         test_gain_failed_confirmation_returns;
+     has been made yet. After a noise or interferer confirmation             trigger, at the take of word W + 3 of the last lag          runs errors and stalls
      that stepped, the codes stayed low and came back one code               followed.
      per 256 samples.
-V24  Several afe_gain events were not given in words: the return  moderate   Plan 2.1.1 gives each in words or as a rule: INIT from the  bench gain checks, word by word
-     to INIT at the end sample, afe_gain leaving 0 after the                 edge capturing W + 1 or W + 2 by the position of the
-     converter reset, the codes of a packet dropped by a                     sample before the end, the settle word after a converter
-     configuration copy, and whether a newly copied INIT moves               reset, a dropped packet as a failed confirmation, and a
-     the codes.                                                              new INIT from the next packet end.
+V24  Several afe_gain events were not given in words: the return  moderate   Plan 2.1.1 gives the INIT edge by the position of the       model test
+     to INIT at the end sample, afe_gain leaving 0 after the                 sample before the end (at most 5 at full rate, 3 at         test_gain_end_return_word;
+     converter reset, the codes of a packet dropped by a                     reduced rate, found by the bench), the settle word after a  afe_gain word checks in every run,
+     configuration copy, and whether a newly copied INIT moves               converter reset, a dropped packet as a failed               paused from a reset to the
+     the codes.                                                              confirmation, and a new INIT from the next packet end.      packet's end word plus 5
+                                                                             Plan 2.2 gives the end sample of a TIMEOUT whose last
+                                                                             symbol takes no test. The INIT edge after a domain reset
+                                                                             is not fixed in words.
 ===  ===========================================================  =========  ==========================================================  ==================================
 
 2. Checked and Found Sound

@@ -68,15 +68,15 @@ The 7,200 soft values of the five packets compare with the model runs as
 follows. A value differs in sign when one of the two is positive and the
 other is not.
 
-=========================================  ===========  ===========  ===========  ===========
-Model run                                  Release 1.0  Release 1.0  Release 1.1  Release 1.1
-                                           equal        sign, > 2    equal        sign, > 2
-=========================================  ===========  ===========  ===========  ===========
-Steps, clipping converter (the model)      48.7 %       2.8 %, 42 %  100 %        0, 0
-CODES 0, clipping converter                100 %        0, 0         48.7 %       2.8 %, 42 %
-CODES 0, converter that never clips        95.7 %       3.0 %, 3.9 % 49.8 %       0.4 %, 41 %
-Steps, converter that never clips          48.2 %       2.8 %, 42 %  97.4 %       0, 0
-=========================================  ===========  ===========  ===========  ===========
+=========================================  ============  ============  ============  ============
+Model run                                  Release 1.0   Release 1.0   Release 1.1   Release 1.1
+                                           equal         sign, > 2     equal         sign, > 2
+=========================================  ============  ============  ============  ============
+Steps, clipping converter (the model)      48.7 %        2.8 %, 42 %   100 %         0, 0
+CODES 0, clipping converter                100 %         0, 0          48.7 %        2.8 %, 42 %
+CODES 0, converter that never clips        95.7 %        3.0 %, 3.9 %  49.8 %        0.4 %, 41 %
+Steps, converter that never clips          48.2 %        2.8 %, 42 %   97.4 %        0, 0
+=========================================  ============  ============  ============  ============
 
 Release 1.0 matches the model run with CODES 0 bit for bit, which shows that
 the bench's converter and the model's clip alike. Against a converter that
