@@ -216,7 +216,7 @@ index 06d6098..d249d2d 100644
        config_mrc_shift    <= register_mrc_shift;
        config_soft_shift   <= register_soft_shift;
 diff --git a/rtl/bbrx_gearbox.sv b/rtl/bbrx_gearbox.sv
-index 7376913..f44227b 100644
+index 7376913..53e3832 100644
 --- a/rtl/bbrx_gearbox.sv
 +++ b/rtl/bbrx_gearbox.sv
 @@ -16,9 +16,17 @@ module bbrx_gearbox (
@@ -246,27 +246,16 @@ index 7376913..f44227b 100644
    // ==========================================================================
  
    logic [8:0]  magnitude [BRANCHES];
-@@ -253,6 +261,9 @@ module bbrx_gearbox (
+@@ -253,6 +261,8 @@ module bbrx_gearbox (
    logic        decision_due;
    logic        end_seen;
    logic        gain_frozen;
-+  logic [20:0] block_word;
 +  logic [3:0]  idle_change;
 +  logic [5:0]  idle_code [BRANCHES];
  
    // A trigger is decided eight cycles after its lag's sample, six cycles
    // after the block's sum is complete. The step waits for that decision, so
-@@ -277,6 +288,9 @@ module bbrx_gearbox (
-       block_last <= (sample_number[7:0] == 8'd255);
-       block_second_last <= (sample_number[7:0] == 8'd254);
-     end
-+    if (sample_valid && (sample_number[7:0] == 8'd255)) begin
-+      block_word <= sample_number[23:3];
-+    end
-   end
- 
-   // Packet ended at or after the block's last sample. packet_end follows the
-@@ -324,21 +338,360 @@ module bbrx_gearbox (
+@@ -324,21 +334,409 @@ module bbrx_gearbox (
        end
      end
  
@@ -285,8 +274,11 @@ index 7376913..f44227b 100644
 +  logic        confirm_start;
 +  logic        acquisition_over;
 +  logic        restore;
-+  logic [23:0] trigger_lag;
-+  logic [23:0] window_start;
++  logic [7:0]  trigger_lag;
++  logic [7:0]  peak_distance;
++  logic [8:0]  start_offset;
++  logic [7:0]  position;
++  logic        first_window;
 +  logic        at_start;
 +  logic        at_middle;
 +  logic        at_end;
@@ -304,18 +296,18 @@ index 7376913..f44227b 100644
 +  logic        end_half;
 +  logic        window_whole;
 +  logic        window_half;
-+  logic [20:0] window_word;
++  logic [3:0]  window_word;
 +  logic [15:0] window_sum [BRANCHES];
 +  logic [14:0] half_sum [BRANCHES];
 +  logic        settling;
-+  logic [20:0] settle_word;
++  logic [4:0]  settle_count;
 +
 +  assign confirming = sync_state[1];
 +  assign confirm_start = confirming && !confirming_seen;
 +
 +  always_ff @(posedge clk_core) begin
 +    if (trigger) begin
-+      trigger_lag <= peak_lag;
++      trigger_lag <= peak_lag[7:0];
 +    end
 +  end
 +
@@ -339,21 +331,40 @@ index 7376913..f44227b 100644
 +
 +  assign restore = confirming_seen && !confirming && !acquisition_over && !packet_end;
 +
-+  // Window of lag P + 165j: samples window_start to window_start + 127, the
-+  // last 64 from window_start + 64. A start that has passed when the peak
-+  // window closes is not seen, and that set of samples does not qualify.
++  // Window of lag P + 165j: samples P - 127 + 165j to P + 165j, the last 64
++  // from P - 63 + 165j. position is the place of the next sample in the
++  // 165-sample period from P + 38. The first sample compared is the one after
++  // the sample in force when the peak window closes, which lies 33 samples
++  // ahead of P + 38 to 98 after it, so nine bits of the difference suffice.
++  assign start_offset = sample_number[8:0] + 9'd1 - (peak_lag[8:0] + 9'd38);
++
 +  always_ff @(posedge clk_core) begin
 +    if (confirm_start) begin
-+      window_start <= peak_lag + 24'd38;
-+    end else if (sample_valid && at_end) begin
-+      window_start <= window_start + 24'd165;
++      position <= start_offset[8] ? 8'(start_offset + 9'd165) : start_offset[7:0];
++      peak_distance <= peak_lag[7:0] - trigger_lag;
++    end else if (sample_valid && confirming_seen) begin
++      position <= (position == 8'd164) ? 8'd0 : position + 8'd1;
 +    end
 +  end
 +
-+  assign at_start = confirming_seen && (sample_number == window_start);
-+  assign at_middle = confirming_seen && (sample_number == window_start + 24'd64);
-+  assign at_end = confirming_seen && (sample_number == window_start + 24'd127);
-+  assign window_early = (sample_number - trigger_lag) < 24'd144;
++  always_ff @(posedge clk_core) begin
++    if (reset_core) begin
++      first_window <= 1'b0;
++    end else if (confirm_start) begin
++      first_window <= 1'b1;
++    end else if (sample_valid && at_end) begin
++      first_window <= 1'b0;
++    end
++  end
++
++  assign at_start = confirming_seen && (position == 8'd0);
++  assign at_middle = confirming_seen && (position == 8'd64);
++  assign at_end = confirming_seen && (position == 8'd127);
++
++  // Only the window of j = 1 can start less than 144 samples after the
++  // trigger lag: in full when P lies less than 106 lags after it, in its
++  // last 64 samples when less than 42.
++  assign window_early = first_window && (at_start ? (peak_distance < 8'd106) : (peak_distance < 8'd42));
 +
 +  always_ff @(posedge clk_core) begin
 +    if (reset_core || !confirming) begin
@@ -401,7 +412,7 @@ index 7376913..f44227b 100644
 +
 +  always_ff @(posedge clk_core) begin
 +    if (sample_valid && at_end) begin
-+      window_word <= sample_number[23:3];
++      window_word <= sample_number[6:3];
 +    end
 +  end
 +
@@ -461,11 +472,11 @@ index 7376913..f44227b 100644
 +    return result;
 +  endfunction
 +
-+  logic        step_stage;
 +  logic        step_ready;
 +  logic        step_pending;
 +  logic        restore_pending;
-+  logic [20:0] pending_word;
++  logic [1:0]  commit_count;
++  logic [3:0]  commit_distance;
 +  logic [6:0]  target_log;
 +  logic [5:0]  saved_code [BRANCHES];
 +  logic [5:0]  step_code [BRANCHES];
@@ -473,67 +484,101 @@ index 7376913..f44227b 100644
 +  logic [3:0]  step_differs;
 +  logic [3:0]  restore_differs;
 +  logic        pending_differs;
-+  logic [20:0] pending_settle;
-+  logic [20:0] idle_settle;
-+  logic [20:0] reset_settle;
++  logic [4:0]  idle_distance;
 +  logic [3:0]  settle_delay;
 +  logic        commit;
 +
 +  assign settle_delay = (config_agc_settle == 4'd0) ? 4'd1 : config_agc_settle;
 +  assign target_log = log_eighths((config_agc_target == 8'd0) ? 9'd1 : 9'(config_agc_target));
-+  assign commit = take && (word_count == pending_word);
++  // Takes up to that of word W + 3, counted from the word that the core
++  // takes next. W + 3 lies at most two words past it when the step is known.
++  assign commit_distance = window_word + 4'd3 - word_count[3:0];
++  assign commit = take && (commit_count == 2'd1);
 +
-+  // The step is decided at the held lag, two cycles later, and made at the
-+  // take of word W + 3, which comes at least 8 cycles after the decision.
++  // Each window's steps are worked out one branch a cycle through one
++  // logarithm and one multiplier, in the seven cycles after the window's sums
++  // are complete, so they are known before its held lag is decided. A held
++  // lag whose window qualifies takes them, and they are made at the take of
++  // word W + 3.
++  logic [3:0]         sequence_log;
++  logic [3:0]         sequence_multiply;
++  logic [3:0]         sequence_clamp;
++  logic [1:0]         log_branch;
++  logic [8:0]         selected_mean;
++  logic [6:0]         mean_log;
++  logic signed [7:0]  log_difference;
++  logic signed [15:0] scaled;
++  logic signed [8:0]  step;
++  logic [5:0]         clamp_code;
++  logic signed [8:0]  stepped;
++  logic [1:0]         clamp_branch;
++
++  always_ff @(posedge clk_core) begin
++    if (reset_core) begin
++      sequence_log <= '0;
++      sequence_multiply <= '0;
++      sequence_clamp <= '0;
++    end else begin
++      sequence_log <= {sequence_log[2:0], window_last};
++      sequence_multiply <= sequence_log;
++      sequence_clamp <= sequence_multiply;
++    end
++  end
++
++  always_comb begin
++    log_branch = 2'd0;
++    clamp_branch = 2'd0;
++    for (int index = 0; index < BRANCHES; index++) begin
++      if (sequence_log[index]) begin
++        log_branch = 2'(index);
++      end
++      if (sequence_clamp[index]) begin
++        clamp_branch = 2'(index);
++      end
++    end
++  end
++
++  assign selected_mean = window_whole ? window_sum[log_branch][15:7] : half_sum[log_branch][14:6];
++
++  always_ff @(posedge clk_core) begin
++    if (|sequence_log) begin
++      mean_log <= log_eighths(selected_mean);
++    end
++  end
++
++  assign log_difference = signed'({1'b0, target_log}) - signed'({1'b0, mean_log});
++
++  always_ff @(posedge clk_core) begin
++    if (|sequence_multiply) begin
++      scaled <= 16'(log_difference) * signed'({8'd0, config_agc_codes}) + 16'sd64;
++    end
++  end
++
++  assign step = 9'(scaled >>> 7);
++  assign clamp_code = gain_code[6*clamp_branch +: 6];
++  assign stepped = signed'({3'd0, clamp_code}) + step;
++
++  always_ff @(posedge clk_core) begin
++    if (|sequence_clamp) begin
++      if (stepped < 0) begin
++        step_code[clamp_branch] <= 6'd0;
++      end else if (stepped > 63) begin
++        step_code[clamp_branch] <= 6'd63;
++      end else begin
++        step_code[clamp_branch] <= 6'(stepped);
++      end
++    end
++  end
++
 +  always_ff @(posedge clk_core) begin
 +    if (reset_core || packet_end) begin
-+      step_stage <= 1'b0;
 +      step_ready <= 1'b0;
 +    end else begin
-+      step_stage <= held_lag && (window_whole || window_half);
-+      step_ready <= step_stage;
++      step_ready <= held_lag && (window_whole || window_half);
 +    end
 +  end
 +
 +  for (genvar branch = 0; branch < BRANCHES; branch++) begin : g_step
-+    logic [8:0]         window_mean;
-+    logic [6:0]         mean_log;
-+    logic signed [7:0]  log_difference;
-+    logic signed [15:0] scaled;
-+    logic signed [8:0]  step;
-+    logic signed [8:0]  stepped;
-+
-+    assign window_mean = window_whole ? window_sum[branch][15:7] : half_sum[branch][14:6];
-+
-+    always_ff @(posedge clk_core) begin
-+      if (held_lag) begin
-+        mean_log <= log_eighths(window_mean);
-+      end
-+    end
-+
-+    assign log_difference = signed'({1'b0, target_log}) - signed'({1'b0, mean_log});
-+
-+    always_ff @(posedge clk_core) begin
-+      if (step_stage) begin
-+        scaled <= 16'(log_difference) * signed'({8'd0, config_agc_codes}) + 16'sd64;
-+      end
-+    end
-+
-+    assign step = 9'(scaled >>> 7);
-+    assign stepped = signed'({3'd0, gain_code[6*branch +: 6]}) + step;
-+
-+    always_ff @(posedge clk_core) begin
-+      if (step_ready) begin
-+        if (stepped < 0) begin
-+          step_code[branch] <= 6'd0;
-+        end else if (stepped > 63) begin
-+          step_code[branch] <= 6'd63;
-+        end else begin
-+          step_code[branch] <= 6'(stepped);
-+        end
-+      end
-+    end
-+
 +    always_ff @(posedge clk_core) begin
 +      if (confirming && !confirming_seen) begin
 +        saved_code[branch] <= gain_code[6*branch +: 6];
@@ -561,10 +606,10 @@ index 7376913..f44227b 100644
 +        gain_code[6*branch +: 6] <= restore_pending ? saved_code[branch] : step_code[branch];
 +      end else if (idle_change[branch]) begin
 +        gain_code[6*branch +: 6] <= idle_code[branch];
-       end
-     end
-   end
- 
++      end
++    end
++  end
++
 +  // The new codes are known one cycle after step_ready, so whether they
 +  // differ from the codes in force is taken then, ahead of the commit.
 +  logic step_written;
@@ -574,67 +619,60 @@ index 7376913..f44227b 100644
 +      step_pending <= 1'b0;
 +      restore_pending <= 1'b0;
 +      step_written <= 1'b0;
++      commit_count <= 2'd0;
 +    end else if (restore) begin
 +      step_pending <= 1'b0;
 +      restore_pending <= 1'b1;
 +      step_written <= 1'b0;
-+      pending_word <= window_word + 21'd3;
-+      pending_settle <= window_word + 21'd4 + 21'(settle_delay);
++      commit_count <= 2'(commit_distance) + (take ? 2'd0 : 2'd1);
 +      pending_differs <= |restore_differs;
 +    end else if (step_ready) begin
 +      step_pending <= 1'b1;
 +      step_written <= 1'b1;
-+      pending_word <= window_word + 21'd3;
-+      pending_settle <= window_word + 21'd4 + 21'(settle_delay);
++      commit_count <= 2'(commit_distance) + (take ? 2'd0 : 2'd1);
 +    end else if (commit) begin
 +      step_pending <= 1'b0;
 +      restore_pending <= 1'b0;
 +      step_written <= 1'b0;
++      commit_count <= 2'd0;
 +    end else begin
 +      step_written <= 1'b0;
-+    end
++      if (take && (commit_count != 2'd0)) begin
++        commit_count <= commit_count - 2'd1;
+       end
+     end
 +    if (step_written) begin
 +      pending_differs <= |step_differs;
 +    end
-+  end
-+
+   end
+ 
 +  // ==========================================================================
 +  // Settle word
 +  // ==========================================================================
 +
-+  logic        settle_set;
-+  logic [20:0] settle_next;
-+
-+  // After a change no set of samples qualifies until the core takes the
-+  // first word that the converter delivered with the new codes.
-+  always_ff @(posedge clk_core) begin
-+    idle_settle <= block_word + 21'd3 + 21'(settle_delay);
-+    reset_settle <= word_count + 21'(settle_delay);
-+  end
-+
-+  assign settle_set = (commit && (step_pending || restore_pending) && pending_differs) || (|idle_change) || peer_word_reset;
-+
-+  always_comb begin
-+    if (peer_word_reset) begin
-+      settle_next = reset_settle;
-+    end else if (|idle_change) begin
-+      settle_next = idle_settle;
-+    end else begin
-+      settle_next = pending_settle;
-+    end
-+  end
++  // After a change no set of samples qualifies until the core has taken the
++  // first word that the converter delivered with the new codes. The count
++  // holds the takes up to that word's. A step made at the take of W + 3 waits
++  // for W + 4 + D, a step between packets for B + 3 + D from a block whose
++  // last word B has 31 in its low bits, and a converter reset for the first
++  // word taken after it plus D.
++  assign idle_distance = 5'd31 - word_count[4:0] + 5'd3 + 5'(settle_delay) + (take ? 5'd0 : 5'd1);
 +
 +  always_ff @(posedge clk_core) begin
 +    if (reset_core) begin
-+      settling <= 1'b0;
-+      settle_word <= '0;
-+    end else if (settle_set) begin
-+      settling <= 1'b1;
-+      settle_word <= settle_next;
-+    end else if (take && (word_count == settle_word)) begin
-+      settling <= 1'b0;
++      settle_count <= '0;
++    end else if (peer_word_reset) begin
++      settle_count <= 5'(settle_delay) + 5'd1;
++    end else if (|idle_change) begin
++      settle_count <= idle_distance;
++    end else if (commit && (step_pending || restore_pending) && pending_differs) begin
++      settle_count <= 5'(settle_delay) + 5'd1;
++    end else if (take && (settle_count != 5'd0)) begin
++      settle_count <= settle_count - 5'd1;
 +    end
 +  end
++
++  assign settling = (settle_count != 5'd0);
 +
  endmodule
 diff --git a/rtl/bbrx_packet_sync.sv b/rtl/bbrx_packet_sync.sv
