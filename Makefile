@@ -12,6 +12,7 @@ include tools/tools.mk
 -include tb/units/units.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include flow/eco.mk
 
 .PHONY: all synth equivalence equivalence-final early signoff test test-bench test-layout
 

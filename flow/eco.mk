@@ -1,0 +1,105 @@
+# ==============================================================================
+# eco.mk   Functional ECO of release 1.1 on the routed release 1.0
+# ==============================================================================
+
+ECO_ROOT          := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+ECO_SYNTH_DIR      = $(ECO_ROOT)/build/eco/synth
+ECO_NETLIST        = $(ECO_SYNTH_DIR)/bbrx.v
+ECO_SDC            = $(ECO_ROOT)/build/eco/tree/constraints/bbrx_full.sdc
+ECO_CHANGES        = $(ECO_ROOT)/build/eco/changes.tcl
+ECO_LAYOUT_DIR     = $(ECO_ROOT)/build/eco/layout
+ECO_RESULTS        = $(ECO_LAYOUT_DIR)/results/asap7/bbrx/base
+ECO_REPORTS        = $(ECO_LAYOUT_DIR)/reports/asap7/bbrx/base
+ECO_STAMPS         = $(ECO_LAYOUT_DIR)/stamps
+ECO_START_ODB      = $(ECO_ROOT)/build/layout/results/asap7/bbrx/base/5_route.odb
+ECO_START_SCAN     = $(ECO_ROOT)/build/layout/reports/asap7/bbrx/base/scan_chains.txt
+
+# Units that the change may reach. The difference fails on any other.
+ECO_UNITS         ?= u_gearbox,u_packet_sync,u_apb_regs
+
+# Input hold with ideal edges is timed on a copy of the constraints without
+# the port drivers.
+ECO_IDEAL_SDC_DIR  = $(ECO_ROOT)/build/eco/constraints_ideal
+
+# The changed logic is repaired to the setup slack that the release signed
+# off with at SS (+14.3 ps in the full mode, at the read enables), so that the
+# ECO does not lower the block's worst slack. The other margins are the
+# release's ECO settings in config.mk.
+ECO_CHANGE_SETUP_MARGIN ?= 15
+
+.PHONY: eco-synth eco-diff eco-layout eco-gds eco-signoff
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched tree
+# ------------------------------------------------------------------------------
+
+eco_rtl_files = $$(python3 -c 'import json; print(*[f for f in json.load(open("build/eco/design.json"))["files"] if "/rtl/models/" not in f])')
+
+eco-synth: eco-tree
+	$(call stamped,$(ECO_SYNTH_DIR)/stamp,build/eco/tree.stamp tools/synth.tcl scripts/unit_cells.py, \
+	    files=$(eco_rtl_files) && [ -n "$$files" ] \
+	    && $(call synthesize,$(ECO_SYNTH_DIR),$(ECO_SDC),$$files) \
+	    && python3 scripts/unit_cells.py $(ECO_NETLIST) $(addprefix --lib ,$(SLOW_LIBS)) > $(ECO_SYNTH_DIR)/units.txt \
+	    && cat $(ECO_SYNTH_DIR)/units.txt)
+
+# ------------------------------------------------------------------------------
+# Netlist difference
+# ------------------------------------------------------------------------------
+
+eco-diff: synth eco-synth
+	$(call stamped,build/eco/changes.stamp,$(SYNTH_DIR)/stamp $(ECO_SYNTH_DIR)/stamp scripts/eco_diff.py scripts/netlist.py, \
+	    python3 scripts/eco_diff.py $(SYNTH_NETLIST) $(ECO_NETLIST) $(addprefix --lib ,$(SLOW_LIBS)) \
+	        --units $(ECO_UNITS) --output $(ECO_CHANGES) --summary build/eco/changes.txt)
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(ECO_LAYOUT_DIR) BBRX_LEF_DIR=$(LAYOUT_LEF_DIR) \
+                BBRX_UNIT_AREAS=$(BBRX_UNIT_AREAS) \
+                SYNTH_NETLIST_FILES=$(ECO_NETLIST) SDC_FILE=$(ECO_SDC) BBRX_SDC=$(ECO_SDC) \
+                OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" NUM_CORES=8 \
+                ECO_START_ODB=$(ECO_START_ODB) ECO_CHANGES=$(ECO_CHANGES) ECO_START_SCAN=$(ECO_START_SCAN) \
+                ECO_IDEAL_SDC_DIR=$(ECO_IDEAL_SDC_DIR) ECO_CHANGE_SETUP_MARGIN=$(ECO_CHANGE_SETUP_MARGIN)
+
+# $(1) stage, $(2) stage before, $(3) files, $(4) flow targets, $(5) result
+# that must exist. As in flow.mk, a stage reruns when the hash of its inputs,
+# the stamp of the stage before among them, differs from its stamp.
+define eco_stage
+.PHONY: eco-stage-$(1)
+eco-stage-$(1): $(if $(2),eco-stage-$(2),eco-inputs)
+	@mkdir -p $(ECO_STAMPS)
+	@hash=$$$$( { cat $(if $(2),$(ECO_STAMPS)/$(2)) $(3) /dev/null; $(call layout_config_section,ECO); } | sha256sum | cut -c1-16 ); \
+	if [ "$$$$hash" = "$$$$(cat $(ECO_STAMPS)/$(1) 2>/dev/null)" ] && [ -f $(ECO_RESULTS)/$(5) ]; then \
+	    echo "ECO stage $(1) is up to date"; \
+	else \
+	    rm -f $(ECO_STAMPS)/$(1); \
+	    mkdir -p $(ECO_RESULTS) && $(ECO_FLOW_MAKE) $(4) && echo $$$$hash > $(ECO_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: eco-inputs
+eco-inputs: eco-diff route
+	@mkdir -p $(ECO_IDEAL_SDC_DIR)
+	@for file in build/eco/tree/constraints/*; do \
+	    sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $$file > $(ECO_IDEAL_SDC_DIR)/$$(basename $$file); \
+	done
+
+$(eval $(call eco_stage,eco_1_edit,,$(ECO_START_ODB) $(ECO_CHANGES) $(ECO_ROOT)/flow/eco_edit.tcl,run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_edit.tcl RUN_LOG_NAME_STEM=eco_1_edit,eco_1_edit.odb))
+$(eval $(call eco_stage,eco_2_route,eco_1_edit,$(ECO_ROOT)/flow/eco_route.tcl,run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route,eco_2_route.odb))
+$(eval $(call eco_stage,eco_3_repair,eco_2_route,$(ECO_ROOT)/flow/eco_repair.tcl $(ECO_ROOT)/flow/eco.mk $(ECO_START_SCAN) $(wildcard $(ECO_IDEAL_SDC_DIR)/*) $(wildcard build/eco/tree/constraints/*),run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_3_repair,5_route.odb))
+$(eval $(call eco_stage,eco_6_report,eco_3_repair,$(ECO_ROOT)/flow/sdc_refresh.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6_final.odb))
+$(eval $(call eco_stage,eco_6_gds,eco_6_report,,do-gds,6_final.gds))
+
+eco-layout: eco-stage-eco_6_gds
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+ECO_SIGNOFF_CONFIG = signoff/bbrx_eco.toml
+
+eco-signoff: eco-layout
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)

@@ -1,0 +1,433 @@
+# ==============================================================================
+# eco_edit.tcl   Changed logic copied into the routed release
+# ==============================================================================
+
+read_db $::env(ECO_START_ODB)
+set block [ord::get_db_block]
+set db    [ord::get_db]
+source $::env(ECO_CHANGES)
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Instances that the release has, before any edit
+set release_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set release_insts [$inst getName] 1
+}
+
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc instance {name} {
+    set inst [$::block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 1001 "No instance $name in the routed design."
+    }
+    return $inst
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        utl::error FLW 1002 "[$inst getName] has no pin $pin."
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "eco_[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Every edit notes its nets, whose wires the router lays again, and the new
+# cells, which alone move in legalization.
+set ::touched [dict create]
+set ::new_insts [dict create]
+proc touch {net} {
+    if {$net ne "NULL"} {
+        dict set ::touched [$net getName] $net
+    }
+}
+
+proc new_inst {master_name name} {
+    set master [$::db findMaster $master_name]
+    if {$master eq "NULL"} {
+        utl::error FLW 1003 "No cell $master_name."
+    }
+    set inst [odb::dbInst_create $::block $master $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 1004 "Cannot create $name."
+    }
+    dict set ::new_insts $name $inst
+    return $inst
+}
+
+proc connect {iterm net} {
+    if {[$iterm getNet] ne "NULL"} {
+        touch [$iterm getNet]
+        $iterm disconnect
+    }
+    $iterm connect $net
+    touch $net
+}
+
+# ------------------------------------------------------------------------------
+# Leaves
+# ------------------------------------------------------------------------------
+
+# A copied cone reads registers by their output pins, ports, macro pins and
+# tie cells. A register that the scan swap gave an inverter behind QN is read
+# at that inverter.
+set ::eco_nets [dict create]
+set ::tie_count 0
+proc resolve {reference} {
+    lassign $reference kind name pin
+    switch $kind {
+        net {
+            if {![dict exists $::eco_nets $name]} {
+                set net_name "eco_net[string trim $name _]"
+                dict set ::eco_nets $name [odb::dbNet_create $::block $net_name]
+            }
+            return [dict get $::eco_nets $name]
+        }
+        reg {
+            set inst [instance $name]
+            if {[$inst findITerm $pin] eq "NULL" && $pin eq "Q"} {
+                return [output_net [instance "${name}_scan_inv"] Y]
+            }
+            return [output_net $inst $pin]
+        }
+        pin {
+            return [output_net [instance $name] $pin]
+        }
+        port {
+            set port [$::block findBTerm $name]
+            if {$port eq "NULL"} {
+                set port [$::block findBTerm [db_name $name]]
+            }
+            if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+                utl::error FLW 1005 "No net at input $name."
+            }
+            return [$port getNet]
+        }
+        tie {
+            set master [expr {$name eq "1" ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
+            set inst [new_inst $master "eco_tie_[incr ::tie_count]"]
+            set net [odb::dbNet_create $::block "eco_tie_net_$::tie_count"]
+            [$inst findITerm [expr {$name eq "1" ? "H" : "L"}]] connect $net
+            return $net
+        }
+    }
+    utl::error FLW 1006 "Unknown reference $reference."
+}
+
+# ------------------------------------------------------------------------------
+# New registers
+# ------------------------------------------------------------------------------
+
+# Registers are scan flops, as the scan swap makes them. One with Q gets the
+# swap's inverter behind QN.
+foreach entry $eco_new_registers {
+    lassign $entry name master scanned outputs peers
+    if {![regexp {^(DFFHQN|DFFHQ)x(\d+)_ASAP7_75t_([A-Z]+)$} $master -> kind drive flavour]} {
+        utl::error FLW 1007 "$name: no scan twin for $master."
+    }
+    set db_register [db_name $name]
+    if {$scanned} {
+        set inst [new_inst SDFHx${drive}_ASAP7_75t_$flavour $db_register]
+    } else {
+        set inst [new_inst DFFHQNx${drive}_ASAP7_75t_$flavour $db_register]
+    }
+    set output [odb::dbNet_create $block "eco_${db_register}_qn"]
+    [$inst findITerm QN] connect $output
+    if {$kind eq "DFFHQ"} {
+        set inverter [new_inst INVx3_ASAP7_75t_$flavour "${db_register}_scan_inv"]
+        [$inverter findITerm A] connect $output
+        [$inverter findITerm Y] connect [odb::dbNet_create $block "eco_${db_register}_q"]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Copied cones
+# ------------------------------------------------------------------------------
+
+set cell_count 0
+foreach entry $eco_cells {
+    lassign $entry name master pins
+    set inst [new_inst $master "eco[string trim $name _]"]
+    foreach {pin reference} $pins {
+        [$inst findITerm $pin] connect [resolve $reference]
+    }
+    incr cell_count
+}
+
+set sink_count 0
+foreach entry $eco_sinks {
+    lassign $entry name pin reference
+    set iterm [[instance $name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        utl::error FLW 1008 "$name has no pin $pin."
+    }
+    connect $iterm [resolve $reference]
+    incr sink_count
+}
+utl::info FLW 1010 "Copied $cell_count cells and moved $sink_count register inputs to them."
+
+# ------------------------------------------------------------------------------
+# Locations of the new cells
+# ------------------------------------------------------------------------------
+
+# Each new cell starts at the mean place of the placed cells on its nets, in
+# rounds, so that a chain of new cells reaches in from both ends. On a net of
+# more than 16 pins only the driver of an input, or the readers of an output,
+# count, since a wide net would pull the cell to the middle of the die.
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set placed [dict create]
+for {set round 0} {$round < 20} {incr round} {
+    set moved 0
+    set locations [dict create]
+    dict for {name inst} $::new_insts {
+        if {[dict exists $placed $name]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[llength [$net getITerms]] > 16 && [$iterm isOutputSignal] == [$other isOutputSignal]} {
+                    continue
+                }
+                set neighbour [$other getInst]
+                set neighbour_name [$neighbour getName]
+                if {$neighbour_name eq $name} {
+                    continue
+                }
+                if {[dict exists $release_insts $neighbour_name] || [dict exists $placed $neighbour_name]} {
+                    lassign [centre $neighbour] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+        }
+        if {[llength $xs] > 0} {
+            set x [expr {round([tcl::mathfunc::double [expr [join $xs +]]] / [llength $xs])}]
+            set y [expr {round([tcl::mathfunc::double [expr [join $ys +]]] / [llength $ys])}]
+            dict set locations $name [list $x $y]
+            incr moved
+        }
+    }
+    dict for {name location} $locations {
+        [dict get $::new_insts $name] setLocation {*}$location
+        [dict get $::new_insts $name] setPlacementStatus PLACED
+        dict set placed $name 1
+    }
+    if {$moved == 0} {
+        break
+    }
+}
+if {[dict size $placed] < [dict size $::new_insts]} {
+    utl::error FLW 1011 "[expr {[dict size $::new_insts] - [dict size $placed]}] new cells meet no placed cell."
+}
+
+# ------------------------------------------------------------------------------
+# Clock and scan of the new registers
+# ------------------------------------------------------------------------------
+
+# A new register takes the clock leaf net of the nearest register of the
+# release on the same clock, and joins that register's chain behind it.
+proc distance {a b} {
+    lassign [centre $a] ax ay
+    lassign [centre $b] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+foreach entry $eco_new_registers {
+    lassign $entry name master scanned outputs peers
+    set inst [instance $name]
+    set nearest ""
+    foreach peer $peers {
+        set candidate [instance $peer]
+        if {$nearest eq "" || [distance $inst $candidate] < [distance $inst $nearest]} {
+            set nearest $candidate
+        }
+    }
+    connect [$inst findITerm CLK] [[$nearest findITerm CLK] getNet]
+    if {!$scanned} {
+        utl::warn FLW 1012 "$name stays out of the chains, as the scan swap keeps its kind."
+        continue
+    }
+    connect [$inst findITerm SE] [[$nearest findITerm SE] getNet]
+
+    # The next register of the chain, or the chain's output buffer, moves from
+    # the nearest register's output to the new one's.
+    set link [output_net $nearest QN]
+    set own [[$inst findITerm QN] getNet]
+    foreach iterm [$link getITerms] {
+        set reader [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {($pin eq "SI" && [string match SDF* [[$reader getMaster] getName]]) || \
+            ($pin eq "A" && [string match scan_out_buffer_* [$reader getName]])} {
+            connect $iterm $own
+        }
+    }
+    connect [$inst findITerm SI] $link
+    utl::info FLW 1013 "$name: clock and chain of [$nearest getName]."
+}
+
+# ------------------------------------------------------------------------------
+# Removed registers
+# ------------------------------------------------------------------------------
+
+# The chain closes over a removed register: what read its output in the chain
+# reads its scan input.
+foreach name $eco_removed_registers {
+    set inst [instance $name]
+    set scan_input [$inst findITerm SI]
+    set output [[$inst findITerm QN] getNet]
+    if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL" && $output ne "NULL"} {
+        set link [$scan_input getNet]
+        foreach iterm [$output getITerms] {
+            set reader [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {($pin eq "SI" && [string match SDF* [[$reader getMaster] getName]]) || \
+                ($pin eq "A" && [string match scan_out_buffer_* [$reader getName]])} {
+                connect $iterm $link
+            }
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+    odb::dbInst_destroy $inst
+    utl::info FLW 1014 "$name removed."
+}
+
+# ------------------------------------------------------------------------------
+# Dead logic
+# ------------------------------------------------------------------------------
+
+# Logic cells, repair buffers and ties whose outputs reach nothing go, round
+# after round. Registers, macros, taps, fill and the clock network stay.
+proc dead {inst} {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch]} {
+        return 0
+    }
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        return 0
+    }
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+            return 0
+        }
+        if {[$iterm isOutputSignal]} {
+            incr outputs
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                return 0
+            }
+        }
+    }
+    return [expr {$outputs > 0}]
+}
+
+set removed [dict create]
+for {set round 0} {$round < 100} {incr round} {
+    set gone 0
+    foreach inst [$block getInsts] {
+        if {![dead $inst]} {
+            continue
+        }
+        set name [$inst getName]
+        set kind [expr {[dict exists $::new_insts $name] ? "new" : \
+                            [regexp {^_\d+_$} $name] ? "synthesized" : "repair"}]
+        dict incr removed $kind
+        foreach iterm [$inst getITerms] {
+            touch [$iterm getNet]
+        }
+        dict unset ::new_insts $name
+        odb::dbInst_destroy $inst
+        incr gone
+    }
+    if {$gone == 0} {
+        break
+    }
+}
+dict for {kind count} $removed {
+    utl::info FLW 1015 "Dead logic removed: $count $kind cells."
+}
+
+# Nets left without pins go, wires and all.
+set net_count 0
+dict for {name net} $::touched {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset ::touched $name
+        odb::dbNet_destroy $net
+        incr net_count
+    }
+}
+utl::info FLW 1016 "[dict size $::new_insts] new cells, [dict size $::touched] nets to route again, $net_count empty nets removed."
+
+# ------------------------------------------------------------------------------
+# Placement and global routes of the change
+# ------------------------------------------------------------------------------
+
+# Only the new cells move, into free sites near their starting places.
+set unchanged {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::new_insts [$inst getName]]} {
+        lappend unchanged $inst
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+dict for {name inst} $::new_insts {
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+}
+dict for {name net} $::touched {
+    if {[$net getSigType] in {POWER GROUND}} {
+        dict unset ::touched $name
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+set stream [open $::env(RESULTS_DIR)/eco_1_edit.txt w]
+dict for {name inst} $::new_insts {
+    puts $stream "cell $name"
+}
+dict for {name net} $::touched {
+    puts $stream "net $name"
+}
+close $stream
+write_db $::env(RESULTS_DIR)/eco_1_edit.odb
