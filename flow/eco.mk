@@ -28,7 +28,7 @@ ECO_IDEAL_SDC_DIR  = $(ECO_ROOT)/build/eco/constraints_ideal
 # release's ECO settings in config.mk.
 ECO_CHANGE_SETUP_MARGIN ?= 15
 
-.PHONY: eco-synth eco-diff eco-layout eco-gds eco-signoff
+.PHONY: eco-synth eco-diff eco-layout eco-signoff
 
 # ------------------------------------------------------------------------------
 # Synthesis of the patched tree
@@ -103,3 +103,32 @@ ECO_SIGNOFF_CONFIG = signoff/bbrx_eco.toml
 
 eco-signoff: eco-layout
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+
+# The routed netlist against the patched RTL, proved in full from the reset
+# with the hints of the ECO's synthesis
+ECO_EQUIV_DIR = build/eco/equivalence_final
+
+eco-equivalence-final: eco-layout
+	$(call stamped,$(ECO_EQUIV_DIR)/stamp,$(ECO_RESULTS)/6_final.v $(ECO_SYNTH_DIR)/stamp $(EQUIVALENCE_FILES), \
+	    files=$(eco_rtl_files) \
+	    && $(call check_equivalence,$(ECO_EQUIV_DIR)/run,$(ECO_RESULTS)/6_final.v,$(ECO_SYNTH_DIR)/hints,$(SLOW_LIBS),$$files))
+
+# The project's own checks of the release, pointed at the ECO layout by their
+# make variables, with their results under build/eco. As in make signoff,
+# each check runs and the failures are listed at the end.
+ECO_CHECK_FAILURES = build/eco/check_failures.txt
+ECO_CHECK_DESIGNS  = GATE_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
+                     SLVT_DESIGN=$(ECO_RESULTS)/6_final.def UTILIZATION_DEF=$(ECO_RESULTS)/6_final.def \
+                     SCAN_REPORT=$(ECO_REPORTS)/scan_chains.txt CHECKS_DIR=build/eco/checks \
+                     LAYOUT_DIR=$(ECO_LAYOUT_DIR) CLOCK_ODB=6_final.odb
+ECO_CHECKS         = mode-change-sim slvt-share xprop-sim scan-sim utilization clock-trees
+
+.PHONY: eco-equivalence-final eco-checks
+eco-checks: eco-layout
+	@rm -f $(ECO_CHECK_FAILURES)
+	@for check in $(ECO_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_DESIGNS) || echo $$check >> $(ECO_CHECK_FAILURES); \
+	done
+	$(MAKE) --no-print-directory eco-equivalence-final || echo eco-equivalence-final >> $(ECO_CHECK_FAILURES)
+	@if [ -s $(ECO_CHECK_FAILURES) ]; then echo "eco-checks: FAIL"; sed 's/^/failed: /' $(ECO_CHECK_FAILURES); exit 1; fi
+	@echo "eco-checks: no check failed"
