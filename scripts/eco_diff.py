@@ -473,20 +473,18 @@ def main():
             if pin != "CLK":
                 new.cone(bit, cells)
 
-    # Clock peers of each new register: registers of the release with the
-    # same clock root, nearest by name first
+    # Each new register takes the clock of registers of the release with the
+    # same clock root; the stage picks one of them by place.
     old_roots = collections.defaultdict(list)
     for name, full in old.registers.items():
-        old_roots[old.clock_root(full)].append(name)
-    peers = {}
+        if name not in removed_registers:
+            old_roots[old.clock_root(full)].append(full)
+    roots = {}
     for name in new_registers:
         root = new.clock_root(new.registers[name])
-        candidates = [peer for peer in old_roots.get(root, []) if peer not in removed_registers]
-        if not candidates:
+        if not old_roots.get(root):
             raise SystemExit(f"eco_diff: no register of the release shares the clock {root} of {name}")
-        prefix = name.rsplit(".", 1)[0]
-        candidates.sort(key=lambda peer: (not peer.startswith(prefix + "."), unit_of(peer) != unit_of(name), peer))
-        peers[name] = [old.registers[peer] for peer in candidates[:64]]
+        roots[name] = root
 
     registers = dict(new.registers)
     registers.update(old.registers)
@@ -505,8 +503,14 @@ def main():
             cell, pins = new.cells[full]
             scanned = not any(pattern.search(full) for pattern in UNSCANNED)
             outputs = [pin for pin, _ in pins.items() if cell_pins[cell].get(pin) == "output"]
-            stream.write(f"    {{{tcl_word(full)} {cell} {int(scanned)} {{{' '.join(outputs)}}} "
-                         f"{{{' '.join(tcl_word(peer) for peer in peers[name])}}}}}\n")
+            stream.write(f"    {{{tcl_word(full)} {cell} {int(scanned)} {{{' '.join(outputs)}}} {tcl_word(roots[name])}}}\n")
+        stream.write("}\n\n")
+        stream.write("set eco_clock_groups {\n")
+        for root in sorted(set(roots.values())):
+            stream.write(f"    {tcl_word(root)} {{\n")
+            for full in sorted(old_roots[root]):
+                stream.write(f"        {tcl_word(full)}\n")
+            stream.write("    }\n")
         stream.write("}\n\n")
         stream.write("set eco_removed_registers {\n")
         for name in removed_registers:
