@@ -28,7 +28,15 @@ ECO_IDEAL_SDC_DIR  = $(ECO_ROOT)/build/eco/constraints_ideal
 # release's ECO settings in config.mk.
 ECO_CHANGE_SETUP_MARGIN ?= 15
 
-.PHONY: eco-synth eco-diff eco-layout eco-signoff
+# New registers get clock leaf buffers of their own in groups of up to the
+# tree's leaf load, and groups of up to two hang on the release's leaf nets.
+ECO_CLOCK_CLUSTER       ?= 64
+ECO_CLOCK_NET_SINKS     ?= 2
+
+# Target density of the new cells' global placement among the fixed ones
+ECO_PLACE_DENSITY       ?= 0.7
+
+.PHONY: eco-synth eco-diff eco-layout eco-picture eco-signoff
 
 # ------------------------------------------------------------------------------
 # Synthesis of the patched tree
@@ -62,7 +70,9 @@ ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 SYNTH_NETLIST_FILES=$(ECO_NETLIST) SDC_FILE=$(ECO_SDC) BBRX_SDC=$(ECO_SDC) \
                 OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" NUM_CORES=8 \
                 ECO_START_ODB=$(ECO_START_ODB) ECO_CHANGES=$(ECO_CHANGES) ECO_START_SCAN=$(ECO_START_SCAN) \
-                ECO_IDEAL_SDC_DIR=$(ECO_IDEAL_SDC_DIR) ECO_CHANGE_SETUP_MARGIN=$(ECO_CHANGE_SETUP_MARGIN)
+                ECO_IDEAL_SDC_DIR=$(ECO_IDEAL_SDC_DIR) ECO_CHANGE_SETUP_MARGIN=$(ECO_CHANGE_SETUP_MARGIN) \
+                ECO_CLOCK_NET_SINKS=$(ECO_CLOCK_NET_SINKS) ECO_CLOCK_CLUSTER=$(ECO_CLOCK_CLUSTER) \
+                ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY)
 
 # $(1) stage, $(2) stage before, $(3) files, $(4) flow targets, $(5) result
 # that must exist. As in flow.mk, a stage reruns when the hash of its inputs,
@@ -87,13 +97,25 @@ eco-inputs: eco-diff route
 	    sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $$file > $(ECO_IDEAL_SDC_DIR)/$$(basename $$file); \
 	done
 
-$(eval $(call eco_stage,eco_1_edit,,$(ECO_START_ODB) $(ECO_CHANGES) $(ECO_ROOT)/flow/eco_edit.tcl,run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_edit.tcl RUN_LOG_NAME_STEM=eco_1_edit,eco_1_edit.odb))
+$(eval $(call eco_stage,eco_1_edit,,$(ECO_START_ODB) $(ECO_CHANGES) $(ECO_ROOT)/flow/eco_edit.tcl $(ECO_ROOT)/flow/eco.mk,run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_edit.tcl RUN_LOG_NAME_STEM=eco_1_edit,eco_1_edit.odb))
 $(eval $(call eco_stage,eco_2_route,eco_1_edit,$(ECO_ROOT)/flow/eco_route.tcl,run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route,eco_2_route.odb))
 $(eval $(call eco_stage,eco_3_repair,eco_2_route,$(ECO_ROOT)/flow/eco_repair.tcl $(ECO_ROOT)/flow/eco.mk $(ECO_START_SCAN) $(wildcard $(ECO_IDEAL_SDC_DIR)/*) $(wildcard build/eco/tree/constraints/*),run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_3_repair,5_route.odb))
 $(eval $(call eco_stage,eco_6_report,eco_3_repair,$(ECO_ROOT)/flow/sdc_refresh.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6_final.odb))
 $(eval $(call eco_stage,eco_6_gds,eco_6_report,,do-gds,6_final.gds))
 
 eco-layout: eco-stage-eco_6_gds
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+# The region that the ECO changed, with its new and resized cells highlighted
+ECO_PICTURE ?= $(ECO_ROOT)/runs/eco_region.png
+
+eco-picture: eco-layout
+	cd $(ECO_LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen DEF_IN=$(ECO_RESULTS)/6_final.def IMAGE_OUT=$(ECO_PICTURE) \
+	    CELL_LISTS="$(ECO_RESULTS)/eco_1_edit.txt $(ECO_RESULTS)/eco_3_repair.txt" \
+	    openroad -no_init -gui -exit $(ECO_ROOT)/flow/eco_picture.tcl
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -123,12 +145,40 @@ ECO_CHECK_DESIGNS  = GATE_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_NETLIST=$(ECO_RE
                      LAYOUT_DIR=$(ECO_LAYOUT_DIR) CLOCK_ODB=6_final.odb
 ECO_CHECKS         = mode-change-sim slvt-share xprop-sim scan-sim utilization clock-trees
 
-.PHONY: eco-equivalence-final eco-checks
+# Hold at each input with an ideal edge and no port driver, at FF in every
+# mode, on the release and on the ECO layout. It fails if any input of the
+# ECO layout misses hold, and lists those under the limit.
+INPUT_HOLD_DIR    = build/eco/input_hold
+INPUT_HOLD_LIMIT ?= 10
+
+eco-input-hold: eco-layout
+	@mkdir -p $(INPUT_HOLD_DIR)/release_constraints
+	@for file in constraints/*; do \
+	    sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $$file > $(INPUT_HOLD_DIR)/release_constraints/$$(basename $$file); \
+	done
+	@for layout in release eco; do \
+	    if [ $$layout = release ]; then results=$(LAYOUT_RESULTS); sdc_dir=$(abspath $(INPUT_HOLD_DIR))/release_constraints; \
+	    else results=$(ECO_RESULTS); sdc_dir=$(ECO_IDEAL_SDC_DIR); fi; \
+	    for mode in full reduced shift; do \
+	        $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(ECO_ROOT)/flow/input_hold.tcl RUN_LOG_NAME_STEM=input_hold_$${layout}_$$mode \
+	            HOLD_ODB=$$results/6_final.odb HOLD_SPEF=$$results/6_final.spef HOLD_SDC=$$sdc_dir/bbrx_$$mode.sdc \
+	            HOLD_CORNER=fast HOLD_LIMIT=$(INPUT_HOLD_LIMIT) HOLD_OUT=$(abspath $(INPUT_HOLD_DIR))/$${layout}_$$mode.txt \
+	            > $(INPUT_HOLD_DIR)/$${layout}_$$mode.log 2>&1 \
+	        || { tail -5 $(INPUT_HOLD_DIR)/$${layout}_$$mode.log; exit 1; }; \
+	        echo "input hold, $$layout, $$mode, FF, ideal edges: $$(wc -l < $(INPUT_HOLD_DIR)/$${layout}_$$mode.txt) inputs under $(INPUT_HOLD_LIMIT) ps"; \
+	        head -3 $(INPUT_HOLD_DIR)/$${layout}_$$mode.txt; \
+	    done; \
+	done
+	@cat $(INPUT_HOLD_DIR)/eco_*.txt | awk '$$2 < 0 { print "FAIL input hold:", $$0; failed = 1 } END { exit failed }'
+	@echo "eco-input-hold: PASS"
+
+.PHONY: eco-equivalence-final eco-checks eco-input-hold
 eco-checks: eco-layout
 	@rm -f $(ECO_CHECK_FAILURES)
 	@for check in $(ECO_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_DESIGNS) || echo $$check >> $(ECO_CHECK_FAILURES); \
 	done
 	$(MAKE) --no-print-directory eco-equivalence-final || echo eco-equivalence-final >> $(ECO_CHECK_FAILURES)
+	$(MAKE) --no-print-directory eco-input-hold || echo eco-input-hold >> $(ECO_CHECK_FAILURES)
 	@if [ -s $(ECO_CHECK_FAILURES) ]; then echo "eco-checks: FAIL"; sed 's/^/failed: /' $(ECO_CHECK_FAILURES); exit 1; fi
 	@echo "eco-checks: no check failed"

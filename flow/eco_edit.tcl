@@ -2,9 +2,16 @@
 # eco_edit.tcl   Changed logic copied into the routed release
 # ==============================================================================
 
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $library
+    }
+}
 read_db $::env(ECO_START_ODB)
 set block [ord::get_db_block]
 set db    [ord::get_db]
+source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(ECO_CHANGES)
 
 remove_fillers
@@ -12,9 +19,9 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # Instances that the release has, before any edit
-set release_insts [dict create]
+set ::release_insts [dict create]
 foreach inst [$block getInsts] {
-    dict set release_insts [$inst getName] 1
+    dict set ::release_insts [$inst getName] 1
 }
 
 proc db_name {name} {
@@ -213,7 +220,7 @@ for {set round 0} {$round < 20} {incr round} {
                 if {$neighbour_name eq $name} {
                     continue
                 }
-                if {[dict exists $release_insts $neighbour_name] || [dict exists $placed $neighbour_name]} {
+                if {[dict exists $::release_insts $neighbour_name] || [dict exists $placed $neighbour_name]} {
                     lassign [centre $neighbour] x y
                     lappend xs $x
                     lappend ys $y
@@ -244,29 +251,141 @@ if {[dict size $placed] < [dict size $::new_insts]} {
 # Clock and scan of the new registers
 # ------------------------------------------------------------------------------
 
-# A new register takes the clock leaf net of the nearest register of the
-# release on the same clock, and joins that register's chain behind it.
-proc distance {a b} {
-    lassign [centre $a] ax ay
-    lassign [centre $b] bx by
-    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+# New registers are grouped by place, up to a leaf net's load of the tree
+# (64 sinks on a BUFx12f), and each group gets a leaf buffer of its own, of
+# the master of the nearest leaf of its clock and on that leaf's input net.
+# Hanging them on the leaves of the release instead took leaves hundreds of
+# microns away once the near ones were full, and their long wires cost old
+# paths up to 115 ps (run record of the ECO stage). A group of a few
+# registers takes the nearest leaf nets, a few registers a net.
+set cluster_limit   $::env(ECO_CLOCK_CLUSTER)
+set clock_net_limit $::env(ECO_CLOCK_NET_SINKS)
+
+proc split_groups {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [split_groups [lrange $sorted $half end] $limit]]
 }
 
-foreach entry $eco_new_registers {
-    lassign $entry name master scanned outputs peers
-    set inst [instance $name]
-    set nearest ""
-    foreach peer $peers {
-        set candidate [instance $peer]
-        if {$nearest eq "" || [distance $inst $candidate] < [distance $inst $nearest]} {
-            set nearest $candidate
+proc nearest {places x y {skip {}}} {
+    set best ""
+    set best_distance 0
+    foreach place $places {
+        lassign $place peer peer_x peer_y
+        if {[dict exists $skip [$peer getName]]} {
+            continue
+        }
+        set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $place
+            set best_distance $distance
         }
     }
-    connect [$inst findITerm CLK] [[$nearest findITerm CLK] getNet]
+    return $best
+}
+
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Registers of the release by clock root, with places and scan state
+set group_places [dict create]
+dict for {root members} $eco_clock_groups {
+    set places {}
+    foreach member $members {
+        set peer [instance $member]
+        set scan_input [$peer findITerm SI]
+        set peer_scanned [expr {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL"}]
+        lappend places [list $peer {*}[centre $peer] $peer_scanned]
+    }
+    dict set group_places $root $places
+}
+
+set new_by_root [dict create]
+foreach entry $eco_new_registers {
+    lassign $entry name master scanned outputs root
+    set inst [instance $name]
+    dict lappend new_by_root $root [list $inst {*}[centre $inst]]
+}
+
+set leaf_count 0
+set clock_net_added [dict create]
+dict for {root items} $new_by_root {
+    set places [dict get $group_places $root]
+    foreach group [split_groups $items $cluster_limit] {
+        set xs [lmap item $group { lindex $item 1 }]
+        set ys [lmap item $group { lindex $item 2 }]
+        set x [expr {round([tcl::mathfunc::double [expr [join $xs +]]] / [llength $xs])}]
+        set y [expr {round([tcl::mathfunc::double [expr [join $ys +]]] / [llength $ys])}]
+        set peer [lindex [nearest $places $x $y] 0]
+        set leaf_net [[$peer findITerm CLK] getNet]
+        set leaf [clock_driver $leaf_net]
+        if {[llength $group] > $clock_net_limit && $leaf ne "NULL" && [regexp {^(BUF|CKBUF)} [[$leaf getMaster] getName]]} {
+            incr leaf_count
+            set buffer [new_inst [[$leaf getMaster] getName] "eco_clock_leaf_$leaf_count"]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            connect [$buffer findITerm A] [[$leaf findITerm A] getNet]
+            set net [odb::dbNet_create $block "eco_clock_leaf_net_$leaf_count"]
+            $net setSigType CLOCK
+            [$buffer findITerm Y] connect $net
+            foreach item $group {
+                connect [[lindex $item 0] findITerm CLK] $net
+            }
+            utl::info FLW 1018 "[llength $group] new registers of $root on eco_clock_leaf_$leaf_count, beside [$leaf getName]."
+            continue
+        }
+        foreach item $group {
+            lassign $item inst item_x item_y
+            set full [dict create]
+            dict for {net_name count} $clock_net_added {
+                if {$count >= $clock_net_limit} {
+                    foreach place $places {
+                        if {[[[[lindex $place 0] findITerm CLK] getNet] getName] eq $net_name} {
+                            dict set full [[lindex $place 0] getName] 1
+                        }
+                    }
+                }
+            }
+            set peer [lindex [nearest $places $item_x $item_y $full] 0]
+            set clock_net [[$peer findITerm CLK] getNet]
+            dict incr clock_net_added [$clock_net getName]
+            connect [$inst findITerm CLK] $clock_net
+        }
+    }
+}
+
+# A scanned new register joins the chain behind the nearest scanned register
+# of its clock, which takes no other.
+set chained [dict create]
+foreach entry $eco_new_registers {
+    lassign $entry name master scanned outputs root
+    set inst [instance $name]
     if {!$scanned} {
         utl::warn FLW 1012 "$name stays out of the chains, as the scan swap keeps its kind."
         continue
     }
+    set scan_places [lmap place [dict get $group_places $root] { expr {[lindex $place 3] ? $place : [continue]} }]
+    lassign [centre $inst] x y
+    set place [nearest $scan_places $x $y $chained]
+    if {$place eq ""} {
+        utl::error FLW 1017 "$name: no scanned register of $root is left to chain behind."
+    }
+    set nearest [lindex $place 0]
+    dict set chained [$nearest getName] 1
     connect [$inst findITerm SE] [[$nearest findITerm SE] getNet]
 
     # The next register of the chain, or the chain's output buffer, moves from
@@ -282,8 +401,8 @@ foreach entry $eco_new_registers {
         }
     }
     connect [$inst findITerm SI] $link
-    utl::info FLW 1013 "$name: clock and chain of [$nearest getName]."
 }
+utl::info FLW 1013 "[llength $eco_new_registers] new registers: $leaf_count new clock leaf buffers, [dict size $chained] joined to chains."
 
 # ------------------------------------------------------------------------------
 # Removed registers
@@ -387,7 +506,11 @@ utl::info FLW 1016 "[dict size $::new_insts] new cells, [dict size $::touched] n
 # Placement and global routes of the change
 # ------------------------------------------------------------------------------
 
-# Only the new cells move, into free sites near their starting places.
+# Only the new cells move. Global placement spreads them from their starting
+# places over the free room around, with every other cell fixed, since a
+# change of thousands of cells heaped at their mean places crowded the
+# routes (run record of the ECO stage), and legalization then puts them in
+# free sites.
 set unchanged {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::new_insts [$inst getName]]} {
@@ -395,6 +518,59 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+set ::clock_tree_built 1
+source $::env(BBRX_SDC)
+global_placement -incremental -routability_driven -timing_driven -density $::env(ECO_PLACE_DENSITY)
+detailed_placement
+
+# Placement may size and buffer the new logic, so the new cells are found
+# again by name.
+proc find_new_insts {} {
+    set ::new_insts [dict create]
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::release_insts [$inst getName]]} {
+            dict set ::new_insts [$inst getName] $inst
+        }
+    }
+}
+find_new_insts
+
+# The new logic is repaired on the wires that its placement gives, before it
+# is routed, with every cell and net of the release held. Repair on routed
+# wires alone changed a few cells at a time and left 230 ps of setup open.
+set held_insts {}
+foreach inst [$block getInsts] {
+    if {![dict exists $::new_insts [$inst getName]] && [[$inst getMaster] getType] eq "CORE" && ![$inst isDoNotTouch]} {
+        lappend held_insts $inst
+        $inst setDoNotTouch 1
+    }
+}
+set free_nets [dict create]
+dict for {name inst} $::new_insts {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set free_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $free_nets [$net getName]] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+        lappend held_nets $net
+        $net setDoNotTouch 1
+    }
+}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_CHANGE_SETUP_MARGIN) -verbose
+
+foreach inst $held_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+find_new_insts
 detailed_placement
 foreach inst $unchanged {
     $inst setPlacementStatus PLACED

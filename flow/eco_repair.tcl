@@ -165,6 +165,16 @@ foreach net [$block getNets] {
 foreach inst $held_insts {
     $inst setDoNotTouch 1
 }
+
+# The release's cells keep their places, also where a delay cell is put in
+# beside them.
+set unchanged {}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        lappend unchanged $inst
+        $inst setPlacementStatus LOCKED
+    }
+}
 foreach net $held_nets {
     $net setDoNotTouch 1
 }
@@ -224,6 +234,8 @@ foreach name $padded {
 utl::info FLW 1066 "[llength $padded] hold ends padded: [join [lrange $padded 0 19] {, }]"
 report_scenes "Repaired, new wires not extracted"
 
+write_db $::env(RESULTS_DIR)/eco_3_repaired.odb
+
 foreach inst $held_insts {
     $inst setDoNotTouch 0
 }
@@ -235,19 +247,19 @@ foreach net $held_nets {
 # Placement and routing of the repairs
 # ------------------------------------------------------------------------------
 
-set unchanged {}
 set changed 0
+set stream [open $::env(RESULTS_DIR)/eco_3_repair.txt w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend unchanged $inst
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        puts $stream "cell $name"
         incr changed
+    } elseif {[dict exists $new_cells $name] && [$inst getPlacementStatus] eq "PLACED"} {
+        lappend unchanged $inst
+        $inst setPlacementStatus LOCKED
     }
 }
+close $stream
 utl::info FLW 1067 "$changed cells added or resized by repair."
 detailed_placement
 foreach inst $unchanged {
