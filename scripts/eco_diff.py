@@ -20,7 +20,10 @@ import hashlib
 import os
 import random
 import re
+import subprocess
 import sys
+import tempfile
+from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist as gates  # noqa: E402
@@ -180,8 +183,7 @@ class Design:
             return MASK if name == "1" else 0
         return leaf_word(f"{kind}:{name}:{pin}")
 
-    def evaluate(self, name, pin):
-        cell = self.cells[name][0]
+    def compile(self, cell, pin):
         key = (cell, pin)
         if key not in self.compiled:
             text = self.functions.get(cell, {}).get(pin)
@@ -189,7 +191,10 @@ class Design:
                 raise SystemExit(f"eco_diff: no function for {cell} pin {pin}")
             inputs = sorted(set(re.findall(r"[A-Za-z_]\w*", text)))
             self.compiled[key] = (compile_function(text, inputs), inputs)
-        function, inputs = self.compiled[key]
+        return self.compiled[key]
+
+    def evaluate(self, name, pin):
+        function, inputs = self.compile(self.cells[name][0], pin)
         connected = dict(self.inputs(name))
         return function(*[self.signatures[connected[input_pin]] for input_pin in inputs])
 
@@ -387,6 +392,67 @@ def removed_cells(old, dead_ends):
     return [name for name in old.cells if old.kind(name) in ("logic", "buffer", "tie") and not is_live(name)]
 
 
+# ------------------------------------------------------------------------------
+# Proof of equal cones
+# ------------------------------------------------------------------------------
+
+def cone_clauses(design, bit, prefix, variables, clauses):
+    """CNF of a cone, each cell by its truth table; returns the variable of the bit."""
+    def variable(key):
+        if key not in variables:
+            variables[key] = len(variables) + 1
+        return variables[key]
+
+    def net(net_bit):
+        leaf = design.leaf(net_bit)
+        if leaf is None:
+            return variable((prefix, net_bit))
+        if leaf[0] == "tie":
+            constant = variable(("tie", leaf[1]))
+            clauses.append([constant] if leaf[1] == "1" else [-constant])
+            return constant
+        return variable(":".join(leaf))
+
+    cells = {}
+    design.cone(bit, cells)
+    for name in cells:
+        cell, pins = design.cells[name]
+        for pin, bits in pins.items():
+            if design.pins[cell].get(pin) != "output" or not bits:
+                continue
+            function, inputs = design.compile(cell, pin)
+            connected = dict(design.inputs(name))
+            input_vars = [net(connected[input_pin]) for input_pin in inputs]
+            output = net(bits[0])
+            for row in range(1 << len(inputs)):
+                values = [(row >> index) & 1 for index in range(len(inputs))]
+                result = function(*values) & 1
+                clause = [-var if value else var for var, value in zip(input_vars, values)]
+                clause.append(output if result else -output)
+                clauses.append(clause)
+    return net(bit)
+
+
+def differs(old, new, old_bit, new_bit, seconds):
+    """True where the cones can differ, or where the solver does not decide."""
+    variables, clauses = {}, []
+    left = cone_clauses(old, old_bit, "old", variables, clauses)
+    right = cone_clauses(new, new_bit, "new", variables, clauses)
+    if left == right:
+        return False
+    clauses.append([left, right])
+    clauses.append([-left, -right])
+    with tempfile.NamedTemporaryFile("w", suffix=".cnf", delete=False) as stream:
+        stream.write(f"p cnf {len(variables)} {len(clauses)}\n")
+        stream.write("".join(" ".join(map(str, clause)) + " 0\n" for clause in clauses))
+        path = stream.name
+    try:
+        answer = subprocess.run(["z3", "-dimacs", f"-T:{seconds}", path], capture_output=True, text=True)
+    finally:
+        os.unlink(path)
+    return answer.stdout.split()[:2] != ["s", "UNSATISFIABLE"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("old", help="netlist of the routed release")
@@ -395,6 +461,8 @@ def main():
     parser.add_argument("--units", required=True, help="units that the change may touch, comma separated")
     parser.add_argument("--output", required=True, help="Tcl file of the changes")
     parser.add_argument("--summary", help="copy of the summary")
+    parser.add_argument("--jobs", type=int, default=8, help="solver runs at a time")
+    parser.add_argument("--solver-seconds", type=int, default=300, help="time limit of one proof")
     options = parser.parse_args()
 
     cell_pins, cell_functions = read_liberty(options.lib)
@@ -436,8 +504,22 @@ def main():
         for key in design.reached([design.registers[name] for name in names]):
             if key in new_ends and key in old_ends and key[0] not in new_registers and key[1] != "CLK":
                 changed[key] = new_ends[key]
-    unproved = sum(1 for key, bit in new_ends.items() if key in old_ends and key not in changed
-                   and new.structure(bit) != old.structure(old_ends[key]))
+    # Simulation can also miss a changed condition on existing registers, such
+    # as a new address in a decode, so an end of the given units whose cone
+    # synthesis built in another form is proved equal by a solver. An end that
+    # the solver does not decide counts as changed. The other units keep
+    # their RTL, so their ends rest on simulation.
+    allowed = set(options.units.split(","))
+    rebuilt = [key for key, bit in new_ends.items() if key in old_ends and key not in changed and key[1] != "CLK"
+               and new.structure(bit) != old.structure(old_ends[key])]
+    candidates = [key for key in rebuilt if unit_of(key[0]) in allowed]
+    with ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        verdicts = list(pool.map(lambda key: differs(old, new, old_ends[key], new_ends[key], options.solver_seconds),
+                                 candidates))
+    proved_different = [key for key, verdict in zip(candidates, verdicts) if verdict]
+    for key in proved_different:
+        changed[key] = new_ends[key]
+    unproved = len(rebuilt) - len(candidates)
 
     if clock_changes:
         raise SystemExit("eco_diff: registers change clock: " + ", ".join(clock_changes[:10]))
@@ -456,7 +538,6 @@ def main():
         raise SystemExit("eco_diff: registers change kind: " + ", ".join(kinds[:10]))
 
     # Units
-    allowed = set(options.units.split(","))
     touched = {unit_of(name) for name, _ in changed} | {unit_of(name) for name in new_registers + removed_registers}
     outside = sorted(touched - allowed)
     if changed_outputs:
@@ -552,7 +633,9 @@ def main():
         f"changed macro and cell inputs {len(changed_pins):6d}",
         f"cells to add       {len(cells):6d}  ({', '.join(f'{kind} {count}' for kind, count in types.most_common(8))})",
         f"cells freed        {len(freed):6d}  (synthesized cells of the release that only the old cones use)",
-        f"ends rebuilt in another form, equal on {WORD} random words {unproved:6d}",
+        f"ends of the units rebuilt in another form {len(candidates):6d}, of which the solver found "
+        f"{len(proved_different)} changed or undecided",
+        f"ends of other units rebuilt in another form, equal on {WORD} random words {unproved:6d}",
     ]
     by_unit = collections.Counter()
     for name in changed_registers:
