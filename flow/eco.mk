@@ -33,6 +33,9 @@ ECO_CHANGE_SETUP_MARGIN ?= 15
 ECO_CLOCK_CLUSTER       ?= 64
 ECO_CLOCK_NET_SINKS     ?= 2
 
+# Registers on one scan chain at most, as the release stitches them
+ECO_CHAIN_LIMIT         ?= 600
+
 # Target density of the new cells' global placement among the fixed ones
 ECO_PLACE_DENSITY       ?= 0.7
 
@@ -71,7 +74,7 @@ ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" NUM_CORES=8 \
                 ECO_START_ODB=$(ECO_START_ODB) ECO_CHANGES=$(ECO_CHANGES) ECO_START_SCAN=$(ECO_START_SCAN) \
                 ECO_IDEAL_SDC_DIR=$(ECO_IDEAL_SDC_DIR) ECO_CHANGE_SETUP_MARGIN=$(ECO_CHANGE_SETUP_MARGIN) \
-                ECO_CLOCK_NET_SINKS=$(ECO_CLOCK_NET_SINKS) ECO_CLOCK_CLUSTER=$(ECO_CLOCK_CLUSTER) \
+                ECO_CLOCK_NET_SINKS=$(ECO_CLOCK_NET_SINKS) ECO_CLOCK_CLUSTER=$(ECO_CLOCK_CLUSTER) ECO_CHAIN_LIMIT=$(ECO_CHAIN_LIMIT) \
                 ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY)
 
 # $(1) stage, $(2) stage before, $(3) files, $(4) flow targets, $(5) result

@@ -368,8 +368,67 @@ dict for {root items} $new_by_root {
     }
 }
 
+# The release's chains, traced from each scan output back to its input
+proc chain_source {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+set chain_of [dict create]
+set chain_length [dict create]
+foreach port [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$port getName] -> index]} {
+        continue
+    }
+    set net [$port getNet]
+    set length 0
+    while {$net ne "NULL"} {
+        set source [chain_source $net]
+        if {$source eq "NULL"} {
+            break
+        }
+        if {[string match SDF* [[$source getMaster] getName]]} {
+            dict set chain_of [$source getName] $index
+            incr length
+            set net [[$source findITerm SI] getNet]
+        } elseif {[regexp {^(BUF|HB)} [[$source getMaster] getName]]} {
+            set net [[$source findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    dict set chain_length $index $length
+}
+
+# The pin that takes the chain on from a register: the next scan input or the
+# chain's output buffer, or the first of a row of delay cells that lead only
+# there.
+proc chain_next {net} {
+    foreach iterm [$net getITerms] {
+        set reader [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$reader getMaster] getName]
+        if {($pin eq "SI" && [string match SDF* $master]) || ($pin eq "A" && [string match scan_out_buffer_* [$reader getName]])} {
+            return $iterm
+        }
+        if {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
+            set output [[$reader findITerm Y] getNet]
+            if {$output ne "NULL" && [llength [$output getITerms]] == 2 && [chain_next $output] ne "NULL"} {
+                return $iterm
+            }
+        }
+    }
+    return NULL
+}
+
 # A scanned new register joins the chain behind the nearest scanned register
-# of its clock, which takes no other.
+# of its clock whose chain is under the release's length limit. That
+# register takes no other.
+set chain_limit $::env(ECO_CHAIN_LIMIT)
 set chained [dict create]
 foreach entry $eco_new_registers {
     lassign $entry name master scanned outputs root
@@ -378,28 +437,32 @@ foreach entry $eco_new_registers {
         utl::warn FLW 1012 "$name stays out of the chains, as the scan swap keeps its kind."
         continue
     }
-    set scan_places [lmap place [dict get $group_places $root] { expr {[lindex $place 3] ? $place : [continue]} }]
+    set scan_places {}
+    foreach place [dict get $group_places $root] {
+        set peer_name [[lindex $place 0] getName]
+        if {[lindex $place 3] && [dict exists $chain_of $peer_name] && \
+            [dict get $chain_length [dict get $chain_of $peer_name]] < $chain_limit} {
+            lappend scan_places $place
+        }
+    }
     lassign [centre $inst] x y
     set place [nearest $scan_places $x $y $chained]
     if {$place eq ""} {
-        utl::error FLW 1017 "$name: no scanned register of $root is left to chain behind."
+        utl::error FLW 1017 "$name: no register of $root is left on a chain with room."
     }
     set nearest [lindex $place 0]
     dict set chained [$nearest getName] 1
+    set index [dict get $chain_of [$nearest getName]]
+    dict incr chain_length $index
+    dict set chain_of [$inst getName] $index
     connect [$inst findITerm SE] [[$nearest findITerm SE] getNet]
 
-    # The next register of the chain, or the chain's output buffer, moves from
-    # the nearest register's output to the new one's.
     set link [output_net $nearest QN]
-    set own [[$inst findITerm QN] getNet]
-    foreach iterm [$link getITerms] {
-        set reader [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {($pin eq "SI" && [string match SDF* [[$reader getMaster] getName]]) || \
-            ($pin eq "A" && [string match scan_out_buffer_* [$reader getName]])} {
-            connect $iterm $own
-        }
+    set next [chain_next $link]
+    if {$next eq "NULL"} {
+        utl::error FLW 1019 "[$nearest getName] leads to no scan input."
     }
+    connect $next [[$inst findITerm QN] getNet]
     connect [$inst findITerm SI] $link
 }
 utl::info FLW 1013 "[llength $eco_new_registers] new registers: $leaf_count new clock leaf buffers, [dict size $chained] joined to chains."

@@ -45,15 +45,17 @@ read_spef -name routed $::env(RESULTS_DIR)/eco_3_input.spef
 
 # As in the release's ECO stage, the full mode and then shift are timed, since
 # an SDC chooses its port reference registers over the modes read before it.
-# A third mode times shift again at FF with ideal edges at the inputs, from a
-# copy of the constraints without the port drivers.
+# Two more modes time shift and full again at FF with ideal edges at the
+# inputs, from a copy of the constraints without the port drivers, so that
+# hold padding reaches the inputs that only a driver's delay kept in hold.
 set ::clock_tree_built 1
 set constraints_dir [file dirname $::env(BBRX_SDC)]
 set scenes {}
 foreach {mode sdc corners} [list \
         full        $constraints_dir/bbrx_full.sdc        $::env(CORNERS) \
         shift       $constraints_dir/bbrx_shift.sdc       $::env(CORNERS) \
-        shift_ideal $::env(ECO_IDEAL_SDC_DIR)/bbrx_shift.sdc fast] {
+        shift_ideal $::env(ECO_IDEAL_SDC_DIR)/bbrx_shift.sdc fast \
+        full_ideal  $::env(ECO_IDEAL_SDC_DIR)/bbrx_full.sdc  fast] {
     set_mode $mode
     foreach corner $corners {
         define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES) -spef routed
