@@ -501,7 +501,7 @@ def main():
     # reaches in the new netlist, or a removed one in the old, counts as
     # changed.
     for design, names, ends in ((new, new_registers, new_ends), (old, removed_registers, old_ends)):
-        for key in design.reached([design.registers[name] for name in names]):
+        for key in sorted(design.reached([design.registers[name] for name in names])):
             if key in new_ends and key in old_ends and key[0] not in new_registers and key[1] != "CLK":
                 changed[key] = new_ends[key]
     # Simulation can also miss a changed condition on existing registers, such
@@ -547,7 +547,7 @@ def main():
 
     # Cones
     cells = {}
-    for key, bit in changed.items():
+    for key, bit in sorted(changed.items()):
         new.cone(bit, cells)
     for name in new_registers:
         for pin, bit in new.inputs(new.registers[name]):
