@@ -185,3 +185,38 @@ eco-checks: eco-layout
 	$(MAKE) --no-print-directory eco-input-hold || echo eco-input-hold >> $(ECO_CHECK_FAILURES)
 	@if [ -s $(ECO_CHECK_FAILURES) ]; then echo "eco-checks: FAIL"; sed 's/^/failed: /' $(ECO_CHECK_FAILURES); exit 1; fi
 	@echo "eco-checks: no check failed"
+
+# ------------------------------------------------------------------------------
+# Views of the ECO layout
+# ------------------------------------------------------------------------------
+
+# The views of the ECO layout are written and checked as release 1.0's, in a
+# folder of their own. The chip keeps release 1.0's LEF, so the ECO's LEF
+# must equal it byte for byte.
+ECO_VIEWS_DIR = $(ECO_ROOT)/build/eco/views
+ECO_VIEWS     = VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_GDS=$(ECO_RESULTS)/6_final.gds \
+                VIEWS_DEF=$(ECO_RESULTS)/6_final.def VIEWS_SIGNOFF=$(ECO_ROOT)/build/signoff/bbrx_eco/report.json
+
+compare_lef = diff -q $(1) $(2) > /dev/null \
+              || { echo "LEF of the ECO differs from release 1.0's:"; diff $(1) $(2) | head -10; false; }
+
+.PHONY: eco-views eco-lef-check eco-lef-selftest
+
+eco-views: eco-layout
+	$(MAKE) --no-print-directory -j4 views $(ECO_VIEWS)
+	$(MAKE) --no-print-directory eco-lef-check
+
+eco-lef-check:
+	$(MAKE) --no-print-directory $(VIEWS_DIR)/bbrx.lef
+	$(MAKE) --no-print-directory $(ECO_VIEWS_DIR)/bbrx.lef $(ECO_VIEWS)
+	@$(call compare_lef,$(VIEWS_DIR)/bbrx.lef,$(ECO_VIEWS_DIR)/bbrx.lef)
+	@echo "eco-lef-check: the ECO's LEF equals release 1.0's"
+
+# The comparison first shows that it fails on a pin moved by one grid step.
+eco-lef-selftest:
+	$(MAKE) --no-print-directory $(VIEWS_DIR)/bbrx.lef
+	@mkdir -p build/eco/lef_selftest
+	sed '0,/RECT  0 3.984 0.084 4.008 ;/s//RECT  0 3.985 0.084 4.009 ;/' $(VIEWS_DIR)/bbrx.lef > build/eco/lef_selftest/moved.lef
+	@if $(call compare_lef,$(VIEWS_DIR)/bbrx.lef,build/eco/lef_selftest/moved.lef); then \
+	    echo "eco-lef-selftest: a moved pin passed"; exit 1; fi
+	@echo "eco-lef-selftest: a moved pin fails as it must"
