@@ -137,7 +137,8 @@ signoff:
 	$(MAKE) --no-print-directory eco-layout
 	@mkdir -p $(dir $(SIGNOFF_FAILURES)) && rm -f $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory power-sources-check || echo power-sources-check >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory -j2 signoff-run-frozen signoff-run-eco
+	$(MAKE) --no-print-directory signoff-run-frozen
+	$(MAKE) --no-print-directory signoff-run-eco
 	$(MAKE) --no-print-directory equivalence-final || echo equivalence-final >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory mode-change-sim $(SIGNOFF_DESIGNS) || echo mode-change-sim >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory slvt-share $(SIGNOFF_DESIGNS) || echo slvt-share >> $(SIGNOFF_FAILURES)
@@ -151,7 +152,9 @@ signoff:
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "signoff: FAIL"; sed 's/^/failed: /' $(SIGNOFF_FAILURES); exit 1; fi
 	@echo "signoff: no step failed"
 
-# The sign-off command on release 1.0's layout and on the ECO's, side by side
+# The sign-off command on release 1.0's layout, then on the ECO's. One whole
+# run of it takes most of the machine's 47 GB at its peak, and a run beside
+# the ECO's own checks was stopped for memory, so the two never overlap.
 .PHONY: signoff-run-frozen signoff-run-eco
 
 signoff-run-frozen:
