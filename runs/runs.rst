@@ -59,6 +59,7 @@ L28    270.054 x 213.300  GDS, ECO [8]               +7.1      0         +6.6   
 L29    263.142 x 207.360  GDS, ECO                   +16.4     0         +8.8     0 [6]     0        51.4 %
 L30    263.142 x 207.360  final report, ECO [9]      +10.0     0         +7.8     0 [6]     0        51.1 %
 L31    263.142 x 207.360  GDS, ECO [10]              +16.4     0         +8.8     0 [6]     0        51.4 %
+E1     263.142 x 207.360  GDS, functional ECO [11]   +8.0      0         +8.5     0 [6]     0        52.4 %
 =====  =================  =========================  ========  ========  =======  ========  =======  ===========
 
 [1] The placer's figure for the cells over the free core, as the run
@@ -98,6 +99,11 @@ the machine that held L29 was replaced. Its ECO stage and final report gave
 L29's figures (read enables 14.8 and 15.0 ps of setup and 9.7 and 8.8 ps of
 hold, final setup +16.41 ps).
 
+[11] Release 1.1's gain control patch applied to L31's routed database by
+the functional ECO stage (``make eco-layout``). Its incremental global
+route left 5 gcell edges over their adjusted capacity, each with free
+tracks.
+
 The records are these.
 
 ======================  ======================================================
@@ -119,5 +125,6 @@ die_area                L29 and L30: the final RTL on the freeze outline
 signoff_full13          L31: the final layout rebuilt from a clean clone,
                         signed off
 views                   the hand-off views of L31 and their checks
+eco_stage               E1: the gain control change of release 1.1 as an ECO
 ======================  ======================================================
 

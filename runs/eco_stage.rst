@@ -1,0 +1,226 @@
+.. ============================================================================
+.. eco_stage.rst   Run E1, the release 1.1 gain control ECO
+.. ============================================================================
+
+==========================================
+BBRX Run E1: Functional ECO of Release 1.1
+==========================================
+
+1. Result
+=========
+
+Run E1 applied the gain control change of release 1.1 (the patch in
+``eco/``, first version) to the routed database of release 1.0 (layout L31)
+with ``make eco-layout``, on 8 threads. The stage synthesizes the patched
+RTL with the release's synthesis script, takes the difference of the two
+netlists register by register, and edits a copy of 1.0's routed database
+before finishing (``5_route.odb``). That database is the one that 1.0's own
+finishing and GDS steps read, so the ECO layout gets them unchanged. The
+edit copies the changed fan-in cones under new names, adds the new
+registers as scan flops, sweeps the dead logic, and places, routes and
+repairs the new cells with every cell of the release locked. From 1.0's
+build, with an empty ECO folder, the stage took 8 minutes 50 s: 20 s of
+synthesis, 5.5 minutes of netlist difference (most of it in the solver,
+section 3.2), 2.5 minutes of layout and 40 s of finishing and GDS. A second
+build from an empty ECO folder gave the same change file, DEF and netlist,
+byte for byte.
+
+The difference found the changes below. No register was removed.
+
+========================  ========  =====  ======================================
+Unit                      Changed   New    Registers
+========================  ========  =====  ======================================
+``u_apb_regs``            23        40     ``apb_prdata`` (20), ``apb_pslverr``,
+                                           ``config_commit_q``,
+                                           ``config_pending_q``; new
+                                           ``agc_target_q``, ``agc_codes_q``,
+                                           ``agc_settle_q`` and their core copies
+``u_gearbox``             24        453    ``gain_code`` (24); new window sums,
+                                           step, settle and restore registers
+``u_packet_sync``         0         2      new ``held_lag``, ``frame_sync_found``
+========================  ========  =====  ======================================
+
+The picture shows the 97 by 98 um region that holds most of the new and
+repaired cells (green), west of the middle of the core. Wires are left out,
+and the macros show dark.
+
+.. image:: eco_region.png
+
+The sign-off command's frozen check compares the ECO layout with 1.0's
+routed DEF:
+
+=================  ======  ==================================================
+Figure             Value   Content
+=================  ======  ==================================================
+cells_added        6,340   3,994 copied cells, 495 registers, 9 clock leaf
+                           buffers, and the repair, hold and padding cells
+cells_removed      668     549 synthesized cells and 119 repair cells of the
+                           old cones
+cells_moved        0
+cells_resized      0
+nets_rerouted      9,563
+=================  ======  ==================================================
+
+2. Timing
+=========
+
+The table gives the worst slack of each mode and corner in ps, from
+``signoff run signoff/bbrx_eco.toml --only slack`` on the ECO layout, next to
+run full13 on L31. Every item passed.
+
+=======  ======  ==============  ==============  ==============  ==============
+Mode     Corner  Setup, 1.0      Setup, E1       Hold, 1.0       Hold, E1
+=======  ======  ==============  ==============  ==============  ==============
+full     SS      +14.3           +10.8           +25.4           +25.4
+full     TT      +82.8           +80.2           +16.0           +16.2
+full     FF      +119.5          +117.8          +7.1            +8.1
+reduced  SS      +10.9           +11.3           +25.4           +25.4
+reduced  TT      +79.6           +79.7           +16.0           +16.2
+reduced  FF      +117.0          +117.2          +9.3            +8.5
+shift    SS      +345.2          +279.3          +25.4           +25.4
+shift    TT      +554.6          +513.5          +16.0           +16.2
+shift    FF      +666.0          +638.8          +9.1            +8.5
+=======  ======  ==============  ==============  ==============  ==============
+
+The worst setup ends stay at the deinterleaver read enables from
+``dec_ready``, whose delay chains the ECO leaves as they are. The new step
+products (``g_step[*].scaled``) were repaired to 15 ps over the clock at
+the placement and keep positive slack on the extracted wires. In the shift
+mode the worst setup end, the clock mux state, lost 66 ps against 1.0 and
+keeps 279 ps. The worst hold at FF in the full mode is still ``dec_ready``
+at the read enable of block 1 (+8.1 ps), and in the other modes a new chain
+link into ``u_gearbox.window_start[20]`` (+8.5 ps). Every slack meets the
+goals of the configuration, which allow 5 ps below 1.0 (100 ps for setup in
+the shift mode) and never below 0.
+
+3. Failures and Fixes
+=====================
+
+3.1 Synthesis rebuilds logic far from the change
+------------------------------------------------
+
+The first difference compared cones by their structure and listed
+registers in nine units for a change in three. Synthesis of the patched RTL
+had built 15,671 ends of unchanged logic in another form (a different mix of
+``AOI``, ``OAI`` and adder cells for the same function). The difference now
+compares each cone by its function of the leaves, simulated on 4,096
+random words.
+
+3.2 A changed decode that simulation misses
+-------------------------------------------
+
+``--only equiv`` on the first gain control layout failed::
+
+    fail registers: 2 of 30287 registers' next states differ from the synthesised netlist: u_apb_regs.config_commit_q, u_apb_regs.config_pending_q
+
+The patch makes a write to the new register's address a configuration
+write. That address is one of 1,024 and needs a valid write besides, so the
+random words never reached it. Every end of the units that the change may
+touch whose cone synthesis built in another form (5,107 on this patch) is
+now proved equal by a SAT solver, and an end that the solver does not
+decide counts as changed. The two registers were found, and the next
+layout passed ``equiv``. The nine correlator metrics of the packet
+synchronizer took up to 160 s each to prove.
+
+3.3 Clock and scan of the new registers
+---------------------------------------
+
+New registers first took the clock leaf net of the nearest register of the
+release, two a net. With 453 new registers in the gearbox the near leaves
+filled, and registers reached leaves and chain neighbours hundreds of
+microns away. Old paths lost up to 115 ps of setup, such as
+``u_fft.u_stage2_radix.g_path[0].line2_im[0][16]`` at SS (+96.1 ps on L31,
+-19.0 ps on the ECO), whose launching flop drove 17 fF and took its clock
+52 ps late. The new registers now get leaf buffers of their own, in groups
+of up to the tree's leaf load of 64, each of the nearest leaf's master on
+that leaf's input net (9 buffers), and each joins its chain behind the
+nearest scanned register of its clock whose chain has room under the
+release's limit of 600. A first version of the chain insertion left 10
+registers off the chains where a delay cell stood before the next scan
+input; ``make eco-checks`` found them, and the insertion now follows such
+delay cells.
+
+3.4 Placement and repair of 4,500 new cells
+-------------------------------------------
+
+Legalized at the mean places of their neighbours, the new cells crowded
+the gearbox: the incremental global route left an overflow of 4,090 and
+the router started with 16,890 violations. Repair on the extracted routes
+then changed a few cells at a time and stopped at -227 ps on the step
+products. The new cells are now spread by incremental, timing-driven global
+placement among the fixed cells of the release, and repaired on the wires
+of that placement before routing. The incremental route then left 5 tracks
+over on 5 gcell edges, and the router finished with no violation. The repair stage locks the cells of the
+release for all of its steps, since one delay cell put in beside a register
+moved two of them by a site.
+
+3.5 A rebuild that differed
+---------------------------
+
+The first rebuild from an empty ECO folder gave another change file, and so
+another layout. The ends that new registers reach were collected in a set,
+whose order follows Python's string hashing, and the cones were copied in
+that order. The difference now takes them in name order, and two rebuilds
+since gave the same files.
+
+4. Scan Input Hold
+==================
+
+``make eco-input-hold`` times every input at FF with an ideal edge and no
+port driver, in each mode, on L31 and on the ECO layout. The ECO stage pads
+each end under its hold margin of 10 ps in the shift and full modes with
+ideal edges. The table gives the inputs that had less than 10 ps on L31.
+
+==============================  ============  ============  ====================
+Input                           L31 (ps)      E1 (ps)       First register
+==============================  ============  ============  ====================
+``scan_in[50]``, shift          -2.16         +11.38        ``fetch_entry[13]``
+18 other scan inputs, shift     +3.85 to 9.9  over +10      first of each chain
+``apb_pwdata[0]``, full         +3.23         over +10      ``events_q[0]``
+``dec_ready``, full             +5.80         +7.11         read enable, block 1
+28 other inputs, full, reduced  +6.2 to 9.9   over +10      capture registers
+==============================  ============  ============  ====================
+
+``dec_ready`` is left with 7.11 ps, because padding the read enable would
+take the setup that its delay chain was set for. On L31 the check flags
+``scan_in[50]``, so it is seen to fail on a layout that misses hold.
+
+5. Checks
+=========
+
+=========================  =======================================================
+Check                      Result on E1
+=========================  =======================================================
+frozen                     ports, pins, pin order, outline and clock tree kept,
+                           with the 9 leaf buffers and 495 registers excepted
+equiv                      30,287 of 30,287 registers proved equal to the
+                           patched RTL's netlist
+goals                      cells and slack goals of the ECO met; the limits'
+                           bench and die goals need a whole run
+placement, routing         PASS
+crossings, structure       PASS, with the new configuration registers qualified
+equivalence-final          routed netlist proved equal to the patched RTL
+scan shift                 52 chains shifted, longest 600 registers
+mode change                205 changes on the RTL and the netlist
+four-state reset           PASS
+SLVT share                 6.91% (at most 28%)
+clock trees                every mode and corner PASS; core tree at SS 325.7 ps
+                           of insertion at most and 50.8 ps of skew (L31: 301.7
+                           and 22.7 ps), from the new leaf buffers
+utilization                FAIL: 52.4% (22,000 um2 in cells and 6,611 um2 in
+                           macros over 54,565 um2), limit 52%
+=========================  =======================================================
+
+6. Open
+=======
+
+Utilization misses the specification's 52% by 0.4 points: the change adds
+591 um2 of cells to L31's 21,409 um2, which stood at 51.4%. The outline is
+frozen, so only less logic or recovery of area in cells of the release
+(which the ECO holds) can bring it back, and ``signoff/pending`` lists it.
+The sign-off command was run in parts only: lock, frozen, equiv, slack,
+goals, placement, routing, crossings and structure. The bench, coverage,
+mutants, gate simulation, power, drop, DRC, LVS and the timing audits are
+not run on this layout, and the views are not written for it. The ends of
+units outside the change that synthesis rebuilt rest on simulation, and the
+sign-off's equivalence check is their proof. The patch is its first version.
