@@ -118,6 +118,15 @@ proc resolve {reference} {
             if {$port eq "NULL" || [$port getNet] eq "NULL"} {
                 utl::error FLW 1005 "No net at input $name."
             }
+            # The release buffers each input before its logic, and the copied
+            # cones read the buffer, so that no port meets logic directly.
+            set loads [[$port getNet] getITerms]
+            if {[llength $loads] == 1} {
+                set buffer [[lindex $loads 0] getInst]
+                if {[string match "BUF*" [[$buffer getMaster] getName]]} {
+                    return [output_net $buffer Y]
+                }
+            }
             return [$port getNet]
         }
         tie {

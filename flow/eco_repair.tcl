@@ -186,6 +186,10 @@ repair_design
 repair_timing -setup -setup_margin $change_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $change_margin -verbose
 
+# Hold buffers of the smallest size drove SRAM pins over the slew limit once
+# their wires were routed, so slew and load are repaired again with margin.
+repair_design -slew_margin 20 -cap_margin 20
+
 # Hold repair leaves ends that only shift times, so each round puts one more
 # delay cell before every end that still misses the margin in some scene,
 # shift with ideal input edges among them.
