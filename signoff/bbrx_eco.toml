@@ -172,40 +172,40 @@ except = ["eco_clock_leaf_*", "u_apb_regs.agc_codes_q*", "u_apb_regs.agc_settle_
           "u_apb_regs.agc_target_q*", "u_apb_regs.u_core_port.config_agc_codes*",
           "u_apb_regs.u_core_port.config_agc_settle*", "u_apb_regs.u_core_port.config_agc_target*",
           "u_gearbox.acquisition_over*", "u_gearbox.add_half*", "u_gearbox.add_whole*",
-          "u_gearbox.block_word*", "u_gearbox.confirming_seen*", "u_gearbox.end_half*",
+          "u_gearbox.commit_count*", "u_gearbox.confirming_seen*", "u_gearbox.end_half*",
           "u_gearbox.end_whole*", "u_gearbox.first_half*", "u_gearbox.first_whole*",
-          "u_gearbox.g_step*.mean_log*", "u_gearbox.g_step*.scaled*", "u_gearbox.half_active*",
-          "u_gearbox.half_ok*", "u_gearbox.half_sum*", "u_gearbox.idle_settle*",
-          "u_gearbox.pending_differs*", "u_gearbox.pending_settle*", "u_gearbox.pending_word*",
-          "u_gearbox.reset_settle*", "u_gearbox.restore_pending*", "u_gearbox.saved_code*",
-          "u_gearbox.settle_word*", "u_gearbox.settling*", "u_gearbox.step_code*",
-          "u_gearbox.step_pending*", "u_gearbox.step_ready*", "u_gearbox.step_stage*",
+          "u_gearbox.first_window*", "u_gearbox.half_active*", "u_gearbox.half_ok*",
+          "u_gearbox.half_sum*", "u_gearbox.mean_log*", "u_gearbox.peak_distance*",
+          "u_gearbox.pending_differs*", "u_gearbox.position*", "u_gearbox.restore_pending*",
+          "u_gearbox.saved_code*", "u_gearbox.scaled*", "u_gearbox.sequence_clamp*",
+          "u_gearbox.sequence_log*", "u_gearbox.sequence_multiply*", "u_gearbox.settle_count*",
+          "u_gearbox.step_code*", "u_gearbox.step_pending*", "u_gearbox.step_ready*",
           "u_gearbox.step_written*", "u_gearbox.trigger_lag*", "u_gearbox.whole_active*",
           "u_gearbox.whole_ok*", "u_gearbox.window_half*", "u_gearbox.window_last*",
-          "u_gearbox.window_start*", "u_gearbox.window_sum*", "u_gearbox.window_whole*",
-          "u_gearbox.window_word*", "u_packet_sync.frame_sync_found*", "u_packet_sync.held_lag*"]
+          "u_gearbox.window_sum*", "u_gearbox.window_whole*", "u_gearbox.window_word*",
+          "u_packet_sync.frame_sync_found*", "u_packet_sync.held_lag*"]
 reason = "leaf buffers and registers that the ECO adds to the clock tree"
 
 # ------------------------------------------------------------------------------
 # Goals of the ECO
 # ------------------------------------------------------------------------------
 
-# The change list gives 3,983 cells to copy and 495 new registers. Repair
+# The change list gives 2,382 cells to copy and 295 new registers. Repair
 # may add about as many again for slew, setup and hold on the new wires, so
 # the ECO adds at most twice the copy. No cell of the release moves.
 [[goal]]
 figure = "cells_added"
-max    = 8956
+max    = 5354
 
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
-# The old cones free 541 synthesized cells and no register, and the repair
+# The old cones free 546 synthesized cells and no register, and the repair
 # buffers on them go too, at most one a cell.
 [[goal]]
 figure = "cells_removed"
-max    = 1082
+max    = 1092
 
 # Every mode and corner keeps the worst slack that release 1.0 signed off
 # with (run full13) less an allowance, and never below 0. The allowance is
