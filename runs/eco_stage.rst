@@ -211,13 +211,40 @@ utilization                FAIL: 52.4% (22,000 um2 in cells and 6,611 um2 in
                            macros over 54,565 um2), limit 52%
 =========================  =======================================================
 
-6. Open
-=======
+6. Second Version of the Patch
+==============================
 
-Utilization misses the specification's 52% by 0.4 points: the change adds
-591 um2 of cells to L31's 21,409 um2, which stood at 51.4%. The outline is
-frozen, so only less logic or recovery of area in cells of the release
-(which the ECO holds) can bring it back, and ``signoff/pending`` lists it.
+A second version of the gain control patch counts the windows with narrow
+position and settle counters in place of 21- and 24-bit sample numbers. The
+stage ran on it unchanged, in 7 minutes 54 s from the first version's
+build. The difference found the same 47 changed registers and 295 new ones,
+with 2,382 cells to copy. The edit added 9 clock leaf buffers and put every
+new register on a chain. The configuration's frozen table and cell goals
+follow the change list, and were written again for this version. The
+project's own checks ran on it; the sign-off command's parts did not.
+
+=========================  =======================================================
+Check                      Result on the second version
+=========================  =======================================================
+equivalence-final          routed netlist proved equal to the patched RTL
+scan shift                 52 chains shifted, longest 600 registers
+utilization                PASS: 52.0% (21,755 um2 in cells), limit 52%
+clock trees                every mode and corner PASS; core tree at SS 311.0 ps
+                           of insertion at most and 32.0 ps of skew
+SLVT share                 6.65%
+input hold, ideal edges    ``scan_in[50]`` +10.97 ps; every input over +10 ps
+                           but ``dec_ready`` (+7.44 ps)
+mode change, four-state    PASS
+=========================  =======================================================
+
+7. Open
+========
+
+On the first version of the patch, utilization missed the specification's
+52% by 0.4 points: the change added 591 um2 of cells to L31's 21,409 um2,
+which stood at 51.4%. The outline is frozen, so only less logic or recovery
+of area in cells of the release (which the ECO holds) could bring it back.
+The second version meets it with 0.02 points to spare.
 The sign-off command was run in parts only: lock, frozen, equiv, slack,
 goals, placement, routing, crossings and structure. The bench, coverage,
 mutants, gate simulation, power, drop, DRC, LVS and the timing audits are
