@@ -174,15 +174,16 @@ except = ["eco_clock_leaf_*", "u_apb_regs.agc_codes_q*", "u_apb_regs.agc_settle_
           "u_gearbox.acquisition_over*", "u_gearbox.add_half*", "u_gearbox.add_whole*",
           "u_gearbox.commit_count*", "u_gearbox.confirming_seen*", "u_gearbox.end_half*",
           "u_gearbox.end_whole*", "u_gearbox.first_half*", "u_gearbox.first_whole*",
-          "u_gearbox.first_window*", "u_gearbox.half_active*", "u_gearbox.half_ok*", "u_gearbox.half_sum*",
-          "u_gearbox.mean_log*", "u_gearbox.peak_distance*", "u_gearbox.pending_differs*",
-          "u_gearbox.position*", "u_gearbox.restore_pending*", "u_gearbox.saved_code*", "u_gearbox.scaled*",
-          "u_gearbox.sequence_clamp*", "u_gearbox.sequence_log*", "u_gearbox.sequence_multiply*",
-          "u_gearbox.settle_count*", "u_gearbox.step_code*", "u_gearbox.step_pending*",
-          "u_gearbox.step_ready*", "u_gearbox.step_written*", "u_gearbox.trigger_lag*",
-          "u_gearbox.whole_active*", "u_gearbox.whole_ok*", "u_gearbox.window_half*",
-          "u_gearbox.window_last*", "u_gearbox.window_sum*", "u_gearbox.window_whole*",
-          "u_gearbox.window_word*", "u_packet_sync.frame_sync_found*", "u_packet_sync.held_lag*"]
+          "u_gearbox.first_window*", "u_gearbox.half_active*", "u_gearbox.half_ok*",
+          "u_gearbox.half_sum*", "u_gearbox.mean_log*", "u_gearbox.peak_distance*",
+          "u_gearbox.pending_differs*", "u_gearbox.position*", "u_gearbox.restore_pending*",
+          "u_gearbox.saved_code*", "u_gearbox.scaled*", "u_gearbox.sequence_clamp*",
+          "u_gearbox.sequence_log*", "u_gearbox.sequence_multiply*", "u_gearbox.settle_count*",
+          "u_gearbox.step_code*", "u_gearbox.step_pending*", "u_gearbox.step_ready*",
+          "u_gearbox.step_written*", "u_gearbox.trigger_lag*", "u_gearbox.whole_active*",
+          "u_gearbox.whole_ok*", "u_gearbox.window_half*", "u_gearbox.window_last*",
+          "u_gearbox.window_sum*", "u_gearbox.window_whole*", "u_gearbox.window_word*",
+          "u_packet_sync.frame_sync_found*", "u_packet_sync.held_lag*"]
 reason = "leaf buffers and registers that the ECO adds to the clock tree"
 
 # ------------------------------------------------------------------------------
