@@ -654,11 +654,16 @@ dict for {name inst} $::new_insts {
         touch [$iterm getNet]
     }
 }
+# Timing-driven placement may buffer a touched net again under new names, so
+# each net is found by its name, and one that is gone was replaced by nets of
+# new cells, which are touched above.
 dict for {name net} $::touched {
-    if {[$net getSigType] in {POWER GROUND}} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         dict unset ::touched $name
         continue
     }
+    dict set ::touched $name $net
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
