@@ -49,7 +49,10 @@ with a converter that never clips, with and without the steps.
 ==========
 
 The clipped samples of the active branches, summed over the five packets,
-are given below for each packet section.
+are given below for each packet section. The release 1.1 figures were made
+on the first version of the RTL patch and again on the second (commit
+``2c8a5b5``), whose gain control is smaller and acts on the same words, and
+both gave the same counts and soft values.
 
 ================  ========  ==========  ======  =======
 RTL               Preamble  Channel     Header  Payload
