@@ -28,9 +28,11 @@ ECO_IDEAL_SDC_DIR  = $(ECO_ROOT)/build/eco/constraints_ideal
 # release's ECO settings in config.mk.
 ECO_CHANGE_SETUP_MARGIN ?= 15
 
-# New registers get clock leaf buffers of their own in groups of up to the
-# tree's leaf load, and groups of up to two hang on the release's leaf nets.
-ECO_CLOCK_CLUSTER       ?= 64
+# New registers get clock leaf buffers of their own in groups of up to 16,
+# and groups of up to two hang on the release's leaf nets. The groups are
+# formed at the registers' first places, before placement spreads them, and
+# groups of 64 left 15 clock pins at 89 ps of slew at TT against 60 ps.
+ECO_CLOCK_CLUSTER       ?= 16
 ECO_CLOCK_NET_SINKS     ?= 2
 
 # Registers on one scan chain at most, as the release stitches them
