@@ -595,6 +595,31 @@ source $::env(BBRX_SDC)
 global_placement -incremental -routability_driven -timing_driven -density $::env(ECO_PLACE_DENSITY)
 detailed_placement
 
+# The clock leaf buffers stood at their groups' first places, and placement
+# spread the registers away from them: one leaf drove its registers 130 um
+# off. Each leaf buffer now goes to the centre of its registers.
+foreach inst [$block getInsts] {
+    if {![string match "eco_clock_leaf_*" [$inst getName]]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    if {[llength $xs] > 0} {
+        $inst setLocation [expr {round([tcl::mathfunc::double [expr [join $xs +]]] / [llength $xs])}] \
+                          [expr {round([tcl::mathfunc::double [expr [join $ys +]]] / [llength $ys])}]
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+
 # Placement may size and buffer the new logic, so the new cells are found
 # again by name.
 proc find_new_insts {} {
