@@ -595,28 +595,57 @@ source $::env(BBRX_SDC)
 global_placement -incremental -routability_driven -timing_driven -density $::env(ECO_PLACE_DENSITY)
 detailed_placement
 
-# The clock leaf buffers stood at their groups' first places, and placement
-# spread the registers away from them: one leaf drove its registers 130 um
-# off. Each leaf buffer now goes to the centre of its registers.
+# The clock leaf groups were formed at the registers' first places, and
+# placement spread them: on E4 one leaf drove its registers 130 um off. The
+# registers of the leaf buffers on each input net are therefore grouped
+# again at their placed centres, each group gets one of those buffers (or a
+# new one of the same cell), and each buffer goes to the centre of its group.
+set leaves_by_input [dict create]
 foreach inst [$block getInsts] {
-    if {![string match "eco_clock_leaf_*" [$inst getName]]} {
-        continue
+    if {[string match "eco_clock_leaf_*" [$inst getName]]} {
+        dict lappend leaves_by_input [[[$inst findITerm A] getNet] getName] $inst
     }
-    set xs {}
-    set ys {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$iterm getInst] eq $inst} {
-            continue
+}
+dict for {input leaves} $leaves_by_input {
+    set items {}
+    foreach leaf $leaves {
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[$iterm getInst] ne $leaf} {
+                lappend items [list [$iterm getInst] {*}[centre [$iterm getInst]]]
+            }
         }
-        set box [[$iterm getInst] getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
     }
-    if {[llength $xs] > 0} {
-        $inst setLocation [expr {round([tcl::mathfunc::double [expr [join $xs +]]] / [llength $xs])}] \
+    set groups [split_groups $items $cluster_limit]
+    set master [[[lindex $leaves 0] getMaster] getName]
+    while {[llength $leaves] < [llength $groups]} {
+        incr leaf_count
+        set buffer [new_inst $master "eco_clock_leaf_$leaf_count"]
+        connect [$buffer findITerm A] [$block findNet $input]
+        set net [odb::dbNet_create $block "eco_clock_leaf_net_$leaf_count"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        lappend leaves $buffer
+    }
+    foreach group $groups leaf [lrange $leaves 0 [expr {[llength $groups] - 1}]] {
+        set net [[$leaf findITerm Y] getNet]
+        set xs {}
+        set ys {}
+        foreach item $group {
+            lassign $item register x y
+            connect [$register findITerm CLK] $net
+            lappend xs $x
+            lappend ys $y
+        }
+        $leaf setLocation [expr {round([tcl::mathfunc::double [expr [join $xs +]]] / [llength $xs])}] \
                           [expr {round([tcl::mathfunc::double [expr [join $ys +]]] / [llength $ys])}]
-        $inst setPlacementStatus PLACED
+        $leaf setPlacementStatus PLACED
     }
+    foreach leaf [lrange $leaves [llength $groups] end] {
+        set net [[$leaf findITerm Y] getNet]
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $net
+    }
+    utl::info FLW 1025 "[llength $items] new registers on $input regrouped on [llength $groups] clock leaves."
 }
 detailed_placement
 
