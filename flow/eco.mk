@@ -30,9 +30,11 @@ ECO_CHANGE_SETUP_MARGIN ?= 15
 
 # New registers get clock leaf buffers of their own in groups of up to 16,
 # and groups of up to two hang on the release's leaf nets. The groups are
-# formed at the registers' first places, before placement spreads them, and
-# groups of 64 left 15 clock pins at 89 ps of slew at TT against 60 ps.
+# formed at the registers' first places and again at their placed centres,
+# each within 40 um of width and height together. Groups of 64 left 15 clock
+# pins at 89 ps of slew at TT against 60 ps.
 ECO_CLOCK_CLUSTER       ?= 16
+ECO_CLOCK_SPAN          ?= 40
 ECO_CLOCK_NET_SINKS     ?= 2
 
 # Registers on one scan chain at most, as the release stitches them
@@ -76,7 +78,7 @@ ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" NUM_CORES=8 \
                 ECO_START_ODB=$(ECO_START_ODB) ECO_CHANGES=$(ECO_CHANGES) ECO_START_SCAN=$(ECO_START_SCAN) \
                 ECO_IDEAL_SDC_DIR=$(ECO_IDEAL_SDC_DIR) ECO_CHANGE_SETUP_MARGIN=$(ECO_CHANGE_SETUP_MARGIN) \
-                ECO_CLOCK_NET_SINKS=$(ECO_CLOCK_NET_SINKS) ECO_CLOCK_CLUSTER=$(ECO_CLOCK_CLUSTER) ECO_CHAIN_LIMIT=$(ECO_CHAIN_LIMIT) \
+                ECO_CLOCK_NET_SINKS=$(ECO_CLOCK_NET_SINKS) ECO_CLOCK_CLUSTER=$(ECO_CLOCK_CLUSTER) ECO_CLOCK_SPAN=$(ECO_CLOCK_SPAN) ECO_CHAIN_LIMIT=$(ECO_CHAIN_LIMIT) \
                 ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY)
 
 # $(1) stage, $(2) stage before, $(3) files, $(4) flow targets, $(5) result

@@ -270,14 +270,20 @@ if {[dict size $placed] < [dict size $::new_insts]} {
 set cluster_limit   $::env(ECO_CLOCK_CLUSTER)
 set clock_net_limit $::env(ECO_CLOCK_NET_SINKS)
 
+# Groups are halved along their longer side until each holds at most limit
+# registers and spans at most ECO_CLOCK_SPAN um in width and height together.
 proc split_groups {items limit} {
-    if {[llength $items] <= $limit} {
+    if {[llength $items] <= 1} {
         return [list $items]
     }
     set xs [lmap item $items { lindex $item 1 }]
     set ys [lmap item $items { lindex $item 2 }]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span [expr {$::env(ECO_CLOCK_SPAN) * [$::block getDbUnitsPerMicron]}]
+    if {[llength $items] <= $limit && $width + $height <= $span} {
+        return [list $items]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
     set half [expr {[llength $sorted] / 2}]
     return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
