@@ -35,6 +35,12 @@ ECO_CHANGE_SETUP_MARGIN ?= 15
 # pins at 89 ps of slew at TT against 60 ps.
 ECO_CLOCK_CLUSTER       ?= 16
 ECO_CLOCK_SPAN          ?= 40
+
+# A leaf of at most 16 registers within 40 um needs less drive than the
+# tree's own leaves (up to BUFx16f), and the smaller cell keeps the frozen
+# core at the specification's 52%: with the tree's cells, 37 leaves took
+# utilization to 52.003%.
+ECO_CLOCK_LEAF_CELL     ?= BUFx6f_ASAP7_75t_SL
 ECO_CLOCK_NET_SINKS     ?= 2
 
 # Registers on one scan chain at most, as the release stitches them
@@ -78,7 +84,7 @@ ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" NUM_CORES=8 \
                 ECO_START_ODB=$(ECO_START_ODB) ECO_CHANGES=$(ECO_CHANGES) ECO_START_SCAN=$(ECO_START_SCAN) \
                 ECO_IDEAL_SDC_DIR=$(ECO_IDEAL_SDC_DIR) ECO_CHANGE_SETUP_MARGIN=$(ECO_CHANGE_SETUP_MARGIN) \
-                ECO_CLOCK_NET_SINKS=$(ECO_CLOCK_NET_SINKS) ECO_CLOCK_CLUSTER=$(ECO_CLOCK_CLUSTER) ECO_CLOCK_SPAN=$(ECO_CLOCK_SPAN) ECO_CHAIN_LIMIT=$(ECO_CHAIN_LIMIT) \
+                ECO_CLOCK_NET_SINKS=$(ECO_CLOCK_NET_SINKS) ECO_CLOCK_CLUSTER=$(ECO_CLOCK_CLUSTER) ECO_CLOCK_SPAN=$(ECO_CLOCK_SPAN) ECO_CLOCK_LEAF_CELL=$(ECO_CLOCK_LEAF_CELL) ECO_CHAIN_LIMIT=$(ECO_CHAIN_LIMIT) \
                 ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY)
 
 # $(1) stage, $(2) stage before, $(3) files, $(4) flow targets, $(5) result

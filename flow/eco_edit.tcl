@@ -350,7 +350,7 @@ dict for {root items} $new_by_root {
         set leaf [clock_driver $leaf_net]
         if {[llength $group] > $clock_net_limit && $leaf ne "NULL" && [regexp {^(BUF|CKBUF)} [[$leaf getMaster] getName]]} {
             incr leaf_count
-            set buffer [new_inst [[$leaf getMaster] getName] "eco_clock_leaf_$leaf_count"]
+            set buffer [new_inst $::env(ECO_CLOCK_LEAF_CELL) "eco_clock_leaf_$leaf_count"]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             connect [$buffer findITerm A] [[$leaf findITerm A] getNet]
@@ -605,7 +605,7 @@ detailed_placement
 # placement spread them: on E4 one leaf drove its registers 130 um off. The
 # registers of the leaf buffers on each input net are therefore grouped
 # again at their placed centres, each group gets one of those buffers (or a
-# new one of the same cell), and each buffer goes to the centre of its group.
+# new one), and each buffer goes to the centre of its group.
 set leaves_by_input [dict create]
 foreach inst [$block getInsts] {
     if {[string match "eco_clock_leaf_*" [$inst getName]]} {
@@ -622,7 +622,7 @@ dict for {input leaves} $leaves_by_input {
         }
     }
     set groups [split_groups $items $cluster_limit]
-    set master [[[lindex $leaves 0] getMaster] getName]
+    set master $::env(ECO_CLOCK_LEAF_CELL)
     while {[llength $leaves] < [llength $groups]} {
         incr leaf_count
         set buffer [new_inst $master "eco_clock_leaf_$leaf_count"]
