@@ -23,7 +23,9 @@ Sign-off run full13 gave SIGNOFF PASS on L31, and the release run full14,
 ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
 ``616ed24``, rebuilt the same layout, gave SIGNOFF PASS with nothing open and
 passed every own check and the view check. These notes describe release 1.0
-of the block.
+of the block, and section 9 the functional ECO of release 1.1, which sets
+the gain within a packet from the packet's own preamble. Release 1.1 is not
+yet signed off (section 9.4).
 
 1. Clocks
 =========
@@ -288,11 +290,23 @@ checked only at the ``afe_band`` pins.
 5.2 Gain codes
 --------------
 
-``afe_gain`` holds one 6-bit code per branch. A code moves by at most one
-step per 256 samples, only while no packet is received, and returns to
-``AGC.INIT`` at each packet's end sample, which can lie several hundred
-samples before ``EVENTS.DONE``. At reduced rate the codes of branches 2 and
-3 stay at ``AGC.INIT``.
+``afe_gain`` holds one 6-bit code per branch. Between packets a code moves
+by at most one step per 256 samples. Within a packet, from the peak to the
+first frame sync symbol, each code steps toward ``AGC_STEP.TARGET`` by a
+step computed from the mean of the held band's preamble symbols, and it
+holds from frame sync to the packet's end sample, where it returns to
+``AGC.INIT``, which can lie several hundred samples before ``EVENTS.DONE``.
+At reduced rate the codes of branches 2 and 3 stay at ``AGC.INIT``.
+
+The steps rest on the converter's gain per code and its delay, which the
+chip must write to ``AGC_STEP.CODES`` and ``AGC_STEP.SETTLE`` before it
+sets ``CONTROL.ENABLE``. The converter must meet the four requirements of
+the BBRX Interface Specification, section 1.2: a gain in dB within 0.5 dB
+of a straight line in the code, a fixed delay of 1 to 15 words, no phase
+change with the code, and clipping at the eight-bit limits. The reset
+values suit a converter of one dB a code and a delay of two words.
+``AGC_STEP.CODES`` at 0 turns the steps off, which gives release 1.0's
+behaviour.
 
 6. Decoder Stream
 =================
@@ -458,11 +472,13 @@ layouts.
 The block has the following functional limits. Each is a row of the BBRX
 Design Review, with its figure and what shows it.
 
-- The gain code that a packet gets is set by the idle noise before it,
-  because gain control holds the code from the first trigger. A packet
-  20 dB above noise whose mean magnitude lies between ``AGC`` LOW and HIGH
-  can clip the 8-bit samples. The chip must set ``AGC`` so that the idle
-  code leaves headroom for the strongest packet (row V1, not built).
+- In release 1.0 the gain code that a packet gets is set by the idle noise
+  before it, because gain control holds the code from the first trigger. A
+  packet 20 dB above noise whose mean magnitude lies between ``AGC`` LOW
+  and HIGH clips the 8-bit samples (row V1). Release 1.1 steps the code
+  from the packet's own preamble (section 9). A burst packet of codes 3
+  and 4 whose first held pair is missed still has one measured window at
+  most, and stays clipped if that window was (row V19).
 - At 480 Mb/s and 40 ppm of sample-clock drift a packet of the longest
   length makes one window move, because its second move would fall after
   the last symbol. The residual timing error stays within 0.57 sample, and
@@ -495,10 +511,12 @@ Hold margin at FF, full and reduced        +7.1 and +9.3 ps. The full mode's is 
                                            the gearbox
 Hold margin in shift at FF                 +9.1 ps, the APB configuration request into      full13, L31
                                            its synchronizer
-Hold at FF with ideal edges at the         +3.2 ps in the full and reduced modes, and       views of L31
-inputs, no port drivers                    -2.16 ps in shift at ``scan_in[50]`` with the
-                                           project's constraints (-0.26 ps with the
-                                           written SDC)
+Hold at FF with ideal edges at the         Release 1.0: +3.2 ps in the full and reduced     views of L31;
+inputs, no port drivers                    modes, and -2.16 ps in shift at ``scan_in[50]``  ``make
+                                           with the project's constraints (-0.26 ps with    eco-input-hold``
+                                           the written SDC). Release 1.1: every input
+                                           meets it, the least ``dec_ready`` at +7.44 ps
+                                           in the full mode, ``scan_in[50]`` at +10.97 ps
 Views against sign-off                     with the port drivers, within 3.2 ps of full13   views of L31
                                            in setup and 0.9 ps in hold
 Timing models at the APB address inputs    setup up to 0.65 ps (SS) and 0.47 ps (FF)        views of L31
@@ -508,3 +526,73 @@ Alignment of ``clk_528`` at the pins       at most 17.5 ps ahead of and 20.5 ps 
                                            ``clk_1056``                                     clock-alignment``
                                                                                             on L31
 =========================================  ===============================================  =================
+
+9. Release 1.1
+==============
+
+9.1 The change
+--------------
+
+Release 1.1 is a functional ECO of release 1.0 that fixes review row V1. From
+the peak of a packet to its first frame sync symbol, the gain control
+measures each active branch on the windows of the held band's preamble
+symbols and steps its code toward ``AGC_STEP.TARGET`` by a step computed
+from the measured mean (BBRX Design Plan, sections 2.1.1 to 2.1.3). The
+RTL, model and bench changes are the patches in ``eco/``, which ``make
+eco-tree`` applies to a copy of release 1.0's sources. The ECO stage (``make
+eco-layout``) copies the changed logic into release 1.0's routed database
+with every cell of the release in place, so ``make`` still builds release
+1.0 bit for bit.
+
+The ports, their pins and the outline are those of release 1.0, and the
+ECO's LEF must equal release 1.0's byte for byte (``make eco-lef-check``).
+The register map gains one register, which the table describes.
+
+======  ============  ====  ====================================================
+Offset  Name          Type  Change
+======  ============  ====  ====================================================
+0x038   ``AGC_STEP``  RW C  New: TARGET (28), CODES (96) and SETTLE (2). Release
+                            1.0 answered this address with ``apb_pslverr``.
+0x01C   ``AGC``       RW C  Unchanged fields. LOW and HIGH now act between
+                            packets only, and INIT as before.
+======  ============  ====  ====================================================
+
+9.2 What the chip must set
+--------------------------
+
+Before it sets ``CONTROL.ENABLE`` the chip must write ``AGC_STEP.CODES``
+and ``AGC_STEP.SETTLE`` for its converter, and the converter must meet the
+requirements of the BBRX Interface Specification, section 1.2 (section 5.2
+above). ``AGC_STEP.TARGET`` may stay at 28, from which plan section 2.1.2
+derives a clipping probability of at most ``7e-6`` a part in the payload.
+``AGC_STEP.CODES`` at 0 gives release 1.0's behaviour.
+
+9.3 Views
+---------
+
+``make eco-views`` writes and checks the views of the ECO layout into
+``build/eco/views`` as ``make views`` does for release 1.0 (section 7),
+from the ECO's sign-off report. The table gives which views change.
+
+===========================  ==========================================================
+View                         Release 1.1 against release 1.0
+===========================  ==========================================================
+LEF                          Equal, byte for byte (``make eco-lef-check``)
+GDS, netlist, SPEF           Changed: the ECO's cells and wires
+Liberty, per mode, corner    Changed: the arcs follow the ECO layout's timing
+SDC, per mode                The same constraints, read on the ECO layout
+RTL                          ``build/eco/tree/rtl``, release 1.0's with the patch
+===========================  ==========================================================
+
+9.4 Status
+----------
+
+Release 1.1 is not yet signed off. Its last whole sign-off run, eco2 on
+layout E4, passed 28 checks, among them every slack (setup at SS +10.7 ps
+full, +11.2 ps reduced, +305.0 ps shift, hold +8.4 ps at FF in the full
+mode), frozen, equivalence with the patched RTL, DRC, LVS, power (164.3 mW
+at TT) and drop (1.88% on VDD and 1.92% on VSS), and failed clocks on four
+clock pins of new registers at 67.4 ps of slew at TT against 60 ps. Layout
+E8 regroups those clock leaves and awaits its whole sign-off run
+(``runs/eco_stage.rst``). Its views have not been written yet. These notes
+will give release 1.1's figures once its release run has passed.

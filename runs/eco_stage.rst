@@ -1,10 +1,10 @@
 .. ============================================================================
-.. eco_stage.rst   Run E1, the release 1.1 gain control ECO
+.. eco_stage.rst   Runs E1 to E4, the release 1.1 gain control ECO
 .. ============================================================================
 
-==========================================
-BBRX Run E1: Functional ECO of Release 1.1
-==========================================
+==================================================
+BBRX Runs E1 to E4: Functional ECO of Release 1.1
+==================================================
 
 1. Result
 =========
@@ -40,9 +40,10 @@ Unit                      Changed   New    Registers
 ``u_packet_sync``         0         2      new ``held_lag``, ``frame_sync_found``
 ========================  ========  =====  ======================================
 
-The picture shows the 97 by 98 um region that holds most of the new and
-repaired cells (green), west of the middle of the core. Wires are left out,
-and the macros show dark.
+The picture shows the 116 by 111 um region (x from 26.1 to 141.9 um, y
+from 40.4 to 151.6 um) that holds the 3,923 new and changed cells of layout
+E8 (green), west of the middle of the core (``make eco-picture``). Wires are
+left out, and the macros show dark.
 
 .. image:: eco_region.png
 
@@ -237,17 +238,100 @@ input hold, ideal edges    ``scan_in[50]`` +10.97 ps; every input over +10 ps
 mode change, four-state    PASS
 =========================  =======================================================
 
-7. Open
-========
+7. Whole Sign-off Runs
+======================
 
-On the first version of the patch, utilization missed the specification's
-52% by 0.4 points: the change added 591 um2 of cells to L31's 21,409 um2,
-which stood at 51.4%. The outline is frozen, so only less logic or recovery
-of area in cells of the release (which the ECO holds) could bring it back.
-The second version meets it with 0.02 points to spare.
-The sign-off command was run in parts only: lock, frozen, equiv, slack,
-goals, placement, routing, crossings and structure. The bench, coverage,
-mutants, gate simulation, power, drop, DRC, LVS and the timing audits are
-not run on this layout, and the views are not written for it. The ends of
-units outside the change that synthesis rebuilt rest on simulation, and the
-sign-off's equivalence check is their proof. The patch is its first version.
+7.1 Run eco1 on E2
+------------------
+
+The second version's layout, E2, had its first whole sign-off run, eco1
+(``signoff run signoff/bbrx_eco.toml --record`` on commit ``a93ff06``). It
+failed two checks and passed 27::
+
+    FAIL  electrical   15 of 19 items passed, 620 s
+            fail slew/full/SS: 3 pins over; worst hold19880/Y 0.3498 ns (at most 0.32), hold19875/Y 0.3495 ns (at most 0.32)
+            fail port_buffers: 20 ports meet logic with no buffer or pad between: apb_paddr[10], apb_paddr[11], apb_paddr[2], apb_paddr[6], apb_paddr[8] and 15 more
+    FAIL  clocks       24 of 27 items passed, 2637 s
+            fail slew/full/TT: 89.416 ps (at most 60), u_gearbox.scaled[13]$_DFFE_PP_/CLK; 15 of 30084 pins over
+    SIGNOFF FAIL bbrx_eco (not signed off): 27 passed; failed: clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Every slack passed, and so did frozen, equiv, rtl, gatesim, DRC, LVS,
+routing, power and drop. An earlier start of the same run beside the ECO's
+own checks was stopped by the kernel for memory, at 46 GB of the machine's
+47, which is why ``make signoff`` runs the two configurations in turn.
+
+The three causes were these:
+
+1. The copied cones read each input at its port, while release 1.0 buffers
+   every input before its logic. The new address decode of ``AGC_STEP``
+   therefore hung on 20 APB ports directly.
+2. Hold repair put buffers of the smallest hold size before SRAM mask pins
+   that tie three or four bits together. Once routed they drove 0.35 ns of
+   slew against 0.32 ns.
+3. The new registers' clock leaves took groups of up to 64 registers,
+   formed at the registers' first places. Placement then spread them, and
+   the far ends of the leaf nets saw 89 ps of slew at TT against 60 ps.
+
+7.2 Fixes, E3 and E4
+--------------------
+
+A copied cone now reads an input at the release's buffer of that port, and
+``repair_design`` runs again after hold repair with 20% of slew and load in
+hand (E3, commit ``1770908``, with ``17b6e8f`` for a net that placement had
+buffered again). The clock leaf groups hold at most 16 registers (E4, commit
+``c04626f``).
+
+7.3 Run eco2 on E4
+------------------
+
+Run eco2 (``--record`` on commit ``c04626f``) passed 28 checks and failed
+clocks alone, on four clock pins of new registers at 67.4 ps of slew at TT
+(15 pins and 89.4 ps on E2). Its figures stand in ``runs/signoff.csv``. The
+leaf buffer of ``u_gearbox.scaled[10]`` stood at its group's first place,
+130 um from the registers that placement had spread, so each leaf buffer
+is now moved to the centre of its registers after placement (E5, commit
+``52f963c``).
+
+The table gives E4's worst slack in ps next to run full13 on L31.
+
+=======  ======  ==========  ==========  ==========  ==========
+Mode     Corner  Setup, 1.0  Setup, E4   Hold, 1.0   Hold, E4
+=======  ======  ==========  ==========  ==========  ==========
+full     SS      +14.3       +10.7       +25.4       +25.1
+full     TT      +82.8       +81.5       +16.0       +16.2
+full     FF      +119.5      +118.2      +7.1        +8.4
+reduced  SS      +10.9       +11.2       +25.4       +25.1
+reduced  TT      +79.6       +79.8       +16.0       +16.2
+reduced  FF      +117.0      +117.3      +9.3        +9.3
+shift    SS      +345.2      +305.0      +25.4       +25.1
+shift    TT      +554.6      +531.1      +16.0       +16.2
+shift    FF      +666.0      +651.2      +9.1        +9.3
+=======  ======  ==========  ==========  ==========  ==========
+
+TNS is 0 in every mode and corner. The other figures of eco2 are these:
+frozen keeps ports, pins, pin order, outline and clock tree, with 4,155
+cells added, 668 removed, none moved or resized and 6,905 nets rerouted
+(goals: at most 5,354 added, 1,092 removed, 0 moved); equiv proves 30,087
+registers and 127 outputs equal to the patched RTL's netlist; rtl leaves
+37 compare points of ``u_demapper.linear_offset`` to random cycles, as on
+release 1.0; DRC passes with no judged marker and LVS with no open or
+short; the static drop is 1.88% on VDD and 1.92% on VSS; power is 164.3
+mW at TT on the workload (163.2 on L31); electrical passes with the worst
+slew at 0.220 ns (at most 0.32).
+
+
+8. Open
+=======
+
+The ECO is not yet signed off. Run eco2 on E4 failed clocks alone, and E8,
+which regroups the new registers' clock leaves at their placed centres,
+has had no whole sign-off run. The farthest register of a leaf lay 130 um
+from its buffer on E4, 95 um on E5, 98 um on E6 and 28.1 um on E8, as
+measured on the DEF. A sign-off run of its clocks, electrical, slack, frozen, goals, placement and routing checks was started, and its result is not recorded here. The own checks ran on E2 and passed
+(section 6). They were started again on E8, and their result is not recorded here either. Utilization is 51.99% on E8 against 52%, 0.007 points to spare, so a
+later change on the frozen outline has no room. The ends of units outside
+the change that synthesis rebuilt rest on simulation in the difference,
+and the sign-off's equivalence check is their proof, which passed on E2 and
+E4. The sign-off command's rtl check leaves 37 compare points of
+``u_demapper.linear_offset`` to random cycles (31 on release 1.0), and
+``make eco-equivalence-final`` proved the routed netlist in full on E2.

@@ -60,6 +60,13 @@ L29    263.142 x 207.360  GDS, ECO                   +16.4     0         +8.8   
 L30    263.142 x 207.360  final report, ECO [9]      +10.0     0         +7.8     0 [6]     0        51.1 %
 L31    263.142 x 207.360  GDS, ECO [10]              +16.4     0         +8.8     0 [6]     0        51.4 %
 E1     263.142 x 207.360  GDS, functional ECO [11]   +8.0      0         +8.5     0 [6]     0        52.4 %
+E2     263.142 x 207.360  GDS, functional ECO [12]   +12.8     0         +7.5     0 [6]     0        52.0 %
+E3     263.142 x 207.360  GDS, functional ECO [13]   not run   not run   not run  0 [6]     not run  52.0 %
+E4     263.142 x 207.360  GDS, functional ECO [14]   +10.7     0         +8.4     0 [6]     0        52.0 %
+E5     263.142 x 207.360  GDS, functional ECO [15]   not run   not run   not run  0 [6]     not run  52.0 %
+E6     263.142 x 207.360  GDS, functional ECO [15]   not run   not run   not run  0 [6]     not run  52.0 %
+E7     263.142 x 207.360  GDS, functional ECO [16]   not run   not run   not run  0 [6]     not run  52.003 %
+E8     263.142 x 207.360  GDS, functional ECO [16]   not run   not run   not run  0 [6]     not run  51.99 %
 =====  =================  =========================  ========  ========  =======  ========  =======  ===========
 
 [1] The placer's figure for the cells over the free core, as the run
@@ -103,6 +110,25 @@ hold, final setup +16.41 ps).
 the functional ECO stage (``make eco-layout``). Its incremental global
 route left 5 gcell edges over their adjusted capacity, each with free
 tracks.
+
+[12] The second, smaller version of the gain control patch on L31's routed
+database. Its whole sign-off run eco1 failed clocks and electrical; the
+figures are sign-off's (full mode, SS setup and the worst hold).
+
+[13] E2 with the copied cones on the input buffers and slew repaired again
+after hold repair. It was superseded by E4 before a sign-off run.
+
+[14] E3 with clock leaf groups of 16. Its whole sign-off run eco2 failed
+clocks alone.
+
+[15] E5 moves each clock leaf buffer to the centre of its registers after
+placement, and E6 forms the leaf groups again at the registers' placed
+centres. Neither has had a sign-off run.
+
+[16] E7 also splits a leaf group that spans more than 40 um, which left no
+register more than 26.5 um from its leaf buffer, but its 37 leaves of the
+tree's cells took utilization over 52%. E8 gives the new leaves BUFx6f:
+32 leaves, none more than 28.1 um from its farthest register, at 51.99%.
 
 The records are these.
 
