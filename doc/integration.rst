@@ -515,8 +515,9 @@ Hold at FF with ideal edges at the         Release 1.0: +3.2 ps in the full and 
 inputs, no port drivers                    modes, and -2.16 ps in shift at ``scan_in[50]``  ``make
                                            with the project's constraints (-0.26 ps with    eco-input-hold``
                                            the written SDC). Release 1.1: every input
-                                           meets it, the least ``dec_ready`` at +7.44 ps
-                                           in the full mode, ``scan_in[50]`` at +10.97 ps
+                                           meets it, the least ``dec_ready`` at +8.46 ps
+                                           in the full mode, ``scan_in[50]`` at +11.68 ps
+                                           (layout E8)
 Views against sign-off                     with the port drivers, within 3.2 ps of full13   views of L31
                                            in setup and 0.9 ps in hold
 Timing models at the APB address inputs    setup up to 0.65 ps (SS) and 0.47 ps (FF)        views of L31

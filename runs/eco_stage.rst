@@ -328,7 +328,12 @@ which regroups the new registers' clock leaves at their placed centres,
 has had no whole sign-off run. The farthest register of a leaf lay 130 um
 from its buffer on E4, 95 um on E5, 98 um on E6 and 28.1 um on E8, as
 measured on the DEF. A sign-off run of its clocks, electrical, slack, frozen, goals, placement and routing checks was started, and its result is not recorded here. The own checks ran on E2 and passed
-(section 6). They were started again on E8, and their result is not recorded here either. Utilization is 51.99% on E8 against 52%, 0.007 points to spare, so a
+(section 6). On E8 they passed as well: 205 mode changes on the RTL and the netlist,
+the four-state reset, 52 chains shifted, 6.69% SLVT, the clock trees in
+every mode and corner (core skew 38.7 ps and insertion up to 312.1 ps at
+SS, against 80 and 350 ps), 51.99% utilization, the routed netlist proved
+equal to the patched RTL, and hold at every input at FF with an ideal edge
+(the least ``dec_ready`` at +8.46 ps, ``scan_in[50]`` at +11.68 ps). Utilization is 51.99% on E8 against 52%, 0.007 points to spare, so a
 later change on the frozen outline has no room. The ends of units outside
 the change that synthesis rebuilt rest on simulation in the difference,
 and the sign-off's equivalence check is their proof, which passed on E2 and
