@@ -594,6 +594,7 @@ full, +11.2 ps reduced, +305.0 ps shift, hold +8.4 ps at FF in the full
 mode), frozen, equivalence with the patched RTL, DRC, LVS, power (164.3 mW
 at TT) and drop (1.88% on VDD and 1.92% on VSS), and failed clocks on four
 clock pins of new registers at 67.4 ps of slew at TT against 60 ps. Layout
-E8 regroups those clock leaves and awaits its whole sign-off run
+E8 regroups those clock leaves, and passed clocks, electrical and every
+slack in a partial run, and awaits its whole sign-off run
 (``runs/eco_stage.rst``). Its views have not been written yet. These notes
 will give release 1.1's figures once its release run has passed.

@@ -327,7 +327,12 @@ The ECO is not yet signed off. Run eco2 on E4 failed clocks alone, and E8,
 which regroups the new registers' clock leaves at their placed centres,
 has had no whole sign-off run. The farthest register of a leaf lay 130 um
 from its buffer on E4, 95 um on E5, 98 um on E6 and 28.1 um on E8, as
-measured on the DEF. A sign-off run of its clocks, electrical, slack, frozen, goals, placement and routing checks was started, and its result is not recorded here. The own checks ran on E2 and passed
+measured on the DEF. A partial sign-off run on it (``--only clocks,electrical,slack,frozen,goals,placement,routing``,
+commit ``49e5966``) passed clocks (27 of 27), electrical, every slack (setup
+at SS +11.2 ps full, +10.1 ps reduced, +303.5 ps shift; hold at FF +8.8,
++8.8 and +8.4 ps), frozen (4,183 cells added, 668 removed, none moved),
+placement and routing, and all goals but the two bench figures, which a
+partial run does not measure. The own checks ran on E2 and passed
 (section 6). On E8 they passed as well: 205 mode changes on the RTL and the netlist,
 the four-state reset, 52 chains shifted, 6.69% SLVT, the clock trees in
 every mode and corner (core skew 38.7 ps and insertion up to 312.1 ps at

@@ -66,7 +66,7 @@ E4     263.142 x 207.360  GDS, functional ECO [14]   +10.7     0         +8.4   
 E5     263.142 x 207.360  GDS, functional ECO [15]   not run   not run   not run  0 [6]     not run  52.0 %
 E6     263.142 x 207.360  GDS, functional ECO [15]   not run   not run   not run  0 [6]     not run  52.0 %
 E7     263.142 x 207.360  GDS, functional ECO [16]   not run   not run   not run  0 [6]     not run  52.003 %
-E8     263.142 x 207.360  GDS, functional ECO [16]   not run   not run   not run  0 [6]     not run  51.99 %
+E8     263.142 x 207.360  GDS, functional ECO [16]   +11.2     0         +8.8     0 [6]     not run  51.99 %
 =====  =================  =========================  ========  ========  =======  ========  =======  ===========
 
 [1] The placer's figure for the cells over the free core, as the run
@@ -129,6 +129,8 @@ centres. Neither has had a sign-off run.
 register more than 26.5 um from its leaf buffer, but its 37 leaves of the
 tree's cells took utilization over 52%. E8 gives the new leaves BUFx6f:
 32 leaves, none more than 28.1 um from its farthest register, at 51.99%.
+A partial sign-off run passed its clocks, electrical, slack, frozen,
+placement and routing checks; the figures are sign-off's.
 
 The records are these.
 
