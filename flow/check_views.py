@@ -558,13 +558,35 @@ def read_merged(path):
     return ports
 
 
-def check_model_timing(report, label, check_dir, case, cell, sdc_path, netlist):
+# A listed deviation is an input check at which the model writer is known to
+# read less slack than the block in the state that the check reproduces
+# (views record, section on tolerances). It is held to its bound on the
+# pessimistic side only; a listed deviation that no case shows fails, so that
+# the list cannot outlive its cause.
+def read_deviations(entries):
+    deviations = {}
+    for entry in entries:
+        parts = entry.rsplit(":", 2)
+        if len(parts) != 3 or parts[1] not in ("setup", "hold"):
+            raise ViewError(f"cannot read the deviation {entry!r} (PORT:setup|hold:BOUND_PS)")
+        try:
+            bound = float(parts[2])
+        except ValueError:
+            raise ViewError(f"cannot read the bound of the deviation {entry!r}")
+        if bound <= ARC_TOLERANCE:
+            raise ViewError(f"the deviation {entry!r} lies within the tolerance of {ARC_TOLERANCE} ps")
+        deviations[f"{parts[0]} {parts[1]}"] = bound
+    return deviations
+
+
+def check_model_timing(report, label, check_dir, case, cell, sdc_path, netlist, deviations=None, seen=None):
+    deviations = deviations or {}
     _, block = read_timing(os.path.join(check_dir, f"block_{case}.tsv"))
     _, model = read_timing(os.path.join(check_dir, f"model_{case}.tsv"))
     merged = read_merged(os.path.join(check_dir, f"block_{case}.tsv.merged"))
     excepted, clocks = timed_by_exception(sdc_path)
     outcome = {"input": [], "output": []}
-    ideal, one_sided, unmerged = [], [], []
+    ideal, one_sided, unmerged, deviated = [], [], [], []
     for name, direction in netlist["ports"].items():
         if name in excepted or name in clocks:
             continue
@@ -579,7 +601,12 @@ def check_model_timing(report, label, check_dir, case, cell, sdc_path, netlist):
             if len({abs(value) > INFINITE for value in (on_block, on_model, reference)}) > 1:
                 one_sided.append(f"{name} {check}")
                 continue
-            outcome[direction].append((on_model - reference, f"{name} {check}"))
+            difference = on_model - reference
+            listed = deviations.get(f"{name} {check}") if direction == "input" else None
+            if listed is not None and -listed <= difference < -ARC_TOLERANCE:
+                deviated.append((difference, f"{name} {check}", listed))
+            else:
+                outcome[direction].append((difference, f"{name} {check}"))
             if direction == "input":
                 ideal.append((on_model - on_block, f"{name} {check}"))
     for direction, tolerance in (("input", ARC_TOLERANCE), ("output", OUTPUT_TOLERANCE)):
@@ -592,6 +619,13 @@ def check_model_timing(report, label, check_dir, case, cell, sdc_path, netlist):
                       + (f", path on one side only: {', '.join(one_sided[:3])}" if one_sided else "")
                       + (f", input not timed as the model writer times it: {', '.join(sorted(unmerged)[:3])}"
                          if direction == "input" and unmerged else ""))
+
+    if deviated:
+        if seen is not None:
+            seen.update(where for _, where, _ in deviated)
+        report.result(f"{label} inputs listed", True,
+                      "model under the block by " + ", ".join(
+                          f"{difference:+.3f} ps at {where} (listed, at most -{bound})" for difference, where, bound in deviated))
 
     # At ideal edges the model may read less slack than the block, never more.
     optimistic = max(ideal, default=(0.0, "none"))
@@ -722,6 +756,8 @@ def main():
     parser.add_argument("--signoff", required=True, help="report.json of the sign-off run")
     parser.add_argument("--noted", nargs="*", default=[], metavar="CODE",
                         help="timer warning that a netlist read without LEF always gives")
+    parser.add_argument("--deviation", nargs="*", default=[], metavar="PORT:CHECK:BOUND",
+                        help="input check at which the model may read up to BOUND ps less slack than the block")
     options = parser.parse_args()
 
     def view(name):
@@ -729,7 +765,9 @@ def main():
 
     report = Report()
     slowest = {}
+    seen = set()
     try:
+        deviations = read_deviations(options.deviation)
         netlist = read_netlist(view(f"{DESIGN}.v"))
         report.result("netlist", True, f"{len(netlist['ports'])} ports, {len(netlist['nets'])} nets")
         signoff = read_signoff(options.signoff)
@@ -754,7 +792,8 @@ def main():
                 cell = check_liberty(report, view(f"{DESIGN}_{mode}_{corner}.lib"), mode, corner, netlist, constants, idle)
                 slowest[corner] = clock_to_output(cell) if cell else 0.0
                 if cell:
-                    check_model_timing(report, f"lib {mode} {corner}", view("check"), f"{mode}_{corner}", cell, sdc, netlist)
+                    check_model_timing(report, f"lib {mode} {corner}", view("check"), f"{mode}_{corner}", cell, sdc, netlist,
+                                       deviations, seen)
                 check_readback(report, mode, corner, options.views, signoff, options.noted)
 
             # A model written with both corners loaded takes the slow clock to
@@ -762,6 +801,11 @@ def main():
             if {"slow", "fast"} <= set(slowest):
                 report.result(f"lib {mode} corners", 0.0 < slowest["fast"] < slowest["slow"],
                               f"latest clock to output {slowest['fast']:.1f} ps fast, {slowest['slow']:.1f} ps slow")
+        if deviations:
+            unseen = sorted(set(deviations) - seen)
+            report.result("lib deviations", not unseen,
+                          f"{len(deviations)} listed, {len(deviations) - len(unseen)} seen"
+                          + (f"; listed but not seen: {', '.join(unseen)}" if unseen else ""))
     except ViewError as error:
         report.result("views", False, str(error))
 

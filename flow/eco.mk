@@ -203,9 +203,16 @@ eco-checks: eco-layout
 # The views of the ECO layout are written and checked as release 1.0's, in a
 # folder of their own. The chip keeps release 1.0's LEF, so the ECO's LEF
 # must equal it byte for byte.
+# The model writer merges the early slews at the new register-readback and
+# enable gates of u_apb_regs, where these two inputs meet register outputs,
+# otherwise than the block timer does, and the model reads up to 2.17 ps
+# less hold slack there (views record, section 3). The bound is that
+# figure rounded up to the next half picosecond.
+ECO_VIEWS_DEVIATIONS = apb_pwrite:hold:2.5 apb_pwdata[18]:hold:2.5
 ECO_VIEWS_DIR = $(ECO_ROOT)/build/eco/views
 ECO_VIEWS     = VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_GDS=$(ECO_RESULTS)/6_final.gds \
-                VIEWS_DEF=$(ECO_RESULTS)/6_final.def VIEWS_SIGNOFF=$(ECO_ROOT)/build/signoff/bbrx_eco/report.json
+                VIEWS_DEF=$(ECO_RESULTS)/6_final.def VIEWS_SIGNOFF=$(ECO_ROOT)/build/signoff/bbrx_eco/report.json \
+                VIEWS_DEVIATIONS='$(ECO_VIEWS_DEVIATIONS)'
 
 compare_lef = diff -q $(1) $(2) > /dev/null \
               || { echo "LEF of the ECO differs from release 1.0's:"; diff $(1) $(2) | head -10; false; }

@@ -29,9 +29,15 @@ VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_CASES     = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
 VIEWS_TIMING    = $(foreach kind,own written readback block model,$(foreach case,$(VIEWS_CASES),$(VIEWS_CHECK_DIR)/$(kind)_$(case).tsv))
 
+# Input checks at which the model is known to read less slack than the block
+# as the check times it, each as PORT:setup|hold:BOUND_PS (views record,
+# section on tolerances); release 1.0's views list none.
+VIEWS_DEVIATIONS ?=
+
 check_views = python3 $(VIEWS_ROOT)/flow/check_views.py $(VIEWS_DIR) \
                   --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) --idle $(VIEWS_IDLE_PORTS) \
-                  --def $(VIEWS_DEF) --signoff $(VIEWS_SIGNOFF) --noted $(VIEWS_NOTED_WARNINGS)
+                  --def $(VIEWS_DEF) --signoff $(VIEWS_SIGNOFF) --noted $(VIEWS_NOTED_WARNINGS) \
+                  --deviation $(foreach deviation,$(VIEWS_DEVIATIONS),'$(deviation)')
 
 .PHONY: views views-check views-selftest clean-views clock-alignment
 

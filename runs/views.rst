@@ -133,6 +133,43 @@ For the chip the model is thus pessimistic at the APB address inputs by up
 to 0.65 ps of setup at SS and 0.47 ps at FF, where the chip's own slews lie
 below the tables' largest, and exact elsewhere.
 
+Release 1.1's ECO layout adds a case that this state does not reproduce.
+Written from layout E8 in the working checkout (commit ``49e5966``, ``make
+eco-views``), the models of every mode read less hold slack than the block
+at two inputs: ``apb_pwrite`` by 2.174 ps at SS and 0.905 ps at FF, and
+``apb_pwdata[18]`` by 0.652 ps at SS and 1.015 ps at FF; every other input
+stayed within 0.009 ps. Each of the two reaches a new gate of
+``u_apb_regs`` whose other inputs come from registers: ``apb_pwrite`` an
+OAI32 of the read-data register ``apb_prdata[9]``, ``apb_pwdata[18]`` an
+OAI22 of the new ``AGC_STEP`` register ``agc_settle_q[2]``. Timed in a
+working session of the same netlist and SPEF at SS with ideal clocks, the
+hold constraint of a rising ``apb_pwrite`` (the register's hold time less the
+data arrival from an ideal edge at the port) was -113.74 ps on the block and
+-111.45 ps on the model. With the four other arcs of that OAI32 disabled in
+both, the two agreed within 0.06 ps (-116.12 and -116.06 ps; -134.67 ps for
+a falling edge on both); with the gate's other input pins assigned zero slew
+on the block, it read -109.38 ps, beyond the model. Other input ports at zero or at 319 ps of slew left the model
+unchanged. The writer therefore merges the early slews at such a gate from
+the register side otherwise than the block timer does, in a state that the
+ports cannot set, and the model is pessimistic there; the difference is the
+same at every slew of the table (2.17 ps at SS at each of 0, 40 and 320 ps on
+either pin).
+
+The check therefore takes a list of such deviations, each an input, a check
+and a bound (``VIEWS_DEVIATIONS``; ``make eco-views`` lists these two with
+2.5 ps, the largest difference rounded up to the next half picosecond, and
+release 1.0's views list none). A listed input passes when the model reads
+less slack than the block by no more than its bound; it fails when the
+model reads more slack, or less by more than the bound, and the check fails
+when a listed deviation is seen in no mode or corner. ``make
+views-selftest`` gained four cases for it, run on release 1.0's views with
+``dec_ready`` listed at 2.5 ps: a listed deviation that no model shows, the
+block's hold in the writer's state 2 ps over the model (passes), 3 ps over
+it (fails on its bound) and 1 ps under it (fails as optimistic). In the
+working checkout the self-test passed 30 of 30 cases in 233 s. For the chip the
+release 1.1 models are pessimistic by up to 2.2 ps of hold at these two
+APB inputs.
+
 4. Timing Against Sign-off
 ==========================
 

@@ -119,6 +119,11 @@ def merged_more_slack(text):
                   text, count=1, flags=re.M)
 
 
+def merged_hold_shifted(text, shift):
+    return re.sub(r"^(port\tdec_ready\t\S+\t)(\S+)", lambda match: f"{match.group(1)}{float(match.group(2)) + shift}",
+                  text, count=1, flags=re.M)
+
+
 def merged_without_input(text):
     return re.sub(r"^port\tdec_ready\t.*\n", "", text, count=1, flags=re.M)
 
@@ -159,8 +164,11 @@ def sdc_with_driver(text):
     return text + "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_1056]\n"
 
 
+LISTED = "VIEWS_DEVIATIONS=dec_ready:hold:2.5"
+
 # Name, file, how it is broken (None copies another file or leaves it out),
-# whether the check must pass, and a line that its output must hold.
+# whether the check must pass, a line that its output must hold, and any
+# settings of the check.
 CASES = [
     ("views as written", None, None, True, "views: PASS"),
     ("LEF pin removed", "bbrx.lef", lef_without_pin, False, "FAIL lef pins"),
@@ -195,6 +203,15 @@ CASES = [
      "FAIL sdc full slow readback"),
     ("sign-off report with another DEF", "report.json", report_other_def, False, "FAIL def signed off"),
     ("sign-off report that failed", "report.json", report_failed, False, "FAIL gds against database"),
+    # A listed deviation holds the model to its bound on the pessimistic side
+    # only, and fails where no case shows it.
+    ("a listed deviation that no model shows", None, None, False, "FAIL lib deviations", [LISTED]),
+    ("hold 2 ps under the block at a listed input", "check/block_full_slow.tsv.merged",
+     lambda text: merged_hold_shifted(text, 2.0), True, "PASS lib full slow inputs listed", [LISTED]),
+    ("hold 3 ps under the block at a listed input, over its bound", "check/block_full_slow.tsv.merged",
+     lambda text: merged_hold_shifted(text, 3.0), False, "FAIL lib full slow inputs", [LISTED]),
+    ("hold 1 ps over the block at a listed input, optimistic", "check/block_full_slow.tsv.merged",
+     lambda text: merged_hold_shifted(text, -1.0), False, "FAIL lib full slow inputs", [LISTED]),
 ]
 
 
@@ -233,7 +250,8 @@ def prepare(folder, name, change):
 
 
 def run(index, case):
-    title, name, change, must_pass, expected = case
+    title, name, change, must_pass, expected = case[:5]
+    extra = list(case[5]) if len(case) > 5 else []
     folder = os.path.join(WORK, f"case{index}")
     try:
         prepare(folder, name, change)
@@ -247,7 +265,7 @@ def run(index, case):
         kept = [f"--old-file={os.path.join(folder, view)}" for view in FILES + INPUTS if view not in retimed(name, change)]
         command = ["make", "--no-print-directory", "-k", "-C", ROOT, f"VIEWS_DIR={folder}"] + kept + SETTINGS + targets
         output += subprocess.run(command, capture_output=True, text=True, timeout=900).stdout
-    settings = SETTINGS + ([f"VIEWS_SIGNOFF={os.path.join(folder, name)}"] if name == "report.json" else [])
+    settings = SETTINGS + extra + ([f"VIEWS_SIGNOFF={os.path.join(folder, name)}"] if name == "report.json" else [])
     command = ["make", "--no-print-directory", "-C", ROOT, "views-check", f"VIEWS_DIR={folder}"] + settings
     result = subprocess.run(command, capture_output=True, text=True, timeout=900)
     output += result.stdout + result.stderr
