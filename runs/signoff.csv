@@ -111,16 +111,16 @@ bbrx_eco,bench_window_moves_p0,1
 bbrx_eco,bench_window_moves_p1,1
 bbrx_eco,bench_window_moves_p2,2
 bbrx_eco,bench_window_moves_p3,2
-bbrx_eco,cell_area_um2,21551.7
+bbrx_eco,cell_area_um2,21548.1
 bbrx_eco,core_area_um2,54565.1
 bbrx_eco,die_area_um2,56616.4
 bbrx_eco,excepted_endpoints,123526
 bbrx_eco,exceptions,24
-bbrx_eco,hold_slack_ns,0.008391
+bbrx_eco,hold_slack_ns,0.008438
 bbrx_eco,max_delays_ns,5.94697
 bbrx_eco,period_ns,0.94697
-bbrx_eco,power_mw,164.335
-bbrx_eco,setup_slack_ns,0.010727
+bbrx_eco,power_mw,164.064
+bbrx_eco,setup_slack_ns,0.010103
 bbrx_eco,synth_cells,133279
 bbrx_eco,timed_endpoints,244037
-bbrx_eco,wire_length_um,690407
+bbrx_eco,wire_length_um,690272
