@@ -237,3 +237,38 @@ eco-lef-selftest:
 	@if $(call compare_lef,$(VIEWS_DIR)/bbrx.lef,build/eco/lef_selftest/moved.lef); then \
 	    echo "eco-lef-selftest: a moved pin passed"; exit 1; fi
 	@echo "eco-lef-selftest: a moved pin fails as it must"
+
+# ------------------------------------------------------------------------------
+# Review of the ECO's logic on the layout
+# ------------------------------------------------------------------------------
+
+# The worst setup and hold path through the cells that the ECO added or
+# resized, in each mode and corner on the ECO stage's own extraction, and the
+# static drop at those cells in the voltage maps of the sign-off run on the
+# ECO layout, for the run record. Each case is a session of one thread.
+ECO_REVIEW_DIR    = $(ECO_ROOT)/build/eco/review
+ECO_REVIEW_CASES  = $(foreach mode,full reduced shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+ECO_REVIEW_TABLES = $(foreach case,$(ECO_REVIEW_CASES),$(ECO_REVIEW_DIR)/$(case).tsv)
+ECO_REVIEW_LISTS  = $(ECO_RESULTS)/eco_1_edit.txt $(ECO_RESULTS)/eco_3_repair.txt
+ECO_REVIEW_IR     = $(ECO_ROOT)/build/signoff/bbrx_eco/ir
+# The supply of the typical corner, at which the sign-off analyzes the drop
+ECO_REVIEW_SUPPLY = 0.7
+
+.PHONY: eco-review eco-review-tables
+
+eco-review: eco-layout
+	$(MAKE) --no-print-directory -j3 eco-review-tables
+	python3 $(ECO_ROOT)/scripts/eco_review.py --tables $(ECO_REVIEW_TABLES) --lists $(ECO_REVIEW_LISTS) \
+	    --voltages $(ECO_REVIEW_IR)/VDD.voltage.csv $(ECO_REVIEW_IR)/VSS.voltage.csv --supply $(ECO_REVIEW_SUPPLY) \
+	    --out $(ECO_REVIEW_DIR)/review.txt
+
+eco-review-tables: $(ECO_REVIEW_TABLES)
+
+$(ECO_REVIEW_DIR)/%.tsv: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_ROOT)/flow/eco_review.tcl
+	@mkdir -p $(@D)
+	$(ECO_FLOW_MAKE) WORK_HOME=$(ECO_REVIEW_DIR)/flow NUM_CORES=1 run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_review.tcl \
+	    RUN_LOG_NAME_STEM=review_$* REVIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    REVIEW_ODB=$(ECO_RESULTS)/6_final.odb REVIEW_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    REVIEW_SDC=$(ECO_ROOT)/build/eco/tree/constraints/bbrx_$(word 1,$(subst _, ,$*)).sdc \
+	    REVIEW_CELL_LISTS="$(ECO_REVIEW_LISTS)" REVIEW_OUT=$@ > $(ECO_REVIEW_DIR)/$*.log 2>&1 \
+	    || { tail -20 $(ECO_REVIEW_DIR)/$*.log; rm -f $@; false; }
