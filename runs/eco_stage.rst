@@ -1,9 +1,9 @@
 .. ============================================================================
-.. eco_stage.rst   Runs E1 to E4, the release 1.1 gain control ECO
+.. eco_stage.rst   Runs E1 to E8, the release 1.1 gain control ECO
 .. ============================================================================
 
 ==================================================
-BBRX Runs E1 to E4: Functional ECO of Release 1.1
+BBRX Runs E1 to E8: Functional ECO of Release 1.1
 ==================================================
 
 1. Result
@@ -319,6 +319,127 @@ short; the static drop is 1.88% on VDD and 1.92% on VSS; power is 164.3
 mW at TT on the workload (163.2 on L31); electrical passes with the worst
 slew at 0.220 ns (at most 0.32).
 
+
+7.4 Layouts E5 to E8
+--------------------
+
+E5 moved each leaf buffer to the centre of its registers after placement,
+E6 and E7 formed the groups again at the placed centres (E7 split any group
+wider than 40 um, and its 37 leaves of the tree's cell took utilization to
+52.003%), and E8 gives the new leaves BUFx6f (commit ``49e5966``): 32
+leaves, the farthest register 28.1 um from its buffer against 130 um on E4,
+measured on the DEF, at 51.99% utilization (``runs/runs.rst``).
+
+7.5 Run eco3 on E8
+------------------
+
+Run eco3, ``signoff run signoff/bbrx_eco.toml --record`` in the working
+checkout at commit ``49e5966`` on layout E8, passed every check in 2,931 s,
+and its figures replaced eco2's in ``runs/signoff.csv`` (commit
+``51dba7a``)::
+
+    PASS  frozen       6 of 6 items passed, 459 s
+    PASS  electrical   19 of 19 items passed, 667 s
+    PASS  slack        54 of 54 items passed, 735 s
+    PASS  ir           2 of 2 items passed, 1524 s
+    PASS  drc          3 of 3 items passed, 1567 s
+    PASS  clocks       27 of 27 items passed, 2714 s
+    PASS  goals        24 of 24 items passed, 0 s
+    SIGNOFF PASS bbrx_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The table gives E8's worst slack in ps next to run full13 on L31. TNS is 0
+in every mode and corner.
+
+=======  ======  ==========  ==========  ==========  ==========
+Mode     Corner  Setup, 1.0  Setup, E8   Hold, 1.0   Hold, E8
+=======  ======  ==========  ==========  ==========  ==========
+full     SS      +14.3       +11.2       +25.4       +25.4
+full     TT      +82.8       +80.8       +16.0       +16.2
+full     FF      +119.5      +118.7      +7.1        +8.8
+reduced  SS      +10.9       +10.1       +25.4       +25.4
+reduced  TT      +79.6       +78.9       +16.0       +16.2
+reduced  FF      +117.0      +116.6      +9.3        +8.8
+shift    SS      +345.2      +303.5      +25.4       +25.4
+shift    TT      +554.6      +530.5      +16.0       +16.2
+shift    FF      +666.0      +651.7      +9.1        +8.4
+=======  ======  ==========  ==========  ==========  ==========
+
+The worst setup end of the full and reduced modes is still ``dec_ready``
+at the deinterleaver read enables, and of the shift mode the clock mux
+state; the worst hold at FF is a scan link into ``u_rotator.symbol_phase``
+in the full and reduced modes and the payload request's synchronizer in
+the shift mode. The other figures of eco3: frozen keeps ports, pins, pin
+order, outline and clock tree, with 4,183 cells added, 668 removed, none
+moved or resized and 6,914 nets rerouted (goals: at most 5,354 added,
+1,092 removed, 0 moved); equiv proves 30,087 registers, 127 outputs and
+1,332 macro inputs equal to the patched RTL's netlist; rtl proves 30,187 of
+30,224 next states and leaves the 37 of ``u_demapper.linear_offset`` to 64
+random runs of 20,000 cycles, with no difference; DRC passes with no judged
+marker (258 rules), LVS with no open in 158,765 nets, no short and every
+one of 804 port labels; the static drop is 1.88% on VDD and 1.92% on VSS
+(at most 3%), at ``u_fft.u_stage_ram1``; power is 164.1 mW at TT on the
+workload (163.2 on L31); clocks pass with the worst clock slew at 36.3 ps;
+coverage is 98.86% of lines and 98.29% of branches, and mutants 28 of 30
+(control 18 of 20).
+
+The ECO's views, written from E8 in the working checkout, failed the view
+check at first on the hold of two APB inputs, where the model reads up to
+2.17 ps less slack than the block; the cause and the listed deviation that
+the check now takes are in the views record, section 3. With it, the check
+passed against eco3's report, and the ECO's LEF equals release 1.0's byte
+for byte (``make eco-lef-check``).
+
+7.6 Review of the ECO's Logic on E8
+-----------------------------------
+
+``make eco-review`` (commit ``fda0cbb``, run in the working checkout on E8
+with run eco3's voltage maps) times the routed ECO database on the ECO
+stage's own extraction, in each mode at the slow, typical and fast corners,
+and gives the worst setup and hold path that passes through at least one of
+the 4,183 cells that the ECO stages added or resized, next to the worst of
+the whole block. Its extraction is the flow's, not sign-off's, so the
+block's figures lie within 0.4 ps of section 7.5's at SS.
+
+=======  =======  ======  ========  ========  ==========================================================
+Mode     Corner   Check   ECO (ps)  Block     Worst path through the ECO's cells
+=======  =======  ======  ========  ========  ==========================================================
+full     slow     setup   +15.3     +11.6     ``u_clock_mux.slow_stage2_q$_DFF_P_`` to ``u_packet_sync.g_energy[2].change_energy[5]$_DFFE_PP_``
+full     slow     hold    +48.2     +25.7     ``u_gearbox.scaled[7]$_DFFE_PP_`` to ``u_gearbox.scaled[7]$_DFFE_PP_``
+full     typical  setup   +248.5    +81.2     ``u_gearbox.gain_code[16]$_DFFE_PP_`` to ``u_gearbox.afe_gain[16]$_DFF_P_``
+full     typical  hold    +27.9     +16.4     ``u_rotator.g_lane[1].u_mult.stage1_digits_im[2]$_DFF_P_`` to ``u_gearbox.step_code[0][5]$_DFFE_PP_``
+full     fast     setup   +310.5    +119.5    ``u_gearbox.gain_code[8]$_DFFE_PP_`` to ``u_gearbox.afe_gain[8]$_DFF_P_``
+full     fast     hold    +13.0     +10.1     ``u_rotator.g_lane[0].u_sincos.sine[2]$_DFF_P_`` to ``u_rotator.g_lane[0].u_sincos.sine[0]$_DFF_P_``
+reduced  slow     setup   +124.1    +9.8      ``u_deinterleaver.nibble_entry[5]$_DFF_P_`` to ``u_deinterleaver.packer[32]$_DFFE_PP_``
+reduced  slow     hold    +48.2     +25.7     ``u_gearbox.scaled[7]$_DFFE_PP_`` to ``u_gearbox.scaled[7]$_DFFE_PP_``
+reduced  typical  setup   +383.7    +78.5     ``u_deinterleaver.nibble_entry[5]$_DFF_P_`` to ``u_deinterleaver.packer[32]$_DFFE_PP_``
+reduced  typical  hold    +27.9     +16.4     ``u_rotator.g_lane[1].u_mult.stage1_digits_im[2]$_DFF_P_`` to ``u_gearbox.step_code[0][5]$_DFFE_PP_``
+reduced  fast     setup   +530.2    +116.4    ``u_deinterleaver.nibble_entry[5]$_DFF_P_`` to ``u_deinterleaver.packer[32]$_DFFE_PP_``
+reduced  fast     hold    +13.0     +10.1     ``u_rotator.g_lane[0].u_sincos.sine[2]$_DFF_P_`` to ``u_rotator.g_lane[0].u_sincos.sine[0]$_DFF_P_``
+shift    slow     setup   +299.6    +299.6    ``u_clock_mux.slow_stage2_q$_DFF_P_`` to ``u_clock_mux.fast_stage1_q$_DFF_P_``
+shift    slow     hold    +48.2     +25.7     ``u_gearbox.scaled[7]$_DFFE_PP_`` to ``u_gearbox.scaled[7]$_DFFE_PP_``
+shift    typical  setup   +527.8    +527.8    ``u_clock_mux.slow_stage2_q$_DFF_P_`` to ``u_clock_mux.fast_stage1_q$_DFF_P_``
+shift    typical  hold    +27.9     +16.4     ``u_rotator.g_lane[1].u_mult.stage1_digits_im[2]$_DFF_P_`` to ``u_gearbox.step_code[0][5]$_DFFE_PP_``
+shift    fast     setup   +649.8    +649.8    ``u_clock_mux.slow_stage2_q$_DFF_P_`` to ``u_clock_mux.fast_stage1_q$_DFF_P_``
+shift    fast     hold    +13.0     +10.1     ``u_rotator.g_lane[0].u_sincos.sine[2]$_DFF_P_`` to ``u_rotator.g_lane[0].u_sincos.sine[0]$_DFF_P_``
+=======  =======  ======  ========  ========  ==========================================================
+
+The ECO's cells are nowhere the block's worst in the full and reduced
+modes. Their worst setup, +15.3 ps at SS, 3.7 ps over the block's
+``dec_ready`` ends, is a path from the clock mux's state register to
+``u_packet_sync`` whose only listed cell is ``rebuffer17636``, a buffer that
+the edit stage added at that register's output; their worst hold, +13.0 ps
+at FF, a scan link in ``u_rotator`` through ``eco_hold_delay19714``, a hold
+buffer of the repair stage. In the shift mode the block's worst setup, the
+clock mux state, passes through ``rebuffer17978``, another buffer of the
+edit stage, and keeps +299.6 ps (the listed cells on each path were read
+from the review's path reports). The new gain registers' own paths are
+at +248.5 ps (TT) and more. The static drop at the ECO's cells is at most
+4.2 mV on VDD (0.61%, at ``rebuffer17971``, 221.7 and 165.5 um) and 3.5 mV
+on VSS (0.50%, at ``rebuffer18544``), against 13.2 and 13.4 mV for the
+whole block at the SRAM ``u_fft.u_stage_ram1``; the region that the ECO
+touched (section 1, picture) lies west of that SRAM, away from the block's
+worst drop. The review is a report: it passes or fails nothing, and stops
+only when an input is missing or unreadable.
 
 8. Open
 =======
