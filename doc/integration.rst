@@ -405,8 +405,11 @@ within 0.01 ps elsewhere (7.3). The model is the pessimistic side there.
 The constraints time every input through the port driver that the
 specification names. With an ideal edge at the pin and no driver, the shift
 mode at FF reads -2.16 ps of hold at ``scan_in[50]`` (views of L31), so the
-tester path must give the scan inputs at least the delay and slew of that
-driver, as any real driver does.
+tester path must give release 1.0's scan inputs at least the delay and slew
+of that driver, as any real driver does. Release 1.1 removes this limit:
+its ECO stage repairs hold with the shift and full modes timed at FF with
+ideal edges and no port drivers as well, and every input meets hold there
+with the specification's 8 ps of uncertainty (section 9.4).
 
 Ports that start or end no path have no arcs in the models. These are
 ``scan_mode`` in every mode, ``scan_en`` in shift, the unconnected
@@ -523,6 +526,11 @@ Views against sign-off                     with the port drivers, within 3.2 ps 
 Timing models at the APB address inputs    setup up to 0.65 ps (SS) and 0.47 ps (FF)        views of L31
                                            lower on the model than on the block with
                                            ideal edges, from the model writer's slews
+Release 1.1's models at two APB inputs     hold of ``apb_pwrite`` up to 2.17 ps (SS) and    ECO views of E8
+                                           of ``apb_pwdata[18]`` up to 1.02 ps (FF) lower
+                                           on the model than on the block, from the model
+                                           writer's slews at new gates that these inputs
+                                           share with registers
 Alignment of ``clk_528`` at the pins       at most 17.5 ps ahead of and 20.5 ps behind      ``make
                                            ``clk_1056``                                     clock-alignment``
                                                                                             on L31
@@ -580,7 +588,9 @@ View                         Release 1.1 against release 1.0
 ===========================  ==========================================================
 LEF                          Equal, byte for byte (``make eco-lef-check``)
 GDS, netlist, SPEF           Changed: the ECO's cells and wires
-Liberty, per mode, corner    Changed: the arcs follow the ECO layout's timing
+Liberty, per mode, corner    Changed: the arcs follow the ECO layout's timing; the
+                             hold arcs of ``apb_pwrite`` and ``apb_pwdata[18]`` are
+                             up to 2.17 ps pessimistic (section 8)
 SDC, per mode                The same constraints, read on the ECO layout
 RTL                          ``build/eco/tree/rtl``, release 1.0's with the patch
 ===========================  ==========================================================
