@@ -89,7 +89,11 @@ ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # $(1) stage, $(2) stage before, $(3) files, $(4) flow targets, $(5) result
 # that must exist. As in flow.mk, a stage reruns when the hash of its inputs,
-# the stamp of the stage before among them, differs from its stamp.
+# the stamp of the stage before among them, differs from its stamp. Files
+# that the ECO writes itself, such as its constraints, are given as shell
+# patterns, so that they are read when the stage runs and not when make
+# starts: on a clean build they do not exist yet at that time, and a hash
+# without them made the next call of the stage rebuild it.
 define eco_stage
 .PHONY: eco-stage-$(1)
 eco-stage-$(1): $(if $(2),eco-stage-$(2),eco-inputs)
@@ -112,7 +116,7 @@ eco-inputs: eco-diff route
 
 $(eval $(call eco_stage,eco_1_edit,,$(ECO_START_ODB) $(ECO_CHANGES) $(ECO_ROOT)/flow/eco_edit.tcl $(ECO_ROOT)/flow/eco.mk,run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_edit.tcl RUN_LOG_NAME_STEM=eco_1_edit,eco_1_edit.odb))
 $(eval $(call eco_stage,eco_2_route,eco_1_edit,$(ECO_ROOT)/flow/eco_route.tcl,run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route,eco_2_route.odb))
-$(eval $(call eco_stage,eco_3_repair,eco_2_route,$(ECO_ROOT)/flow/eco_repair.tcl $(ECO_ROOT)/flow/eco.mk $(ECO_START_SCAN) $(wildcard $(ECO_IDEAL_SDC_DIR)/*) $(wildcard build/eco/tree/constraints/*),run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_3_repair,5_route.odb))
+$(eval $(call eco_stage,eco_3_repair,eco_2_route,$(ECO_ROOT)/flow/eco_repair.tcl $(ECO_ROOT)/flow/eco.mk $(ECO_START_SCAN) $(ECO_IDEAL_SDC_DIR)/* build/eco/tree/constraints/*,run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_3_repair,5_route.odb))
 $(eval $(call eco_stage,eco_6_report,eco_3_repair,$(ECO_ROOT)/flow/sdc_refresh.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6_final.odb))
 $(eval $(call eco_stage,eco_6_gds,eco_6_report,,do-gds,6_final.gds))
 
