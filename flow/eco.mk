@@ -68,10 +68,18 @@ eco-synth: eco-tree
 # Netlist difference
 # ------------------------------------------------------------------------------
 
+# The solver's budget is a count of its conflicts, so the change list is the
+# same on every machine; the self-test first shows that the proof step reads
+# an undecided proof as a change and stops on a crash or a time-out.
 eco-diff: synth eco-synth
-	$(call stamped,build/eco/changes.stamp,$(SYNTH_DIR)/stamp $(ECO_SYNTH_DIR)/stamp scripts/eco_diff.py scripts/netlist.py, \
-	    python3 scripts/eco_diff.py $(SYNTH_NETLIST) $(ECO_NETLIST) $(addprefix --lib ,$(SLOW_LIBS)) \
+	$(call stamped,build/eco/changes.stamp,$(SYNTH_DIR)/stamp $(ECO_SYNTH_DIR)/stamp scripts/eco_diff.py scripts/netlist.py tests/test_eco_diff.py, \
+	    python3 tests/test_eco_diff.py \
+	    && python3 scripts/eco_diff.py $(SYNTH_NETLIST) $(ECO_NETLIST) $(addprefix --lib ,$(SLOW_LIBS)) \
 	        --units $(ECO_UNITS) --output $(ECO_CHANGES) --summary build/eco/changes.txt)
+
+.PHONY: eco-diff-selftest
+eco-diff-selftest:
+	python3 tests/test_eco_diff.py
 
 # ------------------------------------------------------------------------------
 # Layout stages

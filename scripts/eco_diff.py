@@ -433,24 +433,52 @@ def cone_clauses(design, bit, prefix, variables, clauses):
     return net(bit)
 
 
-def differs(old, new, old_bit, new_bit, seconds):
-    """True where the cones can differ, or where the solver does not decide."""
+class SolverError(Exception):
+    """A proof that ended in no verdict of the solver's: a crash or the time-out."""
+
+
+def differs(old, new, old_bit, new_bit, conflicts, seconds):
+    """Verdict "equal", "different" or "undecided" for the cones of two bits.
+
+    The solver's budget is a count of conflicts, so that the verdict is the same
+    on every machine and under any load. A proof that runs past the budget is
+    undecided, and counts as a change. The time limit only guards against a
+    hang: a proof that reaches it raises SolverError, because its verdict would
+    then depend on the machine's speed.
+    """
     variables, clauses = {}, []
     left = cone_clauses(old, old_bit, "old", variables, clauses)
     right = cone_clauses(new, new_bit, "new", variables, clauses)
     if left == right:
-        return False
+        return "equal"
     clauses.append([left, right])
     clauses.append([-left, -right])
     with tempfile.NamedTemporaryFile("w", suffix=".cnf", delete=False) as stream:
         stream.write(f"p cnf {len(variables)} {len(clauses)}\n")
         stream.write("".join(" ".join(map(str, clause)) + " 0\n" for clause in clauses))
         path = stream.name
+    command = ["z3", "-dimacs", f"sat.max_conflicts={conflicts}", path]
     try:
-        answer = subprocess.run(["z3", "-dimacs", f"-T:{seconds}", path], capture_output=True, text=True)
+        answer = subprocess.run(command, capture_output=True, text=True, timeout=seconds)
+    except subprocess.TimeoutExpired:
+        raise SolverError(f"a proof of {len(variables)} variables ran past {seconds} s before its budget "
+                          f"of {conflicts} conflicts ended; its verdict would depend on the machine")
     finally:
         os.unlink(path)
-    return answer.stdout.split()[:2] != ["s", "UNSATISFIABLE"]
+    verdict = {"UNSATISFIABLE": "equal", "SATISFIABLE": "different", "UNKNOWN": "undecided"}
+    words = answer.stdout.split()
+    if answer.returncode != 0 or words[:1] != ["s"] or len(words) < 2 or words[1] not in verdict:
+        raise SolverError(f"the solver ended with code {answer.returncode} and no verdict: "
+                          + " ".join((answer.stdout + answer.stderr).split()[:20]))
+    return verdict[words[1]]
+
+
+def solver_version():
+    """The solver's version line, since its budget counts its own conflicts."""
+    answer = subprocess.run(["z3", "--version"], capture_output=True, text=True)
+    if answer.returncode != 0 or not answer.stdout.strip():
+        raise SystemExit("eco_diff: the solver does not give its version")
+    return answer.stdout.strip()
 
 
 def main():
@@ -462,7 +490,10 @@ def main():
     parser.add_argument("--output", required=True, help="Tcl file of the changes")
     parser.add_argument("--summary", help="copy of the summary")
     parser.add_argument("--jobs", type=int, default=8, help="solver runs at a time")
-    parser.add_argument("--solver-seconds", type=int, default=300, help="time limit of one proof")
+    parser.add_argument("--solver-conflicts", type=int, default=20000000,
+                        help="budget of one proof in the solver's conflicts; past it the end counts as changed")
+    parser.add_argument("--solver-seconds", type=int, default=3600,
+                        help="time limit of one proof, which stops the difference with an error")
     options = parser.parse_args()
 
     cell_pins, cell_functions = read_liberty(options.lib)
@@ -513,10 +544,17 @@ def main():
     rebuilt = [key for key, bit in new_ends.items() if key in old_ends and key not in changed and key[1] != "CLK"
                and new.structure(bit) != old.structure(old_ends[key])]
     candidates = [key for key in rebuilt if unit_of(key[0]) in allowed]
-    with ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        verdicts = list(pool.map(lambda key: differs(old, new, old_ends[key], new_ends[key], options.solver_seconds),
+    pool = ThreadPoolExecutor(max_workers=options.jobs)
+    try:
+        verdicts = list(pool.map(lambda key: differs(old, new, old_ends[key], new_ends[key],
+                                                     options.solver_conflicts, options.solver_seconds),
                                  candidates))
-    proved_different = [key for key, verdict in zip(candidates, verdicts) if verdict]
+    except SolverError as error:
+        pool.shutdown(wait=False, cancel_futures=True)
+        raise SystemExit(f"eco_diff: {error}")
+    pool.shutdown()
+    proved_different = [key for key, verdict in zip(candidates, verdicts) if verdict != "equal"]
+    undecided = [key for key, verdict in zip(candidates, verdicts) if verdict == "undecided"]
     for key in proved_different:
         changed[key] = new_ends[key]
     unproved = len(rebuilt) - len(candidates)
@@ -634,7 +672,8 @@ def main():
         f"cells to add       {len(cells):6d}  ({', '.join(f'{kind} {count}' for kind, count in types.most_common(8))})",
         f"cells freed        {len(freed):6d}  (synthesized cells of the release that only the old cones use)",
         f"ends of the units rebuilt in another form {len(candidates):6d}, of which the solver found "
-        f"{len(proved_different)} changed or undecided",
+        f"{len(proved_different)} changed or undecided ({len(undecided)} undecided in "
+        f"{options.solver_conflicts} conflicts, {solver_version()})",
         f"ends of other units rebuilt in another form, equal on {WORD} random words {unproved:6d}",
     ]
     by_unit = collections.Counter()
