@@ -598,13 +598,39 @@ RTL                          ``build/eco/tree/rtl``, release 1.0's with the patc
 9.4 Status
 ----------
 
-Release 1.1 is not yet signed off. Its last whole sign-off run, eco2 on
-layout E4, passed 28 checks, among them every slack (setup at SS +10.7 ps
-full, +11.2 ps reduced, +305.0 ps shift, hold +8.4 ps at FF in the full
-mode), frozen, equivalence with the patched RTL, DRC, LVS, power (164.3 mW
-at TT) and drop (1.88% on VDD and 1.92% on VSS), and failed clocks on four
-clock pins of new registers at 67.4 ps of slew at TT against 60 ps. Layout
-E8 regroups those clock leaves, and passed clocks, electrical and every
-slack in a partial run, and awaits its whole sign-off run
-(``runs/eco_stage.rst``). Its views have not been written yet. These notes
-will give release 1.1's figures once its release run has passed.
+Release 1.1 is signed off and released at commit ``7fbdd1f``: its
+release run r14 (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone
+with an empty build folder and an empty HOME) passed the sign-off command
+with the release bars on both configurations, every own check on both
+layouts and the views of both (README, section 3.2). The table gives the
+figures of release 1.1 that the chip sees, from the ECO sign-off of run
+r14 on layout E8, next to those of release 1.0 (run full13, layout L31).
+
+===================================  ======================  ======================
+Figure                               Release 1.0             Release 1.1
+===================================  ======================  ======================
+Setup at SS, full / reduced / shift  +14.3 / +10.9 / +345.2  +11.2 / +10.1 / +303.5
+Hold at FF, full / reduced / shift   +7.1 / +9.3 / +9.1      +8.8 / +8.8 / +8.4
+Input hold at FF, ideal edges, 8 ps  -2.16 ps                +8.46 ps
+Latest clock to output, slow / fast  826.7 / 465.4 ps        844.2 / 472.7 ps
+Clock insertion at SS, core, worst   301.7 ps                312.1 ps
+Clock skew at SS, core               22.7 ps                 38.7 ps
+Power at TT, sustained workload      163.2 mW                164.1 mW
+Static IR drop, VDD / VSS            1.88% / 1.92%           1.88% / 1.92%
+Outline, pins, pin order, LEF        267.462 x 211.680 um    the same, LEF equal
+===================================  ======================  ======================
+
+Slacks are in ps, at the block's ports with the specification's port
+budgets; TNS is zero in every mode and corner of both. The input hold row
+is the least hold slack of any input at FF with an ideal edge and 8 ps of
+uncertainty (``scan_in[50]`` in shift on release 1.0, ``dec_ready`` in full
+on release 1.1; ``make eco-input-hold``). The clock to output is the
+latest of the timing models of the three modes, as the view check reads
+them in r14. The release 1.0 column is run full13 on L31, except the
+input hold, clock to output and IR rows, which are r14's sign-off and view
+check of the same layout (r14 gave full13's slacks and power).
+
+The views of release 1.1 are written by ``make eco-views`` into
+``build/eco/views``; the view check passed on them in run r14 with the two
+listed hold deviations of section 9.3, and the LEF equals release 1.0's byte
+for byte.

@@ -119,7 +119,9 @@ write. That address is one of 1,024 and needs a valid write besides, so the
 random words never reached it. Every end of the units that the change may
 touch whose cone synthesis built in another form (5,107 on this patch) is
 now proved equal by a SAT solver, and an end that the solver does not
-decide counts as changed. The two registers were found, and the next
+decide counts as changed (in a budget of 20 million conflicts since commit
+``6a95a6f``; the limit had been 300 s a proof, which made the list depend
+on the machine, section 8). The two registers were found, and the next
 layout passed ``equiv``. The nine correlator metrics of the packet
 synchronizer took up to 160 s each to prove.
 
@@ -441,28 +443,120 @@ touched (section 1, picture) lies west of that SRAM, away from the block's
 worst drop. The review is a report: it passes or fails nothing, and stops
 only when an input is missing or unreadable.
 
-8. Open
+8. Release Runs
+===============
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone with an empty build folder and an empty HOME. It builds release 1.0
+and the ECO to GDS, runs the sign-off command on both configurations in
+turn, and then the own checks and the views of both layouts.
+
+Run r11a, on commit ``51dba7a``, took 7,790 s and ended with a failure in
+the ECO's view check alone. Its sign-off runs gave ``SIGNOFF PASS bbrx: 29
+passed`` and ``SIGNOFF PASS bbrx_eco: 30 passed``, and ``make signoff``
+listed ``eco-views`` as its one failed step. Both sign-off runs passed with the record (34 of 34 and 95 of 95 figures
+within their bounds of ``runs/signoff.csv``), and every own check passed on
+both layouts. The ECO's view check failed on ``gds signed off``: ``make
+eco-checks`` had built the ECO stage again from its repair step on, after
+the sign-off run, and the GDS of that second build carries another date in
+its header. The repair step's key listed the ECO's constraint files with a
+name list that make drew up when it started, before the ECO tree that
+holds them was written, so the list was empty in the first build and full
+in the second. Commit ``34452b0`` gives them as shell patterns that the
+step reads when it runs. The ECO DEF of r11a is byte for byte that of run
+eco3, and its release 1.0 DEF that of full13.
+
+Run r12, on commit ``34452b0``, on the machine that had replaced the one
+of r11a and beside a CI run, rebuilt release 1.0 (its ECO stage ends with
+the read enables and the worst slack of L31) and stopped after 1,865 s in
+the ECO stage's repair step, whose scan chain walk met
+``rebuffer18500``, an inverter of a clock class, on chain 3. Its netlist
+difference had listed 48 changed registers and 3,004 cells to copy, where
+the one of eco3 listed 47 and 2,382: one of the nine correlator metrics of
+``u_packet_sync`` (``decision_metric``) had run past the 300 s limit of a
+proof and counted as changed (section 3.2). The same difference, run again
+on r12's build with the machine idle, took up to 271 s for those nine
+proofs and gave eco3's list; ``z3 -st`` on four of them counted 2.6 to 3.6
+million conflicts in 173 to 252 s. The list therefore depended on the
+machine's speed and load. Commit ``6a95a6f`` gives each proof a budget of
+20 million conflicts (``sat.max_conflicts``), past which the end counts as
+changed whatever the machine, keeps a limit of 3,600 s that stops the
+difference with an error in place of a verdict, and stops it as well when
+the solver ends with no verdict; ``tests/test_eco_diff.py`` runs the proof
+step on formulas of known answer before each difference. On r12's build
+the new difference gave 47 changed registers and 2,382 cells to copy, with
+no proof undecided, and ``make eco-layout`` then ran the ECO stage to GDS
+in 913 s with 32 clock leaves of ``BUFx6f``, as on E8.
+
+Run r13, on commit ``6a95a6f``, was cut off in its sign-off phase when its
+machine was replaced; its build folder and log went with the machine, and
+it left no figure. Commit ``7fbdd1f`` adds only the solver to the tools'
+list. Run r14, on a clean clone of that commit with an empty build folder
+and an empty HOME and nothing else running, took 6,812 s and passed::
+
+    SIGNOFF PASS bbrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bbrx_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    views: PASS
+    eco-input-hold: PASS
+    eco-checks: no check failed
+    views: PASS
+    eco-lef-check: the ECO's LEF equals release 1.0's
+    signoff: no step failed
+
+The own checks of release 1.0 between its sign-off and its views (mode
+change, SLVT share, X propagation, scan, utilization and clock trees)
+passed as well; the README, section 3.2, gives all the verdict lines. The
+ECO sign-off's slowest checks were ``constrained`` (2,570 s), ``sdc``,
+``clocks`` and ``exceptions`` (about 2,410 s each), and ``rtl`` (1,802 s)::
+
+    PASS  frozen       6 of 6 items passed, 468 s
+    PASS  electrical   19 of 19 items passed, 562 s
+    PASS  slack        54 of 54 items passed, 594 s
+    PASS  lvs          7 of 7 items passed, 703 s
+    PASS  ir           2 of 2 items passed, 1230 s
+    PASS  drc          3 of 3 items passed, 1376 s
+    PASS  clocks       27 of 27 items passed, 2410 s
+    PASS  goals        24 of 24 items passed, 0 s
+    PASS  record       95 of 95 items passed, 0 s
+
+The ECO layout that r14 built on a clean clone gave the same figures as
+eco3 on E8 in every row of the table of section 7.5: setup at SS +11.2,
++10.1 and +303.5 ps (full, reduced, shift), hold at FF +8.8, +8.8 and +8.4
+ps, TNS 0; 4,183 cells added, 668 removed, none moved or resized, 6,914
+nets rerouted; 0 judged DRC markers of 258 rules, LVS with 0 opens in
+158,765 nets, 0 shorts and 804 of 804 port labels; IR drop 1.88% (13.2 mV)
+on VDD and 1.92% (13.4 mV) on VSS; 164.1 mW at TT; worst clock slew
+36.3 ps; coverage 98.86% of lines and 98.29% of branches; mutants 28 of
+30, control 18 of 20. Its release 1.0 sign-off gave full13's slacks.
+
+The ECO's own checks in r14: mode change 205 of 205 on the RTL and the
+routed netlist (shortest pulse 473.485 ps, 4.00 cycles of ``clk_528`` at
+worst), SLVT 6.69%, 52 scan chains traced and shifted, utilization 52.0%
+(limit 52%), clock trees in every mode and corner (core skew at most
+38.7 ps, insertion at most 312.1 ps at SS in shift), ``make
+eco-equivalence-final`` proved, and every input's hold at FF with ideal
+edges at least +8.46 ps (``dec_ready``, full), where release 1.0 reads
+-2.16 ps at ``scan_in[50]`` in shift.
+
+9. Open
 =======
 
-The ECO is not yet signed off. Run eco2 on E4 failed clocks alone, and E8,
-which regroups the new registers' clock leaves at their placed centres,
-has had no whole sign-off run. The farthest register of a leaf lay 130 um
-from its buffer on E4, 95 um on E5, 98 um on E6 and 28.1 um on E8, as
-measured on the DEF. A partial sign-off run on it (``--only clocks,electrical,slack,frozen,goals,placement,routing``,
-commit ``49e5966``) passed clocks (27 of 27), electrical, every slack (setup
-at SS +11.2 ps full, +10.1 ps reduced, +303.5 ps shift; hold at FF +8.8,
-+8.8 and +8.4 ps), frozen (4,183 cells added, 668 removed, none moved),
-placement and routing, and all goals but the two bench figures, which a
-partial run does not measure. The own checks ran on E2 and passed
-(section 6). On E8 they passed as well: 205 mode changes on the RTL and the netlist,
-the four-state reset, 52 chains shifted, 6.69% SLVT, the clock trees in
-every mode and corner (core skew 38.7 ps and insertion up to 312.1 ps at
-SS, against 80 and 350 ps), 51.99% utilization, the routed netlist proved
-equal to the patched RTL, and hold at every input at FF with an ideal edge
-(the least ``dec_ready`` at +8.46 ps, ``scan_in[50]`` at +11.68 ps). Utilization is 51.99% on E8 against 52%, 0.007 points to spare, so a
-later change on the frozen outline has no room. The ends of units outside
-the change that synthesis rebuilt rest on simulation in the difference,
-and the sign-off's equivalence check is their proof, which passed on E2 and
-E4. The sign-off command's rtl check leaves 37 compare points of
-``u_demapper.linear_offset`` to random cycles (31 on release 1.0), and
-``make eco-equivalence-final`` proved the routed netlist in full on E2.
+Release 1.1 is signed off and released (run r14). What stays open is
+this:
+
+- A burst packet of codes 3 and 4 whose first held pair is missed has one
+  measured window at most, and stays clipped if that window was (review
+  row V19). No bench run has the case.
+- The timing models of ``apb_pwrite`` and ``apb_pwdata[18]`` read up to
+  2.17 ps less hold slack than the block (views record, section 3); the view
+  check lists them as deviations bounded at 2.5 ps.
+- Utilization is 51.99% on the frozen outline against 52%, 0.007 points to
+  spare, so a later change on that outline has no room.
+- The ends of units outside the change that synthesis rebuilt rest on
+  simulation in the difference, and the equivalence checks are their proof
+  (sign-off's ``equiv`` and ``make eco-equivalence-final``, both passed in
+  r14).
+- The sign-off command's rtl check leaves 37 compare points of
+  ``u_demapper.linear_offset`` to random cycles (31 on release 1.0); ``make
+  eco-equivalence-final`` proves the routed netlist equal to the patched
+  RTL in full.

@@ -302,3 +302,45 @@ line last, reported each run as failed. The probe counted no cycle of
 step 1 in any run, so the bench never brings ``confirm_found`` of the
 mutant apart from the design. The mutant check itself was not rerun, so
 survivors 13, 14 and 104 will stay in its report.
+
+6. Survivors of the ECO Configuration
+=====================================
+
+The mutant check of the ECO configuration (``signoff/bbrx_eco.toml``, the
+RTL and bench of release 1.1 in ``build/eco/tree``) was read in the CI run
+on commit ``34452b0``: 28 of the 30 mutants over all modules and 18 of the
+20 in control logic caught. Its survivors are 13 and 14 as above, 105, the
+``search_enable`` mutant of section 5 (103 in release 1.0's draw, its line
+moved by the change), and one that release 1.0's check catches:
+
+======  ==================================  ==============================================================
+Number  Place                               Mutation
+======  ==================================  ==============================================================
+90      ``rtl/bbrx_deinterleaver.sv:675``   the value after ``end else if (load_error) begin`` inverted,
+                                            in the logic of ``u_deinterleaver.dec_header``
+======  ==================================  ==============================================================
+
+The change makes the error word of a packet a header word, so a late
+packet's error word would set ``EVENTS.HEADER`` again after the bench has
+cleared it. Under release 1.0's configuration, mutant 90 of that check
+fails run ``deadline`` with ``EVENTS 00000007, expected 00000003`` (the
+check's own bench binary with ``+signoff_mutant=90``). The deinterleaver's
+RTL is the same in both trees. The following was run in the CI build of
+``34452b0``:
+
+- The check's bench binary of the ECO configuration, with and without
+  ``+signoff_mutant=90``, on each of the 12 runs with the check's seed: the
+  printed output is the same, line for line, in every run (the simulator's
+  closing lines with the wall time left out). The same binary with
+  ``+signoff_mutant=0`` fails ``deadline``, so the selection works.
+- The change made by hand in a copy of the ECO tree's RTL (``dec_header <=
+  1'b1`` in the ``load_error`` branch), built with the tree's
+  ``tb/bench.mk``: run ``deadline`` fails with ``EVENTS 00000007, expected
+  00000003``, as under release 1.0.
+
+The bench of release 1.1 therefore catches the change that the mutant's
+description gives, while the mutant as the check builds it for the ECO
+configuration changes nothing that any run prints. Why the check's
+version has no effect there was not found, and no other test was written
+for it; it stays listed as a survivor. The ECO sign-off of release run r14
+(commit ``7fbdd1f``) gave the same counts and the same four survivors.

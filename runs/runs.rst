@@ -130,7 +130,11 @@ register more than 26.5 um from its leaf buffer, but its 37 leaves of the
 tree's cells took utilization over 52%. E8 gives the new leaves BUFx6f:
 32 leaves, none more than 28.1 um from its farthest register, at 51.99%.
 A partial sign-off run passed its clocks, electrical, slack, frozen,
-placement and routing checks; the figures are sign-off's.
+placement and routing checks; the figures are sign-off's. The whole
+sign-off run eco3 then passed on E8, and the release runs r11a, r12, r13
+and r14 built E8 again on clean clones (r12 stopped in the ECO stage, r13
+was cut off when its machine was replaced); r14 is release 1.1
+(``eco_stage``, sections 7.5 and 8).
 
 The records are these.
 
@@ -153,6 +157,7 @@ die_area                L29 and L30: the final RTL on the freeze outline
 signoff_full13          L31: the final layout rebuilt from a clean clone,
                         signed off
 views                   the hand-off views of L31 and their checks
-eco_stage               E1: the gain control change of release 1.1 as an ECO
+eco_stage               E1 to E8: the gain control change of release 1.1 as
+                        an ECO, its sign-off runs and its release runs
 ======================  ======================================================
 
