@@ -11,10 +11,9 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/units/units.mk
 -include scripts/checks.mk
--include eco/eco.mk
--include flow/eco.mk
+-include scripts/releases.mk
 
-.PHONY: all synth equivalence equivalence-final early signoff test test-bench test-bench-eco test-layout
+.PHONY: all synth equivalence equivalence-final early signoff test test-bench test-layout
 
 comma := ,
 
@@ -134,11 +133,9 @@ signoff:
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory eco-layout
 	@mkdir -p $(dir $(SIGNOFF_FAILURES)) && rm -f $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory power-sources-check || echo power-sources-check >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory signoff-run-frozen
-	$(MAKE) --no-print-directory signoff-run-eco
+	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory equivalence-final || echo equivalence-final >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory mode-change-sim $(SIGNOFF_DESIGNS) || echo mode-change-sim >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory slvt-share $(SIGNOFF_DESIGNS) || echo slvt-share >> $(SIGNOFF_FAILURES)
@@ -147,25 +144,17 @@ signoff:
 	$(MAKE) --no-print-directory utilization $(SIGNOFF_DESIGNS) || echo utilization >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory clock-trees $(SIGNOFF_DESIGNS) || echo clock-trees >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory -j4 views || echo views >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory eco-checks || echo eco-checks >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory eco-views || echo eco-views >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "signoff: FAIL"; sed 's/^/failed: /' $(SIGNOFF_FAILURES); exit 1; fi
 	@echo "signoff: no step failed"
 
-# The sign-off command on release 1.0's layout, then on the ECO's. One whole
-# run of it takes most of the machine's 47 GB at its peak, and a run beside
-# the ECO's own checks was stopped for memory, so the two never overlap.
-.PHONY: signoff-run-frozen signoff-run-eco
+# One whole run of the sign-off command takes most of the machine's 47 GB at
+# its peak, so it runs alone.
+.PHONY: signoff-run
 
-signoff-run-frozen:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > build/signoff_frozen.log 2>&1 \
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 \
 	    || echo "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)" >> $(SIGNOFF_FAILURES); \
-	tail -4 build/signoff_frozen.log
-
-signoff-run-eco:
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1 \
-	    || echo "signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)" >> $(SIGNOFF_FAILURES); \
-	tail -4 build/signoff_eco.log
+	tail -4 build/signoff.log
 
 # ------------------------------------------------------------------------------
 # CI
@@ -176,15 +165,11 @@ signoff-run-eco:
 timed = start=$$(date +%s); $(1) || exit 1; echo "$(2): $$(( $$(date +%s) - start )) s"
 
 test:
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse test-bench test-bench-eco test-layout
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse test-bench test-layout
 
 test-bench:
+	@$(call timed,$(MAKE) --no-print-directory model-test,model tests)
 	@$(call timed,signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j 4,bench checks)
-
-# The ECO's RTL is the one that ships, so its bench checks run too.
-test-bench-eco:
-	@$(call timed,$(MAKE) --no-print-directory eco-tree,ECO tree)
-	@$(call timed,signoff run $(ECO_SIGNOFF_CONFIG) --only design$(comma)bench$(comma)coverage$(comma)mutants -j 4,ECO bench checks)
 
 # The flow's own targets share files, so the layout steps run one job at a time.
 test-layout:

@@ -134,6 +134,7 @@ ADDR_SCALE = 0x024
 ADDR_PAYLOAD = 0x028
 ADDR_CFO = 0x02C
 ADDR_TIMING = 0x030
+ADDR_AGC_STEP = 0x038
 ADDR_PATTERN_A = 0x040
 ADDR_PATTERN_B = 0x060
 ADDR_CE_REF = 0x080
@@ -185,6 +186,9 @@ class Config:
     agc_init: int = 32
     agc_low: int = 16
     agc_high: int = 48
+    agc_target: int = 28
+    agc_codes: int = 96
+    agc_settle: int = 2
     lead: int = 2
     mrc_shift: int = 12
     soft_shift: int = 4
@@ -251,11 +255,23 @@ class Config:
     def scale_word(self):
         return self.mrc_shift | self.soft_shift << 8
 
+    def agc_step_word(self):
+        return self.agc_target | self.agc_codes << 8 | self.agc_settle << 16
+
+    @property
+    def target(self):
+        return self.agc_target or 1
+
+    @property
+    def settle(self):
+        return self.agc_settle or 1
+
     def registers(self):
         writes = [
             (ADDR_TFC, self.tfc_word()),
             (ADDR_SYNC, self.sync_word()),
             (ADDR_AGC, self.agc_word()),
+            (ADDR_AGC_STEP, self.agc_step_word()),
             (ADDR_HOP, self.lead),
             (ADDR_SCALE, self.scale_word()),
         ]
@@ -291,6 +307,10 @@ class Config:
         cfg.agc_init = agc & 0x3F
         cfg.agc_low = (agc >> 8) & 0xFF
         cfg.agc_high = (agc >> 16) & 0xFF
+        step = regs.get(ADDR_AGC_STEP, 28 | 96 << 8 | 2 << 16)
+        cfg.agc_target = step & 0xFF
+        cfg.agc_codes = (step >> 8) & 0xFF
+        cfg.agc_settle = (step >> 16) & 0xF
         cfg.lead = regs.get(ADDR_HOP, 2) & 7
         scale = regs.get(ADDR_SCALE, 12 | 4 << 8)
         cfg.mrc_shift = scale & 0x1F
@@ -372,11 +392,224 @@ def gain_control(xi, xq, cfg, busy, holds=()):
     return changes
 
 
-def gain_schedule(words, cfg, packets):
-    xi, xq = words_to_samples(words)
-    busy = [(packet.first_sample, packet.end_sample) for packet in packets]
-    holds = [span for packet in packets for span in packet.acquisition.failures]
-    return gain_control(xi, xq, cfg, busy, holds)
+# ============================================================================
+# Gain within a packet
+# ============================================================================
+
+GAIN_WINDOW = 128
+GAIN_TAIL = 64
+GAIN_FIRST_WINDOW = 144
+GAIN_STEP_WORD = 4
+
+# round(8 * log2(1 + k / 16)) for the four bits k below the leading one
+LOG_TABLE = (0, 1, 1, 2, 3, 3, 4, 4, 5, 5, 6, 6, 6, 7, 7, 8)
+
+
+def log_level(x):
+    """Base-2 logarithm in eighths of an octave: 8e + R[k] for x >= 1."""
+    if x <= 0:
+        return 0
+    e = int(x).bit_length() - 1
+    return 8 * e + LOG_TABLE[((int(x) << 4) >> e) & 15]
+
+
+def gain_step(cfg, mean):
+    return (cfg.agc_codes * (log_level(cfg.target) - log_level(mean)) + 64) >> 7
+
+
+def sample_mean(xi, xq, branch, first, count, shift):
+    last = first + count
+    return int((np.abs(xi[branch, first:last]) + np.abs(xq[branch, first:last])).sum()) >> shift
+
+
+@dataclass
+class GainChange:
+    sample: int
+    word: int
+    codes: tuple
+    kind: str
+    settle: int = None
+
+
+def end_word(cfg, end_sample):
+    """Edge from which afe_gain carries AGC.INIT after a packet's end sample."""
+    last = end_sample - 1
+    return word_of(last) + (1 if last % SAMPLES_PER_WORD <= (3 if cfg.reduced else 5) else 2)
+
+
+def gain_changes(xi, xq, configs, packets, unfinished=()):
+    """Every afe_gain change over the stream, in order.
+
+    Each change is decided at a sample (a block's last sample, a symbol's
+    lag, the last lag of a failed search, a packet's end sample) and
+    afe_gain carries it from the clk_66 edge that captures word
+    GainChange.word.
+    """
+    if isinstance(configs, Config):
+        configs = [configs]
+    first = configs[0]
+    codes = [first.agc_init] * BRANCHES
+    settle_word = first.settle
+    changes = []
+
+    holds = []
+    events = []
+
+    def add_searches(acq, cfg):
+        failed = dict((trigger, lag) for trigger, lag in acq.failures)
+        for search in acq.searches:
+            events.append((search.trigger, 0, "trigger", search))
+            for j in search.symbols:
+                events.append((search.peak + SYMBOL * j, 2, "step", (cfg, search)))
+            if failed.get(search.trigger, xi.shape[1]) < xi.shape[1]:
+                events.append((failed[search.trigger], 3, "return", (cfg, search)))
+
+    for index, packet in enumerate(packets):
+        cfg = configs[min(index, len(configs) - 1)]
+        holds.append((packet.first_sample, packet.end_sample))
+        holds.extend(packet.acquisition.failures)
+        add_searches(packet.acquisition, cfg)
+        events.append((packet.end_sample, 4, "end", cfg))
+    for acq in unfinished:
+        holds.extend(acq.failures)
+        add_searches(acq, configs[min(len(packets), len(configs) - 1)])
+    for block in range(xi.shape[1] // 256):
+        events.append((256 * block + 255, 1, "block", None))
+    events.sort(key=lambda event: (event[0], event[1]))
+
+    def in_force(sample):
+        ended = sum(1 for packet in packets if packet.end_sample < sample)
+        return configs[min(ended, len(configs) - 1)]
+
+    def qualifies(search, sample_first):
+        return sample_first >= search.trigger + GAIN_FIRST_WINDOW and word_of(sample_first) >= settle_word
+
+    held = {}
+    for sample, _, kind, item in events:
+        before = list(codes)
+        if kind == "trigger":
+            held[id(item)] = list(codes)
+            continue
+        if kind == "block":
+            if any(start <= sample <= end for start, end in holds):
+                continue
+            cfg = in_force(sample)
+            for b in cfg.branches:
+                mean = sample_mean(xi, xq, b, sample - 255, 256, 8)
+                if mean > cfg.agc_high:
+                    codes[b] = max(codes[b] - 1, 0)
+                elif mean < cfg.agc_low:
+                    codes[b] = min(codes[b] + 1, 63)
+            if codes == before:
+                continue
+            word = word_of(sample)
+            settle_word = word + 3 + cfg.settle
+            changes.append(GainChange(sample, word + (3 if cfg.reduced else 2), tuple(codes), kind, settle_word))
+        elif kind in ("step", "return"):
+            cfg, search = item
+            if kind == "step":
+                whole = sample - (GAIN_WINDOW - 1)
+                tail = sample - (GAIN_TAIL - 1)
+                if qualifies(search, whole):
+                    means = {b: sample_mean(xi, xq, b, whole, GAIN_WINDOW, 7) for b in cfg.branches}
+                elif qualifies(search, tail):
+                    means = {b: sample_mean(xi, xq, b, tail, GAIN_TAIL, 6) for b in cfg.branches}
+                else:
+                    continue
+                for b, mean in means.items():
+                    codes[b] = min(63, max(0, codes[b] + gain_step(cfg, mean)))
+            else:
+                codes = list(held[id(search)])
+            if codes == before:
+                continue
+            word = word_of(sample) + GAIN_STEP_WORD
+            settle_word = word + cfg.settle
+            changes.append(GainChange(sample, word, tuple(codes), kind, settle_word))
+        else:
+            cfg = item
+            codes = [cfg.agc_init] * BRANCHES
+            if codes == before:
+                continue
+            changes.append(GainChange(sample, end_word(cfg, sample), tuple(codes), kind))
+    return changes
+
+
+def afe_gain_words(changes, initial, count):
+    """Codes on afe_gain after the edge that captures each word, by branch."""
+    afe = np.full((BRANCHES, count), initial, dtype=np.int64)
+    last = 0
+    for change in changes:
+        if change.word < last:
+            raise ValueError("afe_gain change at word %d after one at word %d" % (change.word, last))
+        last = change.word
+        if change.word < count:
+            afe[:, change.word:] = np.asarray(change.codes)[:, None]
+    return afe
+
+
+def pack_codes(codes):
+    value = 0
+    for branch, code in enumerate(codes):
+        value |= int(code) << (6 * branch)
+    return value
+
+
+# ============================================================================
+# Converter
+# ============================================================================
+
+# One dB a code with code 32 at unity gain, in units of 2^-16. The signal
+# ahead of the converter carries four fraction bits in 16.
+GAIN_CODES = 64
+GAIN_UNITY = 32
+GAIN_DB = 1.0
+GAIN_FRACTION = 16
+SIGNAL_FRACTION = 4
+SIGNAL_LIMIT = (1 << 15) - 1
+CONVERT_SHIFT = GAIN_FRACTION + SIGNAL_FRACTION
+GAIN_TABLE = np.array([round_half_up((1 << GAIN_FRACTION) * 10.0 ** ((code - GAIN_UNITY) * GAIN_DB / 20.0))
+                       for code in range(GAIN_CODES)], dtype=np.int64)
+SAMPLE_LOW = -128
+SAMPLE_HIGH = 127
+
+
+def conversion_codes(afe, settle):
+    """Code of each word: the one afe_gain carried after the edge settle
+    words before its capture, 0 where that edge fell in the converter
+    domain's reset ahead of word 0."""
+    codes = np.zeros_like(afe)
+    codes[:, settle:] = afe[:, :afe.shape[1] - settle]
+    return codes
+
+
+def convert(si, sq, codes, clip=True):
+    """Samples of the converter and the samples that it clipped."""
+    gains = GAIN_TABLE[np.repeat(codes, SAMPLES_PER_WORD, axis=1)[:, :si.shape[1]]]
+    half = 1 << (CONVERT_SHIFT - 1)
+    xi = (si * gains + half) >> CONVERT_SHIFT
+    xq = (sq * gains + half) >> CONVERT_SHIFT
+    clipped = (xi < SAMPLE_LOW) | (xi > SAMPLE_HIGH) | (xq < SAMPLE_LOW) | (xq > SAMPLE_HIGH)
+    if clip:
+        xi = np.clip(xi, SAMPLE_LOW, SAMPLE_HIGH)
+        xq = np.clip(xq, SAMPLE_LOW, SAMPLE_HIGH)
+    return xi, xq, clipped
+
+
+def packet_sections(packet, start):
+    """First samples of the preamble, channel estimation, header and payload
+    of a packet, and the sample after it."""
+    if packet.tau0 is None:
+        return (start, packet.end_sample + 1, packet.end_sample + 1, packet.end_sample + 1, packet.end_sample + 1)
+    header = packet.tau0 + SYMBOL * CE_SYMBOLS
+    payload = packet.tau0 + SYMBOL * PAYLOAD_FIRST
+    end = max(packet.end_sample + 1, payload)
+    return (start, packet.tau0, header, payload, end)
+
+
+def clipped_counts(clipped, branches, sections):
+    """Clipped samples of the active branches in each section."""
+    rows = clipped[list(branches)]
+    return [int(rows[:, first:last].sum()) for first, last in zip(sections[:-1], sections[1:])]
 
 
 # ============================================================================
@@ -528,6 +761,17 @@ def frame_test(corr, pattern, branches, n, distance, acq, j):
 
 
 @dataclass
+class Search:
+    """One trigger and its peak, with the symbols of the held band that
+    triggered while it confirmed or waited for frame sync."""
+    trigger: int
+    peak: int
+    pattern: int
+    branches: tuple
+    symbols: list = field(default_factory=list)
+
+
+@dataclass
 class Acquisition:
     trigger: int
     pattern: int
@@ -535,20 +779,34 @@ class Acquisition:
     branches: tuple
     frame_sync: int = None
     timeout_lag: int = None
+    timeout_tested: bool = True
     accumulated: int = 0
     z: tuple = (0, 0)
     theta: int = 0
     delta: int = 0
     tests: list = field(default_factory=list)
     failures: list = field(default_factory=list)
+    searches: list = field(default_factory=list)
 
 
-def acquire(xi, xq, cfg, corr, search_start):
-    """Run the search from search_start. Returns (acquisition or None, next search start)."""
+def acquire(xi, xq, cfg, corr, search_start, unfinished=None):
+    """Run the search from search_start. Returns (acquisition or None, next search start).
+
+    A search that the stream ends still made its gain steps and holds, so
+    it is added to unfinished, with a hold from its last trigger on.
+    """
     length = xi.shape[1]
     lag = search_start + 127
     skipped = None
     failures = []
+    searches = []
+
+    def ended(trigger=None):
+        if unfinished is not None and searches:
+            holds = failures + ([(trigger, length)] if trigger is not None else [])
+            unfinished.append(Acquisition(searches[0].trigger, 0, 0, (), failures=holds, searches=searches))
+        return None, length
+
     while True:
         candidates = []
         for pattern in range(len(corr.patterns)):
@@ -557,7 +815,7 @@ def acquire(xi, xq, cfg, corr, search_start):
             if hit is not None:
                 candidates.append((hit, pattern))
         if not candidates:
-            return None, length
+            return ended()
         n0, pattern = min(candidates)
 
         # Peak window
@@ -573,17 +831,20 @@ def acquire(xi, xq, cfg, corr, search_start):
         # Confirm, on the symbols of the held band only. A tested
         # confirmation symbol also takes the frame sync test, so that a burst
         # preamble whose frame sync symbol falls on a confirmation still locks.
-        acq = Acquisition(n0, pattern, peak, tuple(branches), failures=failures)
+        acq = Acquisition(n0, pattern, peak, tuple(branches), failures=failures, searches=searches)
+        search = Search(n0, peak, pattern, tuple(branches))
+        searches.append(search)
         distance = cfg.distance
         failed = None
         confirmations = cfg.confirmations()
         for j in confirmations:
             n = peak + SYMBOL * j
             if n >= length:
-                return None, length
+                return ended(n0)
             if not corr.triggers(pattern, branches, n):
                 failed = n
                 break
+            search.symbols.append(j)
             if cfg.tested(j) and frame_test(corr, pattern, branches, n, distance, acq, j):
                 break
         # At reduced rate two correlators finish branch 1 of an expected lag
@@ -602,11 +863,14 @@ def acquire(xi, xq, cfg, corr, search_start):
                 break
             n = peak + SYMBOL * j
             if n >= length:
-                return None, length
+                return ended(n0)
+            if cfg.arrives(j) and corr.triggers(pattern, branches, n):
+                search.symbols.append(j)
             if cfg.tested(j):
                 frame_test(corr, pattern, branches, n, distance, acq, j)
         if acq.frame_sync is None:
             acq.timeout_lag = peak + SYMBOL * last_test
+            acq.timeout_tested = cfg.tested(last_test)
             return acq, acq.timeout_lag + 1
 
         # Offset sum over the held band's symbols from the end of the peak
@@ -964,13 +1228,17 @@ class Packet:
         return self.acquisition.delta
 
 
-def timeout_end(cfg):
-    """Samples from the last test's lag to a TIMEOUT packet's end sample.
+def timeout_end(cfg, tested=True):
+    """Samples from the last symbol's lag to a TIMEOUT packet's end sample.
 
-    The test is decided 22 cycles after its lag, and the end sample is the
-    one after the sample that leaves the gearbox in that cycle.
+    The timeout is decided with the last symbol's frame sync test, 22 cycles
+    after its lag, or with the lag itself, 8 cycles after it, when that
+    symbol takes no test. The end sample is the one after the sample that
+    leaves the gearbox in that cycle.
     """
-    return 23 if cfg.reduced else 12
+    if tested:
+        return 23 if cfg.reduced else 12
+    return 9 if cfg.reduced else 5
 
 
 # ============================================================================
@@ -1096,6 +1364,19 @@ def process_body(xi, xq, cfg, packet, count, trace=False):
             soft_symbols = []
 
 
+class Packets(list):
+    """Packets found, with the searches that the stream ended."""
+
+    def __init__(self):
+        super().__init__()
+        self.unfinished = []
+
+    def cut_off(self, acq, length):
+        """A packet that the stream ends still made its steps and holds."""
+        acq.failures = acq.failures + [(acq.trigger, length)]
+        self.unfinished.append(acq)
+
+
 def receive(words, configs, requests, trace=False):
     """Model the receiver over a converter word stream.
 
@@ -1104,24 +1385,29 @@ def receive(words, configs, requests, trace=False):
     requests gives, in packet order, what the MAC writes to PAYLOAD.
     Returns the list of packets found.
     """
+    xi, xq = words_to_samples(words)
+    return receive_samples(xi, xq, configs, requests, trace)
+
+
+def receive_samples(xi, xq, configs, requests, trace=False):
+    """receive() on samples, which may exceed eight bits."""
     if isinstance(configs, Config):
         configs = [configs]
-    xi, xq = words_to_samples(words)
     length = xi.shape[1]
     correlators = {}
-    packets = []
+    packets = Packets()
     search_start = 0
     while search_start < length:
         cfg = configs[min(len(packets), len(configs) - 1)]
         if id(cfg) not in correlators:
             correlators[id(cfg)] = Correlators(xi, xq, cfg)
-        acq, resume = acquire(xi, xq, cfg, correlators[id(cfg)], search_start)
+        acq, resume = acquire(xi, xq, cfg, correlators[id(cfg)], search_start, packets.unfinished)
         if acq is None:
             break
         packet = Packet(acq, first_sample=acq.trigger)
         if acq.frame_sync is None:
             packet.error = ERROR_TIMEOUT
-            packet.end_sample = acq.timeout_lag + timeout_end(cfg)
+            packet.end_sample = acq.timeout_lag + timeout_end(cfg, acq.timeout_tested)
             packets.append(packet)
             search_start = resume
             continue
@@ -1137,10 +1423,14 @@ def receive(words, configs, requests, trace=False):
             count = PAYLOAD_FIRST + packet.symbols
             last_window = packet.tau0 + SYMBOL * (count - 1) - cfg.backoff
             if last_window + WINDOW > length:
+                packets.cut_off(acq, length)
                 break
         else:
             packet.error = ERROR_LATE
             count = PAYLOAD_FIRST
+            if packet.tau0 + SYMBOL * (count - 1) - cfg.backoff + WINDOW > length:
+                packets.cut_off(acq, length)
+                break
         process_body(xi, xq, cfg, packet, count, trace)
         if packet.error == ERROR_LATE:
             packet.blocks = packet.blocks[:1]
@@ -1152,6 +1442,7 @@ def receive(words, configs, requests, trace=False):
         else:
             packet.end_sample = packet.last_window + WINDOW
             if packet.end_sample > length:
+                packets.cut_off(acq, length)
                 break
 
         packet.words = decoder_words(packet)

@@ -135,6 +135,9 @@ module bbrx #(
   logic [5:0]   config_agc_init;
   logic [7:0]   config_agc_low;
   logic [7:0]   config_agc_high;
+  logic [7:0]   config_agc_target;
+  logic [7:0]   config_agc_codes;
+  logic [3:0]   config_agc_settle;
   logic [2:0]   config_hop_lead;
   logic [4:0]   config_mrc_shift;
   logic [3:0]   config_soft_shift;
@@ -196,6 +199,9 @@ module bbrx #(
     .config_agc_init     (config_agc_init),
     .config_agc_low      (config_agc_low),
     .config_agc_high     (config_agc_high),
+    .config_agc_target   (config_agc_target),
+    .config_agc_codes    (config_agc_codes),
+    .config_agc_settle   (config_agc_settle),
     .config_hop_lead     (config_hop_lead),
     .config_mrc_shift    (config_mrc_shift),
     .config_soft_shift   (config_soft_shift),
@@ -226,6 +232,11 @@ module bbrx #(
   logic [6:0]   raw_write_address;
   logic [255:0] raw_write_data;
   logic         trigger;
+  logic [1:0]   sync_state;
+  logic [23:0]  peak_lag;
+  logic         held_lag;
+  logic         frame_sync_found;
+  logic         sync_timeout;
 
   bbrx_gearbox u_gearbox (
     .clk_word          (clk_word),
@@ -240,9 +251,17 @@ module bbrx #(
     .trigger           (trigger),
     .packet_active     (packet_receiving),
     .packet_end        (packet_end),
+    .sync_state        (sync_state),
+    .peak_lag          (peak_lag),
+    .held_lag          (held_lag),
+    .frame_sync_found  (frame_sync_found),
+    .sync_timeout      (sync_timeout),
     .config_agc_init   (config_agc_init),
     .config_agc_low    (config_agc_low),
     .config_agc_high   (config_agc_high),
+    .config_agc_target (config_agc_target),
+    .config_agc_codes  (config_agc_codes),
+    .config_agc_settle (config_agc_settle),
     .peer_word_reset   (peer_word_reset),
     .word_taken        (word_taken),
     .word_number       (word_number),
@@ -388,19 +407,15 @@ module bbrx #(
   // Synchronizer and offset estimator
   // ==========================================================================
 
-  logic [1:0]   sync_state;
   logic         locked;
   logic         tracking;
   logic         pattern_b;
-  logic [23:0]  peak_lag;
   logic         symbol_check;
   logic [6:0]   symbol_index;
   logic         symbol_accumulate;
   logic         symbol_negate;
-  logic         frame_sync_found;
   logic         frame_sync;
   logic [23:0]  tau0;
-  logic         sync_timeout;
   logic         search_enable;
   logic         packet_abort;
   logic [2:0]   abort_code;
@@ -437,7 +452,8 @@ module bbrx #(
     .frame_sync_found    (frame_sync_found),
     .frame_sync          (frame_sync),
     .tau0                (tau0),
-    .sync_timeout        (sync_timeout)
+    .sync_timeout        (sync_timeout),
+    .held_lag            (held_lag)
   );
 
   logic         product_request;

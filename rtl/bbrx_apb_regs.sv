@@ -44,6 +44,9 @@ module bbrx_apb_regs (
   output logic [5:0]   config_agc_init,
   output logic [7:0]   config_agc_low,
   output logic [7:0]   config_agc_high,
+  output logic [7:0]   config_agc_target,
+  output logic [7:0]   config_agc_codes,
+  output logic [3:0]   config_agc_settle,
   output logic [2:0]   config_hop_lead,
   output logic [4:0]   config_mrc_shift,
   output logic [3:0]   config_soft_shift,
@@ -77,6 +80,7 @@ module bbrx_apb_regs (
   localparam logic [9:0] INDEX_CFO       = 10'd11;
   localparam logic [9:0] INDEX_TIMING    = 10'd12;
   localparam logic [9:0] INDEX_PACKETS   = 10'd13;
+  localparam logic [9:0] INDEX_AGC_STEP  = 10'd14;
   localparam logic [9:0] INDEX_PILOT_REF = 10'd40;
 
   localparam logic [6:0] GROUP_PATTERN_A = 7'd2;
@@ -97,6 +101,9 @@ module bbrx_apb_regs (
   logic [5:0]   agc_init_q;
   logic [7:0]   agc_low_q;
   logic [7:0]   agc_high_q;
+  logic [7:0]   agc_target_q;
+  logic [7:0]   agc_codes_q;
+  logic [3:0]   agc_settle_q;
   logic [2:0]   hop_lead_q;
   logic [4:0]   scale_mrc_q;
   logic [3:0]   scale_soft_q;
@@ -275,6 +282,10 @@ module bbrx_apb_regs (
           read_value    = {8'd0, agc_high_q, agc_low_q, 2'd0, agc_init_q};
           configuration = 1'b1;
         end
+        INDEX_AGC_STEP: begin
+          read_value    = {12'd0, agc_settle_q, agc_codes_q, agc_target_q};
+          configuration = 1'b1;
+        end
         INDEX_HOP: begin
           read_value    = {29'd0, hop_lead_q};
           configuration = 1'b1;
@@ -326,6 +337,9 @@ module bbrx_apb_regs (
       agc_init_q        <= 6'd32;
       agc_low_q         <= 8'd16;
       agc_high_q        <= 8'd48;
+      agc_target_q      <= 8'd28;
+      agc_codes_q       <= 8'd96;
+      agc_settle_q      <= 4'd2;
       hop_lead_q        <= 3'd2;
       scale_mrc_q       <= 5'd12;
       scale_soft_q      <= 4'd4;
@@ -353,6 +367,11 @@ module bbrx_apb_regs (
           agc_init_q <= apb_pwdata[5:0];
           agc_low_q  <= apb_pwdata[15:8];
           agc_high_q <= apb_pwdata[23:16];
+        end
+        INDEX_AGC_STEP: begin
+          agc_target_q <= apb_pwdata[7:0];
+          agc_codes_q  <= apb_pwdata[15:8];
+          agc_settle_q <= apb_pwdata[19:16];
         end
         INDEX_HOP: begin
           hop_lead_q <= apb_pwdata[2:0];
@@ -621,6 +640,9 @@ module bbrx_apb_regs (
     .register_agc_init       (agc_init_q),
     .register_agc_low        (agc_low_q),
     .register_agc_high       (agc_high_q),
+    .register_agc_target     (agc_target_q),
+    .register_agc_codes      (agc_codes_q),
+    .register_agc_settle     (agc_settle_q),
     .register_hop_lead       (hop_lead_q),
     .register_mrc_shift      (scale_mrc_q),
     .register_soft_shift     (scale_soft_q),
@@ -668,6 +690,9 @@ module bbrx_apb_regs (
     .config_agc_init         (config_agc_init),
     .config_agc_low          (config_agc_low),
     .config_agc_high         (config_agc_high),
+    .config_agc_target       (config_agc_target),
+    .config_agc_codes        (config_agc_codes),
+    .config_agc_settle       (config_agc_settle),
     .config_hop_lead         (config_hop_lead),
     .config_mrc_shift        (config_mrc_shift),
     .config_soft_shift       (config_soft_shift),

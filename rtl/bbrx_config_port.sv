@@ -23,6 +23,9 @@ module bbrx_config_port (
   input  logic [5:0]   register_agc_init,
   input  logic [7:0]   register_agc_low,
   input  logic [7:0]   register_agc_high,
+  input  logic [7:0]   register_agc_target,
+  input  logic [7:0]   register_agc_codes,
+  input  logic [3:0]   register_agc_settle,
   input  logic [2:0]   register_hop_lead,
   input  logic [4:0]   register_mrc_shift,
   input  logic [3:0]   register_soft_shift,
@@ -76,6 +79,9 @@ module bbrx_config_port (
   output logic [5:0]   config_agc_init,
   output logic [7:0]   config_agc_low,
   output logic [7:0]   config_agc_high,
+  output logic [7:0]   config_agc_target,
+  output logic [7:0]   config_agc_codes,
+  output logic [3:0]   config_agc_settle,
   output logic [2:0]   config_hop_lead,
   output logic [4:0]   config_mrc_shift,
   output logic [3:0]   config_soft_shift,
@@ -212,6 +218,9 @@ module bbrx_config_port (
       config_agc_init     <= 6'd32;
       config_agc_low      <= 8'd16;
       config_agc_high     <= 8'd48;
+      config_agc_target   <= 8'd28;
+      config_agc_codes    <= 8'd96;
+      config_agc_settle   <= 4'd2;
       config_hop_lead     <= 3'd2;
       config_mrc_shift    <= 5'd12;
       config_soft_shift   <= 4'd4;
@@ -232,6 +241,9 @@ module bbrx_config_port (
       config_agc_init     <= register_agc_init;
       config_agc_low      <= register_agc_low;
       config_agc_high     <= register_agc_high;
+      config_agc_target   <= register_agc_target;
+      config_agc_codes    <= register_agc_codes;
+      config_agc_settle   <= register_agc_settle;
       config_hop_lead     <= register_hop_lead;
       config_mrc_shift    <= register_mrc_shift;
       config_soft_shift   <= register_soft_shift;

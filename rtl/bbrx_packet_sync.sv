@@ -34,7 +34,8 @@ module bbrx_packet_sync #(
   output logic          frame_sync_found,
   output logic          frame_sync,
   output logic [23:0]   tau0,
-  output logic          sync_timeout
+  output logic          sync_timeout,
+  output logic          held_lag
 );
 
   localparam int WINDOWS = 4;
@@ -937,6 +938,15 @@ module bbrx_packet_sync #(
   assign check_negative = frame_test[33];
 
   assign check_found = check_negative;
+
+  // Lags of held-band symbols that trigger before frame sync, for gain control
+  always_ff @(posedge clk) begin
+    if (reset || !search_enable || packet_abort) begin
+      held_lag <= 1'b0;
+    end else begin
+      held_lag <= target_event && held && chosen_trigger && ((state == CONFIRM) || (state == LOCK));
+    end
+  end
 
   // ==========================================================================
   // Outputs to the control unit and the estimator

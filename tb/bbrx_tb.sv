@@ -146,10 +146,14 @@ module bbrx_tb;
   logic   random_ready = 1'b0;
   longint stall_until  = 0;
 
+  int     settle_words = 2;
+
   bbrx_tb_source source (
     .clk_66         (clk_66),
     .start          (source_start),
     .afe_band       (afe_band),
+    .afe_gain       (afe_gain),
+    .settle         (settle_words),
     .afe_sample     (afe_sample),
     .captured       (captured),
     .word_count     (word_count),
@@ -186,7 +190,8 @@ module bbrx_tb;
   logic [31:0] packets     [0:MAX_PACKETS*PACKET_FIELDS-1];
   logic [31:0] writes      [0:2*MAX_WRITES-1];
   logic [31:0] band_list   [0:2*MAX_BAND_CHANGES-1];
-  logic [31:0] gain_list   [0:2*MAX_GAIN_CHANGES-1];
+  logic [31:0] gain_list   [0:3*MAX_GAIN_CHANGES-1];
+  logic [31:0] clip_list   [0:MAX_PACKETS*CLIP_FIELDS-1];
   logic [31:0] move_list   [0:4*MAX_MOVES-1];
   int          packet_count;
   int          write_count;
@@ -224,7 +229,11 @@ module bbrx_tb;
     if (band_count > 0)
       $readmemh(case_path("bands.hex"), band_list, 0, 2 * band_count - 1);
     if (gain_count > 0)
-      $readmemh(case_path("gains.hex"), gain_list, 0, 2 * gain_count - 1);
+      $readmemh(case_path("gains.hex"), gain_list, 0, 3 * gain_count - 1);
+    $readmemh(case_path("clips.hex"), clip_list, 0, packet_count * CLIP_FIELDS - 1);
+    for (int i = 0; i < packet_count; i++)
+      if (clip_list[i * CLIP_FIELDS + CLIP_SECTIONS] <= clip_list[i * CLIP_FIELDS])
+        fail($sformatf("clips.hex gives packet %0d no samples", i));
     if (move_count > 0)
       $readmemh(case_path("moves.hex"), move_list, 0, 4 * move_count - 1);
     case_loaded = 1'b1;
@@ -303,14 +312,14 @@ module bbrx_tb;
     logic        error;
     apb_access(1'b1, address, data, 1'b0, unused, error);
     if (error !== 1'b0)
-      fail($sformatf("write of %08h to %03h: pslverr %b", data, address, error));
+      miss($sformatf("write of %08h to %03h: pslverr %b", data, address, error));
   endtask
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] data);
     logic error;
     apb_access(1'b0, address, 32'h0, 1'b0, data, error);
     if (error !== 1'b0)
-      fail($sformatf("read of %03h: pslverr %b", address, error));
+      miss($sformatf("read of %03h: pslverr %b", address, error));
   endtask
 
   task automatic check_register(input logic [11:0] address, input logic [31:0] expected,
@@ -318,7 +327,7 @@ module bbrx_tb;
     logic [31:0] data;
     read_register(address, data);
     if ((data & mask) !== (expected & mask))
-      fail($sformatf("%s: register %03h expected %08h (mask %08h), got %08h",
+      miss($sformatf("%s: register %03h expected %08h (mask %08h), got %08h",
                      what, address, expected, mask, data));
   endtask
 
@@ -328,7 +337,7 @@ module bbrx_tb;
     logic        error;
     apb_access(write, address, data, 1'b0, unused, error);
     if (error !== 1'b1)
-      fail($sformatf("%s at %03h: pslverr %b, expected 1", what, address, error));
+      miss($sformatf("%s at %03h: pslverr %b, expected 1", what, address, error));
   endtask
 
   // ==========================================================================
@@ -341,6 +350,8 @@ module bbrx_tb;
     write_register(ADDR_SYNC, field(packet_index, FIELD_SYNC));
     for (int i = 0; i < 4; i++)
       write_register(ADDR_PATTERN_A + 12'(4 * i), field(packet_index, FIELD_PATTERN + i));
+    write_register(ADDR_AGC, field(packet_index, FIELD_AGC));
+    write_register(ADDR_AGC_STEP, field(packet_index, FIELD_AGC_STEP));
     write_register(ADDR_CONTROL, field(packet_index, FIELD_CONTROL));
   endtask
 
@@ -351,7 +362,7 @@ module bbrx_tb;
   endtask
 
   function automatic bit config_differs(input int first, input int second);
-    for (int name = FIELD_SYNC; name < FIELD_PATTERN + 4; name++)
+    for (int name = FIELD_SYNC; name < PACKET_FIELDS; name++)
       if (field(first, name) != field(second, name))
         return 1'b1;
     return field(first, FIELD_CONTROL) != field(second, FIELD_CONTROL)
@@ -374,7 +385,7 @@ module bbrx_tb;
   // ==========================================================================
 
   task automatic check_register_map();
-    logic [11:0] unmapped [8] = '{12'h038, 12'h03C, 12'h050, 12'h05C, 12'h070, 12'h0A4, 12'h100, 12'hFFC};
+    logic [11:0] unmapped [8] = '{12'h03C, 12'h050, 12'h05C, 12'h070, 12'h0A4, 12'h0A8, 12'h100, 12'hFFC};
     logic [11:0] read_only [6] = '{ADDR_ID, ADDR_STATUS, ADDR_OVERFLOW, ADDR_CFO, ADDR_TIMING, ADDR_PACKETS};
     logic [31:0] read_only_reset [6] = '{ID_VALUE, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
 
@@ -387,6 +398,7 @@ module bbrx_tb;
     check_register(ADDR_TFC,       32'h3000,     '1, "reset value of TFC");
     check_register(ADDR_SYNC,      32'h0020_4208, '1, "reset value of SYNC");
     check_register(ADDR_AGC,       32'h0030_1020, '1, "reset value of AGC");
+    check_register(ADDR_AGC_STEP,  32'h0002_601C, '1, "reset value of AGC_STEP");
     check_register(ADDR_HOP,       32'h2,        '1, "reset value of HOP");
     check_register(ADDR_SCALE,     32'h40C,      '1, "reset value of SCALE");
     check_register(ADDR_PAYLOAD,   32'h0,        '1, "reset value of PAYLOAD");
@@ -410,6 +422,8 @@ module bbrx_tb;
     check_register(ADDR_SYNC, 32'h003F_F33F, '1, "SYNC fields");
     write_register(ADDR_AGC, 32'hFFFF_FFFF);
     check_register(ADDR_AGC, 32'h00FF_FF3F, '1, "AGC fields");
+    write_register(ADDR_AGC_STEP, 32'hFFFF_FFFF);
+    check_register(ADDR_AGC_STEP, 32'h000F_FFFF, '1, "AGC_STEP fields");
     write_register(ADDR_HOP, 32'hFFFF_FFFF);
     check_register(ADDR_HOP, 32'h7, '1, "HOP fields");
     write_register(ADDR_SCALE, 32'hFFFF_FFFF);
@@ -624,57 +638,101 @@ module bbrx_tb;
   // Gain checks
   // ==========================================================================
 
-  // afe_gain follows the model's list, each change within GAIN_LAG words of
-  // the word that holds the block's last sample or the packet's end sample.
-  // The specification gives no latency for the gain output, so the lag is
-  // the bench's own allowance. Only the branches of the first packet's rate
-  // are compared, because the list is made for them. The list stops holding
-  // at the first reset, rate change or deinterleaver overrun, where the
-  // block's packet spans leave the model's.
-  int          gain_pointer  = 0;
-  int          gain_stop     = 32'h7FFF_FFFF;
-  int          gain_checks   = 0;
-  logic [23:0] gain_expected = '0;
-  logic [23:0] gain_mask     = '1;
+  // afe_gain follows the model's list word by word: every change must show
+  // at the edge that captures the listed word, not an edge earlier or later.
+  // At reduced rate only branches 0 and 1 are compared. A reset or a
+  // deinterleaver overrun ends a packet where the model does not, so the
+  // check pauses from there to GAIN_LAG words after the packet's end word.
+  int          gain_pointer   = 0;
+  int          gain_checks    = 0;
+  int          gain_context   = 0;
+  int          pause_from     [MAX_PACKETS];
+  logic [23:0] gain_expected  = '0;
+
+  function automatic int gain_entry(input int index, input int column);
+    return int'(gain_list[3 * index + column]);
+  endfunction
 
   task automatic prepare_gains();
     logic [5:0] initial_code;
     initial_code = 6'd32;
-    for (int i = 0; i < write_count; i++)
+    for (int i = 0; i < write_count; i++) begin
       if (writes[2 * i][11:0] == ADDR_AGC)
         initial_code = writes[2 * i + 1][5:0];
-    gain_expected = {4{initial_code}};
-    gain_mask     = reduced_rate(0) ? 24'h000FFF : 24'hFFFFFF;
-    for (int i = 0; i < packet_count; i++) begin
-      if (i + 1 < packet_count && reduced_rate(i + 1) != reduced_rate(i) && gain_stop > field(i, FIELD_END))
-        gain_stop = field(i, FIELD_END) + GAIN_LAG + 2;
-      if (packet_error(i) == ERROR_DEINT && gain_stop > field(i, FIELD_LATCH))
-        gain_stop = field(i, FIELD_LATCH);
+      if (writes[2 * i][11:0] == ADDR_AGC_STEP)
+        settle_words = (writes[2 * i + 1][19:16] == 4'd0) ? 1 : int'(writes[2 * i + 1][19:16]);
     end
+    gain_expected = {4{initial_code}};
+    for (int i = 0; i < packet_count; i++)
+      pause_from[i] = (packet_error(i) == ERROR_DEINT) ? field(i, FIELD_LATCH) : 32'h7FFF_FFFF;
   endtask
 
+  function automatic bit gain_paused(input int word);
+    for (int i = 0; i < packet_count; i++)
+      if (word >= pause_from[i] && word <= field(i, FIELD_END) + GAIN_LAG + 1)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit gain_matches(input logic [23:0] want);
-    return ((afe_gain ^ want) & gain_mask) == 24'h0;
+    logic [23:0] mask;
+    mask = reduced_rate(gain_context) ? 24'h000FFF : 24'hFFFFFF;
+    return ((afe_gain ^ want) & mask) == 24'h0;
   endfunction
 
   always @(negedge clk_66) begin
-    if (case_loaded && captured >= 0 && captured < gain_stop && captured < word_count)
+    if (case_loaded && captured >= 0 && captured < word_count)
       check_gain(captured);
   end
 
   task automatic check_gain(input int word);
-    bit allowed;
-    while (gain_pointer < gain_count && int'(gain_list[2 * gain_pointer]) + GAIN_LAG <= word) begin
-      gain_expected = gain_list[2 * gain_pointer + 1][23:0];
+    while (gain_context + 1 < packet_count && word >= packet_start(gain_context + 1) - GAIN_LAG)
+      gain_context = gain_context + 1;
+    while (gain_pointer < gain_count && gain_entry(gain_pointer, 0) <= word) begin
+      gain_expected = gain_list[3 * gain_pointer + 1][23:0];
       gain_pointer  = gain_pointer + 1;
     end
-    allowed = gain_matches(gain_expected) || (word < GAIN_LAG && afe_gain === 24'h0);
-    for (int i = gain_pointer; i < gain_count && int'(gain_list[2 * i]) <= word; i++)
-      allowed = allowed || gain_matches(gain_list[2 * i + 1][23:0]);
-    if (!allowed)
-      fail($sformatf("afe_gain %06h after the edge capturing word %0d, expected %06h (mask %06h)",
-                     afe_gain, word, gain_expected, gain_mask));
+    if (gain_paused(word))
+      return;
+    if (!gain_matches(gain_expected))
+      miss($sformatf("afe_gain %06h after the edge capturing word %0d, expected %06h", afe_gain, word,
+                     gain_expected));
     gain_checks = gain_checks + 1;
+  endtask
+
+  // ==========================================================================
+  // Clipping
+  // ==========================================================================
+
+  // Clipped samples of the active branches in each section of a packet. The
+  // converter model clips as the model's does, so the counts must be the
+  // model's, except where the block ends a packet that the model goes on
+  // with: a reset, and the payload after an overrun.
+  function automatic int clip_field(input int packet_index, input int name);
+    return int'(clip_list[packet_index * CLIP_FIELDS + name]);
+  endfunction
+
+  task automatic report_clips();
+    string names [CLIP_SECTIONS];
+    int    count;
+    int    want;
+    bit    compared;
+
+    names = '{"preamble", "estimation", "header", "payload"};
+    for (int p = 0; p < packet_count; p++) begin
+      if (!enabled(p))
+        continue;
+      for (int section = 0; section < CLIP_SECTIONS; section++) begin
+        count    = source.clipped_samples(clip_field(p, section), clip_field(p, section + 1), reduced_rate(p));
+        want     = clip_field(p, CLIP_SECTIONS + 1 + section);
+        compared = (reset_of(p) == RESET_NONE || (reset_in_step(p) && reset_of(p) == RESET_APB))
+                && !(packet_error(p) == ERROR_DEINT && section == CLIP_SECTIONS - 1);
+        $display("FIGURE clipped_p%0d_%s %0d", p, names[section], count);
+        if (compared && count != want)
+          miss($sformatf("packet %0d: %0d clipped samples in the %s, the model clips %0d", p, count,
+                         names[section], want));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -691,12 +749,34 @@ module bbrx_tb;
     if (test != "resets")
       return RESET_NONE;
     case (packet_index)
-      1:       return RESET_CORE;
-      3:       return RESET_DEC;
-      5:       return RESET_AFE;
-      7:       return RESET_APB;
+      1, 9:    return RESET_CORE;
+      3, 11:   return RESET_DEC;
+      5, 12:   return RESET_AFE;
+      7, 13:   return RESET_APB;
       default: return RESET_NONE;
     endcase
+  endfunction
+
+  // Packets from 9 on take their reset in the middle of a gain step, the
+  // others once the decoder has words of them
+  localparam int FIRST_STEP_RESET = 9;
+
+  function automatic bit reset_in_step(input int packet_index);
+    return reset_of(packet_index) != RESET_NONE && packet_index >= FIRST_STEP_RESET;
+  endfunction
+
+  // The last step of the packet's preamble, that of its first frame sync
+  // symbol. The reset follows the edge at which afe_gain shows it, before
+  // the converter has settled to it. No later symbol of the preamble can
+  // lock the search that starts again after the reset.
+  function automatic int step_word(input int packet_index);
+    int word;
+    word = -1;
+    for (int i = 0; i < gain_count; i++)
+      if (gain_entry(i, 2) == GAIN_STEP && gain_entry(i, 0) >= packet_start(packet_index)
+          && gain_entry(i, 0) <= field(packet_index, FIELD_BODY))
+        word = gain_entry(i, 0);
+    return word;
   endfunction
 
   function automatic int reset_error(input int kind);
@@ -744,12 +824,13 @@ module bbrx_tb;
     int          next_start;
 
     next_start = (packet_index + 1 < packet_count) ? packet_start(packet_index + 1) : word_count;
-    if (captured < field(packet_index, FIELD_BODY) || captured > field(packet_index, FIELD_END))
+    if (!reset_in_step(packet_index)
+        && (captured < field(packet_index, FIELD_BODY) || captured > field(packet_index, FIELD_END)))
       fail($sformatf("reset of packet %0d at word %0d, outside its body", packet_index, captured));
     if (kind != RESET_APB)
       band_hold_to = next_start;
-    if (gain_stop > captured)
-      gain_stop = captured;
+    if (kind != RESET_APB)
+      pause_from[packet_index] = captured;
     words_at_reset = scoreboard.words;
 
     case (kind)
@@ -788,8 +869,13 @@ module bbrx_tb;
         @(negedge clk_66);
         rst_afe_n = 1'b0;
         repeat (8) @(posedge clk_66);
+        if (afe_gain !== 24'h0)
+          miss($sformatf("afe_gain %06h during rst_afe_n, expected 0", afe_gain));
         #(DRIVE_DELAY);
         rst_afe_n = 1'b1;
+        apb_access(1'b0, ADDR_STATUS, 32'h0, 1'b0, data, error);
+        if (error !== 1'b0)
+          fail("APB read in the first cycle after rst_afe_n: pslverr");
         timing_known = 1'b0;
       end
 
@@ -963,21 +1049,25 @@ module bbrx_tb;
     real         latch;
     bit          late;
     bit          change;
+    bit          waiting;
 
-    latch  = capture_time(field(packet_index, FIELD_LATCH));
-    late   = field(packet_index, FIELD_REQUEST) == REQUEST_LATE;
-    change = packet_index + 1 < packet_count && config_differs(packet_index, packet_index + 1)
-          && field(packet_index + 1, FIELD_CONFIG_AT) == 0;
+    latch   = capture_time(field(packet_index, FIELD_LATCH));
+    late    = field(packet_index, FIELD_REQUEST) == REQUEST_LATE;
+    change  = packet_index + 1 < packet_count && config_differs(packet_index, packet_index + 1)
+           && field(packet_index + 1, FIELD_CONFIG_AT) == CONFIG_DURING;
+    waiting = packet_index + 1 < packet_count && config_differs(packet_index, packet_index + 1)
+           && field(packet_index + 1, FIELD_CONFIG_AT) == CONFIG_IN_PREAMBLE
+           || packet_index == configured_in_packet;
     if ($realtime > latch + 1000.0)
       fail($sformatf("packet %0d: the bench fell behind the packet", packet_index));
     wait_until(latch + STATUS_DELAY);
 
     if (!late) begin
       read_register(ADDR_STATUS, status);
-      if (!status[STATUS_ACTIVE] || !status[STATUS_TAKEN] || status[STATUS_CONFIG]
+      if (!status[STATUS_ACTIVE] || !status[STATUS_TAKEN] || status[STATUS_CONFIG] != waiting
           || status[STATUS_RATE] != reduced_rate(packet_index))
-        fail($sformatf("packet %0d after its latch edge: STATUS %08h, expected ACTIVE 1 TAKEN 1 CONFIG 0 RATE %0d",
-                       packet_index, status, reduced_rate(packet_index)));
+        fail($sformatf("packet %0d after its latch edge: STATUS %08h, expected ACTIVE 1 TAKEN 1 CONFIG %0d RATE %0d",
+                       packet_index, status, waiting, reduced_rate(packet_index)));
     end
 
     if (change) begin
@@ -1034,12 +1124,12 @@ module bbrx_tb;
       offset = (int'(value[15:0]) - field(packet_index, FIELD_TIMING)) & 32'hFFFF;
       if (!timing_known) begin
         if (offset % 8 != 0)
-          fail($sformatf("packet %0d: TIMING %04h is not a whole number of words from the model's %04h",
+          miss($sformatf("packet %0d: TIMING %04h is not a whole number of words from the model's %04h",
                          packet_index, value[15:0], field(packet_index, FIELD_TIMING)));
         timing_offset = offset;
         timing_known  = 1'b1;
       end else if (offset != timing_offset) begin
-        fail($sformatf("packet %0d: TIMING %04h, expected %04h", packet_index, value[15:0],
+        miss($sformatf("packet %0d: TIMING %04h, expected %04h", packet_index, value[15:0],
                        (field(packet_index, FIELD_TIMING) + timing_offset) & 32'hFFFF));
       end
     end
@@ -1162,7 +1252,7 @@ module bbrx_tb;
     int          next;
 
     next = packet_index + 1;
-    if (next >= packet_count || field(next, FIELD_CONFIG_AT) == 0 || !config_differs(packet_index, next))
+    if (next >= packet_count || field(next, FIELD_CONFIG_AT) != CONFIG_AFTER_END || !config_differs(packet_index, next))
       return;
     wait_for_capture(field(packet_index, FIELD_END) + 1);
     if (captured + QUIET_WORDS / 2 > packet_start(next))
@@ -1241,6 +1331,49 @@ module bbrx_tb;
              (rise_time - start_time) / (word_period * 165.0 / 8.0));
   endtask
 
+  // A reset of the APB domain during a packet is followed by a write of the
+  // whole configuration, which then waits for the packet's end.
+  int configured_in_packet = -1;
+
+  task automatic reset_during_step(input int packet_index, input int kind);
+    int word;
+    word = step_word(packet_index);
+    if (word < 0)
+      fail($sformatf("packet %0d has no gain step for its reset", packet_index));
+    waiting_for = $sformatf("gain step of packet %0d at word %0d", packet_index, word);
+    wait_for_capture(word);
+    $display("[%0.1f ns] packet %0d: reset %0d after the edge capturing word %0d, which shows a gain step settling at word %0d",
+             $realtime, packet_index, kind, word, word + settle_words);
+    apply_reset(kind, packet_index);
+    if (kind != RESET_APB)
+      scoreboard.ending[packet_index] = END_CUT;
+    else
+      configured_in_packet = packet_index;
+  endtask
+
+  // The next packet's configuration, AGC_STEP among it, is written while
+  // this packet steps its gain. The packet keeps stepping with the values it
+  // started with, and the next one takes the new ones.
+  task automatic write_config_in_preamble(input int packet_index);
+    logic [31:0] status;
+    waiting_for = $sformatf("trigger of packet %0d", packet_index);
+    wait_for_capture(packet_start(packet_index));
+    do begin
+      read_register(ADDR_STATUS, status);
+      if (captured > field(packet_index, FIELD_BODY))
+        fail($sformatf("packet %0d never became active, STATUS %08h", packet_index, status));
+    end while (!status[STATUS_ACTIVE]);
+    write_packet_config(packet_index + 1);
+    read_register(ADDR_STATUS, status);
+    if (!status[STATUS_ACTIVE] || !status[STATUS_CONFIG])
+      miss($sformatf("packet %0d: STATUS %08h after a write while it steps its gain, expected ACTIVE 1 CONFIG 1",
+                     packet_index, status));
+    if (captured >= field(packet_index, FIELD_BODY))
+      fail($sformatf("packet %0d: configuration written at word %0d, after its preamble", packet_index, captured));
+    $display("[%0.1f ns] packet %0d: configuration of packet %0d written at word %0d, while it steps its gain",
+             $realtime, packet_index, packet_index + 1, captured);
+  endtask
+
   task automatic run_packet(input int packet_index);
     int reset_kind;
 
@@ -1264,6 +1397,21 @@ module bbrx_tb;
       hold_packet = packet_index;
     if (stimulus_bands > 1)
       measure_acquisition(packet_index);
+    if (packet_index + 1 < packet_count && field(packet_index + 1, FIELD_CONFIG_AT) == CONFIG_IN_PREAMBLE)
+      write_config_in_preamble(packet_index);
+
+    // A reset in the middle of a gain step. After a reset of the APB domain
+    // the packet goes on with its steps, and is checked in full.
+    if (reset_in_step(packet_index)) begin
+      reset_during_step(packet_index, reset_kind);
+      if (reset_kind != RESET_APB) begin
+        check_packet_end(packet_index, reset_kind);
+        $display("[%0.1f ns] packet %0d ended by a reset in the middle of a gain step", $realtime, packet_index);
+        write_next_config(packet_index);
+        return;
+      end
+      reset_kind = RESET_NONE;
+    end
 
     // MAC emulation
     waiting_for = $sformatf("PHY header of packet %0d", packet_index);
@@ -1380,8 +1528,11 @@ module bbrx_tb;
     if (test == "workload")
       report_workload();
     report_moves();
+    report_clips();
     $display("[%0.1f ns] %0d packets, %0d afe_band checks, %0d afe_gain checks, %0d stalls", $realtime,
              packet_count, band_checks, gain_checks, stalls_made);
+    if (misses > 0)
+      fail($sformatf("%0d checks missed", misses));
     $display("BENCH PASS");
     $finish;
   end

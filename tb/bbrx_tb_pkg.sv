@@ -16,7 +16,8 @@ package bbrx_tb_pkg;
   localparam int MAX_GAIN_CHANGES  = 1024;
   localparam int MAX_BLOCKS        = 64;
   localparam int MAX_MOVES         = 16;
-  localparam int PACKET_FIELDS     = 22;
+  localparam int PACKET_FIELDS     = 24;
+  localparam int CLIP_FIELDS       = 9;
 
   // sizes.hex
   localparam int SIZE_WORDS         = 0;
@@ -28,7 +29,8 @@ package bbrx_tb_pkg;
   localparam int SIZE_GAIN_CHANGES  = 6;
   localparam int SIZE_BANDS         = 7;
   localparam int SIZE_MOVES         = 8;
-  localparam int SIZE_ENTRIES       = 9;
+  localparam int SIZE_REFERENCE     = 9;
+  localparam int SIZE_ENTRIES       = 10;
 
   // Converter. A case with one word per band follows afe_band: a band
   // selected at the edge that captures word w reaches the converter output
@@ -37,6 +39,22 @@ package bbrx_tb_pkg;
   localparam int HOP_BANDS       = 3;
   localparam int CONVERTER_DELAY = 16;
 
+  // The signal ahead of the converter has 16 bits a part with four fraction
+  // bits, and a code's gain is in units of 2^-16.
+  localparam int GAIN_CODES     = 64;
+  localparam int SIGNAL_BITS    = 16;
+  localparam int SIGNAL_WORD    = 4 * 8 * 2 * SIGNAL_BITS;
+  localparam int CONVERT_SHIFT  = 20;
+  localparam int MAX_SETTLE     = 16;
+
+  // gains.hex kinds
+  localparam int GAIN_END    = 0;
+  localparam int GAIN_BLOCK  = 1;
+  localparam int GAIN_STEP   = 2;
+  localparam int GAIN_RETURN = 3;
+
+  // clips.hex: section starts, the sample after the packet, and counts
+  localparam int CLIP_SECTIONS = 4;
   // packets.hex
   localparam int FIELD_START      = 0;
   localparam int FIELD_BODY       = 1;
@@ -57,6 +75,13 @@ package bbrx_tb_pkg;
   localparam int FIELD_CONFIG_AT  = 16;
   localparam int FIELD_SYNC       = 17;
   localparam int FIELD_PATTERN    = 18;
+  localparam int FIELD_AGC        = 22;
+  localparam int FIELD_AGC_STEP   = 23;
+
+  // When a packet's changed configuration is written
+  localparam int CONFIG_DURING      = 0;
+  localparam int CONFIG_AFTER_END   = 1;
+  localparam int CONFIG_IN_PREAMBLE = 2;
 
   // Payload request placement
   localparam int REQUEST_EARLY       = 0;
@@ -81,6 +106,7 @@ package bbrx_tb_pkg;
   localparam logic [11:0] ADDR_CFO       = 12'h02C;
   localparam logic [11:0] ADDR_TIMING    = 12'h030;
   localparam logic [11:0] ADDR_PACKETS   = 12'h034;
+  localparam logic [11:0] ADDR_AGC_STEP  = 12'h038;
   localparam logic [11:0] ADDR_PATTERN_A = 12'h040;
   localparam logic [11:0] ADDR_PATTERN_B = 12'h060;
   localparam logic [11:0] ADDR_CE_REF    = 12'h080;
@@ -147,14 +173,34 @@ package bbrx_tb_pkg;
     return name;
   endfunction
 
+`ifndef BBRX_CASES
+`define BBRX_CASES "tests/cases"
+`endif
+
   function automatic string case_path(input string file);
-    return {"tests/cases/", test_name(), "/", file};
+    return {`BBRX_CASES, "/", test_name(), "/", file};
   endfunction
 
   task automatic fail(input string message);
     $display("[%0.1f ns] BENCH FAIL %s", $realtime, message);
     $error("%s", message);
     $finish;
+  endtask
+
+  // With +record a miss of the datapath's results is listed and the run
+  // goes on, so that one run gives every figure of a design that fails. The
+  // run still fails at its end.
+  int misses = 0;
+
+  function automatic bit recording();
+    return $test$plusargs("record");
+  endfunction
+
+  task automatic miss(input string message);
+    if (!recording())
+      fail(message);
+    misses = misses + 1;
+    $display("[%0.1f ns] BENCH MISS %s", $realtime, message);
   endtask
 
 endpackage

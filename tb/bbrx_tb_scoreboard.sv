@@ -144,10 +144,12 @@ module bbrx_tb_scoreboard
         fail($sformatf("packet %0d word %0d: %016h where the stream should have ended with an error word",
                        packet, words, dec_data));
       if (dec_data !== want_data || {dec_error, dec_last} !== want_flags)
-        fail($sformatf("packet %0d word %0d: expected %016h last %b error %b, got %016h last %b error %b",
+        miss($sformatf("packet %0d word %0d: expected %016h last %b error %b, got %016h last %b error %b",
                        packet, words, want_data, want_flags[0], want_flags[1],
                        dec_data, dec_last, dec_error));
     end
+    if ($test$plusargs("print_words"))
+      $display("WORD %0d %0d %016h %0d", packet, words, dec_data, {dec_error, dec_last});
 
     mark_block();
     words            = words + 1;

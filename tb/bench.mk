@@ -86,3 +86,18 @@ fft-test: $(FFT_TEST_FILES)
 	$(BENCH_DIR)/fft/Vfft_tb > $(BENCH_DIR)/fft.log 2>&1; status=$$?; \
 	grep -E 'FAIL|PASS' $(BENCH_DIR)/fft.log | head -5; \
 	[ $$status -eq 0 ] && grep -v '^- ' $(BENCH_DIR)/fft.log | tail -1 | grep -qx 'BENCH PASS'
+
+# ----------------------------------------------------------------------------
+# Gain figures
+# ----------------------------------------------------------------------------
+
+# Clipped samples per packet section and soft values against the model's
+# references, from a run that prints the decoder words (review row V1 on run
+# rate_change; GAIN_RUN names another case).
+GAIN_RUN ?= rate_change
+
+.PHONY: gain-figures
+
+gain-figures: $(BENCH_BINARY)
+	@$(BENCH_BINARY) +test=$(GAIN_RUN) +print_words +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/gain_$(GAIN_RUN).log 2>&1; \
+	python3 scripts/gain_figures.py $(BENCH_DIR)/gain_$(GAIN_RUN).log tests/cases/$(GAIN_RUN) --expect pass

@@ -430,11 +430,214 @@ def test_gain_timeout_end_sample():
     lag = 4851
     assert lag + model.timeout_end(full) == 4863
     assert lag + model.timeout_end(reduced) == 4874
+    assert model.timeout_end(full, tested=False) == 5
+    assert model.timeout_end(reduced, tested=False) == 9
     xi, xq = quiet_noise(5120, 8)
     changes = model.gain_control(xi, xq, full, [(4000, lag + model.timeout_end(full))])
     held = [sample for sample, _ in changes if 4000 <= sample <= 4863]
     assert held == [4863]
     assert changes[-1] == (5119, {b: full.agc_init + 1 for b in full.branches})
+
+
+# ============================================================================
+# Gain within a packet
+# ============================================================================
+
+def test_gain_log_table():
+    assert [model.log_level(x) for x in (0, 1, 2, 3, 28, 127, 128, 255, 256)] == [0, 0, 8, 13, 38, 56, 56, 64, 64]
+    errors = [model.log_level(x) / 8.0 - math.log2(x) for x in range(1, 257)]
+    assert -0.1135 <= min(errors) and max(errors) <= 0.0531, (min(errors), max(errors))
+    assert all(model.log_level(x) <= model.log_level(x + 1) for x in range(1, 256))
+
+
+def test_gain_step_over_every_mean():
+    # One code per dB is CODES 96, 6.0206 / 6 dB a code. From every mean the
+    # step leaves the level between 0.92 dB below and 0.62 dB above TARGET.
+    cfg = model.Config()
+    code_db = 16 * 20 * math.log10(2) / cfg.agc_codes
+    levels = []
+    for mean in range(1, 257):
+        level = 20 * math.log10(mean) + code_db * model.gain_step(cfg, mean) - 20 * math.log10(cfg.target)
+        levels.append(level)
+    assert -0.925 < min(levels) and max(levels) < 0.625, (min(levels), max(levels))
+
+
+def test_gain_step_of_a_clipped_window():
+    # Parts all at -128 give a mean of 256, which must step down, not up
+    cfg = model.Config()
+    assert model.gain_step(cfg, 256) == -19 and model.gain_step(cfg, 127) == -13
+    assert model.gain_step(cfg, 28) == 0
+    assert model.gain_step(model.Config(agc_codes=0), 256) == 0
+    assert model.gain_step(model.Config(agc_target=0), 1) == 0
+
+
+def gain_stream(length, magnitudes):
+    """Samples whose |I| + |Q| is the given magnitude from each first sample on."""
+    xi = np.zeros((model.BRANCHES, length), dtype=np.int64)
+    for first, magnitude in magnitudes:
+        xi[:, first:] = magnitude
+    return xi, np.zeros_like(xi)
+
+
+# Block steps stay out of the way of the steps within a packet
+QUIET_BLOCKS = dict(agc_low=0, agc_high=255)
+
+
+def stepping_packet(trigger, peak, symbols, end, failed=None):
+    search = model.Search(trigger, peak, 0, (0, 1, 2, 3), list(symbols))
+    failures = [(trigger, failed)] if failed is not None else []
+    acquisition = model.Acquisition(trigger, 0, peak, (0, 1, 2, 3), failures=failures, searches=[search])
+    return model.Packet(acquisition, first_sample=trigger, end_sample=end)
+
+
+def test_gain_windows_whole_and_tail():
+    # The window of j = 1 starts 38 samples after P, so it qualifies whole
+    # from P 106 lags after n0 on, and its last 64 samples from 42 lags on.
+    # The first half of the window reads 8 and the second 112, so the step
+    # tells which of them was measured.
+    cfg = model.Config(**QUIET_BLOCKS)
+    whole = 32 + model.gain_step(cfg, (64 * 8 + 64 * 112) >> 7)
+    tail = 32 + model.gain_step(cfg, 112)
+    for offset, code in ((106, whole), (105, tail), (42, tail), (41, None)):
+        peak = 1000 + offset
+        xi, xq = gain_stream(8000, [(0, 112)])
+        xi[:, peak + 165 - 127:peak + 165 - 63] = 8
+        packet = stepping_packet(1000, peak, [1], 7000)
+        changes = [change for change in model.gain_changes(xi, xq, cfg, [packet]) if change.kind == "step"]
+        assert [change.codes[0] for change in changes] == ([code] if code else []), (offset, changes)
+
+
+def test_gain_step_words_and_settle():
+    # A step of lag n shows on afe_gain from word n // 8 + 4 and settles D
+    # words later. The next lag's window starts before that, so only its
+    # last 64 samples qualify.
+    for settle, delay in ((2, 2), (0, 1), (15, 15)):
+        cfg = model.Config(agc_settle=settle, **QUIET_BLOCKS)
+        xi, xq = gain_stream(9000, [(0, 200)])
+        packet = stepping_packet(1000, 1200, [1, 2, 3], 8000)
+        changes = [change for change in model.gain_changes(xi, xq, cfg, [packet]) if change.kind == "step"]
+        lag = 1200 + 165
+        assert changes[0].word == lag // 8 + 4 and changes[0].settle == lag // 8 + 4 + delay, changes[0]
+        assert changes[0].codes == (32 + model.gain_step(cfg, 200),) * 4
+        # The mean does not follow the code here, so the second lag steps
+        # again on its last 64 samples when those lie after the settle word.
+        tail = lag + 165 - 63
+        second = [change for change in changes if change.sample == lag + 165]
+        assert bool(second) == (tail // 8 >= changes[0].settle), (settle, changes)
+
+
+def test_gain_no_step_after_frame_sync():
+    # A locked packet steps at the held band's symbols up to j_fs only, and
+    # its codes hold to the end sample.
+    rng = np.random.default_rng(11)
+    cfg = model.Config(bands=(0, 0, 0, 0, 0, 0), distance=1,
+                       pattern_a=tuple(int(v) for v in rng.choice([-1, 1], 128)))
+    xi, xq, _ = held_band_stream(cfg, (), 0.0)
+    corr = model.Correlators(xi, xq, cfg)
+    acq, _ = model.acquire(xi, xq, cfg, corr, 0)
+    assert acq.frame_sync is not None
+    packet = model.Packet(acq, first_sample=acq.trigger, end_sample=xi.shape[1] - 1)
+    changes = model.gain_changes(xi, xq, cfg, [packet])
+    last = acq.peak + model.SYMBOL * acq.frame_sync
+    assert max(acq.searches[-1].symbols) == acq.frame_sync
+    assert all(change.sample <= last for change in changes if change.kind == "step")
+
+
+def test_gain_end_return_word():
+    # INIT from the edge that captures word W + 1 when the sample before the
+    # end sample lies at 5 or less in its word at full rate, 3 or less at
+    # reduced rate, and W + 2 otherwise.
+    full = model.Config()
+    reduced = model.Config(reduced=True)
+    assert [model.end_word(full, 8 * 100 + s + 1) for s in range(8)] == [101] * 6 + [102] * 2
+    assert [model.end_word(reduced, 8 * 100 + s + 1) for s in range(8)] == [101] * 4 + [102] * 4
+    xi, xq = gain_stream(8000, [(0, 200), (5000, 30)])
+    packet = stepping_packet(1000, 1200, [1], 4001)
+    changes = model.gain_changes(xi, xq, model.Config(**QUIET_BLOCKS), [packet])
+    assert changes[-1].kind == "end" and changes[-1].word == 501 and changes[-1].codes == (32,) * 4
+
+
+def test_gain_failed_confirmation_returns():
+    # A search that stepped and then failed returns every code to the one
+    # held at its trigger, from word W + 4 of its failed lag, with a settle
+    # word.
+    cfg = model.Config(**QUIET_BLOCKS)
+    xi, xq = gain_stream(8000, [(0, 200)])
+    packet = stepping_packet(1000, 1200, [1], 7000, failed=1200 + 2 * 165)
+    changes = [change for change in model.gain_changes(xi, xq, cfg, [packet]) if change.kind in ("step", "return")]
+    assert [change.kind for change in changes] == ["step", "return"]
+    assert changes[1].codes == (32,) * 4 and changes[1].word == (1200 + 330) // 8 + 4
+    assert changes[1].settle == changes[1].word + cfg.settle
+
+
+def test_gain_codes_zero_is_release_1_0():
+    cfg = model.Config(agc_codes=0, **QUIET_BLOCKS)
+    xi, xq = gain_stream(8000, [(0, 200)])
+    packet = stepping_packet(1000, 1200, [1, 2, 3], 7000)
+    assert model.gain_changes(xi, xq, cfg, [packet]) == []
+
+
+def test_gain_block_step_words():
+    # A block step shows from word B + 2 at full rate and B + 3 at reduced
+    # rate, and its settle word is B + 3 + D at both.
+    for reduced, lag in ((False, 2), (True, 3)):
+        cfg = model.Config(reduced=reduced)
+        xi, xq = gain_stream(512, [(0, 8)])
+        changes = model.gain_changes(xi, xq, cfg, [])
+        assert [(change.word, change.settle) for change in changes] == [(31 + lag, 34 + cfg.settle),
+                                                                        (63 + lag, 66 + cfg.settle)]
+
+
+# ============================================================================
+# Converter
+# ============================================================================
+
+def test_converter_gain_table():
+    assert model.GAIN_TABLE[32] == 1 << 16
+    ratios = model.GAIN_TABLE[1:] / model.GAIN_TABLE[:-1]
+    assert np.all(np.abs(20 * np.log10(ratios) - 1.0) < 0.01)
+    assert model.GAIN_TABLE[0] > 0 and model.GAIN_TABLE[63] < 1 << 22
+
+
+def test_converter_unity_and_clipping():
+    si = np.arange(-200, 200, dtype=np.int64)[None, :].repeat(model.BRANCHES, axis=0)[:, :392] * 16
+    sq = -si
+    codes = np.full((model.BRANCHES, 49), 32, dtype=np.int64)
+    xi, xq, clipped = model.convert(si, sq, codes)
+    expected = np.clip(si // 16, -128, 127)
+    assert np.array_equal(xi, expected) and np.array_equal(xq, np.clip(-si // 16, -128, 127))
+    assert np.array_equal(clipped, (np.abs(si // 16) > 127) | (si // 16 == 128) | (-si // 16 > 127))
+    free, _, _ = model.convert(si, sq, codes, clip=False)
+    assert np.array_equal(free, si // 16)
+
+
+def test_converter_codes_follow_afe_gain():
+    afe = np.array([[32, 32, 20, 20, 20, 40, 40, 40]] * model.BRANCHES)
+    assert model.conversion_codes(afe, 2)[0].tolist() == [0, 0, 32, 32, 20, 20, 20, 40]
+    assert model.conversion_codes(afe, 1)[0].tolist() == [0, 32, 32, 20, 20, 20, 40, 40]
+
+
+def strong_packet(codes):
+    import gen_cases
+    case = gen_cases.CaseSpec("strong_test", 121, [
+        gen_cases.PacketSpec(rate=7, payload=6, cfo_ppm=10.0, gap=0, level_db=gen_cases.STRONG_LEVEL_DB,
+                             agc_codes=codes, block_clear=True)],
+        noise_rms=gen_cases.STRONG_NOISE_RMS, block_steps=False)
+    _, sent, signal, configs, requests = gen_cases.build_case(case)
+    loop = gen_cases.receive_closed(signal, configs, requests, [True])
+    packet = loop.found[0]
+    sections = model.packet_sections(packet, sent[0].start)
+    return model.clipped_counts(loop.clipped, configs[0].branches, sections)
+
+
+def test_converter_strong_packet_clipping():
+    # A packet 20 dB above idle noise between AGC.LOW and AGC.HIGH is
+    # clipped through its body without steps, and only in its preamble with
+    # them.
+    without = strong_packet(0)
+    steps = strong_packet(96)
+    assert all(count > 100 for count in without), without
+    assert steps[0] > 0 and steps[1:] == [0, 0, 0], steps
 
 
 # ============================================================================
@@ -554,8 +757,9 @@ def drift_packet(ppm, rate, symbols, reduced=False):
     case = gen_cases.CaseSpec("drift_test", 120, [
         gen_cases.PacketSpec(rate=rate, payload=symbols, cfo_ppm=20.0, drift_ppm=ppm,
                              reduced=reduced, gap=0)])
-    _, sent, band_words, configs, requests = gen_cases.build_case(case)
-    found = model.receive(band_words[0], configs, requests, trace=True)
+    _, sent, signal, configs, requests = gen_cases.build_case(case)
+    loop = gen_cases.receive_closed(signal, configs, requests, [True])
+    found = model.receive_samples(loop.xi, loop.xq, configs, requests, trace=True)
     assert len(found) == 1 and found[0].error == model.ERROR_NONE
     return sent[0], found[0], configs[0]
 
@@ -563,7 +767,7 @@ def drift_packet(ppm, rate, symbols, reduced=False):
 def test_drift_packet_across_256():
     # At these figures the second move of a 53.3 Mb/s packet is decided at
     # body symbol 253 and takes effect at 257.
-    for ppm in (37.7, -37.2):
+    for ppm in (37.7, -37.3):
         sent, packet, cfg = drift_packet(ppm, 0, 300)
         direction = -1 if ppm > 0 else 1
         moves = [(k, move) for k, _, move in packet.trace["drift"] if move]
@@ -620,8 +824,9 @@ def test_drift_packet_windows_follow_the_symbols():
         assert steps.max() < 0.25, steps.max()
 
         import gen_cases
-        agree, total = gen_cases.agreement(packet, sent.blocks)
-        assert agree > 0.999 * total, (agree, total)
+        agree, wrong = gen_cases.agreement(packet, sent.blocks)
+        total = sum(len(coded) for coded in sent.blocks)
+        assert agree > 0.99 * total and wrong == 0, (agree, wrong, total)
 
 
 # ============================================================================

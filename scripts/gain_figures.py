@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# v1_figures.py   Clipping and soft values of the strong-packet run
+# gain_figures.py   Clipping and soft values of the strong-packet run
 # ==============================================================================
 
 import argparse
