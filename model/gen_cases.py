@@ -1149,6 +1149,7 @@ def main():
         if args.case and case.name not in args.case:
             continue
         count, report = generate_case(case, args.out)
+        real = [spec for spec in case.packets if not spec.ghost]
         for index, agree, wrong, total, delta, offset, symbols, moves, steps, clipped in report:
             gains = " ".join("%d:%s" % (change.word, "/".join(str(code) for code in change.codes)) for change in steps)
             clips = "clipped %s" % "/".join(str(count) for count in clipped)
@@ -1160,7 +1161,7 @@ def main():
                   "  moves %d  %s  steps %s"
                   % (case.name, count, index, agree, total, share, wrong, model.signed(delta, 24), symbols, moves,
                      clips, gains))
-            if 100.0 * wrong / total > 100.0 - case.packets[index].min_agree:
+            if 100.0 * wrong / total > 100.0 - real[index].min_agree:
                 failed = True
     if not args.case or "fft" in args.case:
         print("fft          %d frames" % write_fft(args.out))
