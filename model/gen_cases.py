@@ -1134,6 +1134,27 @@ def cases():
             PacketSpec(rate=7, payload=6, cfo_ppm=5.0, gap=240, enable=False, config_after_end=True),
             PacketSpec(rate=7, payload=6, cfo_ppm=-5.0, gap=240, config_after_end=True),
         ], agc_settle=15),
+        # Codes 3 and 4 with the burst preamble, 20 dB above the idle noise,
+        # at full rate and then at reduced rate. Each packet follows a burst
+        # of four packet sync symbols of its own code whose confirmation
+        # fails near the lag of the packet's symbol 4, so the packet's first
+        # held pair passes while the synchronizer still confirms the burst.
+        # The packet locks on its second pair and measures at most the
+        # window of j = 1. AGC LOW 1 and HIGH 255 keep the gain blocks from
+        # stepping on the burst. A packet that measures no window stays
+        # clipped, with 2 to 6 % of its bits of the wrong sign.
+        CaseSpec("burst_pair_missed", 113, [
+            spec
+            for index, (tfc, rate, reduced, ppm) in enumerate(((3, 0, False, 6.0), (4, 7, False, -6.0),
+                                                               (3, 7, True, 8.0), (4, 0, True, -8.0)))
+            for spec in (
+                PacketSpec(sync_only=4, ghost=True, tfc=tfc, reduced=reduced, cfo_ppm=ppm,
+                           gap=0 if index == 0 else 220, level_db=STRONG_LEVEL_DB),
+                PacketSpec(rate=rate, payload=6, tfc=tfc, reduced=reduced, cfo_ppm=ppm, gap=0,
+                           level_db=STRONG_LEVEL_DB, min_agree=90.0),
+            )
+        ], noise_rms=STRONG_NOISE_RMS, agc_low=1, agc_high=255, follow=True, block_steps=False,
+            references=True),
     ]
 
 
