@@ -10,6 +10,8 @@ import sys
 
 HEADER_VALUES = 300
 PACKET_FIELDS = 24
+FIELD_START = 0
+FIELD_END = 3
 FIELD_PAYLOAD = 4
 FIELD_DEC_FIRST = 7
 FIELD_DEC_COUNT = 8
@@ -70,7 +72,7 @@ def main():
     parser.add_argument("log")
     parser.add_argument("case")
     parser.add_argument("--margin", type=int, default=2)
-    parser.add_argument("--expect", choices=("pass", "fail"), required=True)
+    parser.add_argument("--expect", choices=("pass", "fail", "settled"), required=True)
     args = parser.parse_args()
 
     with open(args.log) as handle:
@@ -122,10 +124,36 @@ def main():
     if args.expect == "fail":
         ok = not passed and body > 0 and model[1] < model[0]
         print("strong packets on release 1.0: %s" % ("fails as expected" if ok else "DID NOT FAIL AS EXPECTED"))
+    elif args.expect == "settled":
+        return settled(args.case, rows, clipped, passed and model[1] == model[0] and model[0] > 0)
     else:
         ok = passed and model[1] == model[0] and model[0] > 0
         print("strong packets with steps within a packet: %s" % ("pass" if ok else "FAIL"))
     return 0 if ok else 1
+
+
+def settled(case, rows, clipped, exact):
+    """Status 1 when the run differs from the model, and 2 when it matches
+    but a packet is clipped from channel estimation on, where every step
+    has settled (BBRX Design Plan, section 2.1.1)."""
+    steps = [row[0] for row in read_hex(os.path.join(case, "gains.hex")) if row[2] == 2]
+    print()
+    print("Gain steps and clipped samples from channel estimation on")
+    late = 0
+    for packet, row in enumerate(rows):
+        count = sum(1 for word in steps if row[FIELD_START] <= word <= row[FIELD_END])
+        counts = [clipped.get((packet, section)) for section in SECTIONS[1:]]
+        if None in counts:
+            late += 1
+            print("  packet %d: %d steps, clipped samples not reported" % (packet, count))
+            continue
+        late += sum(counts) > 0
+        print("  packet %d: %d steps, %d clipped samples" % (packet, count, sum(counts)))
+    print("bit for bit against the model: %s" % ("pass" if exact else "FAIL"))
+    if not exact:
+        return 1
+    print("settled packets: %s" % ("pass" if late == 0 else "listed miss, %d of %d packets clipped" % (late, len(rows))))
+    return 0 if late == 0 else 2
 
 
 if __name__ == "__main__":

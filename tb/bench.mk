@@ -101,3 +101,30 @@ GAIN_RUN ?= rate_change
 gain-figures: $(BENCH_BINARY)
 	@$(BENCH_BINARY) +test=$(GAIN_RUN) +print_words +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/gain_$(GAIN_RUN).log 2>&1; \
 	python3 scripts/gain_figures.py $(BENCH_DIR)/gain_$(GAIN_RUN).log tests/cases/$(GAIN_RUN) --expect pass
+
+# ----------------------------------------------------------------------------
+# Burst packets of codes 3 and 4 whose first held pair is missed
+# ----------------------------------------------------------------------------
+
+# The open case of review row V19. The run must match the model bit for bit,
+# or the target fails with status 1 of the figures script. A packet that
+# still holds clipped samples from channel estimation on fails it with
+# status 2, which is the listed miss of V19. The bench reads its case below
+# the folder it runs in, so GAIN_V19_ROOT can name a copy of tests/cases.
+GAIN_V19_RUN   = burst_pair_missed
+GAIN_V19_ROOT ?= .
+
+.PHONY: gain-v19
+
+gain-v19: $(BENCH_BINARY)
+	@log=$(abspath $(BENCH_DIR))/gain_v19.log; \
+	start=$$(date +%s.%N); \
+	(cd $(GAIN_V19_ROOT) && $(abspath $(BENCH_BINARY)) +test=$(GAIN_V19_RUN) +print_words \
+	  +period_ns=$(BENCH_PERIOD)) > $$log 2>&1; \
+	status=$$?; \
+	seconds=$$(awk -v start=$$start -v stop=$$(date +%s.%N) 'BEGIN { print stop - start }'); \
+	printf 'run %s on %s: status %d, %.2f s\n' $(GAIN_V19_RUN) $(GAIN_V19_ROOT) $$status $$seconds; \
+	python3 scripts/gain_figures.py $$log $(GAIN_V19_ROOT)/tests/cases/$(GAIN_V19_RUN) --expect settled; \
+	figures=$$?; \
+	[ $$status -eq 0 ] || figures=1; \
+	exit $$figures
