@@ -908,7 +908,7 @@ after the macro.
 -----------------------
 
 Four windows of 128 samples shift behind a clock gate each, which opens
-for each sample. At full rate window ``b`` holds branch ``b``, and the two
+for each sample while a search runs (10.4). At full rate window ``b`` holds branch ``b``, and the two
 halves of a window are summed in the two cycles after its newest sample. At
 reduced rate windows 0 and 1 both hold branch 0, and windows 2 and 3 hold
 branch 1 one sample late, at every correlator count. Each window then
@@ -1076,7 +1076,8 @@ a word. ``dec_ready`` reaches only the read enable, the queue pointers,
 ===========
 
 The 18 macros are the kit's abstract SRAMs, each behind a wrapper that
-registers the read data straight after the macro. Their timing views are
+registers the read data straight after the macro and gates the macro's clock
+on its access (10.4). Their timing views are
 typical only, so every figure that rests on them is an estimate, and the SDC
 derates them by 10%. The macros take 6,611 um2.
 
@@ -1509,8 +1510,10 @@ swapped to their SLVT twins. The tree builder builds the trees from the
 clock pins with SLVT buffers and a skew limit of 40 ps. Each macro clock pin
 then gets a copy of the nearest leaf buffer of its domain, fed from the same
 net, and every tree that ends earlier than the latest one gets delay cells at
-its root until its mean arrival meets it. ``make clock-trees`` measures the
-insertion delay and skew of every tree in each mode and at both corners.
+its root until its mean arrival meets it. The wrapper's clock gate stands in
+front of each copy, one tree level up (10.4.2). ``make clock-trees``
+measures the insertion delay and skew of every tree in each mode and at both
+corners.
 
 8. Scan
 =======
@@ -1751,3 +1754,518 @@ whose decoder budget starts later and which the ECO stage does not time, so
 their hold is left at about 3 to 4 ps (runs L20 to L24). The chip's flat
 timing must therefore include these two ends with the block's own clock
 tree, as the integration notes say.
+
+10. Power
+=========
+
+Release 1.1 uses 164.1 mW at TT, as the sign-off's power check measures it
+on the routed layout with the activity of the bench run ``workload`` at full
+rate. Release 2.0 must use at least 15% less at both rates, with the same
+function, the same LEF and every target of the specification met. It stops
+the clock of each macro in the cycles without an access, and the correlator
+windows from frame sync to the next search. Every figure here rests on the
+kit's abstract SRAM views and is an estimate (section 4). Figures marked
+(measured) come from the measurement of release 1.1 at both rates. At
+reduced rate the estimates take the bench run ``reduced``.
+
+10.1 Release 1.1
+----------------
+
+The table gives the power of release 1.1 by group. The sequential and
+combinational groups take what the others leave, leakage included.
+
+===================================  ==============  =================
+Group                                Full rate (mW)  Reduced rate (mW)
+===================================  ==============  =================
+Macros, from the Liberty views       59.4            (measured)
+Macros, fixed by the sign-off check  32.0            32.0
+Clock network                        13.1            (measured)
+Sequential                           (measured)      (measured)
+Combinational                        (measured)      (measured)
+Sequential and combinational         59.6            (measured)
+Total                                164.1           (measured)
+Leakage, within the rows above       2.4             (measured)
+===================================  ==============  =================
+
+The kit's SRAM views charge 1.345 pJ on each edge at a clock pin, whether
+the macro is enabled or not, so a clock pin takes 2.69 pJ a cycle, which is
+2.84 mW at 1,056 MHz and 1.42 mW at 528 MHz. Each single-port macro has one
+clock pin and each register file two, 20 in all. The table gives their share.
+
+=====================  ======  ==========  ==============  =================
+Group                  Macros  Clock pins  Full rate (mW)  Reduced rate (mW)
+=====================  ======  ==========  ==============  =================
+Raw sample buffers     4       4           11.36           5.68
+FFT stage buffers      4       4           11.36           5.68
+FFT output buffers     4       4           11.36           5.68
+Channel estimates      4       4           11.36           5.68
+Deinterleaver, write   2       2           5.68            2.84
+Deinterleaver, read    same    2           5.68            5.68
+All macros             18      20          56.81           31.25
+=====================  ======  ==========  ==============  =================
+
+The clock pins therefore take 56.8 of the 59.4 mW that the views give at
+full rate, and the signal pins the other 2.6 mW. The read pins of the
+register files stay on ``clk_1056`` at reduced rate. From the same figures
+release 1.1 uses about 106 mW at reduced rate: 64.5 mW in the macros (32.0
+fixed, 31.2 at the clock pins, about 1.3 at the signal pins), half of the
+full rate's clock network and dynamic logic power (6.6 and 28.6 mW), 4.1 mW
+more in the correlator windows, which take a sample every 1.89 ns at both
+rates (10.3), and 2.4 mW of leakage. The 15% of release 2.0 is then about 16 mW at
+reduced rate, and 24.6 mW at full rate.
+
+The units take the power below. The macros are counted in the table above
+and not here.
+
+=========================  ==============================  =========  ==============  =================
+Unit                       Instance                        Registers  Full rate (mW)  Reduced rate (mW)
+=========================  ==============================  =========  ==============  =================
+Gearbox                    ``u_gearbox``                   1,163      (measured)      (measured)
+Raw sample buffer ports    ``u_raw_port0`` to 3            256        (measured)      (measured)
+Packet synchronizer        ``u_packet_sync``               12,556     (measured)      (measured)
+Offset estimator           ``u_cfo_estimator``             1,486      (measured)      (measured)
+Rotator                    ``u_rotator``                   3,276      (measured)      (measured)
+FFT                        ``u_fft``                       4,226      (measured)      (measured)
+Combiner                   ``u_combiner``                  3,677      (measured)      (measured)
+Demapper                   ``u_demapper``                  742        (measured)      (measured)
+Deinterleaver              ``u_deinterleaver``             446        (measured)      (measured)
+Control                    ``u_control``                   586        (measured)      (measured)
+APB registers              ``u_apb_regs``                  1,361      (measured)      (measured)
+Clocks, resets, top level  ``u_clock_mux``, ``u_reset_*``  14         (measured)      (measured)
+=========================  ==============================  =========  ==============  =================
+
+10.2 Macro access duty
+----------------------
+
+A macro is accessed in a cycle in which its chip enable is high, and a
+register file port in a cycle in which its write or read enable is high.
+The table gives, from the RTL, when that is and how many cycles it takes.
+
+=====================  =========================================  ==========================  ==========================
+Group                  Enable high for                            Full rate                   Reduced rate
+=====================  =========================================  ==========================  ==========================
+Raw sample buffers     the gearbox's two writes of each word, an  writes 2 of 16 cycles,      writes 2 of 8 cycles,
+                       estimator read request (all four buffers)  estimator 33 and rotator    estimator 33 and rotator
+                       and a rotator read request of the branch   41 of 330 a symbol          41 of 165 a symbol, none
+                                                                                              in buffers 2 and 3 but
+                                                                                              the estimator's
+FFT stage buffers      stage 1 writing the frame, then stage 2    256 of 330 cycles a symbol  128 of 165 cycles a symbol
+                       reading it for 64 cycles
+FFT output buffers     the FFT writing a word of the buffer, and  128 writes in 660 cycles,   64 writes in 330 cycles,
+                       every combiner issue of the buffer's       128 reads a channel         64 reads a channel
+                       parity                                     estimation symbol and 224   estimation symbol and 112
+                                                                  a header or payload symbol  a header or payload symbol
+Channel estimates      combiner issues and updates of the         128 of 330 cycles in        128 of 165 in channel
+                       buffer's branch pair                       channel estimation, 112 of  estimation, 112 of 165
+                                                                  330 otherwise               otherwise, none in buffers
+                                                                                              2 and 3
+Deinterleaver, write   a demapper word into the block in writing  about 16 of 330 cycles in   about 16 of 165 cycles in
+                                                                  one of the two blocks       one of the two blocks
+Deinterleaver, read    a read of the block (``clk_1056``)         1,200 reads a block         1,200 reads a block
+=====================  =========================================  ==========================  ==========================
+
+Over a run the duty is the share of cycles with an access. It follows from
+the share of the run that each part of a packet takes, which the word
+numbers of the cases give. The body runs from channel estimation symbol 0 to
+the packet's end sample, frame sync comes about 46 words before the body,
+and the offset estimator reads from symbol 2 to frame sync (165 words with
+the burst preamble, 392 with the standard one). The run is taken as its
+converter words, so the bench's set-up and tail, which add idle time, make
+every saving below slightly low.
+
+==================================  ===========================  =========================
+Share of the run                    ``workload``, 5,626 words    ``reduced``, 6,348 words
+==================================  ===========================  =========================
+Body, ``f_B``                       4,454 words, 0.792           2,970 words, 0.468
+Frame sync to packet end, ``f_F``   4,638 words, 0.824           3,246 words, 0.511
+Offset estimator reading, ``f_E``   660 words, 0.117             1,671 words, 0.263
+==================================  ===========================  =========================
+
+A gated pin keeps the share ``d`` of its power, so the saving is the pins'
+power times ``1 - d``. For a raw sample buffer at full rate ``d = 2/16 +
+(41/330) 0.792 + (33/330) 0.117 = 0.235`` and the saving is ``2.84 (1 -
+0.235) = 2.17`` mW. A deinterleaver read pin at full rate reads 19,200 times
+(four packets of eight blocks of 1,200 reads, half in each block) in 90,016
+cycles, so ``d = 0.213``. The table gives every group.
+
+========================  ==========  =========  ===========  ============  ===========
+Group                     Clock pins  ``d``,     Saving,      ``d``,        Saving,
+                                      full rate  full (mW)    reduced rate  reduced (mW)
+========================  ==========  =========  ===========  ============  ===========
+Raw sample buffers 0, 1   2           0.235      4.35         0.419         1.65
+Raw sample buffers 2, 3   2           0.235      4.35         0.053         2.69
+FFT stage buffers         4           0.614      4.38         0.363         3.62
+FFT output buffers        4           0.409      6.71         0.233         4.36
+Channel estimates 0, 1    2           0.273      4.13         0.329         1.91
+Channel estimates 2, 3    2           0.273      4.13         0             2.84
+Deinterleaver, write      2           0.019      5.57         0.023         2.78
+Deinterleaver, read       2           0.213      4.47         0.106         5.08
+All macros                20                     38.09                      24.92
+========================  ==========  =========  ===========  ============  ===========
+
+The measured duty and clock pin power of each macro replace these figures.
+The leaf buffer and wire in front of a gated pin stop with it, which saves
+about 0.2 mW more in the clock network at full rate, not counted here.
+
+10.3 Candidates
+---------------
+
+The table weighs every change that was considered, at its estimated saving
+at each rate. The costs are those of the changes as the following
+subsections describe them.
+
+===============================  ======  =======  ==============================================  ======
+Change                           Full    Reduced  Cost in cells, timing and test                  Taken
+                                 (mW)    (mW)
+===============================  ======  =======  ==============================================  ======
+Clock of each macro gated on     38.1    24.9     20 gates and about 60 delay cells. An enable    yes
+its access, in its wrapper                        has 13 ps less than the chip enable had at
+                                                  the macro (10.4.1). Proved equal to release
+                                                  1.1.
+Correlator windows stopped from  6.8     4.2      About 25 cells. One AND gate on the window      yes
+frame sync to the next search                     gates' enable. Not provable, covered by
+                                                  bench runs (10.6).
+Offset estimator stopped         1.1     0.4      One to three gates, with an enable that must    no
+outside its windows                               hold the clears of a failed confirmation and
+                                                  of a stale read. Not provable.
+Channel estimate update stopped  0.7     0.3      One gate on the update stage, with its          no
+outside channel estimation                        enable three cycles behind the issue tags.
+Branches 2 and 3 stopped at      0.3     0.3      Their macros are in the first row (5.5 mW at    no
+reduced rate, beyond their                        reduced rate). The rest is the raw ports'
+macros                                            128 read registers and the gearbox's sums.
+Load enables of register banks   see     see      0.82 uW for each idle register at full rate.    no
+made clock gates                 text    text     Gates outside the wrappers, and many new
+                                                  branches for the tree to balance.
+Clock tree rebuilt               small   small    Slower buffers would take insertion past the    no
+                                                  350 ps limit.
+Cells with slack moved to a      1.2     1.2      No cells. Moves every path's setup at SS        no
+slower threshold voltage                          towards the 5 ps margin.
+===============================  ======  =======  ==============================================  ======
+
+With the two changes taken, release 2.0 saves about 44.9 mW at full rate
+(27.3% of 164.1 mW) and about 29.1 mW at reduced rate (about 27% of the
+estimated 106 mW), against the 15% of the specification. The changes that
+are not taken stay in reserve, in the order of the table, should the
+measurement fall short.
+
+The window figures count the window registers alone. Each of the 8,192
+takes, per shift, about 0.55 fJ of internal power at its clock pin, 0.75 fJ
+for its data when half of the bits change (output and input internal power
+and the output net), and 0.6 fJ in the clock net below its gate (pin, wire
+and leaf buffers), 1.9 fJ in all. A sample arrives every 1.89 ns at both
+rates, so the windows take ``8,192 x 1.9 fJ x 528 MHz = 8.2`` mW at both,
+and stopping them for ``f_F`` saves ``0.824 x 8.2 = 6.8`` mW at full rate and
+``0.511 x 8.2 = 4.2`` mW at reduced rate. The half selects are held with
+them, so the stream multiplexers, pair adders and correlators behind the
+windows stand still as well, and their measured share adds to these
+figures.
+
+The offset estimator's 1,486 registers are idle for about 87% of the
+workload and 71% of the run ``reduced``. Held, a register still takes about
+0.78 fJ a cycle at its clock pin and pin net, so gating them would save
+``1,486 x 0.78 fJ x 1,056 MHz x 0.87 = 1.1`` mW and ``1,486 x 0.78 fJ x 528
+MHz x 0.71 = 0.4`` mW. The channel estimate update (two lanes of about 265
+registers, ``bbrx_channel_estimator``) loads the combiner's read words in
+every cycle, in payload symbols too, where its result is unused. At about
+1.3 fJ a register and cycle for the 89% of the body outside channel
+estimation it takes about 0.7 mW at full rate and 0.3 mW at reduced rate.
+
+Registers that load through an enable and stand idle cost 0.82 uW each at
+full rate. Which banks stand idle for how long is not known before the
+measurement gives the sequential group by unit. Gates made by synthesis
+from their enables would stand outside the wrappers that the specification
+asks for, and each adds a branch that the tree builder balances coarsely
+against the 80 ps of skew. Leakage is 2.4 mW at TT, and moving cells by
+slack saved about half of it on this kit, so about 1.2 mW at both rates. It
+would also move the flavours of the read enable delay chains, whose window
+is about 24 ps (9.7).
+
+10.4 Gated clocks
+-----------------
+
+Release 2.0 has the gated clocks below. Each macro gate stands inside the
+macro's wrapper (``bbrx_sram_64x28``, ``bbrx_sram_128x64``,
+``bbrx_sram_256x64`` and ``bbrx_regfile_128x64``) as a ``bbrx_clock_gate``,
+and its output is the macro's only clock. The four window gates of release
+1.1 stay where they are with a new enable.
+
+=================================  ===============================  ============================================  ====================================
+Gate                               Behind it                        Enable                                        Enable driven by
+=================================  ===============================  ============================================  ====================================
+``u_raw_ram0`` to 3                ``fakeram7_128x64``, raw buffer  the raw port's ``ram_chip_enable``            ``u_gearbox.raw_write_enable``,
+                                   of branch b                                                                    ``u_cfo_estimator.raw_read_request``,
+                                                                                                                  ``u_rotator.request`` and
+                                                                                                                  ``read_branch``, ``u_reset_core``
+``u_fft.u_stage_ram0`` to 3        ``fakeram7_64x28``, bank r[0]    the FFT's ``ram_chip_enable[r]``              ``u_fft.stage1_tags[6]``,
+                                   of frame r[1]                                                                  ``read_active``, ``read_frame``
+``u_combiner.u_spectrum_ram0``     ``fakeram7_128x64``, FFT         ``spectrum_writing[s] || spectrum_read[s]``   ``u_fft.output_valid``,
+to 3                               output buffer s                                                                ``output_token``, ``output_branch``,
+                                                                                                                  ``u_combiner.issue_valid``,
+                                                                                                                  ``issue_parity``
+``u_combiner.u_channel_ram0``      ``fakeram_256x64``, channel      ``channel_writing[b] || channel_read[b]``     ``u_combiner.update_valid``,
+to 3                               estimates of branch b                                                          ``update_pair``, ``issue_valid``,
+                                                                                                                  ``issue.pair``
+``u_deinterleaver.u_block_ram0``   ``fakeregfile_128x64`` ``wclk``  ``write_enable[b]``                           ``u_demapper.soft_write``,
+and 1, write                       of block b                                                                     ``u_deinterleaver.writing``,
+                                                                                                                  ``write_block``, ``core_down``,
+                                                                                                                  ``read_down_seen``, ``u_reset_core``
+``u_deinterleaver.u_block_ram0``   ``fakeregfile_128x64`` ``rclk``  ``read_now[b] || read_on_take[b]``            ``u_deinterleaver.queue``,
+and 1, read                        of block b                                                                     ``queue_count``, ``queue_read``,
+                                                                                                                  ``outstanding``, ``dec_valid``
+``u_packet_sync.g_window[w]``      2,048 window registers, and at   ``sample_valid && window_run``                ``u_gearbox.sample_valid``,
+``.u_gate``                        w = 0 the 16 of                                                                ``u_packet_sync.state``
+                                   ``delayed_branch1``
+=================================  ===============================  ============================================  ====================================
+
+10.4.1 Enable timing
+^^^^^^^^^^^^^^^^^^^^
+
+The ICG takes its enable in a latch that is open while the clock is low, so
+the enable must meet the cell's setup to the rising edge at the gate's own
+clock pin. A macro gate is fed one tree level above the registers around it
+(10.4.2), so its clock pin sees the edge about 24 ps (one SLVT gate delay at
+a light load, at SS) before those registers. The budget below follows 9.1
+for an enable launched by a core register, with the ICG's setup of 45 ps at
+SS (SLVT, 40 ps slews). The gates on ``clk_read`` have the full-rate budget
+in both modes.
+
+===================================================  ==============  =================
+Item                                                 Full rate (ps)  Reduced rate (ps)
+===================================================  ==============  =================
+Period                                               946.97          1,893.94
+Setup uncertainty, 3% of the period                  -28.5           -56.9
+Setup of the ICG at SS (ICGx2, SLVT)                 -45.0           -45.0
+Skew within the domain, the specification's limit    -80.0           -80.0
+Gate clock ahead of the registers around it          -24.0           -24.0
+Derate of the clock paths not shared                 -10.0           -10.0
+Left for the launch and the enable path              759.5           1,678.0
+The same before the 5% late derate                   723.3           1,598.1
+Clock to output of a scan flop (SDFHx1, 1.1 fF)      -88.7           -88.7
+Left for logic and wire                              634.6           1,509.4
+===================================================  ==============  =================
+
+The same enable had 648.0 ps at the macro's own pin in release 1.1, with the
+macro's setup of 55 ps in place of the ICG's and no gate delay, so the gate
+costs it 13.4 ps at full rate. Every macro enable is one to three gates
+after its registers, and the read gates' enables never see ``dec_ready``,
+so each uses a small part of the 634.6 ps. A window gate stands above its
+own subtree of 2,048 registers, so its clock pin is ahead of the registers
+that launch ``sample_valid`` by that subtree's delay (measured) in place of
+the 24 ps, and its ICG is RVT, with a setup of about 61 ps at SS.
+Release 2.0 adds one AND gate, about 15 ps at SS, to an enable path whose
+slack at SS in release 1.1 is (measured), and the state decode runs beside
+``sample_valid`` inside the synchronizer.
+
+Every gate's clock pin is ahead of the registers that launch its enable,
+by about 12 ps at FF at a macro gate and by its subtree at a window gate.
+The ICG's hold at FF is about -9 ps, so an enable path needs ``-9 + 8 - 12
+= -13`` ps, and the launch flop's clock to output alone gives 42 ps. No
+enable needs hold padding.
+
+10.4.2 Macro clock pins
+^^^^^^^^^^^^^^^^^^^^^^^
+
+In release 1.1 each macro clock pin hangs on a copy of the nearest leaf
+buffer of its tree, fed from that buffer's input net (7.5). A gate in the
+wrapper would put the ICG's delay in front of that copy, about 24 ps at SS
+and 12 ps at FF (SLVT), or 30 to 40 ps and 14 to 20 ps for the kit's RVT
+cell. Left in place, that moves the macro's edge later by as much: its input
+setup gains it, its input hold at FF loses it against the 50 ps that the
+macro asks (with the 10% derate), the read data leaves later and eats into
+the 535 ps that the wire to the read register has (9.1), and the
+deinterleaver's read enable window moves (9.7).
+
+Release 2.0 therefore keeps each macro's edge where release 1.1 had it. The
+macro gates are swapped to their SLVT twins with the mux cells. The gate
+stands where the copy stood and drives the copy, which drives the macro's
+pin as before, so the pin's slew and load are unchanged. The balance step
+feeds the gate from the input net of the leaf buffer's own driver, one level
+up, and adds delay cells in front of the gate until the macro pin is less
+than three quarters of a cell's delay short of the mean arrival of the
+registers on its leaf, within 0 to 7.5 ps early at SS. Input setup and hold
+at the macros, the read path and the read enable window then stay as in
+release 1.1 within that step, and the ECO stage sets the read enable delay
+chains from the extracted slack as before. Where one level up is not early
+enough, the macro's inputs need about one more hold buffer for every 10 ps
+of lateness at FF, up to 1,312 input pins in all.
+
+10.4.3 Scan
+^^^^^^^^^^^
+
+Every gate takes ``scan_en`` as its test enable, as the scan stitching
+connects every gate outside the clock mux and the test muxes (8). In shift
+each window gate is open, so the shift reaches all 8,192 window registers,
+as in release 1.1. A macro gate has no register behind it. In shift it is
+open, and the macro is clocked by ``clk_scan`` in every shift cycle with
+chip and write enables formed from registers that hold scan data, as its
+ungated clock was in release 1.1. The macros are outside the chains, and
+their contents are lost in shift in both releases. In capture (``scan_en``
+low) every gate follows its functional enable.
+
+The flow's timing passes no clock through an ICG whose test enable is held
+high, so in shift mode the macro pins, like the window registers of release
+1.1, are timed by the sign-off run alone. Their clock comes through the same
+tree as in full mode, and the mux inputs meet within a few ps (7.5), so the
+full mode's hold repair at the macro inputs holds for shift too.
+
+10.4.4 Skew and insertion delay
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The macro pins keep their release 1.1 arrivals within the balance step, and
+the window gates are not moved, so the trees keep their budgets at both
+rates. The figures of release 1.1 are those of one tree, whose mux inputs
+are matched (7.5). The skew of release 2.0 allows for a macro pin left 7.5
+ps early by the balance step.
+
+=======================================================  ==============  =================
+Item                                                     Full rate (ps)  Reduced rate (ps)
+=======================================================  ==============  =================
+Insertion delay including the mux, the specification     350             350
+Largest insertion delay of release 1.1                   312             312
+Largest insertion delay of release 2.0                   312             312
+Skew within a domain, the specification                  80              80
+Core skew of release 1.1                                 38.7            38.7
+Core skew of release 2.0, at most                        46.2            46.2
+=======================================================  ==============  =================
+
+``make clock-trees`` lists each macro pin behind its gate as a sink of its
+tree and holds it to these limits in every mode and at both corners.
+
+10.4.5 Mode change
+^^^^^^^^^^^^^^^^^^
+
+The clock mux changes the rate only with no packet in progress and no
+search running (6.2). Its six state registers are clocked by ``clk_1056``
+and ``clk_528`` ahead of the trees, and ``select_reduced`` comes from the
+control unit on the ungated core clock, so the handshake depends on no
+gated clock. While the core clock stands low during a change, every gate's
+latch is open and follows its enable, which is formed from registers that
+stand still. The first edge of the new clock then passes exactly where the
+enable is high, as a register with that enable would take it. An ICG cannot
+shorten a pulse that the mux delivers whole, so the gated clocks carry whole
+pulses at both rates. The gates on ``clk_read`` are not on the mux.
+
+10.5 Enables and hazards
+------------------------
+
+The enables of 10.4 are exact. A macro gate's enable is the wrapper's chip
+or write enable net itself, formed in the same cycle as the access, so the
+gate is open in exactly the cycles in which the macro was enabled in release
+1.1. It is never a registered or earlier copy, and it takes no other
+domain's reset than the enable already did. The read gate of a register
+file is the exception. Its enable ``read_clock_enable[b] = read_now[b] ||
+read_on_take[b]`` is the read enable ``read_now[b] || (read_on_take[b] &&
+dec_ready)`` with ``dec_ready`` taken as high. It is formed by a gate of its
+own beside the read enable and kept through synthesis, so that ``dec_ready``
+still reaches the read enable through its input buffer and one gate (9.2).
+The window gates take ``sample_valid && window_run``, where ``window_run`` is
+high while ``state`` is SEARCH, PEAK, CONFIRM or LOCK, and the five
+registers of each window's half select (``upper_copy``) load only while
+``window_run`` is high.
+
+The table works the hazards through these enables.
+
+=======================================  ===================================================================
+Case                                     Outcome with the enables of release 2.0
+=======================================  ===================================================================
+Back-to-back packets (``workload``,      The next search starts at the end sample while the back end still
+packets 2 and 3)                         works and ``packet_active`` stays high. The windows follow the
+                                         synchronizer's state, not the packet span, so they run from the
+                                         first cycle of the new search.
+A confirmation that fails and returns    CONFIRM goes to SEARCH without FOUND, so the windows never stop.
+to the search                            The estimator's clearing of ``Z`` is no concern, because it is not
+                                         gated.
+Search restart after frame sync,         The state passes IDLE, where the fill count and the running sums
+TIMEOUT or an early end                  are cleared. Only a lag whose window holds 128 samples counted
+                                         since then is eligible (2.2), and the windows take every one of
+                                         them, so no entry from before the stop is read.
+Window move                              The rotator's read requests move with the window, and the raw
+                                         buffer gates follow the requests. No enable is derived from a
+                                         schedule.
+``dec_ready`` stalls                     The read gates do not see ``dec_ready``, and a read that waits for
+                                         a take keeps its gate open through the stall (``read_on_take``),
+                                         so no read that ``dec_ready`` allows finds its gate closed.
+Rate change between packets              No access and no search run during the change (10.4.5). At reduced
+                                         rate the buffers of branches 2 and 3 see no access but the
+                                         estimator's reads, and they keep their contents as in release 1.1.
+Core reset alone, then an access in      Every core macro enable already holds off in reset and is formed
+its first cycle                          in the cycle of the access, so the first access is clocked. The
+                                         reset takes the synchronizer to IDLE, and the windows run from
+                                         the first SEARCH cycle.
+Read-side reset alone, then a read in    The read gates are formed from read-side registers only and close
+its first cycle                          with the empty queue. The first read after the reset comes from
+                                         the generator with its gate in the same cycle.
+Converter or APB reset alone             No word is taken during a converter reset, and no gate is on
+                                         ``clk_word`` or ``clk_reg``.
+Frame sync found on a confirmation       FOUND follows the test, whose sums are held in the history, not
+symbol                                   the windows, and the reports of the frame sync symbol leave in the
+                                         same cycle.
+=======================================  ===================================================================
+
+10.6 Equivalence and verification
+---------------------------------
+
+A gate read as an enable turns into an enable on the registers or the macro
+port behind it, on its domain's clock. The table gives what that reading
+proves against the RTL of release 1.1 and what covers the rest.
+
+=================================  ============================================  =====================================
+Change                             Equal to release 1.1 with gates read as       Covered by
+                                   enables
+=================================  ============================================  =====================================
+Macro gates on the chip or write   Yes. The port's enable becomes the enable     equivalence of release 2.0's RTL
+enable                             ANDed with itself.                            with release 1.1's
+Register file read gates           Yes. The read enable implies the gate's       equivalence as above, and an
+                                   enable, so their AND is the read enable.      assertion of the implication in
+                                                                                 the wrapper
+Windows stopped from frame sync    No. The windows, ``delayed_branch1`` and the  every bench run against the model,
+to the next search                 half selects hold other values from frame     above all ``workload``, ``stalls``,
+                                   sync until 128 samples into the next search,  ``errors``, ``enable``, ``resets``,
+                                   where no eligible lag reads them.             ``rate_change``, ``tfc_classes``,
+                                                                                 ``reduced`` and ``drift``
+=================================  ============================================  =====================================
+
+The bench runs compare every trigger, ``CFO``, ``TIMING`` and decoder word
+with the model, and the hazards of 10.5 lie in them: back-to-back packets
+in ``workload``, failed confirmations in ``stalls`` and ``errors``, TIMEOUT
+and early ends in ``errors`` and ``deadline``, window moves in ``drift``,
+``dec_ready`` stalls in ``stalls``, rate changes in ``rate_change``, and
+each reset alone in mid-traffic with an access in the first cycle after it
+in ``resets``. A mutant that keeps a gate open changes only power, so the
+sign-off's mutant check sets it aside where its proof finishes, and
+otherwise it stands as a survivor. A mutant that closes a gate too early is
+caught by these runs. An assertion in the synchronizer holds that a sample
+finds its window gate closed only in FOUND, EXPIRED or IDLE.
+
+10.7 RTL changes
+----------------
+
+The changes are made in the order below. The macro gates come first and are
+proved equal to release 1.1 before the windows are changed.
+
+====  ===================================  ================================================================
+Step  File                                 Change
+====  ===================================  ================================================================
+1     ``rtl/bbrx_sram_64x28.sv``,          A ``test_enable`` input, and a ``bbrx_clock_gate`` whose enable is
+      ``rtl/bbrx_sram_128x64.sv``,         ``chip_enable`` and whose output clocks the macro.
+      ``rtl/bbrx_sram_256x64.sv``
+2     ``rtl/bbrx_regfile_128x64.sv``       ``test_enable`` and ``read_clock_enable`` inputs, a gate on
+                                           ``write_enable`` for ``wclk`` and one on ``read_clock_enable``
+                                           for ``rclk``, and the assertion that ``read_enable`` implies
+                                           ``read_clock_enable``.
+3     ``rtl/bbrx_fft.sv``,                 A ``scan_en`` input to the wrappers. The deinterleaver forms
+      ``rtl/bbrx_combiner.sv``,            ``read_clock_enable[b]`` from ``read_now[b]`` and
+      ``rtl/bbrx_deinterleaver.sv``        ``read_on_take[b]`` in a kept net.
+4     ``rtl/bbrx.sv``                      ``scan_en`` to the raw buffer wrappers, the FFT, the combiner and
+                                           the deinterleaver.
+5     ``rtl/bbrx_packet_sync.sv``          ``window_run`` from ``state``, the window gates' enable
+                                           ``sample_valid && window_run``, ``upper_copy`` loaded only with
+                                           ``window_run``, and the assertion of 10.6.
+====  ===================================  ================================================================
+
+The layout follows in its own steps. ``flow/cts_pre.tcl`` takes the macro
+gates' clock pins off their nets in place of the macro pins, and swaps the
+gates to their SLVT twins. ``flow/clock_balance.tcl`` hangs each gate where
+the copy of the leaf buffer stood, feeds it one level up and pads it as
+10.4.2 gives. The sign-off configuration gains a variant that measures
+power on the run ``reduced`` in the reduced mode.
