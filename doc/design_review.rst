@@ -19,8 +19,9 @@ and S12 from the bench's case generation and the first routed layouts,
 rows V1 to V3 from a review of the changed gain control sections, and rows
 V4 to V7 and V17 from the review of the held-band acquisition of row S7, and
 rows V8 to V11 from the review of the dual-carrier demapper of row S8, and
-rows V12 to V15 from the review of the window moves of row S1, and
-rows V18 to V24 from the review of the gain control of release 1.1.
+rows V12 to V15 from the review of the window moves of row S1,
+rows V18 to V24 from the review of the gain control of release 1.1, and
+rows V25 onward from the review of the power plan of release 2.0.
 The status of each covering test is kept in the README.
 
 1. Findings
@@ -259,6 +260,74 @@ V24  Several afe_gain events were not given in words: the return  moderate   Pla
                                                                              Plan 2.2 gives the end sample of a TIMEOUT whose last
                                                                              symbol takes no test. The INIT edge after a domain reset
                                                                              is not fixed in words.
+V25  Plan 10.6 proves the macro gates equal to release 1.1 by     moderate   Plan 10.6 names the proof that covers the gates: each       none yet: an equivalence check in
+     equivalence with gates read as enables, but the                         single-port wrapper of release 2.0 against release 1.1's,   make with one job for each
+     equivalence checker compares the macros as boxes at their               and the deinterleaver with both register files, since the   wrapper and one for the
+     pins, where no register can take the enable. The 64x28                  read gate's enable is formed there. Each job takes the      deinterleaver, which passes only
+     wrapper with the gate of plan 10.7 step 1, checked against              macros' simulation models in place of the boxes and reads   when every job is proved
+     release 1.1's wrapper, ended not equivalent at                          gates as enables. Synthesis builds a memory of more than
+     ``u_macro.clk`` with the gates read as enables and as                   4,096 bits from registers only with its limit raised
+     cells alike, so a check of the whole block would differ at              (16,384 bits for the 256x64). The block-level check keeps
+     all 20 macro clock pins. With the macro's simulation model              the boxes for the netlist against release 2.0's RTL.
+     in place of the box the same pair was proved in seconds,
+     and so was the register file with both gates and its read
+     enables formed as in the deinterleaver (8,256 registers,
+     12 s).
+V26  Plan 10.4.1 sets a macro gate's clock pin 24 ps, one gate    minor      Correct the budget and the 13 ps of plan 10.3. No enable    setup at the gate enable pins in
+     delay, ahead of the registers around it. The gate drives                fails. The sign-off of release 1.1 gives the worst macro    the sign-off's slack items, full
+     the copy of the leaf buffer, so it leads the macro pin,                 enable +269.8 ps of setup at SS (``wen_in`` of block 0,     and reduced modes at SS
+     which is balanced to those registers, by its own delay and              from the core reset) and the window gate enables at least
+     the copy's: about 17 ps for an ICGx2 SLVT into a BUFx12f                +416.5 ps, which is the slack that 10.4.1 leaves to be
+     at SS, and 33 to 37 ps for the copies of release 1.1's                  measured, so the added AND gate fits.
+     routed layout, 50 to 54 ps in all (46 to 47 ps at the read
+     gates). The budget for logic and wire is then about 608
+     ps, not 634.6 ps, and a gate costs an enable about 40 ps,
+     not 13.4 ps. The window gates of that layout are ICGx8DC
+     SLVT cells, not RVT.
+V27  Plan 10.4.2 says the balance step leaves a macro pin 0 to    minor      State the band as 7.5 ps late to 11 ps early at SS, and     ``make clock-trees`` in every
+     7.5 ps early at SS, and 10.4.4 adds 7.5 ps to the core                  the core skew of release 2.0 as at most about 50 ps (38.7   mode at both corners, with the
+     skew. Adding delay cells until the pin is less than three               ps plus 11 ps), still within 80 ps. A late pin loses up     macro pins as sinks
+     quarters of a cell short leaves it up to three quarters of              to about 5 ps of input hold at FF, which the hold repair
+     a cell early and a quarter late. A BUFx4f SLVT in front of              after the balance step takes up, so the macro inputs keep
+     a gate adds about 15 ps at SS, so the pin lands up to 11                release 1.1's margins only after that repair.
+     ps early, and the flow's pad procedure, whose first
+     threshold is 7.5 ps, can leave it up to 7.5 ps late. The
+     read pin of block 0, about 10 ps short with the gate alone
+     (26.9 ps of driver and wire against about 17 ps), would
+     end about 5 ps late.
+V28  Plan 10.4.3 says the flow's timing passes no clock through   minor      Plan 10.4.3 says that the flow's timer passes the edge,     ``make clock-trees`` in shift at
+     an ICG whose test enable is held high, so that the macro                so that the flow's hold repair and the ECO stage cover      both corners, with as many core
+     pins in shift are timed by the sign-off run alone, while                the macro inputs in shift as well. The tree check rests     sinks as in full
+     10.4.4 has ``make clock-trees`` hold those pins in every                on that timer. With OpenROAD's own, ``make clock-trees``
+     mode. With an ICGx2 SLVT whose SE is held at 1 by case                  would find the 8,208 window registers and the 20 macro
+     analysis, the layout flow's timer gave the register behind              pins without an arrival in shift and fail.
+     it a rising arrival of 45.4 ps at SS and timed its setup
+     path, and OpenROAD's own timer gave it no arrival. The
+     flow, its ECO stage and ``make clock-trees`` therefore
+     time shift through the gates, as release 1.1's shift rows
+     already show for the window registers.
+V29  Plan 10.1 takes the 2.6 mW of the macros' views beyond       minor      Correct 10.1, which then puts release 1.1 at about 105 mW   the leakage and macro figures of
+     their clock pins as signal pin power and the 2.4 mW of                  at reduced rate and its 15% at about 15.8 mW, and 10.3,     the sign-off's power check on
+     leakage as the cells', and 10.3 prices a move of cells to               whose reserve loses the threshold move.                     releases 1.1 and 2.0
+     a slower threshold voltage at half of it, 1.2 mW. The
+     views give each macro 128.9 uW of leakage, 2.32 mW for the
+     18, and a power report of release 1.1's routed netlist at
+     TT gives 2.42 mW of leakage, 2.32 mW of it in the macros
+     and 0.10 mW in the cells. The signal pins take about 0.3
+     mW, the reduced-rate estimate counts half of the macros'
+     leakage twice (about 1.2 mW), and the threshold move can
+     save about 0.05 mW.
+V30  The reduced-rate savings of plan 10.2 and 10.3 take bench    minor      Measure both releases at reduced rate on one run that       none yet: a reduced-rate case
+     run ``reduced``, six packets of six payload symbols whose               carries ``workload``'s traffic, and keep ``reduced`` for    with ``workload``'s traffic, run
+     body fills 46.8% of the run, against 79.2% in                           the code classes. The 15% still holds on that basis, at     by the sign-off's reduced-mode
+     ``workload``. With ``workload``'s shares at reduced rate                27.9 mW of about 106 mW (26%).                              power variant through its own
+     (f_B 0.792, f_F 0.824, f_E 0.117) the macro gates save                                                                              plusargs, since the bench has its
+     21.2 mW, not 24.9 mW (stage buffers 2.19 not 3.62, output                                                                           twelve runs
+     buffers 3.35 not 4.36, channel estimates 0 and 1 1.29 not
+     1.91, deinterleaver read 4.47 not 5.08), and the windows
+     6.8 mW, not 4.2 mW. The 106 mW of release 1.1 is scaled
+     from ``workload``, so the 27% takes its two parts from
+     different runs.
 ===  ===========================================================  =========  ==========================================================  ==================================
 
 2. Checked and Found Sound
@@ -272,3 +341,19 @@ synchronous single-cycle crossings, macro area, pin counts per edge, the SLVT
 share, and completion of a rate change within 16 cycles of ``clk_528``, and
 found no fault in them. The fault of row S10 in the two-correlator rules was
 found later.
+
+The review of the power plan of release 2.0 also worked the following cases
+through and found no fault in them. Every macro gate takes the macro's own
+chip, write or read enable of the access cycle, so back-to-back packets, a
+failed confirmation, a window move, ``dec_ready`` stalls, a rate change, and
+a reset of each domain alone with an access in the first cycle after it
+clock every access that release 1.1 clocked, and the read data holds between
+accesses as before. The window stop keeps the rules of plan 2.2, because
+every way out of FOUND or EXPIRED passes IDLE, which clears the fill count
+and the running sums, and every eligible lag of the next search reads only
+samples shifted in since. The gates follow their enables through a mode
+change with the core clock stopped, the enables keep their hold at FF, and
+shift reaches every window register and clocks every macro as before. The
+duty figures of plan 10.2 were recomputed from the RTL and the cases at both
+rates. The read enable window of plan 9.7 with the read gates in place was
+estimated only, since no layout of release 2.0 exists.
