@@ -34,3 +34,32 @@ release-1.0 release-1.1: release-%:
 	grep -h '^SIGNOFF \|^views:\|^eco-\|^signoff:' $(RELEASES_DIR)/$*/signoff.log \
 	    $(RELEASES_DIR)/$*/src/build/signoff_frozen.log $(RELEASES_DIR)/$*/src/build/signoff_eco.log 2>/dev/null; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Power of release 1.1 at both rates
+# ------------------------------------------------------------------------------
+
+# The sign-off's power and drop checks on release 1.1's layout E8, in the
+# worktree of make release-1.1: once with the ECO configuration as released
+# (the sustained run workload, full mode) and once with the reduced-rate run
+# and the reduced mode. The tables of groups, units and macros follow from
+# each run's report.json, power/instances.tsv and activity, with the logic
+# cells that carry no unit name given to the unit that they feed.
+POWER_BASELINE_DIR = $(RELEASES_DIR)/1.1/power
+RELEASE_1.1_SRC    = $(RELEASES_DIR)/1.1/src
+
+.PHONY: power-baseline
+
+power-baseline:
+	@test -f $(RELEASE_1.1_SRC)/build/eco/layout/results/asap7/bbrx/base/6_final.def \
+	    || { echo "power-baseline: release 1.1's layout is not built; run make release-1.1 first"; exit 1; }
+	cp signoff/releases/bbrx_eco_reduced.toml $(RELEASE_1.1_SRC)/signoff/
+	mkdir -p $(POWER_BASELINE_DIR)
+	cd $(RELEASE_1.1_SRC) && signoff run signoff/bbrx_eco.toml --only power,ir -j 4 \
+	    --out $(abspath $(POWER_BASELINE_DIR))/full > $(abspath $(POWER_BASELINE_DIR))/full.log 2>&1
+	cd $(RELEASE_1.1_SRC) && signoff run signoff/bbrx_eco_reduced.toml --only power,ir -j 4 \
+	    --out $(abspath $(POWER_BASELINE_DIR))/reduced > $(abspath $(POWER_BASELINE_DIR))/reduced.log 2>&1
+	python3 scripts/unit_cells.py $(RELEASE_1.1_SRC)/build/eco/layout/results/asap7/bbrx/base/6_final.v \
+	    $(addprefix --lib ,$(SLOW_LIBS)) --assignments $(POWER_BASELINE_DIR)/assignments.tsv > $(POWER_BASELINE_DIR)/units.txt
+	python3 scripts/power_table.py --run full=$(POWER_BASELINE_DIR)/full --run reduced=$(POWER_BASELINE_DIR)/reduced \
+	    --assignments $(POWER_BASELINE_DIR)/assignments.tsv | tee $(POWER_BASELINE_DIR)/tables.txt

@@ -63,6 +63,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--top-name", default="top level")
+    parser.add_argument("--assignments", help="also write each instance and its unit to this file")
     options = parser.parse_args()
 
     library = read_liberty(options.lib)
@@ -106,6 +107,11 @@ def main():
                     waiting.append(reader)
                 if assigned[name]:
                     break
+
+    if options.assignments:
+        with open(options.assignments, "w") as handle:
+            for name, _ in instances:
+                handle.write(f"{name.lstrip(chr(92))}\t{assigned[name] or options.top_name}\n")
 
     table = collections.defaultdict(lambda: [0, 0, 0.0])
     for name, kind in instances:
