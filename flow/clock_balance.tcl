@@ -109,6 +109,7 @@ proc pad {pin_name target sinks} {
 # Each macro clock pin gets a copy of the nearest leaf buffer of its old
 # clock's tree, fed from the same net. A macro pin loads a net like forty
 # registers, so a leaf that took it as well would clock its registers late.
+# A macro's clock gate takes the place of that copy.
 estimate_parasitics -placement
 set leaves_of [dict create]
 foreach entry $::macro_clock_pins {
@@ -137,6 +138,11 @@ foreach entry $::macro_clock_pins {
     lassign $best distance driver
     set leaf_buffer [$driver getInst]
     $iterm connect [[$leaf_buffer findITerm A] getNet]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set_dont_touch [get_cells $inst_name]
+        utl::info FLW 945 [format "%-40s %-5s takes the input of %-20s %6.1f um away" $inst_name $pin_name [$leaf_buffer getName] $distance]
+        continue
+    }
     set copy [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins "$inst_name/$pin_name"] \
                   -location [list $x $y] -buffer_name clock_macro -net_name clock_macro_net]
     set_dont_touch $copy

@@ -13,7 +13,12 @@ set_wire_rc -clock -layer M5
 # The tree builder would put the 18 macros on a tree of their own, clocked well
 # before the registers around them. Their clock pins are taken off the clock
 # nets here and hung on the register tree of their domain once it is built.
+# A macro clocked through the clock gate of its wrapper keeps that gate, and
+# the gate's clock pin is taken off instead. The gate then drives the macro
+# alone, in the place of the leaf buffer copy of an ungated macro, so it is
+# sized like that copy.
 set ::macro_clock_pins {}
+set macro_gate_cell ICGx4_ASAP7_75t_SL
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} {
         continue
@@ -21,6 +26,19 @@ foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK" && ![string match *clk [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set gate NULL
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
+                set gate [$pin getInst]
+            }
+        }
+        if {$gate ne "NULL"} {
+            set gate_clock [$gate findITerm CLK]
+            lappend ::macro_clock_pins [list [$gate getName] CLK [[$gate_clock getNet] getName]]
+            $gate_clock disconnect
+            $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
             continue
         }
         lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
