@@ -309,6 +309,7 @@ module bbrx #(
 
   bbrx_sram_128x64 u_raw_ram0 (
     .clk          (clk_core),
+    .test_enable  (scan_en),
     .chip_enable  (raw_chip_enable[0]),
     .write_enable (raw_ram_write_enable[0]),
     .address      (raw_ram_address[6:0]),
@@ -338,6 +339,7 @@ module bbrx #(
 
   bbrx_sram_128x64 u_raw_ram1 (
     .clk          (clk_core),
+    .test_enable  (scan_en),
     .chip_enable  (raw_chip_enable[1]),
     .write_enable (raw_ram_write_enable[1]),
     .address      (raw_ram_address[13:7]),
@@ -367,6 +369,7 @@ module bbrx #(
 
   bbrx_sram_128x64 u_raw_ram2 (
     .clk          (clk_core),
+    .test_enable  (scan_en),
     .chip_enable  (raw_chip_enable[2]),
     .write_enable (raw_ram_write_enable[2]),
     .address      (raw_ram_address[20:14]),
@@ -396,6 +399,7 @@ module bbrx #(
 
   bbrx_sram_128x64 u_raw_ram3 (
     .clk          (clk_core),
+    .test_enable  (scan_en),
     .chip_enable  (raw_chip_enable[3]),
     .write_enable (raw_ram_write_enable[3]),
     .address      (raw_ram_address[27:21]),
@@ -618,6 +622,7 @@ module bbrx #(
   bbrx_fft u_fft (
     .clk                    (clk_core),
     .reset                  (reset_core),
+    .scan_en                (scan_en),
     .packet_abort           (packet_abort),
     .u_valid                (u_valid),
     .u_first                (u_first),
@@ -647,6 +652,7 @@ module bbrx #(
   bbrx_combiner u_combiner (
     .clk                    (clk_core),
     .reset                  (reset_core),
+    .scan_en                (scan_en),
     .packet_abort           (packet_abort),
     .config_reduced         (rate_reduced),
     .config_ce_ref          (config_ce_ref),
@@ -704,6 +710,7 @@ module bbrx #(
     .reset_core         (reset_core),
     .clk_read           (clk_read),
     .reset_read         (reset_read),
+    .scan_en            (scan_en),
     .packet_abort       (packet_abort),
     .soft_write         (soft_write),
     .soft_write_address (soft_write_address),

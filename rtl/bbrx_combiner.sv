@@ -5,6 +5,7 @@
 module bbrx_combiner (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         packet_abort,
   input  logic         config_reduced,
   input  logic [255:0] config_ce_ref,
@@ -349,6 +350,7 @@ module bbrx_combiner (
 
   bbrx_sram_128x64 u_spectrum_ram0 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (spectrum_writing[0] || spectrum_read[0]),
     .write_enable (spectrum_writing[0]),
     .address      (spectrum_writing[0] ? spectrum_write_address : {issue.pair, issue_word}),
@@ -358,6 +360,7 @@ module bbrx_combiner (
 
   bbrx_sram_128x64 u_spectrum_ram1 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (spectrum_writing[1] || spectrum_read[1]),
     .write_enable (spectrum_writing[1]),
     .address      (spectrum_writing[1] ? spectrum_write_address : {issue.pair, issue_word}),
@@ -367,6 +370,7 @@ module bbrx_combiner (
 
   bbrx_sram_128x64 u_spectrum_ram2 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (spectrum_writing[2] || spectrum_read[2]),
     .write_enable (spectrum_writing[2]),
     .address      (spectrum_writing[2] ? spectrum_write_address : {issue.pair, issue_word}),
@@ -376,6 +380,7 @@ module bbrx_combiner (
 
   bbrx_sram_128x64 u_spectrum_ram3 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (spectrum_writing[3] || spectrum_read[3]),
     .write_enable (spectrum_writing[3]),
     .address      (spectrum_writing[3] ? spectrum_write_address : {issue.pair, issue_word}),
@@ -405,6 +410,7 @@ module bbrx_combiner (
 
   bbrx_sram_256x64 u_channel_ram0 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (channel_writing[0] || channel_read[0]),
     .write_enable (channel_writing[0]),
     .address      (channel_writing[0] ? update_address : {issue.band, issue_word}),
@@ -414,6 +420,7 @@ module bbrx_combiner (
 
   bbrx_sram_256x64 u_channel_ram1 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (channel_writing[1] || channel_read[1]),
     .write_enable (channel_writing[1]),
     .address      (channel_writing[1] ? update_address : {issue.band, issue_word}),
@@ -423,6 +430,7 @@ module bbrx_combiner (
 
   bbrx_sram_256x64 u_channel_ram2 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (channel_writing[2] || channel_read[2]),
     .write_enable (channel_writing[2]),
     .address      (channel_writing[2] ? update_address : {issue.band, issue_word}),
@@ -432,6 +440,7 @@ module bbrx_combiner (
 
   bbrx_sram_256x64 u_channel_ram3 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (channel_writing[3] || channel_read[3]),
     .write_enable (channel_writing[3]),
     .address      (channel_writing[3] ? update_address : {issue.band, issue_word}),

@@ -7,6 +7,7 @@ module bbrx_deinterleaver (
   input  logic        reset_core,
   input  logic        clk_read,
   input  logic        reset_read,
+  input  logic        scan_en,
   input  logic        packet_abort,
   input  logic        soft_write,
   input  logic [6:0]  soft_write_address,
@@ -192,31 +193,36 @@ module bbrx_deinterleaver (
   // ==========================================================================
 
   logic [1:0]  read_enable;
+  (* keep *) logic [1:0] read_clock_enable;
   logic [6:0]  read_address;
   logic [1:0][63:0] read_data;
 
   bbrx_regfile_128x64 u_block_ram0 (
-    .write_clk     (clk_core),
-    .write_enable  (write_enable[0]),
-    .write_address (soft_write_address),
-    .write_data    (soft_write_data),
-    .write_mask    (soft_write_mask),
-    .read_clk      (clk_read),
-    .read_enable   (read_enable[0]),
-    .read_address  (read_address),
-    .read_data     (read_data[0])
+    .test_enable       (scan_en),
+    .write_clk         (clk_core),
+    .write_enable      (write_enable[0]),
+    .write_address     (soft_write_address),
+    .write_data        (soft_write_data),
+    .write_mask        (soft_write_mask),
+    .read_clk          (clk_read),
+    .read_clock_enable (read_clock_enable[0]),
+    .read_enable       (read_enable[0]),
+    .read_address      (read_address),
+    .read_data         (read_data[0])
   );
 
   bbrx_regfile_128x64 u_block_ram1 (
-    .write_clk     (clk_core),
-    .write_enable  (write_enable[1]),
-    .write_address (soft_write_address),
-    .write_data    (soft_write_data),
-    .write_mask    (soft_write_mask),
-    .read_clk      (clk_read),
-    .read_enable   (read_enable[1]),
-    .read_address  (read_address),
-    .read_data     (read_data[1])
+    .test_enable       (scan_en),
+    .write_clk         (clk_core),
+    .write_enable      (write_enable[1]),
+    .write_address     (soft_write_address),
+    .write_data        (soft_write_data),
+    .write_mask        (soft_write_mask),
+    .read_clk          (clk_read),
+    .read_clock_enable (read_clock_enable[1]),
+    .read_enable       (read_enable[1]),
+    .read_address      (read_address),
+    .read_data         (read_data[1])
   );
 
   // ==========================================================================
@@ -524,6 +530,12 @@ module bbrx_deinterleaver (
   assign read_enable[0] = read_now[0] || (read_on_take[0] && dec_ready);
   assign read_enable[1] = read_now[1] || (read_on_take[1] && dec_ready);
   assign read_address = head.word;
+
+  // The read clock gates open on either term whatever dec_ready does, and
+  // their enables are kept apart from the read enables, so that dec_ready
+  // still passes one gate on its way to the macro.
+  assign read_clock_enable[0] = read_now[0] || read_on_take[0];
+  assign read_clock_enable[1] = read_now[1] || read_on_take[1];
 
   // Blocks are released as their last read is made.
   logic [1:0] taken_held;

@@ -5,6 +5,7 @@
 module bbrx_fft (
     input  logic        clk,
     input  logic        reset,
+    input  logic        scan_en,
     input  logic        packet_abort,
 
     input  logic        u_valid,
@@ -277,6 +278,7 @@ module bbrx_fft (
 
     bbrx_sram_64x28 u_stage_ram0 (
         .clk          (clk),
+        .test_enable  (scan_en),
         .chip_enable  (ram_chip_enable[0]),
         .write_enable (ram_write_enable[0]),
         .address      (ram_address[0]),
@@ -286,6 +288,7 @@ module bbrx_fft (
 
     bbrx_sram_64x28 u_stage_ram1 (
         .clk          (clk),
+        .test_enable  (scan_en),
         .chip_enable  (ram_chip_enable[1]),
         .write_enable (ram_write_enable[1]),
         .address      (ram_address[1]),
@@ -295,6 +298,7 @@ module bbrx_fft (
 
     bbrx_sram_64x28 u_stage_ram2 (
         .clk          (clk),
+        .test_enable  (scan_en),
         .chip_enable  (ram_chip_enable[2]),
         .write_enable (ram_write_enable[2]),
         .address      (ram_address[2]),
@@ -304,6 +308,7 @@ module bbrx_fft (
 
     bbrx_sram_64x28 u_stage_ram3 (
         .clk          (clk),
+        .test_enable  (scan_en),
         .chip_enable  (ram_chip_enable[3]),
         .write_enable (ram_write_enable[3]),
         .address      (ram_address[3]),

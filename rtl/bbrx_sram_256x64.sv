@@ -4,6 +4,7 @@
 
 module bbrx_sram_256x64 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         chip_enable,
   input  logic         write_enable,
   input  logic [7:0]   address,
@@ -11,8 +12,18 @@ module bbrx_sram_256x64 (
   output logic [63:0]  read_data
 );
 
+  logic macro_clk;
+
+  // Macro clock, on access cycles only
+  bbrx_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (test_enable),
+    .clk_gated   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),

@@ -41,6 +41,7 @@ module fft_tb;
   bbrx_fft dut (
     .clk                    (clk),
     .reset                  (reset),
+    .scan_en                (1'b0),
     .packet_abort           (packet_abort),
     .u_valid                (u_valid),
     .u_first                (u_first),
