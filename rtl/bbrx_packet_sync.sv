@@ -104,6 +104,14 @@ module bbrx_packet_sync #(
   logic [15:0]  window_input [WINDOWS];
   logic [15:0]  delayed_branch1;
   logic         window_clock [WINDOWS];
+  logic         window_run;
+  logic         window_enable;
+
+  // The windows stand still from frame sync until the next search. Every way
+  // out of FOUND or EXPIRED passes IDLE, which clears the fill count, so no
+  // eligible lag reads a sample from before the stop.
+  assign window_run = (state == SEARCH) || (state == PEAK) || (state == CONFIRM) || (state == LOCK);
+  assign window_enable = sample_valid && window_run;
 
   assign window_input[0] = sample[15:0];
   assign window_input[1] = rate_reduced ? sample[15:0] : sample[31:16];
@@ -113,7 +121,7 @@ module bbrx_packet_sync #(
   for (genvar index = 0; index < WINDOWS; index++) begin : g_window
     bbrx_clock_gate u_gate (
       .clk         (clk),
-      .enable      (sample_valid),
+      .enable      (window_enable),
       .test_enable (scan_en),
       .clk_gated   (window_clock[index])
     );
@@ -280,7 +288,9 @@ module bbrx_packet_sync #(
     logic [QUARTERS:0] upper_copy;
 
     always_ff @(posedge clk) begin
-      upper_copy <= {(QUARTERS + 1){rate_reduced ? (index % 2 == 1) : !sample_valid}};
+      if (window_run) begin
+        upper_copy <= {(QUARTERS + 1){rate_reduced ? (index % 2 == 1) : !sample_valid}};
+      end
     end
 
     assign stream_upper[index] = upper_copy[QUARTERS];
@@ -1009,6 +1019,16 @@ module bbrx_packet_sync #(
         symbol_check <= 1'b1;
         sync_timeout <= (state == LOCK) ? (symbol == last_symbol) : (held && confirm_last && (timeout == 6'd0));
       end
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!reset && sample_valid && !window_enable) begin
+      window_stopped : assert ((state == IDLE) || (state == FOUND) || (state == EXPIRED));
     end
   end
 
