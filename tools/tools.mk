@@ -34,6 +34,11 @@ EQUIVALENCE_FILES = $(TOOLS_DIR)/eqcheck.sh $(TOOLS_DIR)/drop_port.py
 check_equivalence = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TOOLS_DIR)/eqcheck.sh $(1) $(2) $(3) $(4) -- $(5) > $(1).log 2>&1 \
                     || { tail -20 $(1).log; false; }
 
+# $(1) work folder, $(2) unit, $(3) input held low, $(4) clocks as a comma
+# list, $(5) Liberty files, $(6) release sources, $(7) gated sources
+prove_gate = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(TOOLS_DIR)/gate_proof.sh $(1) $(2) $(3) $(4) $(5) -- $(6) -- $(7) \
+             > $(1).log 2>&1 || { tail -3 $(1).log; false; }
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
