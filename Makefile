@@ -102,6 +102,71 @@ equivalence-final: synth
 	    $(call check_equivalence,$(FINAL_EQUIV_DIR)/run,$(FINAL_NETLIST),$(SYNTH_DIR)/hints,$(SLOW_LIBS),$(RTL_FILES)))
 
 # ------------------------------------------------------------------------------
+# Equivalence of the macro clock gates
+# ------------------------------------------------------------------------------
+
+# The block-level check compares the macros at their pins, where a clock gate
+# can not stand for an enable. Each gated wrapper, and the deinterleaver that
+# forms the read clock enables of its register files, is therefore proved
+# against release 1.1 on its own, with the macro's simulation model in place
+# of the macro and every gate read as an enable. GATE_RTL can name a copy of
+# rtl/ to try the proofs on.
+GATE_BASELINE = 8a56245
+GATE_RTL     ?= rtl
+GATE_DIR      = build/gate_equivalence
+GATE_LIBS     = $(filter-out $(foreach macro,$(SRAM_MACROS),%/$(macro).lib),$(SLOW_LIBS))
+GATE_PROOFS   = sram_64x28 sram_128x64 sram_256x64 deinterleaver
+
+GATE_UNIT_sram_64x28      = bbrx_sram_64x28
+GATE_HELD_sram_64x28      = test_enable
+GATE_CLOCKS_sram_64x28    = clk
+GATE_FILES_sram_64x28     = bbrx_sram_64x28.sv models/fakeram7_64x28.sv
+
+GATE_UNIT_sram_128x64     = bbrx_sram_128x64
+GATE_HELD_sram_128x64     = test_enable
+GATE_CLOCKS_sram_128x64   = clk
+GATE_FILES_sram_128x64    = bbrx_sram_128x64.sv models/fakeram7_128x64.sv
+
+GATE_UNIT_sram_256x64     = bbrx_sram_256x64
+GATE_HELD_sram_256x64     = test_enable
+GATE_CLOCKS_sram_256x64   = clk
+GATE_FILES_sram_256x64    = bbrx_sram_256x64.sv models/fakeram_256x64.sv
+
+GATE_UNIT_deinterleaver   = bbrx_deinterleaver
+GATE_HELD_deinterleaver   = scan_en
+GATE_CLOCKS_deinterleaver = clk_core$(comma)clk_read
+GATE_FILES_deinterleaver  = bbrx_deinterleaver.sv bbrx_regfile_128x64.sv bbrx_sync_bit.sv models/fakeregfile_128x64.sv
+
+.PHONY: gate-equivalence $(addprefix gate-proof-,$(GATE_PROOFS))
+
+# Every proof runs, and the target fails when any of them ends without a
+# proof, an undecided or crashed one included.
+gate-equivalence:
+	@proved=0; failed=0; \
+	for proof in $(GATE_PROOFS); do \
+	  if $(MAKE) --no-print-directory gate-proof-$$proof; then proved=$$((proved + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "gate-equivalence: $$proved proved, $$failed not proved"; \
+	[ $$failed -eq 0 ]
+
+$(addprefix gate-proof-,$(GATE_PROOFS)): gate-proof-%:
+	@git cat-file -e $(GATE_BASELINE)^{commit} \
+	    || { echo "$*: commit $(GATE_BASELINE) is not in this clone"; exit 1; }
+	@rm -rf $(GATE_DIR)/release/$* && mkdir -p $(GATE_DIR)/release/$*
+	@for file in $(GATE_FILES_$*); do \
+	  git show $(GATE_BASELINE):rtl/$$file > $(GATE_DIR)/release/$*/$$(basename $$file) || exit 1; \
+	done
+	@start=$$(date +%s); \
+	if $(call prove_gate,$(GATE_DIR)/$*,$(GATE_UNIT_$*),$(GATE_HELD_$*),$(GATE_CLOCKS_$*),$(GATE_LIBS), \
+	        $(addprefix $(GATE_DIR)/release/$*/,$(notdir $(GATE_FILES_$*))), \
+	        $(addprefix $(GATE_RTL)/,$(GATE_FILES_$*) bbrx_clock_gate.sv)); then \
+	  printf '%-14s proved      %4d s\n' $* $$(( $$(date +%s) - start )); \
+	else \
+	  printf '%-14s NOT PROVED  %4d s  (log %s)\n' $* $$(( $$(date +%s) - start )) $(GATE_DIR)/$*.log; \
+	  false; \
+	fi
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
