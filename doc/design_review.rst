@@ -260,11 +260,11 @@ V24  Several afe_gain events were not given in words: the return  moderate   Pla
                                                                              Plan 2.2 gives the end sample of a TIMEOUT whose last
                                                                              symbol takes no test. The INIT edge after a domain reset
                                                                              is not fixed in words.
-V25  Plan 10.6 proves the macro gates equal to release 1.1 by     moderate   Plan 10.6 names the proof that covers the gates: each       none yet: an equivalence check in
-     equivalence with gates read as enables, but the                         single-port wrapper of release 2.0 against release 1.1's,   make with one job for each
-     equivalence checker compares the macros as boxes at their               and the deinterleaver with both register files, since the   wrapper and one for the
-     pins, where no register can take the enable. The 64x28                  read gate's enable is formed there. Each job takes the      deinterleaver, which passes only
-     wrapper with the gate of plan 10.7 step 1, checked against              macros' simulation models in place of the boxes and reads   when every job is proved
+V25  Plan 10.6 proves the macro gates equal to release 1.1 by     moderate   Plan 10.6 names the proof that covers the gates: each       ``make gate-equivalence``: one
+     equivalence with gates read as enables, but the                         single-port wrapper of release 2.0 against release 1.1's,   proof for each wrapper and one
+     equivalence checker compares the macros as boxes at their               and the deinterleaver with both register files, since the   for the deinterleaver, which
+     pins, where no register can take the enable. The 64x28                  read gate's enable is formed there. Each job takes the      passes only when every proof
+     wrapper with the gate of plan 10.7 step 1, checked against              macros' simulation models in place of the boxes and reads   succeeds
      release 1.1's wrapper, ended not equivalent at                          gates as enables. Synthesis builds a memory of more than
      ``u_macro.clk`` with the gates read as enables and as                   4,096 bits from registers only with its limit raised
      cells alike, so a check of the whole block would differ at              (16,384 bits for the 256x64). The block-level check keeps

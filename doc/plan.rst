@@ -1510,8 +1510,8 @@ swapped to their SLVT twins. The tree builder builds the trees from the
 clock pins with SLVT buffers and a skew limit of 40 ps. Each macro clock pin
 then gets a copy of the nearest leaf buffer of its domain, fed from the same
 net, and every tree that ends earlier than the latest one gets delay cells at
-its root until its mean arrival meets it. The wrapper's clock gate stands in
-front of each copy, one tree level up (10.4.2). ``make clock-trees``
+its root until its mean arrival meets it. In release 2.0 the wrapper's clock
+gate takes the place of that copy (10.4.2). ``make clock-trees``
 measures the insertion delay and skew of every tree in each mode and at both
 corners.
 
@@ -1765,8 +1765,11 @@ function, the same LEF and every target of the specification met. It stops
 the clock of each macro in the cycles without an access, and the correlator
 windows from frame sync to the next search. Every figure here rests on the
 kit's abstract SRAM views and is an estimate (section 4). Figures marked
-(measured) come from the measurement of release 1.1 at both rates. At
-reduced rate the estimates take the bench run ``reduced``.
+(measured) come from the measurement of release 1.1 at both rates. The
+estimates take the shares of the bench run ``workload`` at both rates. The
+run ``reduced`` carries six short packets, whose body fills 46.8% of the
+run against 79.2% in ``workload``, so it stays the run of the code classes
+at reduced rate and is not used to weigh the savings (10.2).
 
 10.1 Release 1.1
 ----------------
@@ -1805,14 +1808,18 @@ All macros             18      20          56.81           31.25
 =====================  ======  ==========  ==============  =================
 
 The clock pins therefore take 56.8 of the 59.4 mW that the views give at
-full rate, and the signal pins the other 2.6 mW. The read pins of the
-register files stay on ``clk_1056`` at reduced rate. From the same figures
-release 1.1 uses about 106 mW at reduced rate: 64.5 mW in the macros (32.0
-fixed, 31.2 at the clock pins, about 1.3 at the signal pins), half of the
-full rate's clock network and dynamic logic power (6.6 and 28.6 mW), 4.1 mW
-more in the correlator windows, which take a sample every 1.89 ns at both
-rates (10.3), and 2.4 mW of leakage. The 15% of release 2.0 is then about 16 mW at
-reduced rate, and 24.6 mW at full rate.
+full rate. Of the other 2.6 mW, 2.32 mW is the leakage of the 18 macros
+(128.9 uW each) and about 0.3 mW is taken at the signal pins. A power report
+of the routed netlist at TT gives 2.42 mW of leakage, 2.32 mW of it in the
+macros and 0.10 mW in the cells, so the sequential and combinational group
+holds only the cells' 0.10 mW. The read pins of the register files stay on
+``clk_1056`` at reduced rate. From the same figures release 1.1 uses about
+106 mW at reduced rate. The macros take 65.7 mW (32.0 fixed, 31.2 at the
+clock pins, 2.3 of leakage and about 0.15 at the signal pins), the clock
+network and the dynamic logic power half of their full-rate figures (6.6
+and 29.8 mW), the correlator windows, which take a sample every 1.89 ns at
+both rates (10.3), 4.1 mW more, and the cells' leakage 0.1 mW. The 15% of
+release 2.0 is then about 15.9 mW at reduced rate, and 24.6 mW at full rate.
 
 The units take the power below. The macros are counted in the table above
 and not here.
@@ -1866,7 +1873,8 @@ Deinterleaver, read    a read of the block (``clk_1056``)         1,200 reads a 
 
 Over a run the duty is the share of cycles with an access. It follows from
 the share of the run that each part of a packet takes, which the word
-numbers of the cases give. The body runs from channel estimation symbol 0 to
+numbers of the cases give. The shares of ``reduced`` are given for
+comparison only. The body runs from channel estimation symbol 0 to
 the packet's end sample, frame sync comes about 46 words before the body,
 and the offset estimator reads from symbol 2 to frame sync (165 words with
 the burst preamble, 392 with the standard one). The run is taken as its
@@ -1884,28 +1892,37 @@ Offset estimator reading, ``f_E``   660 words, 0.117             1,671 words, 0.
 A gated pin keeps the share ``d`` of its power, so the saving is the pins'
 power times ``1 - d``. For a raw sample buffer at full rate ``d = 2/16 +
 (41/330) 0.792 + (33/330) 0.117 = 0.235`` and the saving is ``2.84 (1 -
-0.235) = 2.17`` mW. A deinterleaver read pin at full rate reads 19,200 times
-(four packets of eight blocks of 1,200 reads, half in each block) in 90,016
-cycles, so ``d = 0.213``. The table gives every group.
+0.235) = 2.17`` mW. At reduced rate the same shares give ``d = 2/8 +
+(41/165) 0.792 + (33/165) 0.117 = 0.470`` for buffers 0 and 1. A
+deinterleaver read pin reads 19,200 times (four packets of eight blocks of
+1,200 reads, half in each block) in 90,016 cycles of ``clk_1056`` at either
+rate, so ``d = 0.213``. The table gives every group with the shares of
+``workload`` at both rates.
 
 ========================  ==========  =========  ===========  ============  ===========
 Group                     Clock pins  ``d``,     Saving,      ``d``,        Saving,
                                       full rate  full (mW)    reduced rate  reduced (mW)
 ========================  ==========  =========  ===========  ============  ===========
-Raw sample buffers 0, 1   2           0.235      4.35         0.419         1.65
-Raw sample buffers 2, 3   2           0.235      4.35         0.053         2.69
-FFT stage buffers         4           0.614      4.38         0.363         3.62
-FFT output buffers        4           0.409      6.71         0.233         4.36
-Channel estimates 0, 1    2           0.273      4.13         0.329         1.91
+Raw sample buffers 0, 1   2           0.235      4.35         0.470         1.50
+Raw sample buffers 2, 3   2           0.235      4.35         0.023         2.77
+FFT stage buffers         4           0.614      4.38         0.614         2.19
+FFT output buffers        4           0.409      6.71         0.409         3.36
+Channel estimates 0, 1    2           0.273      4.13         0.546         1.29
 Channel estimates 2, 3    2           0.273      4.13         0             2.84
-Deinterleaver, write      2           0.019      5.57         0.023         2.78
-Deinterleaver, read       2           0.213      4.47         0.106         5.08
-All macros                20                     38.09                      24.92
+Deinterleaver, write      2           0.019      5.57         0.038         2.73
+Deinterleaver, read       2           0.213      4.47         0.213         4.47
+All macros                20                     38.09                      21.16
 ========================  ==========  =========  ===========  ============  ===========
 
+With the shares of ``reduced`` the macros would save 24.9 mW at reduced
+rate, because its short packets leave the macros idle for longer. The
+measurement at reduced rate therefore takes a run with the traffic of
+``workload`` (10.7).
+
 The measured duty and clock pin power of each macro replace these figures.
-The leaf buffer and wire in front of a gated pin stop with it, which saves
-about 0.2 mW more in the clock network at full rate, not counted here.
+The gate's clock pin toggles in every cycle, as the input of the copy that
+it replaces did (10.4.2), and only the short wire from the gate to the
+macro pin stops with the pin, so the clock network is taken as unchanged.
 
 10.3 Candidates
 ---------------
@@ -1918,11 +1935,11 @@ subsections describe them.
 Change                           Full    Reduced  Cost in cells, timing and test                  Taken
                                  (mW)    (mW)
 ===============================  ======  =======  ==============================================  ======
-Clock of each macro gated on     38.1    24.9     20 gates and about 60 delay cells. An enable    yes
-its access, in its wrapper                        has 13 ps less than the chip enable had at
-                                                  the macro (10.4.1). Proved equal to release
-                                                  1.1.
-Correlator windows stopped from  6.8     4.2      About 25 cells. One AND gate on the window      yes
+Clock of each macro gated on     38.1    21.2     20 gates, each in the place of a leaf buffer    yes
+its access, in its wrapper                        copy. An enable has about 26 ps less than the
+                                                  chip enable had at the macro (10.4.1). Proved
+                                                  equal to release 1.1 (10.6).
+Correlator windows stopped from  6.8     6.8      About 25 cells. One AND gate on the window      yes
 frame sync to the next search                     gates' enable. Not provable, covered by
                                                   bench runs (10.6).
 Offset estimator stopped         1.1     0.4      One to three gates, with an enable that must    no
@@ -1938,15 +1955,16 @@ made clock gates                 text    text     Gates outside the wrappers, an
                                                   branches for the tree to balance.
 Clock tree rebuilt               small   small    Slower buffers would take insertion past the    no
                                                   350 ps limit.
-Cells with slack moved to a      1.2     1.2      No cells. Moves every path's setup at SS        no
+Cells with slack moved to a      0.05    0.05     No cells. Moves every path's setup at SS        no
 slower threshold voltage                          towards the 5 ps margin.
 ===============================  ======  =======  ==============================================  ======
 
 With the two changes taken, release 2.0 saves about 44.9 mW at full rate
-(27.3% of 164.1 mW) and about 29.1 mW at reduced rate (about 27% of the
+(27.3% of 164.1 mW) and about 27.9 mW at reduced rate (26% of the
 estimated 106 mW), against the 15% of the specification. The changes that
 are not taken stay in reserve, in the order of the table, should the
-measurement fall short.
+measurement fall short. The threshold move is left out of the reserve,
+because the cells' leakage that it acts on is only 0.10 mW.
 
 The window figures count the window registers alone. Each of the 8,192
 takes, per shift, about 0.55 fJ of internal power at its clock pin, 0.75 fJ
@@ -1954,11 +1972,11 @@ for its data when half of the bits change (output and input internal power
 and the output net), and 0.6 fJ in the clock net below its gate (pin, wire
 and leaf buffers), 1.9 fJ in all. A sample arrives every 1.89 ns at both
 rates, so the windows take ``8,192 x 1.9 fJ x 528 MHz = 8.2`` mW at both,
-and stopping them for ``f_F`` saves ``0.824 x 8.2 = 6.8`` mW at full rate and
-``0.511 x 8.2 = 4.2`` mW at reduced rate. The half selects are held with
-them, so the stream multiplexers, pair adders and correlators behind the
-windows stand still as well, and their measured share adds to these
-figures.
+and stopping them for ``f_F`` saves ``0.824 x 8.2 = 6.8`` mW at either rate
+(``0.511 x 8.2 = 4.2`` mW with the shares of ``reduced``). The half
+selects are held with them, so the stream multiplexers, pair adders and
+correlators behind the windows stand still as well, and their measured
+share adds to these figures.
 
 The offset estimator's 1,486 registers are idle for about 87% of the
 workload and 71% of the run ``reduced``. Held, a register still takes about
@@ -1975,10 +1993,10 @@ full rate. Which banks stand idle for how long is not known before the
 measurement gives the sequential group by unit. Gates made by synthesis
 from their enables would stand outside the wrappers that the specification
 asks for, and each adds a branch that the tree builder balances coarsely
-against the 80 ps of skew. Leakage is 2.4 mW at TT, and moving cells by
-slack saved about half of it on this kit, so about 1.2 mW at both rates. It
-would also move the flavours of the read enable delay chains, whose window
-is about 24 ps (9.7).
+against the 80 ps of skew. Of the 2.42 mW of leakage at TT only 0.10 mW is
+in the cells, and moving cells by slack saved about half of a cell's
+leakage on this kit, so about 0.05 mW at both rates. It would also move the
+flavours of the read enable delay chains, whose window is about 24 ps (9.7).
 
 10.4 Gated clocks
 -----------------
@@ -2022,72 +2040,74 @@ and 1, read                        of block b                                   
 
 The ICG takes its enable in a latch that is open while the clock is low, so
 the enable must meet the cell's setup to the rising edge at the gate's own
-clock pin. A macro gate is fed one tree level above the registers around it
-(10.4.2), so its clock pin sees the edge about 24 ps (one SLVT gate delay at
-a light load, at SS) before those registers. The budget below follows 9.1
-for an enable launched by a core register, with the ICG's setup of 45 ps at
-SS (SLVT, 40 ps slews). The gates on ``clk_read`` have the full-rate budget
-in both modes.
+clock pin. A macro gate is fed from the input net of the nearest leaf buffer
+of its tree (10.4.2), so its clock pin sees the edge before the registers
+around it by about the delay of a leaf buffer copy, 33 to 37 ps at SS in the
+routed layout of release 1.1. The budget below takes 37 ps, an estimate
+until the layout of release 2.0 measures it. It follows 9.1 for an enable
+launched by a core register, with the setup of 45 ps at SS of the ICGx4 in
+SLVT that the layout places (40 ps slews). The gates on ``clk_read`` have
+the full-rate budget in both modes.
 
 ===================================================  ==============  =================
 Item                                                 Full rate (ps)  Reduced rate (ps)
 ===================================================  ==============  =================
 Period                                               946.97          1,893.94
 Setup uncertainty, 3% of the period                  -28.5           -56.9
-Setup of the ICG at SS (ICGx2, SLVT)                 -45.0           -45.0
+Setup of the ICG at SS (ICGx4, SLVT)                 -45.0           -45.0
 Skew within the domain, the specification's limit    -80.0           -80.0
-Gate clock ahead of the registers around it          -24.0           -24.0
+Gate clock ahead of the registers around it          -37.0           -37.0
 Derate of the clock paths not shared                 -10.0           -10.0
-Left for the launch and the enable path              759.5           1,678.0
-The same before the 5% late derate                   723.3           1,598.1
+Left for the launch and the enable path              746.5           1,665.0
+The same before the 5% late derate                   710.9           1,585.8
 Clock to output of a scan flop (SDFHx1, 1.1 fF)      -88.7           -88.7
-Left for logic and wire                              634.6           1,509.4
+Left for logic and wire                              622.2           1,497.1
 ===================================================  ==============  =================
 
 The same enable had 648.0 ps at the macro's own pin in release 1.1, with the
-macro's setup of 55 ps in place of the ICG's and no gate delay, so the gate
-costs it 13.4 ps at full rate. Every macro enable is one to three gates
-after its registers, and the read gates' enables never see ``dec_ready``,
-so each uses a small part of the 634.6 ps. A window gate stands above its
-own subtree of 2,048 registers, so its clock pin is ahead of the registers
-that launch ``sample_valid`` by that subtree's delay (measured) in place of
-the 24 ps, and its ICG is RVT, with a setup of about 61 ps at SS.
-Release 2.0 adds one AND gate, about 15 ps at SS, to an enable path whose
-slack at SS in release 1.1 is (measured), and the state decode runs beside
-``sample_valid`` inside the synchronizer.
+macro's setup of 55 ps in place of the ICG's and no lead, so the gate costs
+it about 26 ps at full rate. Every macro enable is one to three gates after
+its registers, and the read gates' enables never see ``dec_ready``, so each
+uses a small part of the 622.2 ps. The sign-off of release 1.1 gives the
+worst macro enable +269.8 ps of setup at SS (``wen_in`` of block 0, from the
+core reset), so no enable fails. A window gate stands above its own subtree
+of 2,048 registers, so its clock pin is ahead of the registers that launch
+``sample_valid`` by that subtree's delay (measured) in place of the 37 ps.
+The routed layout of release 1.1 has an ICGx8DC in SLVT there. Release 2.0
+adds one AND gate, about 15 ps at SS, to an enable path whose slack at SS
+in release 1.1 is at least +416.5 ps, and the state decode runs beside
+``sample_valid`` inside the synchronizer. The sign-off's setup items at the
+gate enable pins, in the full and reduced modes at SS, check both.
 
 Every gate's clock pin is ahead of the registers that launch its enable,
-by about 12 ps at FF at a macro gate and by its subtree at a window gate.
-The ICG's hold at FF is about -9 ps, so an enable path needs ``-9 + 8 - 12
-= -13`` ps, and the launch flop's clock to output alone gives 42 ps. No
-enable needs hold padding.
+by about 18 ps at FF at a macro gate (an estimate, as at SS) and by its
+subtree at a window gate. The ICG's hold at FF is about -9 ps, so an enable
+path needs ``-9 + 8 - 18 = -19`` ps, and the launch flop's clock to output
+alone gives 42 ps. No enable needs hold padding.
 
 10.4.2 Macro clock pins
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 In release 1.1 each macro clock pin hangs on a copy of the nearest leaf
-buffer of its tree, fed from that buffer's input net (7.5). A gate in the
-wrapper would put the ICG's delay in front of that copy, about 24 ps at SS
-and 12 ps at FF (SLVT), or 30 to 40 ps and 14 to 20 ps for the kit's RVT
-cell. Left in place, that moves the macro's edge later by as much: its input
-setup gains it, its input hold at FF loses it against the 50 ps that the
-macro asks (with the 10% derate), the read data leaves later and eats into
-the 535 ps that the wire to the read register has (9.1), and the
-deinterleaver's read enable window moves (9.7).
+buffer of its tree, fed from that buffer's input net (7.5). In release 2.0
+the wrapper's gate takes the place of that copy. Its clock pin is fed from
+the same net, the layout sizes it to ICGx4 in SLVT, and it drives the
+macro's clock pin alone. No copy stands behind the gate, and no delay cell
+in front of it.
 
-Release 2.0 therefore keeps each macro's edge where release 1.1 had it. The
-macro gates are swapped to their SLVT twins with the mux cells. The gate
-stands where the copy stood and drives the copy, which drives the macro's
-pin as before, so the pin's slew and load are unchanged. The balance step
-feeds the gate from the input net of the leaf buffer's own driver, one level
-up, and adds delay cells in front of the gate until the macro pin is less
-than three quarters of a cell's delay short of the mean arrival of the
-registers on its leaf, within 0 to 7.5 ps early at SS. Input setup and hold
-at the macros, the read path and the read enable window then stay as in
-release 1.1 within that step, and the ECO stage sets the read enable delay
-chains from the extracted slack as before. Where one level up is not early
-enough, the macro's inputs need about one more hold buffer for every 10 ps
-of lateness at FF, up to 1,312 input pins in all.
+The macro's edge therefore moves by the difference between the gate's delay
+and the copy's. By the kit's tables an ICGx4 in SLVT takes 46 to 49 ps at SS
+into the 25 fF of a macro clock pin (20 to 40 ps slews), against the 33 to
+37 ps of the copies in the routed layout of release 1.1, so the edge moves
+about 12 ps later at SS and about 6 ps later at FF. These figures are
+estimates, to be measured on the layout of release 2.0. The macro's input
+setup gains the difference. Its input hold at FF loses it against the 50 ps
+that the macro asks (with the 10% derate), and the flow's hold repair takes
+that up, so the macro inputs keep release 1.1's margins only after the
+repair. The read data leaves later by as much, out of the 535 ps that the
+wire to the read register has (9.1). The deinterleaver's read enable window
+moves with the edge, and the ECO stage sets its delay chains from the
+extracted slack as before (9.7).
 
 10.4.3 Scan
 ^^^^^^^^^^^
@@ -2102,30 +2122,37 @@ ungated clock was in release 1.1. The macros are outside the chains, and
 their contents are lost in shift in both releases. In capture (``scan_en``
 low) every gate follows its functional enable.
 
-The flow's timing passes no clock through an ICG whose test enable is held
-high, so in shift mode the macro pins, like the window registers of release
-1.1, are timed by the sign-off run alone. Their clock comes through the same
-tree as in full mode, and the mux inputs meet within a few ps (7.5), so the
-full mode's hold repair at the macro inputs holds for shift too.
+The layout flow's timer passes the edge through an ICG whose test enable
+case analysis holds high. With an ICGx2 in SLVT it gave the register behind
+the gate a rising arrival of 45.4 ps at SS and timed its setup path, as
+release 1.1's shift rows already show for the window registers. The flow's
+hold repair and the ECO stage therefore cover the macro inputs in shift as
+well, and ``make clock-trees`` rests on that timer. OpenROAD's own timer
+gives no arrival behind such a gate, so with it the check would find the
+8,208 window registers and the 20 macro pins without an arrival in shift,
+and fail. The macro clocks come through the same tree as in full mode, and
+the mux inputs meet within a few ps (7.5).
 
 10.4.4 Skew and insertion delay
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The macro pins keep their release 1.1 arrivals within the balance step, and
-the window gates are not moved, so the trees keep their budgets at both
-rates. The figures of release 1.1 are those of one tree, whose mux inputs
-are matched (7.5). The skew of release 2.0 allows for a macro pin left 7.5
-ps early by the balance step.
+The window gates are not moved. Each macro pin arrives later than in
+release 1.1 by the difference between its gate's delay and the copy's,
+about 12 ps at SS (10.4.2), and no delay cell corrects it. The skew and the
+largest insertion delay of release 2.0 therefore allow for a macro pin that
+much late, and stay within the specification's limits at both rates. The
+figures of release 1.1 are those of one tree, whose mux inputs are matched
+(7.5). Those of release 2.0 are estimates, to be measured on its layout.
 
 =======================================================  ==============  =================
 Item                                                     Full rate (ps)  Reduced rate (ps)
 =======================================================  ==============  =================
 Insertion delay including the mux, the specification     350             350
 Largest insertion delay of release 1.1                   312             312
-Largest insertion delay of release 2.0                   312             312
+Largest insertion delay of release 2.0, at most          324             324
 Skew within a domain, the specification                  80              80
 Core skew of release 1.1                                 38.7            38.7
-Core skew of release 2.0, at most                        46.2            46.2
+Core skew of release 2.0, at most                        50.7            50.7
 =======================================================  ==============  =================
 
 ``make clock-trees`` lists each macro pin behind its gate as a sink of its
@@ -2213,9 +2240,10 @@ proves against the RTL of release 1.1 and what covers the rest.
 Change                             Equal to release 1.1 with gates read as       Covered by
                                    enables
 =================================  ============================================  =====================================
-Macro gates on the chip or write   Yes. The port's enable becomes the enable     equivalence of release 2.0's RTL
-enable                             ANDed with itself.                            with release 1.1's
-Register file read gates           Yes. The read enable implies the gate's       equivalence as above, and an
+Macro gates on the chip or write   Yes. The port's enable becomes the enable     ``make gate-equivalence``, one
+enable                             ANDed with itself.                            proof for each single-port wrapper
+                                                                                 and one for the deinterleaver
+Register file read gates           Yes. The read enable implies the gate's       the deinterleaver's proof, and an
                                    enable, so their AND is the read enable.      assertion of the implication in
                                                                                  the wrapper
 Windows stopped from frame sync    No. The windows, ``delayed_branch1`` and the  every bench run against the model,
@@ -2224,6 +2252,18 @@ to the next search                 half selects hold other values from frame    
                                    where no eligible lag reads them.             ``rate_change``, ``tfc_classes``,
                                                                                  ``reduced`` and ``drift``
 =================================  ============================================  =====================================
+
+The block-level equivalence check compares each macro as a box at its
+pins, where no register can take a gate's enable, so it would find all 20
+macro clock pins unequal to release 1.1. ``make gate-equivalence``
+therefore proves each single-port wrapper of release 2.0 against release
+1.1's, and the deinterleaver with both register files, since the read
+gates' enable is formed there. Each proof takes the macro's simulation
+model in place of the box and reads every gate as an enable, with the test
+enable held low. Synthesis builds a memory of more than 4,096 bits from
+registers only with its limit raised, to 16,384 bits for the 256x64. The
+target passes only when all four are proved. The block-level check keeps
+the boxes and compares the netlist with the RTL of release 2.0.
 
 The bench runs compare every trigger, ``CFO``, ``TIMING`` and decoder word
 with the model, and the hazards of 10.5 lie in them: back-to-back packets
@@ -2264,8 +2304,11 @@ Step  File                                 Change
 ====  ===================================  ================================================================
 
 The layout follows in its own steps. ``flow/cts_pre.tcl`` takes the macro
-gates' clock pins off their nets in place of the macro pins, and swaps the
-gates to their SLVT twins. ``flow/clock_balance.tcl`` hangs each gate where
-the copy of the leaf buffer stood, feeds it one level up and pads it as
-10.4.2 gives. The sign-off configuration gains a variant that measures
-power on the run ``reduced`` in the reduced mode.
+gates' clock pins off their nets in place of the macro pins, and sizes the
+gates to ICGx4 in SLVT. ``flow/clock_balance.tcl`` hangs each gate's clock
+pin on the input net of the nearest leaf buffer, where the copy of release
+1.1 was fed, and adds no copy (10.4.2). The sign-off configuration gains a
+variant that measures power in the reduced mode on a run with the traffic
+of ``workload`` at reduced rate. The variant gives that run through its own
+plusargs, because the bench already has its twelve runs, and ``reduced``
+stays the run of the code classes. Both releases are measured on it.
