@@ -16,8 +16,11 @@ LAYOUT_CONSTRAINTS  = $(wildcard $(BBRX_ROOT)/constraints/*.sdc $(BBRX_ROOT)/con
 LAYOUT_PLACED_DEF   = $(LAYOUT_DIR)/bbrx_placed.def
 
 # The kit's list stops scan flops and clock gates, which the layout resizes.
-# Flops without a scan twin stay out of repair.
-LAYOUT_DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+# Flops without a scan twin stay out of repair. Of the kit's fractional
+# cells, repair takes only the hold buffers HB1xp67 to HB4xp67, which give a
+# hold path its delay in less area than the full buffers.
+LAYOUT_DONT_USE     = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+                      O*xp*_ASAP7* X*xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 
 LAYOUT_LEF_DIR      = $(LAYOUT_DIR)/lef
 REGFILE_LEF         = $(LAYOUT_LEF_DIR)/fakeregfile_128x64.lef
@@ -60,7 +63,8 @@ $(REGFILE_LEF): $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
 # A stage reruns when the hash of its inputs differs from its stamp. The hash
 # takes in the stamp of the stage before, so a change reruns every later stage.
-# Inputs are the stage's scripts and its section of config.mk.
+# Inputs are the stage's scripts and its section of config.mk, and for the
+# first stage the cells that repair may not use.
 layout_config_section = awk '/^\# -+$$$$/ { rule = !rule; next } rule { title = $$$$0 } title ~ /$(1)/' $(LAYOUT_CONFIG)
 
 # $(1) stage, $(2) stage before, $(3) files, $(4) config.mk section, $(5) flow
@@ -69,7 +73,7 @@ define layout_stage
 .PHONY: stage-$(1)
 stage-$(1): $(if $(2),stage-$(2)) $(filter %.lef,$(3))
 	@mkdir -p $(LAYOUT_STAMPS)
-	@hash=$$$$( { cat $(if $(2),$(LAYOUT_STAMPS)/$(2)) $(3) /dev/null; $(if $(4),$(call layout_config_section,$(4));) } | sha256sum | cut -c1-16 ); \
+	@hash=$$$$( { cat $(if $(2),$(LAYOUT_STAMPS)/$(2)) $(3) /dev/null; $(if $(4),$(call layout_config_section,$(4));) $(if $(2),,echo '$(LAYOUT_DONT_USE)';) } | sha256sum | cut -c1-16 ); \
 	if [ "$$$$hash" = "$$$$(cat $(LAYOUT_STAMPS)/$(1) 2>/dev/null)" ] && [ -f $(LAYOUT_RESULTS)/$(if $(6),$(6),$(1).odb) ]; then \
 	    echo "$(1) is up to date"; \
 	else \
@@ -215,3 +219,27 @@ place-modes: stage-3_5_place_dp
 	    done; \
 	done; \
 	cat $(LAYOUT_DIR)/reports/asap7/bbrx/base/place_*.txt
+
+# ------------------------------------------------------------------------------
+# Clock gate review
+# ------------------------------------------------------------------------------
+
+# The worst setup and hold slack at the enable of every clock gate, in each
+# mode at each corner, on the routed database and its extraction. Each case
+# is a session of one thread.
+GATE_REVIEW_DIR   = $(LAYOUT_DIR)/gate_review
+GATE_REVIEW_CASES = $(foreach mode,full reduced shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+
+.PHONY: gate-review
+
+gate-review: $(foreach case,$(GATE_REVIEW_CASES),$(GATE_REVIEW_DIR)/$(case).tsv)
+	@python3 $(BBRX_ROOT)/scripts/gate_review.py $^ | tee $(GATE_REVIEW_DIR)/summary.txt
+
+$(GATE_REVIEW_DIR)/%.tsv: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef $(BBRX_ROOT)/flow/gate_review.tcl
+	@mkdir -p $(@D)
+	$(FLOW_MAKE) WORK_HOME=$(GATE_REVIEW_DIR)/flow NUM_CORES=1 run RUN_SCRIPT=$(BBRX_ROOT)/flow/gate_review.tcl \
+	    RUN_LOG_NAME_STEM=review_$* REVIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    REVIEW_ODB=$(LAYOUT_RESULTS)/6_final.odb REVIEW_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	    REVIEW_SDC=$(BBRX_ROOT)/constraints/bbrx_$(word 1,$(subst _, ,$*)).sdc \
+	    REVIEW_OUT=$@ > $(GATE_REVIEW_DIR)/$*.log 2>&1 \
+	    || { tail -20 $(GATE_REVIEW_DIR)/$*.log; rm -f $@; false; }
