@@ -201,6 +201,7 @@ signoff:
 	@mkdir -p $(dir $(SIGNOFF_FAILURES)) && rm -f $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory power-sources-check || echo power-sources-check >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory power-reduced || echo power-reduced >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory equivalence-final || echo equivalence-final >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory mode-change-sim $(SIGNOFF_DESIGNS) || echo mode-change-sim >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory slvt-share $(SIGNOFF_DESIGNS) || echo slvt-share >> $(SIGNOFF_FAILURES)
@@ -209,17 +210,48 @@ signoff:
 	$(MAKE) --no-print-directory utilization $(SIGNOFF_DESIGNS) || echo utilization >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory clock-trees $(SIGNOFF_DESIGNS) || echo clock-trees >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory -j4 views || echo views >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory lef-compare || echo lef-compare >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "signoff: FAIL"; sed 's/^/failed: /' $(SIGNOFF_FAILURES); exit 1; fi
 	@echo "signoff: no step failed"
 
 # One whole run of the sign-off command takes most of the machine's 47 GB at
 # its peak, so it runs alone.
-.PHONY: signoff-run
+.PHONY: signoff-run power-reduced lef-compare lef-compare-selftest
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 \
 	    || echo "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)" >> $(SIGNOFF_FAILURES); \
 	tail -4 build/signoff.log
+
+# The power, drop and goal checks at reduced rate, on the layout that the
+# whole run judged (signoff/bbrx_reduced.toml). The goals of bbrx.toml come
+# with the include, so the bench and placement checks run too, for the
+# figures that those goals read. A failed item fails the step.
+REDUCED_SIGNOFF_DIR = build/signoff/bbrx_reduced
+
+power-reduced:
+	@mkdir -p build
+	signoff run signoff/bbrx_reduced.toml --only bench,placement,power,ir,goals -j 4 --out $(REDUCED_SIGNOFF_DIR) \
+	    > build/signoff_reduced.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|SIGNOFF)|figures:' build/signoff_reduced.log | cut -c1-200; \
+	[ $$status -eq 0 ] && ! grep -q '^FAIL' build/signoff_reduced.log
+
+# The chip keeps release 1.1's LEF: the written LEF must have its size, pin
+# order and pin shapes. The reference is release 1.1's LEF as its views step
+# wrote it.
+LEF_REFERENCE = signoff/releases/bbrx_1.1.lef
+
+lef-compare: $(VIEWS_DIR)/bbrx.lef
+	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(VIEWS_DIR)/bbrx.lef
+
+# The comparison first shows that it fails on a pin moved by one grid step.
+lef-compare-selftest:
+	@mkdir -p build/lef_selftest
+	sed '0,/RECT  0 3.984 0.084 4.008 ;/s//RECT  0 3.985 0.084 4.009 ;/' $(LEF_REFERENCE) > build/lef_selftest/moved.lef
+	@cmp -s $(LEF_REFERENCE) build/lef_selftest/moved.lef && { echo "lef-compare-selftest: no pin was moved"; exit 1; } || true
+	@if python3 scripts/lef_compare.py $(LEF_REFERENCE) build/lef_selftest/moved.lef; then \
+	    echo "lef-compare-selftest: a moved pin passed"; exit 1; fi
+	@echo "lef-compare-selftest: a moved pin fails as it must"
 
 # ------------------------------------------------------------------------------
 # CI
@@ -243,4 +275,6 @@ test-layout:
 	@$(call timed,$(MAKE) -j1 --no-print-directory equivalence,equivalence)
 	@$(call timed,$(MAKE) -j1 --no-print-directory early,early sign-off)
 	@$(call timed,$(MAKE) -j1 --no-print-directory layout-check,layout check)
+	@$(call timed,$(MAKE) -j1 --no-print-directory lef-compare-selftest,LEF comparison self-test)
+	@$(call timed,python3 tests/test_gate_review.py,gate review self-test)
 	@$(call timed,$(MAKE) -j1 --no-print-directory docs-check,document check)

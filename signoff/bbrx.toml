@@ -152,3 +152,13 @@ reason = "scan_en is low throughout functional operation and changes only on the
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers sit at word addresses and every access is of the whole word, so the two low address bits are ignored"
+
+# ------------------------------------------------------------------------------
+# Goals of release 2.0
+# ------------------------------------------------------------------------------
+
+# At least 15% below release 1.1's 164.064 mW on the sustained run at full
+# rate (85% is 139.454 mW). The reduced-rate goal is in bbrx_reduced.toml.
+[[goal]]
+figure = "power_mw"
+max    = 139.4
