@@ -1764,9 +1764,8 @@ rate. Release 2.0 must use at least 15% less at both rates, with the same
 function, the same LEF and every target of the specification met. It stops
 the clock of each macro in the cycles without an access, and the correlator
 windows from frame sync to the next search. Every figure here rests on the
-kit's abstract SRAM views and is an estimate (section 4). Figures marked
-(measured) come from the measurement of release 1.1 at both rates. The
-estimates take the shares of the bench run ``workload`` at both rates. The
+kit's abstract SRAM views and is an estimate (section 4). The figures of
+release 1.1 are measured (10.1). The estimates of the savings take the shares of the bench run ``workload`` at both rates. The
 run ``reduced`` carries six short packets, whose body fills 46.8% of the
 run against 79.2% in ``workload``, so it stays the run of the code classes
 at reduced rate and is not used to weigh the savings (10.2).
@@ -1774,72 +1773,53 @@ at reduced rate and is not used to weigh the savings (10.2).
 10.1 Release 1.1
 ----------------
 
-The table gives the power of release 1.1 by group. The sequential and
-combinational groups take what the others leave, leakage included.
+The sign-off's power check gives release 1.1's power on its layout E8 at
+TT, on the bench run ``workload`` in the full mode and on the bench run
+``reduced`` in the reduced mode (``runs/power_baseline.rst``). The table
+gives the groups. The macro group includes the specification's fixed 32
+mW, and leakage, internal and switching power overlap the other groups.
 
 ===================================  ==============  =================
 Group                                Full rate (mW)  Reduced rate (mW)
 ===================================  ==============  =================
-Macros, from the Liberty views       59.4            (measured)
-Macros, fixed by the sign-off check  32.0            32.0
-Clock network                        13.1            (measured)
-Sequential                           (measured)      (measured)
-Combinational                        (measured)      (measured)
-Sequential and combinational         59.6            (measured)
-Total                                164.1           (measured)
-Leakage, within the rows above       2.4             (measured)
+Total                                164.06          103.33
+Macros, Liberty and fixed            91.43           65.95
+Clock network                        13.42           8.05
+Sequential                           40.04           23.30
+Combinational                        19.17           6.03
+Leakage, within the rows above       2.42            2.42
 ===================================  ==============  =================
 
 The kit's SRAM views charge 1.345 pJ on each edge at a clock pin, whether
-the macro is enabled or not, so a clock pin takes 2.69 pJ a cycle, which is
-2.84 mW at 1,056 MHz and 1.42 mW at 528 MHz. Each single-port macro has one
-clock pin and each register file two, 20 in all. The table gives their share.
+the macro is enabled or not, so a clock pin takes 2.84 mW at 1,056 MHz and
+1.44 mW at 528 MHz. Each single-port macro has one clock pin and each
+register file two, 20 in all, which take 56.8 mW at full rate and 33.6 mW at
+reduced rate, where the register files' read pins stay on ``clk_1056``. Of
+the 2.42 mW of leakage, 2.32 mW is the macros' (128.9 uW each).
 
-=====================  ======  ==========  ==============  =================
-Group                  Macros  Clock pins  Full rate (mW)  Reduced rate (mW)
-=====================  ======  ==========  ==============  =================
-Raw sample buffers     4       4           11.36           5.68
-FFT stage buffers      4       4           11.36           5.68
-FFT output buffers     4       4           11.36           5.68
-Channel estimates      4       4           11.36           5.68
-Deinterleaver, write   2       2           5.68            2.84
-Deinterleaver, read    same    2           5.68            5.68
-All macros             18      20          56.81           31.25
-=====================  ======  ==========  ==============  =================
-
-The clock pins therefore take 56.8 of the 59.4 mW that the views give at
-full rate. Of the other 2.6 mW, 2.32 mW is the leakage of the 18 macros
-(128.9 uW each) and about 0.3 mW is taken at the signal pins. A power report
-of the routed netlist at TT gives 2.42 mW of leakage, 2.32 mW of it in the
-macros and 0.10 mW in the cells, so the sequential and combinational group
-holds only the cells' 0.10 mW. The read pins of the register files stay on
-``clk_1056`` at reduced rate. From the same figures release 1.1 uses about
-106 mW at reduced rate. The macros take 65.7 mW (32.0 fixed, 31.2 at the
-clock pins, 2.3 of leakage and about 0.15 at the signal pins), the clock
-network and the dynamic logic power half of their full-rate figures (6.6
-and 29.8 mW), the correlator windows, which take a sample every 1.89 ns at
-both rates (10.3), 4.1 mW more, and the cells' leakage 0.1 mW. The 15% of
-release 2.0 is then about 15.9 mW at reduced rate, and 24.6 mW at full rate.
-
-The units take the power below. The macros are counted in the table above
-and not here.
+The units take the power below, the macros left out. Logic cells without a
+unit name count with the unit that they feed.
 
 =========================  ==============================  =========  ==============  =================
 Unit                       Instance                        Registers  Full rate (mW)  Reduced rate (mW)
 =========================  ==============================  =========  ==============  =================
-Gearbox                    ``u_gearbox``                   1,163      (measured)      (measured)
-Raw sample buffer ports    ``u_raw_port0`` to 3            256        (measured)      (measured)
-Packet synchronizer        ``u_packet_sync``               12,556     (measured)      (measured)
-Offset estimator           ``u_cfo_estimator``             1,486      (measured)      (measured)
-Rotator                    ``u_rotator``                   3,276      (measured)      (measured)
-FFT                        ``u_fft``                       4,226      (measured)      (measured)
-Combiner                   ``u_combiner``                  3,677      (measured)      (measured)
-Demapper                   ``u_demapper``                  742        (measured)      (measured)
-Deinterleaver              ``u_deinterleaver``             446        (measured)      (measured)
-Control                    ``u_control``                   586        (measured)      (measured)
-APB registers              ``u_apb_regs``                  1,361      (measured)      (measured)
-Clocks, resets, top level  ``u_clock_mux``, ``u_reset_*``  14         (measured)      (measured)
+Packet synchronizer        ``u_packet_sync``               12,556     26.36           14.72
+Clock tree                 buffers of the trees            none       13.37           8.02
+FFT                        ``u_fft``                       4,226      10.65           4.24
+Combiner                   ``u_combiner``                  3,677      8.80            3.45
+Rotator                    ``u_rotator``                   3,276      5.97            2.69
+Offset estimator           ``u_cfo_estimator``             1,486      1.89            1.00
+Gearbox                    ``u_gearbox``                   1,163      1.71            1.02
+Demapper                   ``u_demapper``                  742        1.14            0.53
+APB registers              ``u_apb_regs``                  1,361      0.84            0.48
+Control                    ``u_control``                   586        0.73            0.37
+Deinterleaver              ``u_deinterleaver``             446        0.66            0.58
+Raw sample buffer ports    ``u_raw_port0`` to 3            256        0.47            0.26
+Clocks, resets, top level  ``u_clock_mux``, ``u_reset_*``  14         0.05            0.03
 =========================  ==============================  =========  ==============  =================
+
+The 15% of release 2.0 is 24.6 mW at full rate and 15.5 mW at reduced rate,
+so the goals are at most 139.4 mW and 87.8 mW.
 
 10.2 Macro access duty
 ----------------------
@@ -2072,7 +2052,7 @@ uses a small part of the 622.2 ps. The sign-off of release 1.1 gives the
 worst macro enable +269.8 ps of setup at SS (``wen_in`` of block 0, from the
 core reset), so no enable fails. A window gate stands above its own subtree
 of 2,048 registers, so its clock pin is ahead of the registers that launch
-``sample_valid`` by that subtree's delay (measured) in place of the 37 ps.
+``sample_valid`` by that subtree's delay in place of the 37 ps.
 The routed layout of release 1.1 has an ICGx8DC in SLVT there. Release 2.0
 adds one AND gate, about 15 ps at SS, to an enable path whose slack at SS
 in release 1.1 is at least +416.5 ps, and the state decode runs beside

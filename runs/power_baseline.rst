@@ -36,21 +36,21 @@ Liberty power of the 18 macros and the specification's fixed 2 mW for each
 128x64 or 256x64 macro and 1 mW for each 64x28 (32 mW in all). Leakage and
 internal and switching power overlap the other groups.
 
-======================  ==============  =================
-Group                   Full rate (mW)  Reduced rate (mW)
-======================  ==============  =================
-Total (``power_mw``)    164.06          103.33
-Clock network           13.42           8.05
-Sequential              40.04           23.30
-Combinational           19.17           6.03
-Macros                  91.43           65.95
-Leakage                 2.42            2.42
-Internal                103.83          57.81
-Switching               25.82           11.10
-Run length              90,603 ns       101,733 ns
-Static drop, VDD        1.88% (13.2 mV) 1.21% (8.49 mV)
-Static drop, VSS        1.92% (13.4 mV) 1.24% (8.65 mV)
-======================  ==============  =================
+======================  ================  =================
+Group                   Full rate (mW)    Reduced rate (mW)
+======================  ================  =================
+Total (``power_mw``)    164.06            103.33
+Clock network           13.42             8.05
+Sequential              40.04             23.30
+Combinational           19.17             6.03
+Macros                  91.43             65.95
+Leakage                 2.42              2.42
+Internal                103.83            57.81
+Switching               25.82             11.10
+Run length              90,603 ns         101,733 ns
+Static drop, VDD        1.88% (13.2 mV)   1.21% (8.49 mV)
+Static drop, VSS        1.92% (13.4 mV)   1.24% (8.65 mV)
+======================  ================  =================
 
 The goals of release 2.0 follow from the totals: at most 85% of 164.06 mW
 (139.45 mW, taken as 139.4) at full rate and at most 85% of 103.33 mW
