@@ -127,7 +127,8 @@ scheme = "qualified"
 from   = ["u_apb_regs.control_enable_q", "u_apb_regs.control_reduced_q", "u_apb_regs.tfc_bands_q",
           "u_apb_regs.tfc_distance_q", "u_apb_regs.sync_ratio_q", "u_apb_regs.sync_confirm_q",
           "u_apb_regs.sync_backoff_q", "u_apb_regs.sync_timeout_q", "u_apb_regs.agc_init_q",
-          "u_apb_regs.agc_low_q", "u_apb_regs.agc_high_q", "u_apb_regs.hop_lead_q",
+          "u_apb_regs.agc_low_q", "u_apb_regs.agc_high_q", "u_apb_regs.agc_target_q",
+          "u_apb_regs.agc_codes_q", "u_apb_regs.agc_settle_q", "u_apb_regs.hop_lead_q",
           "u_apb_regs.scale_mrc_q", "u_apb_regs.scale_soft_q", "u_apb_regs.pattern_a_q",
           "u_apb_regs.ce_ref_q", "u_apb_regs.pilot_ref_q", "u_apb_regs.payload_rate_q",
           "u_apb_regs.payload_length_q"]
