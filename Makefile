@@ -202,6 +202,7 @@ signoff:
 	$(MAKE) --no-print-directory power-sources-check || echo power-sources-check >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory power-reduced || echo power-reduced >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory power-tables || echo power-tables >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory equivalence-final || echo equivalence-final >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory mode-change-sim $(SIGNOFF_DESIGNS) || echo mode-change-sim >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory slvt-share $(SIGNOFF_DESIGNS) || echo slvt-share >> $(SIGNOFF_FAILURES)
@@ -209,6 +210,8 @@ signoff:
 	$(MAKE) --no-print-directory scan-sim $(SIGNOFF_DESIGNS) || echo scan-sim >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory utilization $(SIGNOFF_DESIGNS) || echo utilization >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory clock-trees $(SIGNOFF_DESIGNS) || echo clock-trees >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory gate-equivalence || echo gate-equivalence >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory -j3 gate-review || echo gate-review >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory -j4 views || echo views >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory lef-compare || echo lef-compare >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "signoff: FAIL"; sed 's/^/failed: /' $(SIGNOFF_FAILURES); exit 1; fi
@@ -235,6 +238,16 @@ power-reduced:
 	    > build/signoff_reduced.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|SIGNOFF)|figures:' build/signoff_reduced.log | cut -c1-200; \
 	[ $$status -eq 0 ] && ! grep -q '^FAIL' build/signoff_reduced.log
+
+# Power by group, unit and macro at both rates, from the whole run and the
+# reduced-rate run, into build/power_tables.txt
+.PHONY: power-tables
+
+power-tables:
+	python3 scripts/unit_cells.py $(LAYOUT_RESULTS)/6_final.v $(addprefix --lib ,$(SLOW_LIBS)) \
+	    --assignments build/power_assignments.tsv > /dev/null
+	python3 scripts/power_table.py --run full=build/signoff/bbrx=build/power_assignments.tsv \
+	    --run reduced=$(REDUCED_SIGNOFF_DIR)=build/power_assignments.tsv | tee build/power_tables.txt
 
 # The chip keeps release 1.1's LEF: the written LEF must have its size, pin
 # order and pin shapes. The reference is release 1.1's LEF as its views step

@@ -243,3 +243,34 @@ $(GATE_REVIEW_DIR)/%.tsv: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_fina
 	    REVIEW_SDC=$(BBRX_ROOT)/constraints/bbrx_$(word 1,$(subst _, ,$*)).sdc \
 	    REVIEW_OUT=$@ > $(GATE_REVIEW_DIR)/$*.log 2>&1 \
 	    || { tail -20 $(GATE_REVIEW_DIR)/$*.log; rm -f $@; false; }
+
+# ------------------------------------------------------------------------------
+# Input hold with ideal edges
+# ------------------------------------------------------------------------------
+
+# Hold at each input at FF in every mode with an ideal edge, on a copy of the
+# constraints without the port drivers. The specification's drivers are
+# what the sign-off times; this lists the inputs under the limit and fails
+# on any negative slack.
+INPUT_HOLD_DIR    = $(LAYOUT_DIR)/input_hold
+INPUT_HOLD_LIMIT ?= 10
+
+.PHONY: input-hold
+
+input-hold:
+	@mkdir -p $(INPUT_HOLD_DIR)/constraints
+	@for file in $(BBRX_ROOT)/constraints/*; do \
+	    sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $$file > $(INPUT_HOLD_DIR)/constraints/$$(basename $$file); \
+	done
+	@for mode in full reduced shift; do \
+	    $(FLOW_MAKE) run RUN_SCRIPT=$(BBRX_ROOT)/flow/input_hold.tcl RUN_LOG_NAME_STEM=input_hold_$$mode \
+	        HOLD_ODB=$(LAYOUT_RESULTS)/6_final.odb HOLD_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	        HOLD_SDC=$(INPUT_HOLD_DIR)/constraints/bbrx_$$mode.sdc HOLD_CORNER=fast HOLD_LIMIT=$(INPUT_HOLD_LIMIT) \
+	        HOLD_OUT=$(INPUT_HOLD_DIR)/$$mode.txt > $(INPUT_HOLD_DIR)/$$mode.log 2>&1 \
+	    || { tail -5 $(INPUT_HOLD_DIR)/$$mode.log; exit 1; }; \
+	    echo "input hold, $$mode, FF, ideal edges: $$(wc -l < $(INPUT_HOLD_DIR)/$$mode.txt) inputs under $(INPUT_HOLD_LIMIT) ps"; \
+	    head -3 $(INPUT_HOLD_DIR)/$$mode.txt; \
+	done
+	@cat $(INPUT_HOLD_DIR)/full.txt $(INPUT_HOLD_DIR)/reduced.txt $(INPUT_HOLD_DIR)/shift.txt \
+	    | awk '$$2 < 0 { print "FAIL input hold:", $$0; failed = 1 } END { exit failed }'
+	@echo "input-hold: PASS"

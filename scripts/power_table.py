@@ -98,18 +98,20 @@ def unit_of(instance, assignments):
 
 def main():
     parser = argparse.ArgumentParser(description="Tables of power by group, unit and macro.")
-    parser.add_argument("--run", action="append", required=True, help="NAME=FOLDER of a sign-off run with the power check")
-    parser.add_argument("--assignments", required=True,
-                        help="instance and unit of each cell of the judged netlist, from unit_cells.py --assignments")
+    parser.add_argument("--run", action="append", required=True,
+                        help="NAME=FOLDER=ASSIGNMENTS: a sign-off run with the power check, and the instance and unit "
+                             "of each cell of its netlist from unit_cells.py --assignments")
     args = parser.parse_args()
-    assignments = read_assignments(args.assignments)
 
     runs = []
+    assignments = []
     for entry in args.run:
-        if "=" not in entry:
-            fail(f"--run {entry} is not NAME=FOLDER")
-        name, folder = entry.split("=", 1)
+        fields = entry.split("=")
+        if len(fields) != 3:
+            fail(f"--run {entry} is not NAME=FOLDER=ASSIGNMENTS")
+        name, folder, table = fields
         runs.append((name, read_figures(folder), read_instances(folder), read_activity(folder)))
+        assignments.append(read_assignments(table))
     names = [run[0] for run in runs]
 
     print("Groups (mW)")
@@ -129,7 +131,7 @@ def main():
             if MACRO_CELL.match(cell):
                 macros[instance][index] = (cell, internal, switching, leakage, total)
             else:
-                units[unit_of(instance, assignments)][index] += total * 1e3
+                units[unit_of(instance, assignments[index])][index] += total * 1e3
     for unit in sorted(units, key=lambda name: -units[name][0]):
         print("%-40s" % unit + "".join("%10.2f" % value for value in units[unit]))
     print("%-40s" % "all cells" + "".join("%10.2f" % sum(units[u][i] for u in units) for i in range(len(runs))))

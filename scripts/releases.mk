@@ -61,5 +61,5 @@ power-baseline:
 	    --out $(abspath $(POWER_BASELINE_DIR))/reduced > $(abspath $(POWER_BASELINE_DIR))/reduced.log 2>&1
 	python3 scripts/unit_cells.py $(RELEASE_1.1_SRC)/build/eco/layout/results/asap7/bbrx/base/6_final.v \
 	    $(addprefix --lib ,$(SLOW_LIBS)) --assignments $(POWER_BASELINE_DIR)/assignments.tsv > $(POWER_BASELINE_DIR)/units.txt
-	python3 scripts/power_table.py --run full=$(POWER_BASELINE_DIR)/full --run reduced=$(POWER_BASELINE_DIR)/reduced \
-	    --assignments $(POWER_BASELINE_DIR)/assignments.tsv | tee $(POWER_BASELINE_DIR)/tables.txt
+	python3 scripts/power_table.py --run full=$(POWER_BASELINE_DIR)/full=$(POWER_BASELINE_DIR)/assignments.tsv \
+	    --run reduced=$(POWER_BASELINE_DIR)/reduced=$(POWER_BASELINE_DIR)/assignments.tsv | tee $(POWER_BASELINE_DIR)/tables.txt
