@@ -634,3 +634,95 @@ The views of release 1.1 are written by ``make eco-views`` into
 ``build/eco/views``; the view check passed on them in run r14 with the two
 listed hold deviations of section 9.3, and the LEF equals release 1.0's byte
 for byte.
+
+10. Release 2.0
+===============
+
+10.1 The change
+---------------
+
+Release 2.0 lowers the block's power with the function, ports, pins and LEF
+of release 1.1. Each macro is clocked through a clock gate in its wrapper
+that passes only the edges of its accesses, and the four correlator windows
+stand still from frame sync to the next search (BBRX Design Plan, section
+10). The register map, the interface and the converter's requirements of
+release 1.1 stand unchanged. Release 2.0 is built from the RTL to the GDS
+by ``make signoff``, and releases 1.0 and 1.1 are rebuilt from their
+release commits by ``make release-1.0`` and ``make release-1.1``. The
+targets named ``eco-*`` in section 9 belong to release 1.1's commit.
+
+10.2 Power and drop
+-------------------
+
+The table gives the power and the static drop at TT of layout Q2 against
+release 1.1's layout E8, on the bench runs ``workload`` (full rate) and
+``reduced`` (reduced rate), with the drop sources of section 4. The figures
+include the specification's fixed 32 mW for the macros and rest on the
+kit's typical SRAM views, so they are estimates.
+
+=====================================  ==============  ==============  ==============  ==============
+Figure                                 1.1, full       2.0, full       1.1, reduced    2.0, reduced
+=====================================  ==============  ==============  ==============  ==============
+Power, total                           164.06 mW       107.17 mW       103.33 mW       70.71 mW
+Macros                                 91.43 mW        52.29 mW        65.95 mW        40.44 mW
+Clock network                          13.42 mW        12.18 mW        8.05 mW         7.19 mW
+Static drop, VDD                       1.88%           1.33%           1.21%           0.78%
+Static drop, VSS                       1.92%           1.34%           1.24%           0.78%
+Left of the 3% for the chip's grid     1.08%           1.66%           1.76%           2.22%
+=====================================  ==============  ==============  ==============  ==============
+
+The power now follows the traffic more closely than in release 1.1: a
+macro takes clock power only in the cycles of its accesses, and the
+synchronizer's windows only while a search runs. A chip budget for the
+block's peak current must therefore take the packet-dense figure at full
+rate, not an average over idle time.
+
+10.3 Clock gates
+----------------
+
+The 20 macro gates and the four window gates are ICG cells whose test
+enable is ``scan_en``. The chip must know the following of them.
+
+- Shift: with ``scan_en`` high every gate is open, so the shift reaches
+  every register, and the macros are clocked by ``clk_scan`` in every shift
+  cycle as in release 1.1. The 52 chains of section 3 hold all 30,028
+  scan registers of layout Q2.
+- Capture: with ``scan_en`` low each gate follows its functional enable,
+  so a macro takes a capture edge only where the captured state asserts
+  its chip, write or read enable.
+- Mode change: the clock mux and its handshake run ahead of the gates, on
+  ``clk_1056`` and ``clk_528``. A gate that is closed while the core clock
+  changes passes the first whole pulse of the new rate where its enable is
+  high. The mode-change simulation gives the same figures as release 1.1
+  (473.485 ps, 4.0 cycles of ``clk_528``).
+- The read gates of the deinterleaver blocks are on ``clk_1056`` at both
+  rates, and ``dec_ready`` is not in their enable, so its budget at the
+  port (section 6) is that of release 1.1.
+- No gate stands on ``clk_66`` or ``clk_apb``.
+
+10.4 Views
+----------
+
+``make views`` writes and checks the views of release 2.0 as section 7
+describes (every item passed on layout Q2 against run q2b), and ``make lef-compare`` holds the LEF's size, pin order and pin
+shapes to release 1.1's. The table gives which views change.
+
+===========================  ==========================================================
+View                         Release 2.0 against release 1.1
+===========================  ==========================================================
+LEF                          Equal byte for byte on layout Q2
+GDS, netlist, SPEF           Changed: a new layout from the RTL
+Liberty, per mode, corner    Changed: the arcs follow layout Q2's timing. The latest
+                             clock to output of the models is 959.7 ps at SS and
+                             500.2 ps at FF (release 1.1: 844.2 and 472.7 ps), and
+                             every output meets its budget at the block
+SDC, per mode                The same constraints
+RTL                          ``rtl/``, with the clock gates in the macro wrappers
+===========================  ==========================================================
+
+10.5 Room for a later change
+----------------------------
+
+Layout Q2 uses 51.68% of the core by the sign-off's count against the
+specification's 52%, which leaves 0.32 points, about 175 um2 of cells, for
+a later ECO on the same outline. Release 1.1 had left 0.007 points.

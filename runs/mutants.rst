@@ -344,3 +344,26 @@ configuration changes nothing that any run prints. Why the check's
 version has no effect there was not found, and no other test was written
 for it; it stays listed as a survivor. The ECO sign-off of release run r14
 (commit ``7fbdd1f``) gave the same counts and the same four survivors.
+
+7. Survivors of Release 2.0
+===========================
+
+The sign-off's mutant check on release 2.0's RTL (the bench group run on
+the RTL of commit ``346cd6c``, and the whole runs q2a and q2b on layout Q2)
+catches 27 of 30 mutants over all modules and 18 of 20 in control logic.
+Survivors 13 and 14 (all) and 90 and 105 (control) are those of release
+1.1, with the same places. Nothing new was tried on survivor 90 in release
+2.0, and its cause stays open (section 6).
+
+Survivor 21 is new. It inverts the clock at the clock pin of the write
+gate of deinterleaver block 0 (``u_deinterleaver.u_block_ram0.u_write_gate``).
+The gate then passes a pulse on the falling edge of the core clock in
+place of the rising one, in a cycle whose write enable is high, so the
+macro writes half a cycle earlier. The enable, address, data and mask
+come from registers on the rising edge and are the same at both edges, so
+the written word is the same. The block is read only once it is complete
+and flagged, several cycles later, so no read can tell the two writes apart.
+A simulation without cell delays, which the mutant check uses, has no
+observable difference to catch, and no case from the generator can give
+one. The change is one of timing, which the sign-off's timing checks hold
+at the gate's clock pin. It stays listed as a survivor.

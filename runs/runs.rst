@@ -67,6 +67,8 @@ E5     263.142 x 207.360  GDS, functional ECO [15]   not run   not run   not run
 E6     263.142 x 207.360  GDS, functional ECO [15]   not run   not run   not run  0 [6]     not run  52.0 %
 E7     263.142 x 207.360  GDS, functional ECO [16]   not run   not run   not run  0 [6]     not run  52.003 %
 E8     263.142 x 207.360  GDS, functional ECO [16]   +11.2     0         +8.8     0 [6]     not run  51.99 %
+Q1     263.142 x 207.360  GDS [17]                   +10.9     0         +5.6     0 [6]     not run  52.4 %
+Q2     263.142 x 207.360  GDS [18]                   +9.4      0         +4.5     0 [6]     0        51.7 %
 =====  =================  =========================  ========  ========  =======  ========  =======  ===========
 
 [1] The placer's figure for the cells over the free core, as the run
@@ -136,6 +138,17 @@ and r14 built E8 again on clean clones (r12 stopped in the ECO stage, r13
 was cut off when its machine was replaced); r14 is release 1.1
 (``eco_stage``, sections 7.5 and 8).
 
+[17] Release 2.0's RTL (commit ``3a662d8``: the macro clock gates and the
+correlator windows stopped from frame sync), built from the RTL on release
+1.1's outline and pins with the macro gates in the place of the leaf
+copies. Its utilization missed the specification's 52%.
+
+[18] Q1 with the hold buffers HB1xp67 to HB4xp67 open to repair (commit
+``a5b4f12``). Sign-off run q2a (``--record``, commit ``700174a``) passed
+27 checks and failed crossings on the three fields of ``AGC_STEP``, which
+the folded configuration had not listed; run q2b on commit ``e639de3`` is
+the whole run with them listed (README, section 3.3).
+
 The records are these.
 
 ======================  ======================================================
@@ -159,5 +172,7 @@ signoff_full13          L31: the final layout rebuilt from a clean clone,
 views                   the hand-off views of L31 and their checks
 eco_stage               E1 to E8: the gain control change of release 1.1 as
                         an ECO, its sign-off runs and its release runs
+power_baseline          E8 rebuilt by make release-1.1: power at both rates
+power_release_2_0       Q1 and Q2: release 2.0's power at both rates
 ======================  ======================================================
 
