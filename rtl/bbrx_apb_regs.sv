@@ -178,6 +178,8 @@ module bbrx_apb_regs (
   logic [2:0]   report_error;
   logic [23:0]  report_cfo;
   logic [15:0]  report_timing;
+  logic [23:0]  ended_cfo;
+  logic [15:0]  ended_timing;
   logic         status_active;
   logic         status_rate;
   logic         status_switching;
@@ -520,8 +522,9 @@ module bbrx_apb_regs (
   assign deint_new = (deint_sync ^ deint_seen_q) & ~core_reset_mask;
 
   // A core reset ends a packet in progress, which the core itself can no
-  // longer report. Both samples of ACTIVE are used, because it may fall in
-  // the same cycle as the reset state rises.
+  // longer report: CFO and TIMING are then taken from the core port's copy
+  // of the packet's values. Both samples of ACTIVE are used, because it may
+  // fall in the same cycle as the reset state rises.
   assign reset_ended_packet = core_reset_start & (active_sync | active_prev_q);
   assign packet_end = done_new | reset_ended_packet;
   assign end_error = reset_ended_packet ? ERROR_CORE_RESET : report_error;
@@ -562,6 +565,10 @@ module bbrx_apb_regs (
       if (done_new) begin
         cfo_q    <= report_cfo;
         timing_q <= report_timing;
+      end
+      else if (reset_ended_packet) begin
+        cfo_q    <= ended_cfo;
+        timing_q <= ended_timing;
       end
     end
   end
@@ -661,6 +668,8 @@ module bbrx_apb_regs (
     .report_error            (report_error),
     .report_cfo              (report_cfo),
     .report_timing           (report_timing),
+    .ended_cfo               (ended_cfo),
+    .ended_timing            (ended_timing),
     .status_active           (status_active),
     .status_rate             (status_rate),
     .status_switching        (status_switching),

@@ -97,10 +97,9 @@ module bbrx_cfo_estimator (
   // Symbol windows
   // ==========================================================================
 
-  // The first window followed is that of symbol 2, which starts at least
-  // 76 samples after the peak window closes, so its first raw words are
-  // fetched in time. It also starts at least 330 samples after the search
-  // restarted, when the rotator has left multipliers 0 and 1.
+  // The first window followed is that of symbol 2. It starts at least 330
+  // samples after the search restarted, when the rotator has left
+  // multipliers 0 and 1.
   logic [23:0] latest_number;
   logic [23:0] next_start;
   logic [23:0] start_distance;
@@ -173,11 +172,19 @@ module bbrx_cfo_estimator (
   // Raw word prefetch
   // ==========================================================================
 
-  // Reads run ahead of the window by up to three raw words. Reading early is
-  // safe: the older sample lies at most 495 samples back in a buffer of 512,
-  // so it is overwritten only after its partner has been used.
+  // Reads run ahead of the window by up to three raw words, and a read is
+  // issued only once the gearbox has written its word, which is the case
+  // when the stream has passed the word's last sample. With D of 1 and a
+  // peak late in the peak window, the first older samples of symbol 2 are
+  // still ahead of the stream when the estimator arms. A word read is never
+  // overwritten before its partner has been used: the older sample lies at
+  // most 495 samples back in a buffer of 512. A word that is fetched lies
+  // fewer than 16 raw words ahead of the stream's word and fewer than 128
+  // behind it, so the 9-bit difference of the word numbers orders them.
   logic [23:0] fetch_first;
-  logic [6:0]  fetch_address;
+  logic [8:0]  fetch_word;
+  logic [8:0]  fetch_distance;
+  logic        fetch_written;
   logic [5:0]  fetch_left;
   logic        fetch_reload;
   logic        fetch_enabled;
@@ -188,7 +195,9 @@ module bbrx_cfo_estimator (
   logic        land_q1;
   logic        land_q2;
 
-  assign fetch_issue = fetch_enabled && !fetch_reload && (fetch_left != 0) &&
+  assign fetch_distance = latest_number[10:2] - fetch_word;
+  assign fetch_written = !fetch_distance[8] && (fetch_distance != 9'd0);
+  assign fetch_issue = fetch_enabled && !fetch_reload && (fetch_left != 0) && fetch_written &&
                        (reserved < 2'(FIFO_DEPTH)) && (!raw_read_request || raw_read_grant);
 
   always_ff @(posedge clk) begin
@@ -202,10 +211,10 @@ module bbrx_cfo_estimator (
       fetch_first <= old_start;
     end else if (fetch_reload) begin
       fetch_reload <= 1'b0;
-      fetch_address <= fetch_first[8:2];
+      fetch_word <= fetch_first[10:2];
       fetch_left <= (fetch_first[1:0] == 2'd0) ? 6'd32 : 6'd33;
     end else if (fetch_issue) begin
-      fetch_address <= fetch_address + 7'd1;
+      fetch_word <= fetch_word + 9'd1;
       fetch_left <= fetch_left - 6'd1;
       if (fetch_left == 6'd1) begin
         fetch_reload <= 1'b1;
@@ -220,7 +229,7 @@ module bbrx_cfo_estimator (
       raw_read_address <= '0;
     end else if (fetch_issue) begin
       raw_read_request <= 1'b1;
-      raw_read_address <= fetch_address;
+      raw_read_address <= fetch_word[6:0];
     end else if (raw_read_grant) begin
       raw_read_request <= 1'b0;
     end

@@ -46,6 +46,8 @@ module bbrx_config_port (
   output logic [2:0]   report_error,
   output logic [23:0]  report_cfo,
   output logic [15:0]  report_timing,
+  output logic [23:0]  ended_cfo,
+  output logic [15:0]  ended_timing,
   output logic         status_active,
   output logic         status_rate,
   output logic         status_switching,
@@ -330,6 +332,22 @@ module bbrx_config_port (
         raw_event <= ~raw_event;
       if (deint_overrun)
         deint_event <= ~deint_event;
+    end
+  end
+
+  // The step and start of the packet in progress, for a packet that a core
+  // reset ends. The core's own registers clear in the reset, while these
+  // keep the values of the last cycle before it until the register domain
+  // takes them at the synchronized start of the reset. They read 0 until
+  // the packet's values are found.
+  always_ff @(posedge clk_core) begin
+    if (apb_reset_sync) begin
+      ended_cfo    <= 24'd0;
+      ended_timing <= 16'd0;
+    end
+    else if (!reset_core && packet_active) begin
+      ended_cfo    <= cfo_step;
+      ended_timing <= ce_start;
     end
   end
 

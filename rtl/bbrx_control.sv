@@ -142,6 +142,7 @@ module bbrx_control (
   logic        restart_now;
   logic        restart_ready;
   logic        window_move_apply;
+  logic        window_done;
   logic [23:0] move_step;
 
   assign acquiring = (state == ACQUIRE) || (state == LOCK) || (state == BODY);
@@ -507,6 +508,7 @@ module bbrx_control (
   logic               window_move;
   logic               hop_move;
   logic               hop_move_apply;
+  logic               hop_done;
   logic [4:0]         drift_stage;
   logic               drift_before;
   logic signed [17:0] drift_slope;
@@ -564,10 +566,15 @@ module bbrx_control (
           hop_move <= 1'b1;
         end
       end
-      if (window_move_apply) begin
+      // Each scheduler takes the move into its own tau, or drops it once it
+      // is done: it has then placed its last symbol, and no word of it
+      // changes. For a code whose band never changes, the hop scheduler
+      // waits for no word and is done as soon as the payload length is
+      // known.
+      if (window_move_apply || window_done) begin
         window_move <= 1'b0;
       end
-      if (hop_move_apply) begin
+      if (hop_move_apply || hop_done) begin
         hop_move <= 1'b0;
       end
     end
@@ -607,7 +614,8 @@ module bbrx_control (
   assign held_band = config_bands[7:6];
   assign hop_offset = 8'd152 - {2'b00, config_hop_lead, 3'b000};
   assign hop_move_distance = hop_symbol[7:0] - move_symbol;
-  assign hop_move_apply = hop_move && !hop_move_distance[7] && (hop_state != HOP_DONE);
+  assign hop_done = (hop_state == HOP_DONE);
+  assign hop_move_apply = hop_move && !hop_move_distance[7] && !hop_done;
   assign hop_past_last = last_known && !hop_symbol[0] && (hop_symbol[10:1] == last_half + 10'd1);
   assign hop_is_last = last_known && !hop_lead_in && hop_symbol[0] && (hop_symbol[10:1] == last_half);
   assign hop_band_now = hop_lead_in ? held_band : band_of(config_bands, hop_slot);
@@ -699,7 +707,8 @@ module bbrx_control (
 
   assign window_is_last = last_known && window_symbol[0] && (window_symbol[10:1] == last_half);
   assign window_move_distance = window_symbol[7:0] - move_symbol;
-  assign window_move_apply = window_move && !window_move_distance[7] && (window_state != WINDOW_DONE);
+  assign window_done = (window_state == WINDOW_DONE);
+  assign window_move_apply = window_move && !window_move_distance[7] && !window_done;
   assign window_change = (window_is_last ? held_band : band_of(config_bands, slot_after(window_slot))) != band_of(config_bands, window_slot);
 
   always_comb begin

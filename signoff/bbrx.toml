@@ -141,6 +141,11 @@ from   = ["u_apb_regs.u_core_port.report_error", "u_apb_regs.u_core_port.report_
 reason = "the packet report stands still from the end of a packet until the APB domain takes it on the synchronized done event"
 
 [[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.u_core_port.ended_cfo", "u_apb_regs.u_core_port.ended_timing"]
+reason = "the values of the packet in progress stand still from the first cycle of a core reset until the APB domain takes them at the synchronized start of that reset"
+
+[[crossing]]
 scheme = "static"
 from   = ["scan_en"]
 reason = "scan_en is low throughout functional operation and changes only on the tester"
