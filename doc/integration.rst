@@ -216,7 +216,9 @@ domain (in place of ``clk_66``) and the register block (in place of
 clocks may stop. The longest chain holds 584 registers (run L31), so a load
 takes 584 cycles of ``clk_scan``, 2.92 us at 200 MHz. The tester drives and
 samples the chains half a ``clk_scan`` period (2.5 ns) from the mean clock
-arrival at the registers (1.3). The layout flow writes the order of the
+arrival at the registers (1.3). In shift the tester holds the functional
+pins, changes an input no earlier than 2.5 ns after the ``clk_scan`` edge,
+and samples the outputs with the scan outputs. The layout flow writes the order of the
 registers in each chain to ``scan_chains.txt`` among its reports.
 
 The reset synchronizers, the clock mux state and the bit synchronizers (56
@@ -296,7 +298,8 @@ first frame sync symbol, each code steps toward ``AGC_STEP.TARGET`` by a
 step computed from the mean of the held band's preamble symbols, and it
 holds from frame sync to the packet's end sample, where it returns to
 ``AGC.INIT``, which can lie several hundred samples before ``EVENTS.DONE``.
-At reduced rate the codes of branches 2 and 3 stay at ``AGC.INIT``.
+At reduced rate the codes of branches 2 and 3 do not step. They return to
+``AGC.INIT`` at the next packet end or reset.
 
 The steps rest on the converter's gain per code and its delay, which the
 chip must write to ``AGC_STEP.CODES`` and ``AGC_STEP.SETTLE`` before it
@@ -462,8 +465,8 @@ SDC read back               the written SDC on the written netlist and SPEF   no
 Some things are not checked. The views have not been read at a chip level.
 The GDS is compared with the LEF only through the DEF that both come from.
 The models' arcs were compared at zero input slew and a 10 fF load only, and
-capture in scan mode has no view. Ports under a max-delay exception (resets,
-scan pins in the functional modes, functional pins in shift) are left out of
+capture in scan mode has no view. Ports under a max-delay exception (resets and
+scan pins in the functional modes) are left out of
 the model comparison, because the exception ignores the clock latency that a
 model folds into its arcs. The kit's SRAM macros have no layout, so the
 block's GDS holds empty cells for them, and the chip must merge the macros'

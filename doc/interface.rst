@@ -171,10 +171,15 @@ three of its cycles later.
 Reset           Clears                            Effect on the other domains
 ==============  ================================  ===========================================================
 ``rst_core_n``  synchronizer, correlators,        The packet in progress ends with error code CORE_RESET
-                offset estimator, FFT, combiner,  (``dec_last`` and ``dec_error`` on a final word). The
-                demapper, control, clock-mux      read side empties both deinterleaver blocks. The gearbox
-                request, counters, gain control   stops offering words. APB configuration stays as written.
-                (codes to ``AGC.INIT``)
+                offset estimator, FFT, combiner,  (``dec_last`` and ``dec_error`` on a final word), and
+                demapper, control, clock-mux      ``CFO`` and ``TIMING`` report its values. PACKETS and
+                request, the core's counters,     OVERFLOW are APB registers and keep counting, and the
+                gain control (codes to            packet that the reset ends is counted. The read side
+                ``AGC.INIT``)                     empties both deinterleaver blocks. Words of an ended packet
+                                                  that have not yet left are dropped too, and the final word
+                                                  with ``dec_last`` and ``dec_error`` follows them. The
+                                                  packet's status is unchanged. The gearbox stops offering
+                                                  words. APB configuration stays as written.
 ``rst_dec_n``   deinterleaver read side,          The core ends the packet in progress with error code
                 decoder port                      DEC_RESET and empties both blocks. ``dec_valid`` is low
                                                   during reset and until a new packet starts.
@@ -242,14 +247,17 @@ The fields are defined below, with their reset values.
 ======================  ==========  =======================================================================
 Field                   Reset       Meaning
 ======================  ==========  =======================================================================
-CONTROL.ENABLE          0           1: search for packets. 0: finish the packet in progress, then idle.
+CONTROL.ENABLE          0           1: search for packets. 0: finish the packet in progress, then stop
+                                    searching. Gain control between packets keeps running.
 CONTROL.REDUCED         0           Rate request. 0: full rate, four branches on clk_1056. 1: reduced rate,
                                     branches 0 and 1 on clk_528.
 STATUS[0] ACTIVE        0           A packet is in progress (from the first trigger to its end, 4.1).
 STATUS[1] RATE          0           Rate in force: 0 full, 1 reduced.
 STATUS[2] SWITCHING     0           A rate change is requested and not yet complete.
-STATUS[3] LOCKED        0           Symbol timing is locked.
-STATUS[4] CONFIG        0           Configuration written during a packet waits for its end.
+STATUS[3] LOCKED        0           From the lock (confirmations done, or frame sync on a confirmation) to
+                                    the payload latch edge, or to an earlier end of the packet.
+STATUS[4] CONFIG        0           A configuration write has not yet reached the core: during a packet
+                                    until its end, otherwise for the few clk_apb cycles of the copy.
 STATUS[5] TAKEN         0           The payload request of this packet has been taken by the core.
 STATUS[10:8] ERROR      0           Error code of the last packet (table in section 4.3).
 EVENTS[0] DONE          0           A packet ended.
@@ -258,6 +266,9 @@ EVENTS[2] HEADER        0           The first header block has been sent to the 
 OVERFLOW.RAW            0           Raw sample buffer overruns: a symbol window started too late (4.4).
 OVERFLOW.DEINT          0           Deinterleaver overruns: a block arrived while both blocks were full.
 TFC.BANDS               0           Band of each symbol position: bits 2j+1:2j give position j (0 to 5).
+                                    TFC must hold one of the time-frequency codes 1 to 10 (any numbering
+                                    of the three bands), each position 0, 1 or 2, with the DISTANCE of its
+                                    class. Other values are not allowed.
 TFC.DISTANCE            3           Same-band distance in symbols (1, 2 or 3) for the offset estimator and
                                     frame sync. 3 for codes 1 and 2, 1 for codes 3, 4 and single-band
                                     codes, 2 for two-band codes. 0 is taken as 3.
@@ -352,7 +363,10 @@ reads back at once. The core holds its own copy, which it takes from the APB
 registers by a toggle handshake only while no packet is in progress. A write
 during a packet sets ``STATUS.CONFIG`` and reaches the core after the packet
 ends, before the next search starts. Several writes during one packet reach
-the core together, each field with its last written value.
+the core together, each field with its last written value. While a
+configuration write or a rate change waits for the end of a packet, the
+search does not resume at the end of its last window but after the copy,
+and for a rate change after the switch.
 
 A rate change (``CONTROL.REDUCED``) is configuration too. The core switches
 the clock mux only with no packet in progress, so a change requested during a
@@ -375,7 +389,8 @@ written rate and length and ``STATUS.TAKEN`` is set. Otherwise the packet
 ends with error code LATE, and a request that arrives later is discarded. A
 request is never carried into the next packet: one written with no packet in
 progress, or after its packet's latch edge, is discarded. A second write
-before the latch edge replaces the first.
+replaces the first if it is on time. A later write is discarded, and an
+on-time first request stands.
 
 The PHY header, which holds the rate and length, lies in the first 120 coded
 bits of the first header block, so it leaves the decoder port in words 0 to
@@ -406,9 +421,9 @@ Code  Name          Cause
 ====  ============  ======================================================
 
 A timeout before any header block has been sent produces no decoder words.
-The final word of the other errors is sent only if the decoder port has sent
-at least one word of the packet; otherwise the packet ends silently with the
-status. ``dec_last`` with ``dec_error`` is produced by the read side, so it is
+The final word of the other errors follows whenever at least one word of the
+packet leaves the port, after the complete blocks. Otherwise the packet ends
+silently with the status. ``dec_last`` with ``dec_error`` is produced by the read side, so it is
 sent after a core reset too. During ``rst_dec_n`` nothing is sent.
 
 4.4 Raw sample overruns
@@ -442,7 +457,9 @@ Configuration copy and new trigger in the same cycle                            
 Configuration write while one packet ends and the next is acquired               Copied when the first ends; the second is dropped
                                                                                  and the search restarts after the copy.
 Several errors in one cycle                                                      The highest code is reported (4.3).
-``PAYLOAD`` written twice before the latch edge                                  The second write is taken.
+``PAYLOAD`` written twice before the latch edge                                  The second write is taken if it is on time (4.3). A
+                                                                                 later write is discarded, and an on-time first
+                                                                                 request stands.
 ``PAYLOAD`` write in the latch cycle or later                                    Late: error code LATE (4.3).
 ``dec_ready`` low across a block swap                                            Both blocks are held; the next block is dropped and
                                                                                  counted only when a third block must be written.

@@ -200,7 +200,8 @@ captures word ``B + 2`` or ``B + 3``, where ``B`` is the word of the block's
 last sample, so its settle word is taken as ``B + 3 + D`` at both rates. After
 a converter-domain reset the settle word is the first word taken after it,
 plus ``D``, since ``afe_gain`` reads 0 during the reset. A step that changes no
-code sets no settle word.
+code sets no settle word. The settle word is common to all branches: a step
+that changes the code of any branch sets it.
 
 The lags that step are those up to and including the first frame sync
 symbol ``j_fs``. Frame sync is found 22 or 23 cycles after the lag of
@@ -218,7 +219,9 @@ idle without a packet end (a failed confirmation, or a search stopped for a
 configuration copy or a rate change), each branch's code returns to the code
 it held at the trigger. The return is made when the core takes word ``W +
 3``, where ``W`` is the word of the last lag that the synchronizer followed,
-and it sets a settle word like a step.
+and it sets a settle word like a step. A search that triggers before an
+earlier search's return is made counts the returned codes as the codes at
+its trigger.
 
 At a packet's end the codes return to ``AGC.INIT`` in the core cycle after the
 end is signalled, which follows the sample ``e - 1`` before the end sample
@@ -795,7 +798,10 @@ of 2 and at least 3.6 symbols at ``LEAD`` 7. The margin is therefore about
 effective symbol is fixed at four symbols on at both rates. The decision of symbol
 ``k`` reaches the control unit while its window scheduler waits for symbol
 ``k + 2`` and its hop scheduler for ``k + 2`` or ``k + 3``, so a move is
-never late while the rotator keeps pace. An assertion in the control unit
+never late while the rotator keeps pace. A scheduler that has placed its
+last symbol drops the move. For a code whose band never changes the hop
+scheduler waits for no word, so it has placed every symbol as soon as the
+payload length is known. An assertion in the control unit
 fails if a move reaches the window scheduler after the window of its
 effective symbol has started. No register reports the
 offset. The moves are seen at ``afe_band`` and at the packet end.
@@ -952,16 +958,20 @@ subtracted.
 --------------------------------
 
 The estimator arms when the peak window closes and follows every symbol
-window from symbol 2 on. That window starts at least 76 samples after the
-peak window closes, so its first raw words are fetched in time, and at least
-330 samples after the search restarted, when the rotator has finished the
-previous packet and left multipliers 0 and 1 free. Each window waits for the
+window from symbol 2 on. That window starts at least 330 samples after the
+search restarted, when the rotator has finished the previous packet and
+left multipliers 0 and 1 free. Each window waits for the
 synchronizer's report of its symbol, which tells whether its sum is added
 to ``Z``. A failed confirmation disarms the estimator and clears ``Z``. At frame sync
 the estimator starts no further window and waits for the report of the
 frame sync symbol, which subtracts its sum as the inverted sum with a carry
 into bit 0, before the CORDIC starts. It reads the older samples up to three raw
-words ahead into a three-word queue (768 registers) and hands two lag products
+words ahead into a three-word queue (768 registers). A word is read only once
+the stream has passed its last sample, because with ``DISTANCE`` 1 and a
+peak late in the peak window the first older samples of symbol 2 (from
+``P + 38``) are not yet written when the estimator arms. The window of
+symbol 2 starts at ``P + 203``, so the queue is full long before it. The
+estimator hands two lag products
 a cycle to multipliers 0 and 1 of the rotator, which return them four cycles
 later. A symbol sum is kept as a 16-bit low part and a 10-bit high part with a
 registered carry, and ``Z`` is updated once a symbol in three steps. The
@@ -1017,7 +1027,8 @@ control unit with a pulse in the cycle after the angles are out, and holds
 it with the symbol number and kind until the next symbol's angles. The
 control unit runs the steps of 2.10 one a cycle, and
 both of its schedulers, the window and the hop schedule, take a move into
-their own ``tau`` once their symbol has reached ``e``. A scheduler that is
+their own ``tau`` once their symbol has reached ``e``, unless they have
+placed their last symbol. A scheduler that is
 already waiting for a word of symbol ``e`` or later takes the move and
 recomputes that word, which it can do because the move is decided at least
 1.5 symbols before the word is taken (2.10).
@@ -1180,7 +1191,9 @@ within 25 cycles of the latch edge, long before the first payload window.
 
 The synchronizer counts a sample into a new search when ``search_enable`` was
 high in the cycle before it. The control unit raises it so that the first
-sample counted is the end sample of the last packet (2.2). A packet stays in
+sample counted is the end sample of the last packet (2.2), unless a
+configuration copy or a rate change waits for that packet's end. The search
+then starts after the copy, and for a rate change after the switch. A packet stays in
 progress until its last block has been written to the deinterleaver, so the
 next packet can be triggered and locked while the back end finishes the
 previous one.
@@ -1304,7 +1317,6 @@ Reset pins to their synchronizers       At most one ``clk_1056`` period, no hold
 ``clk_scan`` into the mux handshake     At most one ``clk_1056`` period, no hold check  all
 Mux state to the scan flops             At most one ``clk_scan`` period, no hold check  all
 Scan pins                               At most one ``clk_scan`` period, no hold check  full, reduced
-Functional pins                         At most one ``clk_scan`` period, no hold check  shift
 ======================================  ==============================================  =============
 
 7. Floorplan and Clocking
