@@ -126,6 +126,7 @@ class PacketSpec:
     reset_step: bool = False
     confirm: int = 2
     timing_free: bool = False
+    peak_delay: int = 0
 
 
 @dataclass
@@ -878,7 +879,7 @@ def generate_case(case, out):
         sections = model.packet_sections(found_packet, packet.start)
         clipped = model.clipped_counts(loop.clipped, configs[index].branches, sections)
         if found_packet.tau0 is None:
-            report.append((index, 0, 0, 0, found_packet.delta, None, 0, 0, steps, clipped))
+            report.append((index, 0, 0, 0, found_packet.delta, None, 0, 0, steps, clipped, 0))
             continue
         offset = found_packet.tau0 - packet.body
         if abs(offset) > 1 and not packet.spec.timing_free:
@@ -889,6 +890,9 @@ def generate_case(case, out):
                                       and packet.spec.search_pass in (None, aligned // model.SYMBOL % 2)):
             raise RuntimeError("%s packet %d: sign-exact packet triggered at %d, aligned lag %d"
                                % (case.name, index, acquisition.trigger, aligned))
+        if acquisition.peak - acquisition.trigger < packet.spec.peak_delay:
+            raise RuntimeError("%s packet %d: peak %d lags after the trigger, at least %d wanted"
+                               % (case.name, index, acquisition.peak - acquisition.trigger, packet.spec.peak_delay))
         if packet.spec.block_end is not None:
             check_block_end(case, index, loop, configs[index], acquisition.trigger, packet.spec.block_end)
         if packet.spec.reset_step:
@@ -900,7 +904,8 @@ def generate_case(case, out):
         agree, wrong = agreement(found_packet, packet.blocks)
         total = sum(len(coded) for coded in packet.blocks[:len(found_packet.blocks)])
         symbols = (acquisition.trigger - packet.start) / model.SYMBOL
-        report.append((index, agree, wrong, total, found_packet.delta, offset, symbols, moves, steps, clipped))
+        report.append((index, agree, wrong, total, found_packet.delta, offset, symbols, moves, steps, clipped,
+                       acquisition.peak - acquisition.trigger))
     references = reference_runs(signal, configs, requests, enables, sent) if case.references else {}
     write_case(os.path.join(out, case.name), signal, loop, sent, configs, references)
     return signal.shape[3] // model.SAMPLES_PER_WORD, report
@@ -1155,6 +1160,15 @@ def cases():
             )
         ], noise_rms=STRONG_NOISE_RMS, agc_low=1, agc_high=255, follow=True, block_steps=False,
             references=True),
+        # One band with the standard preamble from a quiet converter. The
+        # pattern of seed 363 lets a window that holds only the first 14
+        # samples of the first preamble symbol trigger, so the peak lies 114
+        # lags after the trigger, at full and at reduced rate.
+        CaseSpec("late_peak", 363, [
+            PacketSpec(rate=(7, 6)[index % 2], payload=6, preamble="standard", tfc=5, reduced=index >= 3,
+                       cfo_ppm=(-1) ** index * (8.0 + 6.0 * index), gap=0 if index == 0 else 120, peak_delay=100)
+            for index in range(6)
+        ], signal_rms=60.0, noise_rms=4.0, agc_low=1, block_steps=False),
     ]
 
 
@@ -1171,7 +1185,7 @@ def main():
             continue
         count, report = generate_case(case, args.out)
         real = [spec for spec in case.packets if not spec.ghost]
-        for index, agree, wrong, total, delta, offset, symbols, moves, steps, clipped in report:
+        for index, agree, wrong, total, delta, offset, symbols, moves, steps, clipped, peak in report:
             gains = " ".join("%d:%s" % (change.word, "/".join(str(code) for code in change.codes)) for change in steps)
             clips = "clipped %s" % "/".join(str(count) for count in clipped)
             if offset is None:
@@ -1179,9 +1193,9 @@ def main():
                 continue
             share = 100.0 * agree / total
             print("%-12s %6d words  packet %d  %5d/%5d bits agree  %7.3f%%  %3d wrong  cfo %6d  trigger %5.2f symbols"
-                  "  moves %d  %s  steps %s"
-                  % (case.name, count, index, agree, total, share, wrong, model.signed(delta, 24), symbols, moves,
-                     clips, gains))
+                  "  peak +%d  moves %d  %s  steps %s"
+                  % (case.name, count, index, agree, total, share, wrong, model.signed(delta, 24), symbols, peak,
+                     moves, clips, gains))
             if 100.0 * wrong / total > 100.0 - real[index].min_agree:
                 failed = True
     if not args.case or "fft" in args.case:

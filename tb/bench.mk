@@ -33,7 +33,8 @@ BENCH_FLAGS = --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style
 # Runs
 # ----------------------------------------------------------------------------
 
-BENCH_RUNS = workload reduced spread stalls resets deadline cfo_max rate_change tfc_classes drift errors enable
+BENCH_RUNS = workload reduced spread stalls resets deadline cfo_max rate_change tfc_classes drift errors enable \
+             late_peak
 
 BENCH_ARGS_stalls = +seed=2
 
@@ -128,3 +129,4 @@ gain-v19: $(BENCH_BINARY)
 	figures=$$?; \
 	[ $$status -eq 0 ] || figures=1; \
 	exit $$figures
+
