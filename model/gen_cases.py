@@ -127,6 +127,7 @@ class PacketSpec:
     confirm: int = 2
     timing_free: bool = False
     peak_delay: int = 0
+    lone_preamble: bool = False
 
 
 @dataclass
@@ -388,7 +389,8 @@ def add_packet(streams, rng, tx, spec, start, length, pattern, turns, signal_rms
         boost = 1.0
     drift = spec.drift_ppm * 1e-6
     amplitude = signal_rms * math.sqrt(2) * 10 ** (spec.level_db / 20)
-    for m, symbol in enumerate(symbols):
+    sent_symbols = preamble if spec.lone_preamble else len(symbols)
+    for m, symbol in enumerate(symbols[:sent_symbols]):
         band = bands[m % 6]
         offset = m * model.SYMBOL / (1.0 + drift)
         whole = start + int(math.floor(offset))
@@ -714,8 +716,11 @@ def shown_moves(found_packet, cfg):
 
 
 def packet_moves(case, index, found_packet, cfg):
-    """Moves of a packet as (effective symbol, direction, symbol shown at)."""
-    if found_packet.tau0 is None:
+    """Moves of a packet as (effective symbol, direction, symbol shown at).
+
+    A one-band code never changes afe_band, so its moves show only in the
+    decoder words and the packet end, and none is listed."""
+    if found_packet.tau0 is None or len(set(cfg.bands)) == 1:
         return []
     made = window_moves(found_packet)
     shown = shown_moves(found_packet, cfg)
@@ -1169,6 +1174,19 @@ def cases():
                        cfo_ppm=(-1) ** index * (8.0 + 6.0 * index), gap=0 if index == 0 else 120, peak_delay=100)
             for index in range(6)
         ], signal_rms=60.0, noise_rms=4.0, agc_low=1, block_steps=False),
+        # One band with sample-clock drift, which makes two moves in each
+        # long packet, and a lone preamble followed by noise, whose slopes
+        # decide a move about every four payload symbols. No move of a code
+        # without hops shows at afe_band.
+        CaseSpec("drift_one_band", 364, [
+            PacketSpec(rate=7, payload=24, tfc=5, cfo_ppm=12.0, gap=0, lone_preamble=True, min_moves=2,
+                       min_agree=0.0),
+            PacketSpec(rate=0, payload=264, tfc=5, cfo_ppm=40.0, drift_ppm=40.0, gap=64, min_moves=2),
+            PacketSpec(rate=0, payload=264, tfc=5, reduced=True, cfo_ppm=-40.0, drift_ppm=-40.0, gap=120,
+                       min_moves=2),
+            PacketSpec(rate=7, payload=24, tfc=5, reduced=True, cfo_ppm=-12.0, gap=120, lone_preamble=True,
+                       min_moves=2, min_agree=0.0),
+        ], agc_low=1, block_steps=False),
     ]
 
 

@@ -34,7 +34,7 @@ BENCH_FLAGS = --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style
 # ----------------------------------------------------------------------------
 
 BENCH_RUNS = workload reduced spread stalls resets deadline cfo_max rate_change tfc_classes drift errors enable \
-             late_peak
+             late_peak drift_one_band
 
 BENCH_ARGS_stalls = +seed=2
 
