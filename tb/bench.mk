@@ -130,3 +130,38 @@ gain-v19: $(BENCH_BINARY)
 	[ $$status -eq 0 ] || figures=1; \
 	exit $$figures
 
+# ----------------------------------------------------------------------------
+# Registers of packets ended by a core reset
+# ----------------------------------------------------------------------------
+
+# A directed test beside the top-level bench, on case core_reset. It runs
+# like a bench run and passes only on BENCH PASS with a clean exit.
+CORE_RESET_FILES = \
+  tb/bbrx_tb_pkg.sv \
+  tb/bbrx_tb_source.sv \
+  tb/bbrx_tb_sink.sv \
+  tb/bbrx_tb_scoreboard.sv \
+  tb/directed/core_reset_tb.sv
+
+CORE_RESET_BINARY = $(BENCH_DIR)/core_reset/Vcore_reset_tb
+
+.PHONY: core-reset-report
+
+$(CORE_RESET_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(CORE_RESET_FILES) tb/bench.mk
+	@mkdir -p $(BENCH_DIR)
+	$(BENCH_VERILATOR) $(BENCH_FLAGS) --top-module core_reset_tb -Mdir $(BENCH_DIR)/core_reset \
+	  $(BENCH_MODELS) $(BENCH_RTL) $(CORE_RESET_FILES) > $(BENCH_DIR)/core_reset_build.log 2>&1 \
+	  || { grep -E '%Error' $(BENCH_DIR)/core_reset_build.log | head -20; false; }
+
+core-reset-report: $(CORE_RESET_BINARY)
+	@start=$$(date +%s.%N); \
+	$(CORE_RESET_BINARY) +test=core_reset +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/core_reset.log 2>&1; \
+	status=$$?; \
+	seconds=$$(awk -v start=$$start -v stop=$$(date +%s.%N) 'BEGIN { print stop - start }'); \
+	last=$$(grep -v '^- ' $(BENCH_DIR)/core_reset.log | tail -1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/core_reset.log; then \
+	  printf '%-12s pass  %6.2f s\n' core_reset $$seconds; \
+	else \
+	  printf '%-12s FAIL  %6.2f s  %s\n' core_reset $$seconds "$$(grep -m1 'BENCH FAIL' $(BENCH_DIR)/core_reset.log)"; \
+	  false; \
+	fi
