@@ -126,6 +126,8 @@ class PacketSpec:
     reset_step: bool = False
     confirm: int = 2
     timing_free: bool = False
+    peak_delay: int = 0
+    lone_preamble: bool = False
 
 
 @dataclass
@@ -387,7 +389,8 @@ def add_packet(streams, rng, tx, spec, start, length, pattern, turns, signal_rms
         boost = 1.0
     drift = spec.drift_ppm * 1e-6
     amplitude = signal_rms * math.sqrt(2) * 10 ** (spec.level_db / 20)
-    for m, symbol in enumerate(symbols):
+    sent_symbols = preamble if spec.lone_preamble else len(symbols)
+    for m, symbol in enumerate(symbols[:sent_symbols]):
         band = bands[m % 6]
         offset = m * model.SYMBOL / (1.0 + drift)
         whole = start + int(math.floor(offset))
@@ -713,8 +716,11 @@ def shown_moves(found_packet, cfg):
 
 
 def packet_moves(case, index, found_packet, cfg):
-    """Moves of a packet as (effective symbol, direction, symbol shown at)."""
-    if found_packet.tau0 is None:
+    """Moves of a packet as (effective symbol, direction, symbol shown at).
+
+    A one-band code never changes afe_band, so its moves show only in the
+    decoder words and the packet end, and none is listed."""
+    if found_packet.tau0 is None or len(set(cfg.bands)) == 1:
         return []
     made = window_moves(found_packet)
     shown = shown_moves(found_packet, cfg)
@@ -878,7 +884,7 @@ def generate_case(case, out):
         sections = model.packet_sections(found_packet, packet.start)
         clipped = model.clipped_counts(loop.clipped, configs[index].branches, sections)
         if found_packet.tau0 is None:
-            report.append((index, 0, 0, 0, found_packet.delta, None, 0, 0, steps, clipped))
+            report.append((index, 0, 0, 0, found_packet.delta, None, 0, 0, steps, clipped, 0))
             continue
         offset = found_packet.tau0 - packet.body
         if abs(offset) > 1 and not packet.spec.timing_free:
@@ -889,6 +895,9 @@ def generate_case(case, out):
                                       and packet.spec.search_pass in (None, aligned // model.SYMBOL % 2)):
             raise RuntimeError("%s packet %d: sign-exact packet triggered at %d, aligned lag %d"
                                % (case.name, index, acquisition.trigger, aligned))
+        if acquisition.peak - acquisition.trigger < packet.spec.peak_delay:
+            raise RuntimeError("%s packet %d: peak %d lags after the trigger, at least %d wanted"
+                               % (case.name, index, acquisition.peak - acquisition.trigger, packet.spec.peak_delay))
         if packet.spec.block_end is not None:
             check_block_end(case, index, loop, configs[index], acquisition.trigger, packet.spec.block_end)
         if packet.spec.reset_step:
@@ -900,7 +909,8 @@ def generate_case(case, out):
         agree, wrong = agreement(found_packet, packet.blocks)
         total = sum(len(coded) for coded in packet.blocks[:len(found_packet.blocks)])
         symbols = (acquisition.trigger - packet.start) / model.SYMBOL
-        report.append((index, agree, wrong, total, found_packet.delta, offset, symbols, moves, steps, clipped))
+        report.append((index, agree, wrong, total, found_packet.delta, offset, symbols, moves, steps, clipped,
+                       acquisition.peak - acquisition.trigger))
     references = reference_runs(signal, configs, requests, enables, sent) if case.references else {}
     write_case(os.path.join(out, case.name), signal, loop, sent, configs, references)
     return signal.shape[3] // model.SAMPLES_PER_WORD, report
@@ -1155,6 +1165,36 @@ def cases():
             )
         ], noise_rms=STRONG_NOISE_RMS, agc_low=1, agc_high=255, follow=True, block_steps=False,
             references=True),
+        # One band with the standard preamble from a quiet converter. The
+        # pattern of seed 363 lets a window that holds only the first 14
+        # samples of the first preamble symbol trigger, so the peak lies 114
+        # lags after the trigger, at full and at reduced rate.
+        CaseSpec("late_peak", 363, [
+            PacketSpec(rate=(7, 6)[index % 2], payload=6, preamble="standard", tfc=5, reduced=index >= 3,
+                       cfo_ppm=(-1) ** index * (8.0 + 6.0 * index), gap=0 if index == 0 else 120, peak_delay=100)
+            for index in range(6)
+        ], signal_rms=60.0, noise_rms=4.0, agc_low=1, block_steps=False),
+        # One band with sample-clock drift, which makes two moves in each
+        # long packet, and a lone preamble followed by noise, whose slopes
+        # decide a move about every four payload symbols. No move of a code
+        # without hops shows at afe_band.
+        CaseSpec("drift_one_band", 364, [
+            PacketSpec(rate=7, payload=24, tfc=5, cfo_ppm=12.0, gap=0, lone_preamble=True, min_moves=2,
+                       min_agree=0.0),
+            PacketSpec(rate=0, payload=264, tfc=5, cfo_ppm=40.0, drift_ppm=40.0, gap=64, min_moves=2),
+            PacketSpec(rate=0, payload=264, tfc=5, reduced=True, cfo_ppm=-40.0, drift_ppm=-40.0, gap=120,
+                       min_moves=2),
+            PacketSpec(rate=7, payload=24, tfc=5, reduced=True, cfo_ppm=-12.0, gap=120, lone_preamble=True,
+                       min_moves=2, min_agree=0.0),
+        ], agc_low=1, block_steps=False),
+        # For the core reset test: packets 1, 3, 5 and 7 are ended by a core
+        # reset, so each follows a packet that ends normally with another
+        # step and start. AGC LOW 1 and HIGH 255 keep the idle codes at INIT
+        # through the resets.
+        CaseSpec("core_reset", 365, [
+            PacketSpec(rate=7, payload=12, cfo_ppm=(-1) ** index * (10.0 + 4.0 * index), gap=0 if index == 0 else 160)
+            for index in range(8)
+        ], agc_low=1, agc_high=255, block_steps=False),
     ]
 
 
@@ -1171,7 +1211,7 @@ def main():
             continue
         count, report = generate_case(case, args.out)
         real = [spec for spec in case.packets if not spec.ghost]
-        for index, agree, wrong, total, delta, offset, symbols, moves, steps, clipped in report:
+        for index, agree, wrong, total, delta, offset, symbols, moves, steps, clipped, peak in report:
             gains = " ".join("%d:%s" % (change.word, "/".join(str(code) for code in change.codes)) for change in steps)
             clips = "clipped %s" % "/".join(str(count) for count in clipped)
             if offset is None:
@@ -1179,9 +1219,9 @@ def main():
                 continue
             share = 100.0 * agree / total
             print("%-12s %6d words  packet %d  %5d/%5d bits agree  %7.3f%%  %3d wrong  cfo %6d  trigger %5.2f symbols"
-                  "  moves %d  %s  steps %s"
-                  % (case.name, count, index, agree, total, share, wrong, model.signed(delta, 24), symbols, moves,
-                     clips, gains))
+                  "  peak +%d  moves %d  %s  steps %s"
+                  % (case.name, count, index, agree, total, share, wrong, model.signed(delta, 24), symbols, peak,
+                     moves, clips, gains))
             if 100.0 * wrong / total > 100.0 - real[index].min_agree:
                 failed = True
     if not args.case or "fft" in args.case:
