@@ -113,6 +113,10 @@ export ECO_READ_ENABLE_HOLD_BIAS  = 5.2
 export ECO_SETUP_MARGIN       = 5
 export ECO_HOLD_MARGIN        = 10
 
+# Nets are buffered above 290 ps of slew at SS, 30 ps inside the Liberty
+# limit, for the extraction of the new wires.
+export ECO_MAX_SLEW           = 290
+
 # ------------------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------------------

@@ -8,6 +8,7 @@ set ::hold_bias   0.0
 set setup_margin  [expr {double($::env(ECO_SETUP_MARGIN))}]
 set hold_margin   [expr {double($::env(ECO_HOLD_MARGIN))}]
 set delay_cell    BUFx2_ASAP7_75t_R
+set slew_cell     BUFx4_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
 # Design and extracted parasitics
@@ -293,6 +294,54 @@ foreach name $read_enables {
 # Extracted wires are slower than the global routes that the last repair saw.
 # Cells of the failing paths change flavour only, so that no cell moves.
 repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -verbose
+
+# ------------------------------------------------------------------------------
+# Slew repair
+# ------------------------------------------------------------------------------
+
+# Hold repair before routing can leave a weak hold buffer (HB1xp67) driving
+# the long net to a macro's pins, past the Liberty limit of 320 ps at SS.
+# Each net over a tighter limit gets a buffer beside its driver that takes
+# over all of the net's loads. The hold padding below then restores any hold
+# that the faster net gives up. The tighter limit stays set, since no later
+# step reads it.
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set slow_nets [dict create]
+foreach line [split $slew_report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name slew]} {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 970 "$name is over $::env(ECO_MAX_SLEW) ps of slew and is no cell pin on a net."
+        }
+        set net [$iterm getNet]
+        if {![dict exists $slow_nets $net] || $slew > [dict get $slow_nets $net]} {
+            dict set slow_nets $net $slew
+        }
+    }
+}
+dict for {net slew} $slow_nets {
+    set driver_pin NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            set driver_pin [sta::find_pin $name]
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads [sta::find_pin $name]
+        }
+    }
+    if {$driver_pin eq "NULL" || [llength [$net getBTerms]] > 0} {
+        utl::error FLW 971 "[$net getName] is over $::env(ECO_MAX_SLEW) ps of slew and has no cell driver or drives a port."
+    }
+    set cell [insert_buffer -buffer_cell $slew_cell -load_pins $loads -location [pin_location $driver_pin] \
+                  -buffer_name slew_buffer -net_name slew_buffer_net]
+    set_dont_touch $cell
+    lappend touched_nets $net [[[$block findInst [get_full_name $cell]] findITerm Y] getNet]
+    utl::info FLW 972 [format "%s: %.1f ps of slew, %d loads moved to %s." [$net getName] $slew \
+                           [llength $loads] [get_full_name $cell]]
+}
+utl::info FLW 973 "[dict size $slow_nets] nets over $::env(ECO_MAX_SLEW) ps of slew buffered."
 
 # ------------------------------------------------------------------------------
 # Hold padding
