@@ -200,6 +200,7 @@ signoff:
 	$(MAKE) --no-print-directory gds
 	@mkdir -p $(dir $(SIGNOFF_FAILURES)) && rm -f $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory power-sources-check || echo power-sources-check >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory core-reset-report || echo core-reset-report >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory power-reduced || echo power-reduced >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory power-tables || echo power-tables >> $(SIGNOFF_FAILURES)
@@ -209,6 +210,7 @@ signoff:
 	$(MAKE) --no-print-directory xprop-sim $(SIGNOFF_DESIGNS) || echo xprop-sim >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory scan-sim $(SIGNOFF_DESIGNS) || echo scan-sim >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory utilization $(SIGNOFF_DESIGNS) || echo utilization >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory input-hold || echo input-hold >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory clock-trees $(SIGNOFF_DESIGNS) || echo clock-trees >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory gate-equivalence || echo gate-equivalence >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory -j3 gate-review || echo gate-review >> $(SIGNOFF_FAILURES)
@@ -279,6 +281,7 @@ test:
 
 test-bench:
 	@$(call timed,$(MAKE) --no-print-directory model-test,model tests)
+	@$(call timed,$(MAKE) --no-print-directory core-reset-report,core reset report test)
 	@$(call timed,signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j 4,bench checks)
 
 # The flow's own targets share files, so the layout steps run one job at a time.

@@ -112,7 +112,9 @@
       "+test=tfc_classes",
       "+test=drift",
       "+test=errors",
-      "+test=enable"
+      "+test=enable",
+      "+test=late_peak",
+      "+test=drift_one_band"
     ]
   },
   "spec": "doc/plan.rst",
