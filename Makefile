@@ -200,6 +200,8 @@ signoff:
 	$(MAKE) --no-print-directory gds
 	@mkdir -p $(dir $(SIGNOFF_FAILURES)) && rm -f $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory power-sources-check || echo power-sources-check >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory bench-late_peak || echo bench-late_peak >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory bench-drift_one_band || echo bench-drift_one_band >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory core-reset-report || echo core-reset-report >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory power-reduced || echo power-reduced >> $(SIGNOFF_FAILURES)
@@ -281,7 +283,7 @@ test:
 
 test-bench:
 	@$(call timed,$(MAKE) --no-print-directory model-test,model tests)
-	@$(call timed,$(MAKE) --no-print-directory core-reset-report,core reset report test)
+	@$(call timed,$(MAKE) --no-print-directory bench-late_peak bench-drift_one_band core-reset-report,fault tests)
 	@$(call timed,signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j 4,bench checks)
 
 # The flow's own targets share files, so the layout steps run one job at a time.

@@ -112,9 +112,7 @@
       "+test=tfc_classes",
       "+test=drift",
       "+test=errors",
-      "+test=enable",
-      "+test=late_peak",
-      "+test=drift_one_band"
+      "+test=enable"
     ]
   },
   "spec": "doc/plan.rst",
