@@ -69,6 +69,8 @@ E7     263.142 x 207.360  GDS, functional ECO [16]   not run   not run   not run
 E8     263.142 x 207.360  GDS, functional ECO [16]   +11.2     0         +8.8     0 [6]     not run  51.99 %
 Q1     263.142 x 207.360  GDS [17]                   +10.9     0         +5.6     0 [6]     not run  52.4 %
 Q2     263.142 x 207.360  GDS [18]                   +9.4      0         +4.5     0 [6]     0        51.7 %
+Q3     263.142 x 207.360  GDS [19]                   +11.5     0         +7.0     0 [6]     0        51.6 %
+Q4     263.142 x 207.360  GDS [20]                   +11.5     0         +7.0     0 [6]     0        51.6 %
 =====  =================  =========================  ========  ========  =======  ========  =======  ===========
 
 [1] The placer's figure for the cells over the free core, as the run
@@ -149,6 +151,12 @@ copies. Its utilization missed the specification's 52%.
 the folded configuration had not listed; run q2b on commit ``e639de3`` is
 the whole run with them listed (README, section 3.3).
 
+[19] The mended RTL of commit ``7715699`` built afresh. Run q3a failed
+electrical on nine hold buffers over the slew limit (``rtl_faults``).
+
+[20] Q3 with the ECO stage's slew repair (commit ``0dba34c``), signed off
+in run q4b on commit ``75ae758``.
+
 The records are these.
 
 ======================  ======================================================
@@ -174,5 +182,6 @@ eco_stage               E1 to E8: the gain control change of release 1.1 as
                         an ECO, its sign-off runs and its release runs
 power_baseline          E8 rebuilt by make release-1.1: power at both rates
 power_release_2_0       Q1 and Q2: release 2.0's power at both rates
+rtl_faults              Q3 and Q4: three RTL faults mended, signed off
 ======================  ======================================================
 

@@ -79,19 +79,19 @@ bbrx,bench_window_moves_p0,1
 bbrx,bench_window_moves_p1,1
 bbrx,bench_window_moves_p2,2
 bbrx,bench_window_moves_p3,2
-bbrx,cell_area_um2,21378.1
+bbrx,cell_area_um2,21336.8
 bbrx,core_area_um2,54565.1
 bbrx,die_area_um2,56616.4
-bbrx,excepted_endpoints,123606
+bbrx,excepted_endpoints,123782
 bbrx,exceptions,24
-bbrx,hold_slack_ns,0.002737
+bbrx,hold_slack_ns,0.003581
 bbrx,max_delays_ns,5.94697
 bbrx,period_ns,0.94697
-bbrx,power_mw,107.17
-bbrx,setup_slack_ns,0.00718
-bbrx,synth_cells,133360
-bbrx,timed_endpoints,244137
-bbrx,wire_length_um,668115
+bbrx,power_mw,106.28
+bbrx,setup_slack_ns,0.011606
+bbrx,synth_cells,134293
+bbrx,timed_endpoints,244489
+bbrx,wire_length_um,664262
 bbrx_eco,bench_acquisition_symbols_0,0.36
 bbrx_eco,bench_acquisition_symbols_1,1.03
 bbrx_eco,bench_acquisition_symbols_2,3.02
