@@ -22,15 +22,13 @@ values of the packet in progress through the reset.
 
 The table gives each test on the RTL before and after the mend.
 
-=========================  ================================================  ==========
-Test                       RTL of ``671abb3``                                Mended RTL
-=========================  ================================================  ==========
-``make bench-late_peak``   FAIL, packet 1 word 5 (CFO off by 4 to 12 units)  pass
-``make                     FAIL, assertion ``move_taken_before_next``        pass
-bench-drift_one_band``
-``make                     FAIL, CFO of packet 1 read 00000443 for 00fff9f7  pass
-core-reset-report``
-=========================  ================================================  ==========
+=============================  ================================================  ==========
+Test                           RTL of ``671abb3``                                Mended RTL
+=============================  ================================================  ==========
+``make bench-late_peak``       FAIL, packet 1 word 5 (CFO off by 4 to 12 units)  pass
+``make bench-drift_one_band``  FAIL, assertion ``move_taken_before_next``        pass
+``make core-reset-report``     FAIL, CFO of packet 1 read 00000443 for 00fff9f7  pass
+=============================  ================================================  ==========
 
 2. Layouts
 ==========
