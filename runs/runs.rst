@@ -155,7 +155,8 @@ the whole run with them listed (README, section 3.3).
 electrical on nine hold buffers over the slew limit (``rtl_faults``).
 
 [20] Q3 with the ECO stage's slew repair (commit ``0dba34c``), signed off
-in run q4b on commit ``75ae758``.
+in run q4b on commit ``75ae758``, and built again with the same DEF by
+release run r20 on commit ``d4e661a`` (``release_2_0``).
 
 The records are these.
 
@@ -183,5 +184,6 @@ eco_stage               E1 to E8: the gain control change of release 1.1 as
 power_baseline          E8 rebuilt by make release-1.1: power at both rates
 power_release_2_0       Q1 and Q2: release 2.0's power at both rates
 rtl_faults              Q3 and Q4: three RTL faults mended, signed off
+release_2_0             Q4 rebuilt on a clean clone, release run r20
 ======================  ======================================================
 

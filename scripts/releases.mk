@@ -2,9 +2,9 @@
 # releases.mk   Rebuild and sign-off of the earlier releases
 # ==============================================================================
 
-# Releases 1.0 and 1.1 stay buildable as they were released. make release-1.0
-# or make release-1.1 checks out the release commit as a worktree under
-# build/releases/<version>/src, with a build folder of its own, and runs that
+# Every release stays buildable as it was released. make release-1.0,
+# release-1.1 or release-2.0 checks out the release commit as a worktree
+# under build/releases/<version>/src, with a build folder of its own, and runs that
 # commit's own make signoff SIGNOFF_FLAGS=--release there. Nothing of the main
 # line is used. The worktree has no lock folder beside it, so that commit's
 # sign-off reports its lock check as not applicable; the release's sources
@@ -14,11 +14,12 @@
 # layout first, then the ECO stage, and signs off both.
 RELEASE_COMMIT_1.0 = 616ed24
 RELEASE_COMMIT_1.1 = 7fbdd1f
+RELEASE_COMMIT_2.0 = d4e661a
 RELEASES_DIR       = build/releases
 
-.PHONY: release-1.0 release-1.1
+.PHONY: release-1.0 release-1.1 release-2.0
 
-release-1.0 release-1.1: release-%:
+release-1.0 release-1.1 release-2.0: release-%:
 	@git cat-file -e $(RELEASE_COMMIT_$*)^{commit} \
 	    || { echo "release $*: commit $(RELEASE_COMMIT_$*) is not in this clone"; exit 1; }
 	rm -rf $(RELEASES_DIR)/$*
