@@ -128,6 +128,8 @@ class PacketSpec:
     timing_free: bool = False
     peak_delay: int = 0
     lone_preamble: bool = False
+    noise_rms: float = None
+    ratio: int = None
 
 
 @dataclass
@@ -146,6 +148,7 @@ class CaseSpec:
     agc_settle: int = 2
     block_steps: bool = True
     references: bool = False
+    same_patterns: bool = False
 
 
 @dataclass
@@ -412,7 +415,7 @@ def add_packet(streams, rng, tx, spec, start, length, pattern, turns, signal_rms
 
 def analog(stream, noise, noise_rms, quiet):
     """Signal ahead of the converter, in the converter's fixed point."""
-    noisy = (stream + noise * noise_rms[:, None] * quiet) * (1 << model.SIGNAL_FRACTION)
+    noisy = (stream + noise * noise_rms * quiet) * (1 << model.SIGNAL_FRACTION)
     si = np.clip(np.floor(noisy.real + 0.5), -model.SIGNAL_LIMIT, model.SIGNAL_LIMIT).astype(np.int64)
     sq = np.clip(np.floor(noisy.imag + 0.5), -model.SIGNAL_LIMIT, model.SIGNAL_LIMIT).astype(np.int64)
     return si, sq
@@ -440,11 +443,11 @@ def packet_config(tx, case, spec, pattern_signs):
         reduced=spec.reduced,
         bands=TFC_BANDS[spec.tfc],
         distance=TFC_DISTANCE[spec.tfc],
-        ratio=16 if spec.exact else 8,
+        ratio=spec.ratio or (16 if spec.exact else 8),
         mrc_shift=mrc,
         soft_shift=soft,
         pattern_a=pattern_signs,
-        pattern_b=tx.pattern_b,
+        pattern_b=pattern_signs if case.same_patterns else tx.pattern_b,
         ce_ref=tx.ce_ref,
         pilot_ref=tx.pilot_ref,
         correlators=CORRELATORS,
@@ -527,8 +530,14 @@ def build_case(case):
 
     samples = total_words * model.SAMPLES_PER_WORD
     noise_level = case.noise_rms if case.noise_rms is not None else case.signal_rms * 10 ** (-case.snr_db / 20)
-    noise_rms = np.full(model.BRANCHES, noise_level)
     shape = (model.BRANCHES, samples)
+    # A packet's own noise holds from the end of the packet before it
+    noise_rms = np.full(shape, noise_level)
+    previous_end = 0
+    for packet in sent:
+        if packet.spec.noise_rms is not None:
+            noise_rms[:, previous_end:packet.end] = packet.spec.noise_rms
+        previous_end = packet.end
     noise = rng.standard_normal(shape) + 1j * rng.standard_normal(shape)
     signal = np.stack([np.stack(analog(streams[band, :, :samples], noise, noise_rms, quiet[:, :samples]))
                        for band in range(bands)])
@@ -584,11 +593,12 @@ class Loop:
     afe: np.ndarray
 
 
-def receive_closed(signal, configs, requests, enables, clip=True, rounds=120):
+def receive_closed(signal, configs, requests, enables, clip=True, rounds=240):
     """Model run on the samples of a converter that follows the model's own
     afe_band and afe_gain. Conversion and model are repeated until the band
     and the codes of every word stay the same. A change can only act on
-    later words, so each round settles at least the next one."""
+    later words, so each round settles at least the next one. The eight
+    packets of late_peak take about 160 rounds."""
     count = signal.shape[3] // model.SAMPLES_PER_WORD
     settle = configs[0].settle
     if any(cfg.settle != settle for cfg in configs):
@@ -1023,6 +1033,18 @@ STRONG_LEVEL_DB = 20.0 * math.log10(10.0 * STRONG_NOISE_RMS / SIGNAL_RMS)
 
 RESET_LEVELS = (15.0, 0.0, 15.0, 16.0, 15.0, 0.0)
 
+# Noise (rms per part), SYNC.RATIO and level (dB) of the late_peak packets
+LATE_PEAK_PACKETS = (
+    (4.0,  4, 7.5),
+    (6.0,  4, 3.0),
+    (12.0, 5, 3.0),
+    (10.0, 4, 6.0),
+    (4.0,  4, 6.0),
+    (4.0,  4, 7.5),
+    (10.0, 5, 3.0),
+    (8.0,  4, 6.0),
+)
+
 
 def cases():
     return [
@@ -1165,15 +1187,20 @@ def cases():
             )
         ], noise_rms=STRONG_NOISE_RMS, agc_low=1, agc_high=255, follow=True, block_steps=False,
             references=True),
-        # One band with the standard preamble from a quiet converter. The
-        # pattern of seed 363 lets a window that holds only the first 14
-        # samples of the first preamble symbol trigger, so the peak lies 114
-        # lags after the trigger, at full and at reduced rate.
-        CaseSpec("late_peak", 363, [
-            PacketSpec(rate=(7, 6)[index % 2], payload=6, preamble="standard", tfc=5, reduced=index >= 3,
-                       cfo_ppm=(-1) ** index * (8.0 + 6.0 * index), gap=0 if index == 0 else 120, peak_delay=100)
-            for index in range(6)
-        ], signal_rms=60.0, noise_rms=4.0, agc_low=1, block_steps=False),
+        # One band with the standard preamble. The pattern of seed 481
+        # correlates with the first 2, 5, 12, 16 and 27 samples of a preamble
+        # symbol, so that a window holding only those samples triggers once
+        # SYNC.RATIO and the noise let it. Each packet's noise and level pick
+        # the trigger, which puts the peak 101 to 127 lags after it. Packets
+        # 0 to 3 run at full rate, 4 to 7 at reduced rate. PATTERN_B holds
+        # the same pattern, because at SYNC.RATIO 4 an unrelated pattern
+        # triggers a block of eight correlators a few samples into a packet.
+        CaseSpec("late_peak", 481, [
+            PacketSpec(rate=(7, 6)[index % 2], payload=6, preamble="standard", tfc=5, reduced=index >= 4,
+                       cfo_ppm=(-1) ** index * (8.0 + 4.0 * index), gap=0 if index == 0 else 120, peak_delay=100,
+                       noise_rms=noise, ratio=ratio, level_db=level)
+            for index, (noise, ratio, level) in enumerate(LATE_PEAK_PACKETS)
+        ], signal_rms=60.0, noise_rms=4.0, agc_low=1, block_steps=False, same_patterns=True),
         # One band with sample-clock drift, which makes two moves in each
         # long packet, and a lone preamble followed by noise, whose slopes
         # decide a move about every four payload symbols. No move of a code
