@@ -1214,14 +1214,18 @@ def cases():
             PacketSpec(rate=7, payload=24, tfc=5, reduced=True, cfo_ppm=-12.0, gap=120, lone_preamble=True,
                        min_moves=2, min_agree=0.0),
         ], agc_low=1, block_steps=False),
-        # For the core reset test: packets 1, 3, 5 and 7 are ended by a core
-        # reset, so each follows a packet that ends normally with another
-        # step and start. AGC LOW 1 and HIGH 255 keep the idle codes at INIT
-        # through the resets.
-        CaseSpec("core_reset", 365, [
-            PacketSpec(rate=7, payload=12, cfo_ppm=(-1) ** index * (10.0 + 4.0 * index), gap=0 if index == 0 else 160)
-            for index in range(8)
-        ], agc_low=1, agc_high=255, block_steps=False),
+    ] + [
+        # For the core reset test: every odd packet is ended by a core reset,
+        # so each follows a packet that ends normally with another step and
+        # start. Packets 0 to 7 run at full rate, 8 to 15 at reduced rate,
+        # with code 1 and then with the one-band code 5. AGC LOW 1 and HIGH
+        # 255 keep the idle codes at INIT through the resets.
+        CaseSpec(name, seed, [
+            PacketSpec(rate=7, payload=12, tfc=tfc, reduced=index >= 8, cfo_ppm=(-1) ** index * (10.0 + 2.0 * index),
+                       gap=0 if index == 0 else 160)
+            for index in range(16)
+        ], agc_low=1, agc_high=255, block_steps=False)
+        for name, seed, tfc in (("core_reset", 365, 1), ("core_reset_one_band", 366, 5))
     ]
 
 

@@ -134,8 +134,9 @@ gain-v19: $(BENCH_BINARY)
 # Registers of packets ended by a core reset
 # ----------------------------------------------------------------------------
 
-# A directed test beside the top-level bench, on case core_reset. It runs
-# like a bench run and passes only on BENCH PASS with a clean exit.
+# A directed test beside the top-level bench, on cases core_reset (code 1)
+# and core_reset_one_band (code 5). Each case runs like a bench run and
+# passes only on BENCH PASS with a clean exit.
 CORE_RESET_FILES = \
   tb/bbrx_tb_pkg.sv \
   tb/bbrx_tb_source.sv \
@@ -144,6 +145,7 @@ CORE_RESET_FILES = \
   tb/directed/core_reset_tb.sv
 
 CORE_RESET_BINARY = $(BENCH_DIR)/core_reset/Vcore_reset_tb
+CORE_RESET_CASES  = core_reset core_reset_one_band
 
 .PHONY: core-reset-report
 
@@ -153,15 +155,28 @@ $(CORE_RESET_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(CORE_RESET_FILES) tb/bench.
 	  $(BENCH_MODELS) $(BENCH_RTL) $(CORE_RESET_FILES) > $(BENCH_DIR)/core_reset_build.log 2>&1 \
 	  || { grep -E '%Error' $(BENCH_DIR)/core_reset_build.log | head -20; false; }
 
+# Runs of $(1), each a case name and its binary joined by a colon, with logs
+# in folder $(2)
+define run_cases
+	@failed=0; \
+	for run in $(1); do \
+	  name=$${run%%:*}; \
+	  binary=$${run#*:}; \
+	  log=$(2)/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $$binary +test=$$name +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(awk -v start=$$start -v stop=$$(date +%s.%N) 'BEGIN { print stop - start }'); \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    printf '%-19s pass  %6.2f s\n' $$name $$seconds; \
+	  else \
+	    printf '%-19s FAIL  %6.2f s  %s\n' $$name $$seconds "$$(grep -m1 'BENCH FAIL' $$log)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
 core-reset-report: $(CORE_RESET_BINARY)
-	@start=$$(date +%s.%N); \
-	$(CORE_RESET_BINARY) +test=core_reset +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/core_reset.log 2>&1; \
-	status=$$?; \
-	seconds=$$(awk -v start=$$start -v stop=$$(date +%s.%N) 'BEGIN { print stop - start }'); \
-	last=$$(grep -v '^- ' $(BENCH_DIR)/core_reset.log | tail -1); \
-	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/core_reset.log; then \
-	  printf '%-12s pass  %6.2f s\n' core_reset $$seconds; \
-	else \
-	  printf '%-12s FAIL  %6.2f s  %s\n' core_reset $$seconds "$$(grep -m1 'BENCH FAIL' $(BENCH_DIR)/core_reset.log)"; \
-	  false; \
-	fi
+	$(call run_cases,$(addsuffix :$(CORE_RESET_BINARY),$(CORE_RESET_CASES)),$(BENCH_DIR))

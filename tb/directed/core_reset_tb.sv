@@ -16,7 +16,7 @@ module core_reset_tb;
   localparam real APB_OFFSET    = 3.333333;
   localparam real SETTLE_DELAY  = 500.0;
   localparam int  QUIET_WORDS   = 64;
-  localparam int  PAIRS         = 4;
+  localparam int  PLACES        = 4;
   localparam int  STATUS_LOCKED = 3;
 
   // Where the reset meets the second packet of a pair
@@ -25,15 +25,15 @@ module core_reset_tb;
   localparam int IN_PAYLOAD    = 2;
   localparam int BEFORE_SYNC   = 3;
 
-  // Place and length of the reset of packet 2i+1, one entry a pair
-  int  reset_place [PAIRS] = '{IN_ESTIMATION, IN_HEADER, IN_PAYLOAD, BEFORE_SYNC};
-  real reset_ns    [PAIRS] = '{40.0, 200.0, 100.0, 150.0};
+  // Place and length of the reset of packet 2i+1, by i modulo PLACES
+  int  reset_place [PLACES] = '{IN_ESTIMATION, IN_HEADER, IN_PAYLOAD, BEFORE_SYNC};
+  real reset_ns    [PLACES] = '{40.0, 200.0, 100.0, 150.0};
 
   // Reset words. Channel estimation symbol 1 lies 20 words after the body
-  // word. With a burst preamble of three bands the last confirmation lag
-  // lies about 108 words before the body word and the frame sync lag 46
-  // before it, so a reset 80 words before it comes after the lock and
-  // before frame sync.
+  // word. With a burst preamble of code 1 the last confirmation lag lies
+  // about 108 words before the body word, with code 5 earlier, and the
+  // frame sync lag 46 before it, so a reset 80 words before it comes after
+  // the lock and before frame sync.
   localparam int ESTIMATION_WORDS = 20;
   localparam int SYNC_WORDS       = -80;
   localparam int SYNC_LATEST      = -60;
@@ -191,14 +191,16 @@ module core_reset_tb;
   logic [31:0] packets [0:MAX_PACKETS*PACKET_FIELDS-1];
   logic [31:0] writes  [0:2*MAX_WRITES-1];
   int          packet_count;
+  int          pair_count;
   int          write_count;
 
   initial begin
     $readmemh(case_path("sizes.hex"), sizes);
     packet_count = int'(sizes[SIZE_PACKETS]);
     write_count  = int'(sizes[SIZE_WRITES]);
-    if (packet_count != 2 * PAIRS || write_count > MAX_WRITES)
-      fail($sformatf("case has %0d packets, the test needs %0d", packet_count, 2 * PAIRS));
+    pair_count   = packet_count / 2;
+    if (packet_count % 2 != 0 || packet_count > MAX_PACKETS || write_count > MAX_WRITES)
+      fail($sformatf("case has %0d packets, the test needs pairs of at most %0d", packet_count, MAX_PACKETS));
     $readmemh(case_path("packets.hex"), packets, 0, packet_count * PACKET_FIELDS - 1);
     $readmemh(case_path("apb.hex"), writes, 0, 2 * write_count - 1);
   end
@@ -261,19 +263,32 @@ module core_reset_tb;
       miss($sformatf("%s: register %03h expected %08h, got %08h", what, address, expected & mask, data & mask));
   endtask
 
-  // The case holds one configuration for all its packets
-  task automatic configure();
+  // Both packets of a pair share one configuration. It is written only
+  // at the start and after a core reset, so it may change only from one
+  // pair to the next. The case's CONTROL write is skipped, because it holds
+  // the rate of packet 0 and would switch the clock twice.
+  task automatic configure(input int packet_index);
     for (int i = 0; i < write_count; i++)
-      write_register(writes[2 * i][11:0], writes[2 * i + 1]);
-    write_register(ADDR_TFC, field(0, FIELD_TFC));
-    write_register(ADDR_SCALE, field(0, FIELD_SCALE));
-    write_register(ADDR_SYNC, field(0, FIELD_SYNC));
+      if (writes[2 * i][11:0] != ADDR_CONTROL)
+        write_register(writes[2 * i][11:0], writes[2 * i + 1]);
+    write_register(ADDR_TFC, field(packet_index, FIELD_TFC));
+    write_register(ADDR_SCALE, field(packet_index, FIELD_SCALE));
+    write_register(ADDR_SYNC, field(packet_index, FIELD_SYNC));
     for (int i = 0; i < 4; i++)
-      write_register(ADDR_PATTERN_A + 12'(4 * i), field(0, FIELD_PATTERN + i));
-    write_register(ADDR_AGC, field(0, FIELD_AGC));
-    write_register(ADDR_AGC_STEP, field(0, FIELD_AGC_STEP));
-    write_register(ADDR_CONTROL, field(0, FIELD_CONTROL));
+      write_register(ADDR_PATTERN_A + 12'(4 * i), field(packet_index, FIELD_PATTERN + i));
+    write_register(ADDR_AGC, field(packet_index, FIELD_AGC));
+    write_register(ADDR_AGC_STEP, field(packet_index, FIELD_AGC_STEP));
+    write_register(ADDR_CONTROL, field(packet_index, FIELD_CONTROL));
   endtask
+
+  function automatic bit same_configuration(input int first, input int second);
+    int names [] = '{FIELD_CONTROL, FIELD_TFC, FIELD_SCALE, FIELD_SYNC, FIELD_PATTERN, FIELD_PATTERN + 1,
+                     FIELD_PATTERN + 2, FIELD_PATTERN + 3, FIELD_AGC, FIELD_AGC_STEP};
+    foreach (names[i])
+      if (field(first, names[i]) != field(second, names[i]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   // ==========================================================================
   // Packets
@@ -352,7 +367,7 @@ module core_reset_tb;
              field(packet_index, FIELD_CFO), value[15:0]);
   endtask
 
-  task automatic pulse_core_reset(input real length_ns);
+  task automatic pulse_core_reset(input real length_ns, input int next_packet);
     int          cycles;
     real         fall;
     logic [31:0] status;
@@ -366,10 +381,11 @@ module core_reset_tb;
     rst_core_n = 1'b1;
     $display("[%0.1f ns] rst_core_n low for %0.1f ns", $realtime, $realtime - fall);
 
-    // The configuration is written again, as the bench does after a core reset
+    // The configuration is written again, as the bench does after a core
+    // reset, and here it is that of the next pair
     read_register(ADDR_STATUS, status);
     timing_known = 1'b0;
-    configure();
+    configure(next_packet);
   endtask
 
   // The second packet of a pair, ended by a core reset. Its CFO and TIMING
@@ -387,6 +403,8 @@ module core_reset_tb;
     if (field(packet_index, FIELD_CFO) == field(packet_index - 1, FIELD_CFO) || field(packet_index - 1, FIELD_CFO) == 0)
       fail($sformatf("packets %0d and %0d: the case gives no step that tells them apart", packet_index - 1,
                      packet_index));
+    if (!same_configuration(packet_index - 1, packet_index))
+      fail($sformatf("packets %0d and %0d: a pair needs one configuration", packet_index - 1, packet_index));
 
     case (place)
       IN_ESTIMATION: begin
@@ -419,7 +437,7 @@ module core_reset_tb;
       fail($sformatf("packet %0d: %0d decoder words before the reset", packet_index, scoreboard.words));
     scoreboard.ending[packet_index] = words_sent ? END_ERROR_WORD : END_CUT;
     reset_word = captured;
-    pulse_core_reset(length_ns);
+    pulse_core_reset(length_ns, (packet_index + 1 < packet_count) ? packet_index + 1 : packet_index);
     if (captured + QUIET_WORDS > ((packet_index + 1 < packet_count) ? field(packet_index + 1, FIELD_START) : word_count))
       fail($sformatf("reset of packet %0d released at word %0d, too close to the next packet", packet_index,
                      captured));
@@ -450,7 +468,7 @@ module core_reset_tb;
   initial begin
     int closed;
 
-    $display("[%0.1f ns] run %s: %0d packets", $realtime, test_name(), 2 * PAIRS);
+    $display("[%0.1f ns] run %s: %0d packets", $realtime, test_name(), packet_count);
 
     // Resets and setup, with the converter domain held until word 0
     repeat (8) @(posedge clk_66);
@@ -462,15 +480,15 @@ module core_reset_tb;
     repeat (4) @(posedge clk_66);
     armed = 1'b1;
     waiting_for = "configuration";
-    configure();
+    configure(0);
     @(negedge clk_66);
     rst_afe_n = 1'b1;
     @(negedge clk_66);
     source_start = 1'b1;
 
-    for (int pair = 0; pair < PAIRS; pair++) begin
+    for (int pair = 0; pair < pair_count; pair++) begin
       run_normal(2 * pair);
-      run_reset(2 * pair + 1, reset_place[pair], reset_ns[pair]);
+      run_reset(2 * pair + 1, reset_place[pair % PLACES], reset_ns[pair % PLACES]);
     end
 
     waiting_for = "end of the stimulus";
