@@ -148,6 +148,7 @@ class CaseSpec:
     agc_settle: int = 2
     block_steps: bool = True
     references: bool = False
+    correlators: int = CORRELATORS
     same_patterns: bool = False
 
 
@@ -450,7 +451,7 @@ def packet_config(tx, case, spec, pattern_signs):
         pattern_b=pattern_signs if case.same_patterns else tx.pattern_b,
         ce_ref=tx.ce_ref,
         pilot_ref=tx.pilot_ref,
-        correlators=CORRELATORS,
+        correlators=case.correlators,
         timeout=case.timeout,
         confirm=spec.confirm,
         agc_low=case.agc_low,
@@ -1233,6 +1234,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the receiver test cases.")
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--case", action="append", help="generate only this case")
+    parser.add_argument("--correlators", type=int, default=CORRELATORS,
+                        help="correlator count of the block that the expected values are for")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -1240,6 +1243,7 @@ def main():
     for case in cases():
         if args.case and case.name not in args.case:
             continue
+        case = dataclasses.replace(case, correlators=args.correlators)
         count, report = generate_case(case, args.out)
         real = [spec for spec in case.packets if not spec.ghost]
         for index, agree, wrong, total, delta, offset, symbols, moves, steps, clipped, peak in report:

@@ -180,3 +180,49 @@ endef
 
 core-reset-report: $(CORE_RESET_BINARY)
 	$(call run_cases,$(addsuffix :$(CORE_RESET_BINARY),$(CORE_RESET_CASES)),$(BENCH_DIR))
+
+# ----------------------------------------------------------------------------
+# Fault tests with eight correlators
+# ----------------------------------------------------------------------------
+
+# Verilator sets only the parameters of the top module, and neither testbench
+# top passes one to bbrx, so this build compiles a copy of bbrx.sv whose
+# CORRELATORS default is 8. A search with eight correlators can trigger on
+# another lag, so the generator writes the cases afresh for eight into the
+# build folder, and both binaries read them there.
+BENCH8_DIR          = build/bench8
+BENCH8_RTL          = $(filter-out rtl/bbrx.sv,$(BENCH_RTL)) $(BENCH8_DIR)/bbrx.sv
+BENCH8_FLAGS        = $(BENCH_FLAGS) '+define+BBRX_CASES="$(BENCH8_DIR)/cases"'
+BENCH8_BINARY       = $(BENCH8_DIR)/top/Vbbrx_tb
+CORE_RESET8_BINARY  = $(BENCH8_DIR)/core_reset/Vcore_reset_tb
+BENCH8_RUNS         = late_peak drift_one_band
+BENCH8_CASES        = $(BENCH8_RUNS) $(CORE_RESET_CASES)
+BENCH8_CASES_STAMP  = $(BENCH8_DIR)/cases/stamp
+
+.PHONY: fault-tests-8
+
+$(BENCH8_DIR)/bbrx.sv: rtl/bbrx.sv tb/bench.mk
+	@mkdir -p $(BENCH8_DIR)
+	sed 's/^  parameter int CORRELATORS = 4$$/  parameter int CORRELATORS = 8/' $< > $@
+	@grep -q '^  parameter int CORRELATORS = 8$$' $@ || { echo "no CORRELATORS default of 4 in $<"; rm -f $@; false; }
+
+$(BENCH8_CASES_STAMP): model/gen_cases.py model/bbrx_model.py
+	rm -rf $(BENCH8_DIR)/cases
+	python3 model/gen_cases.py --correlators 8 --out $(BENCH8_DIR)/cases \
+	  $(addprefix --case ,$(BENCH8_CASES)) > $(BENCH8_DIR)/cases.log 2>&1 \
+	  || { tail -5 $(BENCH8_DIR)/cases.log; false; }
+	touch $@
+
+$(BENCH8_BINARY): $(BENCH8_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/bench.mk
+	$(BENCH_VERILATOR) $(BENCH8_FLAGS) --top-module bbrx_tb -Mdir $(BENCH8_DIR)/top \
+	  $(BENCH_MODELS) $(BENCH8_RTL) $(BENCH_FILES) > $(BENCH8_DIR)/build.log 2>&1 \
+	  || { grep -E '%Error' $(BENCH8_DIR)/build.log | head -20; false; }
+
+$(CORE_RESET8_BINARY): $(BENCH8_RTL) $(BENCH_MODELS) $(CORE_RESET_FILES) tb/bench.mk
+	$(BENCH_VERILATOR) $(BENCH8_FLAGS) --top-module core_reset_tb -Mdir $(BENCH8_DIR)/core_reset \
+	  $(BENCH_MODELS) $(BENCH8_RTL) $(CORE_RESET_FILES) > $(BENCH8_DIR)/core_reset_build.log 2>&1 \
+	  || { grep -E '%Error' $(BENCH8_DIR)/core_reset_build.log | head -20; false; }
+
+fault-tests-8: $(BENCH8_BINARY) $(CORE_RESET8_BINARY) $(BENCH8_CASES_STAMP)
+	$(call run_cases,$(addsuffix :$(BENCH8_BINARY),$(BENCH8_RUNS)) \
+	  $(addsuffix :$(CORE_RESET8_BINARY),$(CORE_RESET_CASES)),$(BENCH8_DIR))
