@@ -20,15 +20,52 @@ A done scheduler now drops the move. A packet ended by ``rst_core_n`` kept
 the previous packet's ``CFO`` and ``TIMING``. The core port now keeps the
 values of the packet in progress through the reset.
 
-The table gives each test on the RTL before and after the mend.
+The tests were then made stronger. Case ``late_peak`` places its peaks 101
+to 127 lags after the trigger, after idle noise of 4 to 12 rms, at both
+rates (commit ``b28308f``). The core reset test runs codes 1 and 5, each at
+full and at reduced rate, with the four reset places at each rate (commit
+``d92a06c``). Each test was run on the mended RTL of its commit and, with
+its testbench files and cases copied in, on the RTL of ``671abb3``. The
+table gives each test on both.
 
-=============================  ================================================  ==========
-Test                           RTL of ``671abb3``                                Mended RTL
-=============================  ================================================  ==========
-``make bench-late_peak``       FAIL, packet 1 word 5 (CFO off by 4 to 12 units)  pass
-``make bench-drift_one_band``  FAIL, assertion ``move_taken_before_next``        pass
-``make core-reset-report``     FAIL, CFO of packet 1 read 00000443 for 00fff9f7  pass
-=============================  ================================================  ==========
+=====================================  ==================================================  =============
+Test                                   RTL of ``671abb3``                                  Mended RTL
+=====================================  ==================================================  =============
+``make bench-late_peak``               FAIL, packet 0 word 1 (soft value one off)          pass, 2.31 s
+``make bench-drift_one_band``          FAIL, assertion ``move_taken_before_next``          pass
+``core-reset-report``, code 1          FAIL, CFO of packet 1 read 00000438 for 00fffae9    pass, 3.98 s
+``core-reset-report``, code 5          FAIL, CFO of packet 1 read 00000435 for 00fffad5    pass, 3.93 s
+``make fault-tests-8``, four runs      FAIL, each with the message of its run above        pass, 16.4 s
+=====================================  ==================================================  =============
+
+``make fault-tests-8`` (commit ``6f1250e``) builds both testbenches with
+``CORRELATORS`` at 8 and runs the four cases above on them. Verilator sets
+only top-level parameters and neither testbench top passes one to ``bbrx``,
+so that build compiles a copy of ``bbrx.sv`` whose default is 8. The
+generator writes the cases for eight correlators, and they equal those for
+four. From an empty build folder the target took 402 s: 39 s and 28 s for
+the two builds, 318 s for the cases and 16.4 s for the runs. On the RTL of
+``671abb3`` it fails every run with the same first message as with four
+correlators. On commit ``6f1250e``, with built binaries, ``make
+bench-late_peak bench-drift_one_band core-reset-report`` took 15.0 s.
+
+With ``+record`` the two core reset runs on ``671abb3`` miss ``CFO`` and
+``TIMING`` of all eight reset packets of each case, at both rates and every
+place. The ``late_peak`` run on ``671abb3`` misses the ``CFO`` of seven of
+its eight packets, as the next table shows (units of 2^-24 turn).
+
+======  =======  ====  =====  ===========  ===========  =====
+Packet  Rate     Peak  Noise  Expected     Read         Error
+======  =======  ====  =====  ===========  ===========  =====
+0       full     127   4      ``0002d7``   ``0002c4``   -19
+1       full     116   6      ``fffae1``   ``fffad2``   -15
+2       full     101   12     ``000717``   ``000708``   -15
+3       full     116   10     ``fff735``   ``fff738``   +3
+4       reduced  126   4      ``000acd``   ``000ad0``   +3
+5       reduced  121   4      ``fff269``   ``fff298``   +47
+6       reduced  101   10     ``000d86``   same         0
+7       reduced  116   8      ``fff069``   ``fff025``   -68
+======  =======  ====  =====  ===========  ===========  =====
 
 2. Layouts
 ==========
@@ -52,5 +89,9 @@ bench. README section 3.3 gives Q4's figures against Q2's.
 3. Not Checked
 ==============
 
-The tests cover one peak position, full rate for the core reset, and 4
-correlators only. The release run of 2.0 was not made.
+The peak positions of ``late_peak`` are those that the pattern of seed 481
+allows (101, 116, 121, 126 and 127 lags after the trigger), and none lies
+exactly 100 or 114 lags after it. Packet 6 (reduced rate, 101 lags) reads
+the right ``CFO`` on ``671abb3`` too, so at reduced rate this case shows the
+old fault only for peaks from 116 lags on. ``drift_one_band`` still shows
+its fault only through the assertion. The release run of 2.0 was not made.
